@@ -1,0 +1,520 @@
+Interface of l2dl
+=================
+
+l2dl receives decoded NR transport blocks on an AXI4-Stream slave, parses their MAC, RLC and PDCP headers, deciphers each complete PDCP data PDU in place, and writes the block and three descriptor lists to system memory through an AXI4 write-only master. Software configures it through an AHB-Lite slave and is told of completed blocks by one level interrupt. This document gives everything that is seen at the ports and in the registers. The internal structure is in the plan.
+
+Ports
+-----
+
+All core-clock ports are sampled and driven on the rising edge of ``core_clk``. AHB-Lite ports and ``irq`` belong to ``hclk``. The two clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. It is also ARESETn of both AXI interfaces.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB-Lite reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - core
+     - Transport-block bytes. Byte *i* of a beat is ``tdata[8i+7:8i]``, and byte 0 of the first beat is byte 0 of the block.
+   * - ``s_axis_tkeep``
+     - in
+     - 16
+     - core
+     - Valid bytes of the last beat, contiguous from bit 0. Ignored on other beats, which carry 16 bytes.
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - Last beat of a transport block
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1
+     - core
+     - Stream handshake
+   * - ``m_axi_aw*``
+     - out
+     -
+     - core
+     - Write address channel. ``awsize`` is 4 (16 bytes), ``awburst`` is INCR, ``awcache`` is 0011 and ``awprot`` is 000 on every request.
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - core
+     - Write address handshake
+   * - ``m_axi_wdata``, ``m_axi_wstrb``, ``m_axi_wlast``, ``m_axi_wvalid``
+     - out
+     - 128, 16, 1, 1
+     - core
+     - Write data channel
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - core
+     - Write data handshake
+   * - ``m_axi_bresp``, ``m_axi_bvalid``
+     - in
+     - 2, 1
+     - core
+     - Write response
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - core
+     - High whenever the core is out of reset
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - Interrupt, level, active high
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - test
+     - Scan shift enable and test mode. Both are low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - test
+     - Scan chain inputs and outputs
+
+Transport-block stream
+----------------------
+
+A transport block is the sequence of beats up to and including the beat with ``s_axis_tlast``. Its length is 16 bytes for each beat before the last, plus the number of ones in ``s_axis_tkeep`` of the last beat. A block holds at most 512 beats (8,192 bytes). ``s_axis_tready`` is low while ``CTRL.ENABLE`` is 0, while both halves of the transport-block buffer are occupied, and while the core is in reset. Beats of one block are accepted back to back. One idle cycle of ``s_axis_tready`` may follow the last beat of a block.
+
+A block that reaches 512 beats without ``s_axis_tlast`` is closed at 8,192 bytes and processed. The following beats are accepted and discarded up to and including the next ``s_axis_tlast``, and ``STATUS.OVERSIZE`` is set. A last beat with ``s_axis_tkeep`` of zero gives a block length that counts no byte of that beat.
+
+Processing
+----------
+
+Blocks are processed and published in arrival order. For each block l2dl walks the MAC subheaders from byte 0, as defined below, writes one record to the MAC ring for every subPDU except padding, one record to the RLC ring for every MAC SDU whose LCID matches an enabled bearer context, and one record to the PDCP ring for every such RLC PDU that carries a complete PDCP PDU (RLC data PDU with SI = 00). The whole block, with deciphered bytes in place and every other byte unchanged, is written to one slot of the payload ring at the same offsets as in the block.
+
+MAC subheaders
+~~~~~~~~~~~~~~
+
+A subheader starts with one byte of R (bit 7), F (bit 6) and LCID (bits 5 to 0). LCID classes follow TS 38.321 section 6.2.1 (Table 6.2.1-1, downlink):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LCID
+     - Meaning
+     - Subheader
+     - Payload length
+   * - 0 to 32
+     - CCCH or logical channel SDU
+     - 2 bytes (F = 0) or 3 bytes (F = 1)
+     - L, 8 or 16 bits, big-endian
+   * - 33 to 46
+     - extended LCID or reserved
+     - not decoded
+     - walk ends with an error
+   * - 47, 48, 51, 52
+     - fixed-size MAC CE
+     - 1 byte
+     - 2
+   * - 49
+     - fixed-size MAC CE
+     - 1 byte
+     - 3
+   * - 50, 53, 54, 55
+     - variable-size MAC CE
+     - 2 or 3 bytes
+     - L
+   * - 56, 58, 61
+     - fixed-size MAC CE
+     - 1 byte
+     - 1
+   * - 57
+     - fixed-size MAC CE
+     - 1 byte
+     - 4
+   * - 59, 60
+     - fixed-size MAC CE
+     - 1 byte
+     - 0
+   * - 62
+     - fixed-size MAC CE
+     - 1 byte
+     - 6
+   * - 63
+     - padding
+     - 1 byte
+     - rest of the block, no record
+
+The walk starts at offset 0 and moves to the offset after each payload. It ends without error at padding or when the offset equals the block length. It ends with ``STATUS.HDR_ERROR`` at an LCID of 33 to 46, when the subheader does not fit in the block, or when the payload runs past the block end. In the last two cases a MAC record with the error bit is written for that subPDU, with its length field holding the bytes that remain after the subheader. The bytes after the point where a walk ends are written to the payload ring unchanged.
+
+RLC and PDCP headers
+~~~~~~~~~~~~~~~~~~~~
+
+A MAC SDU (LCID 1 to 32) whose LCID equals the LCID of a bearer context with ENABLE set is an RLC PDU of that bearer. When several contexts match, the lowest-numbered one is used. RLC headers follow TS 38.322 section 6.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bearer mode
+     - Header bits, first byte first
+     - Length
+   * - UM, SI = 00
+     - SI(2) R(6)
+     - 1
+   * - UM, 6-bit SN
+     - SI(2) SN(6), then SO(16) when SI is 10 or 11
+     - 1 or 3
+   * - UM, 12-bit SN
+     - SI(2) R(2) SN(12), then SO(16) when SI is 10 or 11
+     - 2 or 4
+   * - AM, 12-bit SN
+     - D/C(1) P(1) SI(2) SN(12), then SO(16) when SI is 10 or 11
+     - 2 or 4
+   * - AM, 18-bit SN
+     - D/C(1) P(1) SI(2) R(2) SN(18), then SO(16) when SI is 10 or 11
+     - 3 or 5
+   * - AM, D/C = 0
+     - control PDU (STATUS)
+     - whole PDU
+
+UM PDUs count as data PDUs (D/C = 1 in the record). An AM control PDU and a segment (SI other than 00) get an RLC record and nothing else. An RLC PDU shorter than its header gets an RLC record with the fields that were read and nothing else.
+
+The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and is never deciphered. A data PDU gets a PDCP record with its COUNT. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
+
+COUNT
+~~~~~
+
+COUNT is derived from the received SN and the context's RX_DELIV by the rule of TS 38.323 section 5.2.2.1, with the PDCP SN length *n* of the context and a window of 2^(n-1):
+
+- RCVD_HFN is HFN(RX_DELIV) + 1 if RCVD_SN < SN(RX_DELIV) - 2^(n-1),
+- HFN(RX_DELIV) - 1 if RCVD_SN >= SN(RX_DELIV) + 2^(n-1),
+- and HFN(RX_DELIV) otherwise. HFN arithmetic is modulo 2^(32-n).
+- COUNT is RCVD_HFN followed by RCVD_SN.
+
+Software maintains RX_DELIV. l2dl never writes it.
+
+Deciphering
+~~~~~~~~~~~
+
+A PDCP data PDU on a bearer with ALG of NEA1 or NEA2 is deciphered from the first byte after the PDCP header (after the SDAP byte when SDAP is set) to the end of the PDU, when that range holds at least one byte. The record's deciphered bit is then set. ALG of NEA0 or 3, control PDUs, segments and empty ranges leave the bytes unchanged.
+
+NEA2 is AES-128 in counter mode as 128-EEA2 in TS 33.401 Annex B. The first counter block is COUNT(32) BEARER(5) DIRECTION(1) followed by 90 zero bits, and each further block adds one to its 64 least significant bits. Keystream byte *j* of a block is byte *j* of its AES output. NEA1 is 128-EEA1 of TS 33.401 Annex B, SNOW 3G initialised with the key and IV = (COUNT, BEARER || DIRECTION || 0^26, COUNT, BEARER || DIRECTION || 0^26) as in the SNOW 3G specification, section 4. Keystream word z1 gives bytes 0 to 3, most significant byte first. Payload byte *k* of the range is XORed with keystream byte *k*.
+
+A PDU's context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) are those held when its headers are parsed, and its key is the one held in the slot when its keystream generation starts. A register or key write during a block therefore applies from some later PDU, and which PDU is first is not defined. Software changes a context or key between blocks to get a defined result.
+
+Memory
+------
+
+System memory holds four rings. Each is described by four registers: BASE, SIZE (log2 of the number of slots), WRITE_INDEX and READ_INDEX. Indexes are 16-bit counters that wrap at 65,536. The slot of index *i* is *i* modulo 2^SIZE. A ring is full when WRITE allocation minus READ_INDEX, modulo 65,536, is 2^SIZE or more. Software consumes slots up to WRITE_INDEX and then writes READ_INDEX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Slot size
+     - SIZE range
+     - BASE alignment
+     - Slot address
+   * - 0, payload
+     - 8,192 bytes
+     - 0 to 8
+     - 4 KB (bits 11:0 ignored)
+     - BASE + slot x 8,192
+   * - 1, MAC records
+     - 16 bytes
+     - 0 to 12
+     - 16 bytes (bits 3:0 ignored)
+     - BASE + slot x 16
+   * - 2, RLC records
+     - 16 bytes
+     - 0 to 12
+     - 16 bytes
+     - BASE + slot x 16
+   * - 3, PDCP records
+     - 16 bytes
+     - 0 to 12
+     - 16 bytes
+     - BASE + slot x 16
+
+SIZE values above the range are taken as the largest. Each block takes one payload slot, written from byte 0 to its length rounded up to 16 bytes. Bytes of the last beat beyond the block length have their strobes low. Records of one ring are written to consecutive slots in the order the walker finds them.
+
+A block is published when its payload, every record and every link of it have been written and have received their write responses. Publishing sets the four WRITE_INDEX registers to the slots allocated so far, increments BLOCK_COUNT and sets ``STATUS.BLOCK_DONE``. Software may read a block's slots only after it is published.
+
+Record format
+~~~~~~~~~~~~~
+
+Every record is 16 bytes, little-endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 7
+     - Descriptor, as below
+   * - 8 to 11
+     - Next: byte address of the next record of the same list in the same block, or 0 for the last record
+   * - 12 to 13
+     - Block sequence: the payload-ring index of the block
+   * - 14
+     - Kind: 1 MAC, 2 RLC, 3 PDCP
+   * - 15
+     - 0
+
+MAC records of a block form one list. RLC records form one list for each bearer context, and so do PDCP records. A record is first written with Next = 0. When the next record of its list is written, the Next field of the earlier record is written as a separate 4-byte write (strobes 0x0F00 of a single beat).
+
+Offsets and lengths are in bytes from the start of the block.
+
+.. list-table:: MAC descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12:0
+     - Subheader offset
+   * - 25:13
+     - Payload offset (first byte after the subheader)
+   * - 38:26
+     - Payload length (L, or the fixed CE size)
+   * - 44:39
+     - LCID
+   * - 45
+     - F
+   * - 46
+     - Bearer match: an RLC record follows for this SDU
+   * - 49:47
+     - Bearer context number when bit 46 is set, else 0
+   * - 50
+     - Error: the walk ended at this subPDU
+   * - 63:51
+     - 0
+
+.. list-table:: RLC descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12:0
+     - RLC PDU offset (the MAC payload offset)
+   * - 25:13
+     - RLC PDU length
+   * - 28:26
+     - Bearer context number
+   * - 30:29
+     - SI
+   * - 31
+     - D/C (1 for data, always 1 in UM)
+   * - 49:32
+     - SN, 0 when the header has none
+   * - 63:50
+     - SO, bits 13:0, 0 when the header has none
+
+.. list-table:: PDCP descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 12:0
+     - PDCP PDU offset
+   * - 25:13
+     - PDCP PDU length
+   * - 28:26
+     - Bearer context number
+   * - 29
+     - D/C
+   * - 30
+     - SDAP header present
+   * - 31
+     - Deciphered
+   * - 63:32
+     - COUNT (0 for control PDUs)
+
+Ring full and overflow
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a record or a payload slot is needed and its ring is full, l2dl waits until software frees a slot and sets ``STATUS.RING_FULL``. Blocks behind it wait, and ``s_axis_tready`` falls once both buffer halves are occupied. When every full slot of a descriptor ring belongs to the unpublished block itself, no slot can be freed, so the record is dropped instead, the list it belonged to ends at the record before it, and ``STATUS.RING_OVERFLOW`` is set. The block is still published.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+A write response other than OKAY or EXOKAY sets ``STATUS.AXI_ERROR``. Nothing is retried, and the block is published as usual. Payload bursts are at most 16 beats and never cross a 256-byte boundary of the slot. Record writes and links are single beats. Requests and data are issued in the same order, at most 8 requests are outstanding, and ``m_axi_wvalid`` may rise before or after ``m_axi_awvalid`` of its request.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` = 2) are accepted; other sizes end with an ERROR response and change nothing. Reads of unmapped addresses return 0, and writes to them are ignored. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4C3244xx
+     - bits 7:0 hold the number of AES engines
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE: blocks are accepted
+   * - 0x008
+     - STATUS
+     - W1C
+     - 0
+     - bit 0 BLOCK_DONE, 1 OVERSIZE, 2 AXI_ERROR, 3 RING_FULL, 4 HDR_ERROR, 5 RING_OVERFLOW
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bits 5:0, one for each STATUS bit
+   * - 0x010
+     - BLOCK_COUNT
+     - RO
+     - 0
+     - bits 15:0, blocks published
+   * - 0x040 + 16 r
+     - RING r BASE
+     - RW
+     - 0
+     - byte address
+   * - 0x044 + 16 r
+     - RING r SIZE
+     - RW
+     - 0
+     - bits 3:0, log2 of the number of slots
+   * - 0x048 + 16 r
+     - RING r WRITE_INDEX
+     - RO
+     - 0
+     - bits 15:0
+   * - 0x04C + 16 r
+     - RING r READ_INDEX
+     - RW
+     - 0
+     - bits 15:0
+   * - 0x100 + 16 b
+     - BEARER b CFG
+     - RW
+     - 0
+     - see below
+   * - 0x104 + 16 b
+     - BEARER b RX_DELIV
+     - RW
+     - 0
+     - COUNT of the first PDCP SDU not yet delivered
+   * - 0x200 + 16 s + 4 w
+     - KEY s word w
+     - WO
+     - 0
+     - key bytes 4w to 4w+3, byte 4w in bits 31:24. Reads return 0.
+
+*r* is 0 to 3, *b* is 0 to 7 and *s* is 0 or 1.
+
+.. list-table:: BEARER CFG
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 5:0
+     - LCID
+     - 1 to 32
+   * - 6
+     - ENABLE
+     - the context takes part in matching
+   * - 8
+     - RLC_AM
+     - 0 UM, 1 AM
+   * - 9
+     - RLC_SN_LONG
+     - UM: 0 for 6-bit SN, 1 for 12-bit. AM: 0 for 12-bit, 1 for 18-bit
+   * - 10
+     - PDCP_SN_LONG
+     - 0 for 12-bit SN, 1 for 18-bit
+   * - 11
+     - SDAP
+     - a downlink SDAP header follows the PDCP header of data PDUs
+   * - 13:12
+     - ALG
+     - 0 NEA0, 1 NEA1, 2 NEA2, 3 as NEA0
+   * - 14
+     - KEY_SLOT
+     - key slot 0 or 1
+   * - 20:16
+     - BEARER
+     - bearer identity for the cipher
+   * - 21
+     - DIRECTION
+     - direction bit for the cipher
+
+``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set. A STATUS bit set by an event in the same core cycle as a write of one to clear it stays set. ``irq`` follows the core-side level through a two-flop synchronizer, so it rises and falls a few ``hclk`` cycles after the STATUS change.
+
+Register access timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` is low from the data phase until the core has answered, typically 8 to 12 ``hclk`` cycles. Transfers with ``ahb_htrans`` of IDLE or BUSY, or with ``ahb_hsel`` low, complete with zero wait states and OKAY. An ERROR response takes two cycles, ``ahb_hreadyout`` low then high, with ``ahb_hresp`` high in both.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` low
+     - ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fall at once and stay low until the core has left reset. Both buffer halves are freed, partly received or processed blocks are lost, and every register, key and index returns to its reset value. An AXI transaction in progress is abandoned, as AXI4 allows at ARESETn.
+   * - Access while the core is in reset
+     - Ends with an ERROR response and is not performed. The bridge sees the core's reset state through a synchronizer, so this holds from a few ``hclk`` cycles after ``core_rst_n`` falls until a few cycles after the core has left reset.
+   * - Access in flight when ``core_rst_n`` falls
+     - Ends with OKAY if the core's answer reached the bridge before the reset, else with an ERROR response, however short the reset. A request that the core had not yet taken is not performed, and a write performed before the reset is cleared by it.
+   * - ``hresetn`` low
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``irq`` is low. A request already passed to the core is completed there exactly once and its response dropped. The core keeps working.
+   * - First transfers after ``hresetn`` rises
+     - A transfer whose address phase falls in the cycles before the bridge has left reset is held with wait states and then performed.
+   * - First beat after ``core_rst_n`` rises
+     - ``s_axis_tready`` rises only when the stream logic is out of reset, so a beat offered in the first cycle after the release waits and is stored.
+
+Scan
+----
+
+With ``scan_mode`` high the reset synchronizers are bypassed and both reset ports act directly. With ``scan_en`` high every scan flop shifts from its chain input. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``, balanced within one flop. The chain order is given by the netlist written at hand-off.
