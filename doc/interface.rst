@@ -177,7 +177,7 @@ A subheader starts with one byte of R (bit 7), F (bit 6) and LCID (bits 5 to 0).
      - 1 byte
      - rest of the block, no record
 
-The walk starts at offset 0 and moves to the offset after each payload. It ends without error at padding or when the offset equals the block length. It ends with ``STATUS.HDR_ERROR`` at an LCID of 33 to 46, when the subheader does not fit in the block, or when the payload runs past the block end. In the last two cases a MAC record with the error bit is written for that subPDU, with its length field holding the bytes that remain after the subheader. The bytes after the point where a walk ends are written to the payload ring unchanged.
+The walk starts at offset 0 and moves to the offset after each payload. It ends without error at padding or when the offset equals the block length. It ends with ``STATUS.HDR_ERROR`` at an LCID of 33 to 46, when the subheader does not fit in the block, or when the payload runs past the block end. In the last two cases a MAC record with the error bit is written for that subPDU, with its length field holding the bytes that remain after the subheader (0 when the subheader itself does not fit). An error record never has the bearer-match bit, and no RLC record follows it. The F field of a record is bit 6 of the subheader's first byte, also for one-byte subheaders. The bytes after the point where a walk ends are written to the payload ring unchanged.
 
 RLC and PDCP headers
 ~~~~~~~~~~~~~~~~~~~~
@@ -209,9 +209,9 @@ A MAC SDU (LCID 1 to 32) whose LCID equals the LCID of a bearer context with ENA
      - control PDU (STATUS)
      - whole PDU
 
-UM PDUs count as data PDUs (D/C = 1 in the record). An AM control PDU and a segment (SI other than 00) get an RLC record and nothing else. An RLC PDU shorter than its header gets an RLC record with the fields that were read and nothing else.
+UM PDUs count as data PDUs (D/C = 1 in the record). An AM control PDU and a segment (SI other than 00) get an RLC record and nothing else. The record of an AM control PDU has D/C, SI, SN and SO all 0. An RLC PDU shorter than its header gets an RLC record with the fields that were read and nothing else.
 
-The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and is never deciphered. A data PDU gets a PDCP record with its COUNT. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
+The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and the SDAP bit 0, and is never deciphered. A data PDU gets a PDCP record with its COUNT. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
 
 COUNT
 ~~~~~
@@ -364,7 +364,7 @@ Offsets and lengths are in bytes from the start of the block.
 Ring full and overflow
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When a record or a payload slot is needed and its ring is full, l2dl waits until software frees a slot and sets ``STATUS.RING_FULL``. Blocks behind it wait, and ``s_axis_tready`` falls once both buffer halves are occupied. When every full slot of a descriptor ring belongs to the unpublished block itself, no slot can be freed, so the record is dropped instead, the list it belonged to ends at the record before it, and ``STATUS.RING_OVERFLOW`` is set. The block is still published.
+When a record or a payload slot is needed and its ring is full, l2dl waits until software frees a slot and sets ``STATUS.RING_FULL``. Blocks behind it wait, and ``s_axis_tready`` falls once both buffer halves are occupied. When the records already allocated to the block being written fill the whole ring (allocated slots of this block equal 2^SIZE), no slot can be freed before it is published, so the record is dropped instead, the list it belonged to ends at the record before it, and ``STATUS.RING_OVERFLOW`` is set. The block is still published.
 
 Write responses
 ~~~~~~~~~~~~~~~

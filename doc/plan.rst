@@ -1,0 +1,221 @@
+Specification of l2dl
+=====================
+
+l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem. It stores each decoded NR transport block in a ping-pong buffer, walks its MAC, RLC and PDCP headers, deciphers every complete PDCP data PDU with AES-CTR (NEA2) or SNOW 3G (NEA1), and writes the block and per-SDU descriptor lists to system memory. It is one flat level in ASAP7 at 850 MHz, with 13 SRAM macros in a 4:1 strip between the LDPC decoder (north) and the L2 processor cluster (south).
+
+The sublayer split, the descriptors with offsets relative to the block, and the cipher parameters follow "Architectural Analysis of a Smart DMA Controller for Protocol Stack Acceleration in LTE Terminals" (sections II and III). The header formats are those of NR: TS 38.321 section 6.1.2, TS 38.322 section 6.2 and TS 38.323 section 6.2. What is seen at the ports and registers is specified in Interface of l2dl. This document gives the structure, the clocking, the floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Macros
+   * - ``ingress``
+     - core
+     - Stream slave, block length from ``tkeep``, oversize handling, write beats to the free half
+     -
+   * - ``tb_buffer``
+     - core
+     - Ping-pong buffer of two 8 KB halves (512 x 128 bits each), write pipeline, read pass in beat order
+     - 8 x ``fakeram_256x64``
+   * - ``hdr_walker``
+     - core
+     - MAC subheader walk, RLC and PDCP header decode, COUNT, descriptors, cipher jobs and ranges
+     -
+   * - ``desc_ram``
+     - core
+     - MAC, RLC and PDCP descriptor FIFOs, 128 x 64 each
+     - 3 x ``fakeregfile_128x64``
+   * - ``aes_ctr``
+     - core
+     - AES-128, one round a cycle, round keys on the fly, one per engine (``AES_ENGINES``)
+     -
+   * - ``snow3g``
+     - core
+     - SNOW 3G, 32 bits a cycle after 32 initialisation cycles
+     -
+   * - ``cipher_ctl``
+     - core
+     - Job queue, counter blocks, engine dispatch, keystream FIFO in block order
+     -
+   * - ``xor_align``
+     - core
+     - Keystream alignment to the payload's byte offsets, XOR
+     -
+   * - ``desc_writer``
+     - core
+     - Records, list links, ring slots, block publication
+     -
+   * - ``egress``
+     - core
+     - Staging FIFO of 64 x 128 bits, bursts, AXI4 write master, response tracking
+     - 2 x ``fakeregfile_64x64``
+   * - ``regs``
+     - core
+     - Control, status, rings, eight bearer contexts, two key slots, core side of the register crossing
+     -
+   * - ``ahb_bridge``
+     - hclk
+     - AHB-Lite slave, bridge side of the register crossing, ``irq``
+     -
+
+Every macro sits behind a wrapper (``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_64x64``), and so do clock gates (``clock_gate`` on ``ICGx4_ASAP7_75t_L``, test enable from ``scan_en``) and synchronizers (``sync_2ff``, ``reset_sync``). The simulation models of the macros in ``sim/`` carry the LEF pin names.
+
+Data flow
+---------
+
+A block fills the free half at one beat a cycle. When its last beat has been written the half passes to the read side, and the next block fills the other half. Halves alternate strictly. ``s_axis_tready`` is low while both are occupied.
+
+The read pass streams the half in beat order. ``hdr_walker`` holds a two-beat window (32 bytes), so every header of a subPDU (at most 3 MAC, 5 RLC, 3 PDCP and 1 SDAP byte) lies in the window when the walk reaches its subheader. The walk step is one cycle: the subheader byte is selected by the offset, F and LCID are decoded, L or the fixed CE size is selected and added to the offset. A walk that reaches a subheader beyond the window waits for the read pass. Header decode, the COUNT window and descriptor assembly follow the loop in pipeline stages. A beat is passed on to ``xor_align`` only after every ciphered range that starts in it has been handed to ``xor_align`` and its job to ``cipher_ctl``.
+
+``cipher_ctl`` turns each job into keystream in job order. For NEA2 it hands counter blocks to the AES engines in turn and collects their outputs in order. For NEA1 it initialises SNOW 3G and packs four words into each 128-bit keystream word. ``xor_align`` consumes keystream bytes in order for each range, rotates them to the range's byte offset within the beat and applies them. A beat whose ciphered bytes have no keystream yet waits, so the read pass is held back to the keystream rate inside ciphered PDUs and runs at one beat a cycle elsewhere.
+
+``egress`` stages processed beats and writes them to the block's payload slot in bursts of up to 16 beats. ``desc_writer`` drains the descriptor FIFOs as they fill, writes one record per descriptor, links each record to the previous one of its list with a 4-byte write, and publishes the block once its payload, records and links have all been acknowledged.
+
+Throughput
+~~~~~~~~~~
+
+The reference block is 8 KB with five AES-ciphered PDCP PDUs of 1,500 bytes. With two engines, AES delivers 32 bytes every 11 cycles, so the 7,500 ciphered bytes take about 2,580 cycles. Adding the 512 fill cycles, about 60 cycles of job start-up and about 100 cycles for the last records and responses gives about 3,250 cycles for a lone block. Blocks sent back to back also wait for the read pass of the block before them, which gives about 5,500 cycles. The limit is 12,000 / ``AES_ENGINES`` cycles (6,000 for two engines). The testbench's workload run measures it as ``FIGURE block_cycles``, the largest count from first input beat to last record write over the reference blocks sent back to back, with a memory that accepts a beat every cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 35 ps, 10 ps
+   * - ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - 75 ps, 10 ps
+
+Every flop is clocked by one of the two clock ports, through clock gates only. Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain, which ``scan_mode`` bypasses. ASAP7 has no scan flop with a reset pin, so each unit keeps a registered copy of the synchronizer output and resets its logic synchronously from it. That copy is also ORed into the enable of the unit's clock gates, so gated flops see the reset. Every ready or valid output at a port is gated by the registered reset of the unit behind it and by the domain's synchronizer output, so assertion stays asynchronous and no port takes or offers a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is the exception: it is high with OKAY while ``hresetn`` is low, and the address phase is captured in flops without reset, so a transfer in the first cycles after ``hresetn`` is held with wait states until the bridge has left reset.
+
+The crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - Register request ``xreq``
+     - hclk to core
+     - two-flop synchronizer
+   * - Held address, write flag and data
+     - hclk to core
+     - qualified by the synchronized request; stable while it is high
+   * - Register acknowledge ``xack``
+     - core to hclk
+     - two-flop synchronizer
+   * - Held read data and error flag
+     - core to hclk
+     - qualified by the synchronized acknowledge
+   * - Core reset state ``core_active``
+     - core to hclk
+     - two-flop synchronizer
+   * - Interrupt level ``irq_level``
+     - core to hclk
+     - two-flop synchronizer
+
+They are timed by ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns) with ``set_false_path -hold``. The held words have no reset and load only while their side's request and synchronized acknowledge are both low, so a reset of one side never changes a word that the other side is sampling. The core side answers a request that is already high when it leaves reset with an error acknowledge and does not perform it, so a stale request is never served and a core reset too short for the bridge to see cannot hang the bus. What each reset alone does at the ports is given in Interface of l2dl, section Resets.
+
+Test
+----
+
+Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the four ``reset_sync`` flops stay out. The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks.
+
+Floorplan
+---------
+
+The die is 4:1, sized from synthesized cell and macro area at 52% utilization. The macros form one row along the north edge in data-flow order. Their pins are on the left edge in M4, so they stand in pairs, the west one mirrored (MY) and the east one R0, with a channel between them for pins, read registers and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - North row
+     - South band
+   * - West end
+     -
+     - ``ingress``, stream pins on the west edge
+   * - Buffer
+     - 4 pairs of ``fakeram_256x64``. Pair *k* holds bank *k* of both halves, so neither half is the far one
+     - write and read pipelines, ``hdr_walker`` under pairs 2 and 3, ``regs``, ``ahb_bridge`` and the clock roots under pair 4 at the south pins
+   * - Middle
+     - 3 ``fakeregfile_128x64`` (one pair, one single)
+     - ``cipher_ctl``, ``aes_ctr``, ``snow3g``, ``xor_align``
+   * - East end
+     - 2 ``fakeregfile_64x64`` (one pair)
+     - ``desc_writer``, ``egress``, AXI pins on the east edge
+
+The long paths are cut in the RTL. The write bus has a register at the west end and one at each pair, and the read bus one in each channel and one where it leaves the buffer region. The keystream and the processed beats each cross one register stage. Stream inputs and AXI outputs are registered within about 20 um of their pins. The north edge has no pins. AHB-Lite, ``irq``, both clocks and both resets sit at the middle of the south edge, the clock ports on M7, and the scan ports on the south edge either side of that group.
+
+Power grid and clock tree
+-------------------------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Straps on M5 cross the macros' M4 supply pins. The static drop must stay within 3% of the supply on each rail, counting 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro.
+
+The clock root is at the south-middle pins. A trunk on M6 runs along the strip with M7 branches down to the last buffers above the leaves, and the leaf nets use M1 to M5. Insertion delay is at most 350 ps and skew at most 80 ps at SS. The macros' clock pins hang on the register tree, not on a separate macro tree. Every clock-gate output net is buffered by the tree builder, because ``ICGx4`` reaches the 60 ps transition limit at a few femtofarads.
+
+Grade
+-----
+
+The automotive grade is one table applied at build time over the installed kit, in ``constraints/grade.tcl``. Every mode's constraints read it, and the clock-tree stage takes its layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Origin
+   * - Late cell derate
+     - 1.08
+     - 5% OCV and 3% aging
+   * - Late net derate
+     - 1.05
+     - 5% OCV
+   * - Early cell and net derate
+     - 0.95
+     - 5% OCV
+   * - SRAM derate
+     - 10% more, early and late
+     - their Liberty is a typical view
+   * - Capture-clock cells in hold checks
+     - late derate, including aging
+     - aging slows the capture clock too
+   * - Maximum transition
+     - 60 ps on clock nets, 120 ps on data nets
+     - grade rule
+   * - Clock-tree layers above the leaves
+     - M6 and M7
+     - grade rule
+
+The kit's Liberty, LEF and decks are used as installed.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+At SS, 0.63 V and 100 C the core period is 1,176 ps. Clock-to-output of an LVT flop (about 60 ps), setup (about 25 ps) and uncertainty (35 ps) leave about 1,056 ps, and the 8% late derate on the data cells brings that to about 980 ps of library delay. At 36 to 40 ps a gate level, the two loops that cannot be pipelined, the MAC subheader step and the SNOW 3G FSM (R1 through S1 and its MixColumn into R2, and the 32-bit additions), have room for about 24 levels each. SLVT cells may be used on at most 25% of the cells where a path needs them.
+
+Port budgets count from the mean clock arrival at the registers. The stream input has 530 ps outside, which leaves about 600 ps for the input register at the west edge. The AXI outputs have 590 ps outside, which leaves about 550 ps from the output register near the east edge. The plan holds the opposite direction of each core-clock interface to the same figure (``s_axis_tready`` 530 ps, AXI inputs 590 ps). AHB-Lite and ``irq`` have 1.0 ns outside in a 2.5 ns period. Scan ports have 2.0 ns in the 10 ns shift period.
+
+Area
+~~~~
+
+The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 x 8.36 x 28.0). At the estimate of about 45,600 cells after synthesis with two AES engines, the die at 52% utilization is about 310 by 78 um, and the macro row takes about 176 um of the 310 um strip. The first synthesis replaces these figures, and ``AES_ENGINES`` is set within one to three to come nearest 50,000 routed instances. The pins fit the edges at a track pitch of 0.048 um: about 147 on the west edge, 206 on the east edge and 125 on the south edge.
