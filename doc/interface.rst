@@ -494,7 +494,7 @@ Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` i
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy.
+Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. The register file answers no request for 8 core cycles after it leaves reset, and the bridge raises no request for 4 ``hclk`` cycles after it leaves reset, so an answer to a request from before a reset is never taken for the answer to a later one.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +506,7 @@ Each reset is asserted asynchronously and released synchronously, two cycles of 
    * - Access while the core is in reset
      - Ends with an ERROR response and is not performed. The bridge sees the core's reset state through a synchronizer, so this holds from a few ``hclk`` cycles after ``core_rst_n`` falls until a few cycles after the core has left reset.
    * - Access in flight when ``core_rst_n`` falls
-     - Ends with OKAY if the core's answer reached the bridge before the reset, else with an ERROR response, however short the reset. A request that the core had not yet taken is not performed, and a write performed before the reset is cleared by it.
+     - Ends with OKAY if the core's answer reached the bridge before the reset, else with an ERROR response, however short the reset. The bridge keeps waiting for the core's answer, so the transfer is held with wait states until a few cycles after the core has left reset. A request that the core had not yet taken is not performed, and a write performed before the reset is cleared by it.
    * - ``hresetn`` low
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``irq`` is low. A request already passed to the core is completed there exactly once and its response dropped. The core keeps working.
    * - First transfers after ``hresetn`` rises

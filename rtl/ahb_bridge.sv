@@ -1,0 +1,181 @@
+module ahb_bridge (
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         rst_n,
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic         xreq,
+  output logic [11:0]  xaddr,
+  output logic         xwrite,
+  output logic [31:0]  xwdata,
+  input  logic         xack,
+  input  logic         xerr,
+  input  logic [31:0]  xrdata,
+  input  logic         core_active,
+  input  logic         irq_level,
+  output logic         irq
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    ERROR,
+    RESPOND
+  } state_t;
+
+  logic rst_q;
+
+  always_ff @(posedge hclk) begin
+    rst_q <= ~rst_n;
+  end
+
+  // core state seen from hclk
+  logic ack_sync;
+  logic active_sync;
+  logic irq_sync;
+
+  sync_2ff #(
+    .WIDTH (3)
+  ) u_core_sync (
+    .clk (hclk),
+    .d   ({xack, core_active, irq_level}),
+    .q   ({ack_sync, active_sync, irq_sync})
+  );
+
+  // address phase, kept through reset so that a transfer accepted before
+  // the bridge leaves reset is still performed
+  logic transfer;
+  logic [11:0] transfer_address;
+  logic transfer_write;
+  logic [2:0] transfer_size;
+  logic transfer_started;
+  logic fresh;
+  logic start;
+
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      transfer <= ahb_hsel & ahb_htrans[1];
+      transfer_address <= ahb_haddr;
+      transfer_write <= ahb_hwrite;
+      transfer_size <= ahb_hsize;
+    end
+  end
+
+  // A reset pulse that spans no clock edge leaves the transfer in place.
+  // Remembering that its request was raised keeps it from being performed twice.
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      transfer_started <= 1'b0;
+    end else if (start) begin
+      transfer_started <= 1'b1;
+    end
+  end
+
+  // A reset can drop xreq after the core has taken the request. Requests wait
+  // four more cycles after reset so that the core's answer to it is seen
+  // before a new request is raised.
+  logic [1:0] settle_count;
+  logic settled;
+
+  always_ff @(posedge hclk) begin
+    if (rst_q) begin
+      settle_count <= '0;
+      settled <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+      settled <= &settle_count;
+    end
+  end
+
+  // response state
+  state_t state;
+  logic response_error;
+  logic [31:0] read_data;
+  logic word_size;
+
+  assign fresh = transfer && !transfer_started;
+  assign word_size = transfer_size == 3'd2;
+  assign start = !rst_q && state == IDLE && fresh && word_size && active_sync && settled && !xreq && !ack_sync;
+
+  always_ff @(posedge hclk) begin
+    if (rst_q) begin
+      state <= IDLE;
+      response_error <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (fresh && (!word_size || !active_sync)) begin
+            state <= ERROR;
+            response_error <= 1'b1;
+          end else if (start) begin
+            state <= ACCESS;
+          end
+        end
+        ACCESS: begin
+          if (ack_sync) begin
+            state <= xerr ? ERROR : RESPOND;
+            response_error <= xerr;
+          end
+        end
+        ERROR: begin
+          state <= RESPOND;
+        end
+        default: begin
+          state <= IDLE;
+          response_error <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == ACCESS && ack_sync) begin
+      read_data <= xrdata;
+    end
+  end
+
+  // request to the core
+  always_ff @(posedge hclk) begin
+    if (rst_q) begin
+      xreq <= 1'b0;
+    end else if (start) begin
+      xreq <= 1'b1;
+    end else if (ack_sync) begin
+      xreq <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      xaddr <= transfer_address;
+      xwrite <= transfer_write;
+      xwdata <= ahb_hwdata;
+    end
+  end
+
+  // outputs
+  assign ahb_hreadyout = !hresetn || state == RESPOND || (state == IDLE && !fresh);
+  assign ahb_hresp = hresetn && response_error;
+  assign ahb_hrdata = read_data;
+  assign irq = irq_sync && !rst_q && hresetn;
+
+  // protocol checks
+  error_two_cycles: assert property (
+    @(posedge hclk) disable iff (!hresetn)
+    ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout
+  );
+
+  request_after_ack_low: assert property (
+    @(posedge hclk) disable iff (!hresetn || rst_q)
+    $rose(xreq) |-> $past(!ack_sync)
+  );
+
+endmodule
