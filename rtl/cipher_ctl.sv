@@ -207,7 +207,12 @@ module cipher_ctl #(
   // word z1 of a group goes to the most significant lane
   always_comb begin
     pack_next = pack;
-    pack_next[127-32*out_index[1:0] -: 32] = snow_ks_word;
+    case (out_index[1:0])
+      2'd0: pack_next[127:96] = snow_ks_word;
+      2'd1: pack_next[95:64] = snow_ks_word;
+      2'd2: pack_next[63:32] = snow_ks_word;
+      default: pack_next[31:0] = snow_ks_word;
+    endcase
   end
 
   always_ff @(posedge clk) begin
