@@ -1,0 +1,81 @@
+CHECKS_FLOW ?= $(or $(FLOW_BUILD),build)
+CHECKS_BUILD ?= $(CHECKS_FLOW)/checks
+CHECKS_KIT ?= $(FLOW_HOME)/platforms/asap7
+
+KIT_LEFS ?= $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(CHECKS_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(CHECKS_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(CHECKS_KIT)/lef/fakeram_256x64.lef \
+  $(CHECKS_KIT)/lef/fakeregfile_128x64.lef \
+  $(CHECKS_KIT)/lef/fakeregfile_64x64.lef
+KIT_LIBS ?= $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)) \
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*)) \
+  $(CHECKS_KIT)/lib/NLDM/fakeram_256x64.lib \
+  $(CHECKS_KIT)/lib/NLDM/fakeregfile_128x64.lib \
+  $(CHECKS_KIT)/lib/NLDM/fakeregfile_64x64.lib
+KIT_MODELS ?= $(CHECKS_KIT)/verilog/stdcell
+MACRO_MODELS ?= sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+
+# inputs
+RESET_X_SOURCES ?= rtl/l2dl_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/l2dl_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.v))
+RESET_X_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
+SLVT_NETLIST ?= $(CHECKS_FLOW)/synth/l2dl.v
+OUTLINE_DEF ?= $(CHECKS_FLOW)/floorplan/l2dl.def
+OUTLINE_STAGE ?= floorplan
+ROUTED_DEF ?= $(CHECKS_FLOW)/final/l2dl.def
+ROUTED_SPEF ?=
+SCAN_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
+GRADE_NETLIST ?= $(CHECKS_FLOW)/synth/l2dl.v
+GRADE_SDCS ?= constraints/l2dl_func.sdc constraints/l2dl_shift.sdc
+
+export KIT_LEFS KIT_LIBS KIT_MODELS
+
+# A crash leaves no verdict line, so the recipe adds one.
+define tcl_check
+$(LAYOUT_TCL) checks/$(1).tcl > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
+grep -v '^\[\(INFO\|WARNING\)' $(CHECKS_BUILD)/$(1).log; \
+case "$$(tail -1 $(CHECKS_BUILD)/$(1).log)" in \
+  "$(2) PASS"*) [ $$status -eq 0 ] ;; \
+  "$(2) FAIL"*) exit 1 ;; \
+  *) echo "$(2) FAIL: no verdict, exit status $$status"; exit 1 ;; \
+esac
+endef
+
+.PHONY: checks check-reset-x check-reset-x-netlist check-slvt check-outline check-clock-layers \
+  check-clock-tree check-scan-shift check-grade-sdc
+
+checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
+  check-scan-shift check-reset-x-netlist
+
+check-reset-x:
+	mkdir -p $(CHECKS_BUILD)/reset_x
+	printf '%s\n' $(RESET_X_SOURCES) > $(CHECKS_BUILD)/reset_x/rtl.f
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" checks/reset_x $(CHECKS_BUILD)/reset_x/rtl.f $(CHECKS_BUILD)/reset_x
+
+check-reset-x-netlist:
+	mkdir -p $(CHECKS_BUILD)/reset_x_netlist
+	python3 checks/cell_models.py $(KIT_MODELS) $(CHECKS_BUILD)/reset_x_netlist/cells.v
+	printf '%s\n' $(SIM_NETLIST_OPTIONS) $(CHECKS_BUILD)/reset_x_netlist/cells.v $(MACRO_MODELS) $(RESET_X_NETLIST) > $(CHECKS_BUILD)/reset_x_netlist/netlist.f
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" checks/reset_x $(CHECKS_BUILD)/reset_x_netlist/netlist.f $(CHECKS_BUILD)/reset_x_netlist
+
+check-slvt:
+	python3 checks/slvt_share.py $(SLVT_NETLIST)
+
+check-outline:
+	python3 checks/outline.py $(OUTLINE_DEF) --stage $(OUTLINE_STAGE) $(addprefix --lef ,$(KIT_LEFS))
+
+check-clock-layers:
+	mkdir -p $(CHECKS_BUILD)
+	export CLOCK_DEF=$(ROUTED_DEF); $(call tcl_check,clock_layers,CLOCK_LAYERS)
+
+check-clock-tree:
+	mkdir -p $(CHECKS_BUILD)
+	export CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(ROUTED_SPEF); $(call tcl_check,clock_tree,CLOCK_TREE)
+
+check-scan-shift:
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)" SCAN_WORK=$(CHECKS_BUILD)/scan_shift \
+	  checks/scan_shift $(SCAN_NETLIST) $(MACRO_MODELS)
+
+check-grade-sdc:
+	mkdir -p $(CHECKS_BUILD)
+	export GRADE_NETLIST=$(GRADE_NETLIST) GRADE_SDCS="$(GRADE_SDCS)"; $(call tcl_check,grade_sdc,GRADE_SDC)
