@@ -37,7 +37,7 @@ if {$purpose eq "units"} {
   set_keep_hierarchy {ingress tb_buffer hdr_walker desc_ram aes_ctr snow3g cipher_ctl xor_align desc_writer egress regs ahb_bridge}
   synthesize -period 1176
   report_cell_usage > $out_dir/units.txt
-  return
+  exit 0
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
