@@ -80,7 +80,25 @@ The read pass streams the half in beat order. ``hdr_walker`` holds a two-beat wi
 Throughput
 ~~~~~~~~~~
 
-The reference block is 8 KB with five AES-ciphered PDCP PDUs of 1,500 bytes. With two engines, AES delivers 32 bytes every 11 cycles, so the 7,500 ciphered bytes take about 2,580 cycles. Adding the 512 fill cycles, about 60 cycles of job start-up and about 100 cycles for the last records and responses gives about 3,250 cycles for a lone block. Blocks sent back to back also wait for the read pass of the block before them, which gives about 5,500 cycles. The limit is 12,000 / ``AES_ENGINES`` cycles (6,000 for two engines). The testbench's workload run measures it as ``FIGURE block_cycles``, the largest count from first input beat to last record write over the reference blocks sent back to back, with a memory that accepts a beat every cycle.
+The reference block is 8 KB with five AES-ciphered PDCP PDUs of 1,500 bytes. Each AES engine delivers 16 bytes every 11 cycles. With one engine the 7,500 ciphered bytes take about 5,160 cycles, and with two about 2,580. Adding the 512 fill cycles, job start-up and the last records and responses gives the time of a lone block. Blocks sent back to back also wait for the read pass of the block before them. The limit is 12,000 / ``AES_ENGINES`` cycles. The testbench's workload run measures it as ``FIGURE block_cycles``, the largest count from first input beat to last record write over the reference blocks sent back to back, with a memory that accepts a beat every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``AES_ENGINES``
+     - Cells at synthesis
+     - ``block_cycles``
+     - Limit
+   * - 1
+     - 48,894
+     - 9,315
+     - 12,000
+   * - 2
+     - 58,371
+     - 4,707
+     - 6,000
+
+Scan, the clock tree, hold buffers at the SRAM inputs and repair add several thousand instances to the synthesized count, so one engine comes nearest the planned 50,000 routed instances, and ``AES_ENGINES`` is 1.
 
 Clocks and resets
 -----------------
@@ -218,4 +236,38 @@ Port budgets count from the mean clock arrival at the registers. The stream inpu
 Area
 ~~~~
 
-The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 x 8.36 x 28.0). At the estimate of about 45,600 cells after synthesis with two AES engines, the die at 52% utilization is about 310 by 78 um, and the macro row takes about 176 um of the 310 um strip. The first synthesis replaces these figures, and ``AES_ENGINES`` is set within one to three to come nearest 50,000 routed instances. The pins fit the edges at a track pitch of 0.048 um: about 147 on the west edge, 206 on the east edge and 125 on the south edge.
+The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 x 8.36 x 28.0). The plan estimated about 45,600 cells after synthesis with two AES engines, a die of about 310 by 78 um at 52% utilization, and a macro row of about 176 um. The first synthesis of the full RTL gave these counts by unit (slow corner, registers kept, one AES engine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Unit
+     - Cells
+   * - ``hdr_walker``
+     - 12,714
+     - ``cipher_ctl``
+     - 3,798
+   * - ``aes_ctr``
+     - 8,344
+     - ``regs``
+     - 3,800
+   * - ``snow3g``
+     - 5,491
+     - ``egress``
+     - 3,185
+   * - ``tb_buffer``
+     - 4,926
+     - ``xor_align``
+     - 2,798
+   * - ``desc_writer``
+     - 2,366
+     - ``desc_ram``
+     - 1,740
+   * - ``ingress``
+     - 399
+     - ``ahb_bridge``
+     - 337
+
+``hdr_walker`` is about twice the estimate, mostly because its window holds three beats so that a beat can leave in the same cycle as a walk step, and because its header pipeline keeps six records in flight. The pins fit the edges at a track pitch of 0.048 um: about 147 on the west edge, 206 on the east edge and 125 on the south edge.
