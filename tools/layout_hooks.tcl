@@ -1,0 +1,32 @@
+# laypnr's own commands and options behind the layout stages' hooks
+
+# estimates foretell the extraction by the kit's rules
+proc foretell_extraction {rules} {
+  set_extraction_rules_file $rules
+}
+
+# the tree builder takes the skew and slew aims itself, and no inverters keep
+# the macro buffers' sense
+proc build_clock_tree {skew slew sinks span} {
+  clock_tree_synthesis -max_skew $skew -max_slew $slew -no_inverters \
+    -sink_clustering_size $sinks -sink_clustering_max_diameter $span
+}
+
+proc balance_clock_tree {skew slew} {
+  repair_clock_tree -max_slew $slew -max_skew $skew
+}
+
+# layers per net, which both routers keep to
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers [join $layers -] [get_nets $nets]
+}
+
+proc check_routes {} {
+  check_wiring
+}
+
+# repair on extracted wires, with each round routed and extracted again
+proc repair_extracted {setup_margin hold_margin slew_margin top_layer} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin] -route_args [list -top_routing_layer $top_layer]
+}
