@@ -104,6 +104,11 @@ foreach {x group} $placements {
     set y [expr {floor(($top - double([$master getHeight]) / $dbu) / 0.048) * 0.048}]
     set x [expr {round($x / 0.432) * 0.432}]
     set orientation [expr {[llength $group] == 2 && $inst eq [lindex $group 0] ? "MY" : "R0"}]
+    # The descriptor macros' supply rails start 24 nm from their pins, and the
+    # router could not reach those pins on an R0 macro, so all three face east.
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      set orientation MY
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     set x [expr {$x + double([$master getWidth]) / $dbu}]
     if {$orientation eq "MY"} {

@@ -9,8 +9,30 @@ KIT_SCRIPTS := flow/kit.tcl
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/l2dl.v
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/l2dl.def
 PLACE_DEF := $(FLOW_BUILD)/place/l2dl.def
+CTS_DEF := $(FLOW_BUILD)/cts/l2dl.def
+ROUTE_DEF := $(FLOW_BUILD)/route/l2dl.def
+ECO_DEF := $(FLOW_BUILD)/eco/l2dl.def
+FINAL_DEF := $(FLOW_BUILD)/final/l2dl.def
+FINAL_GDS := $(FLOW_BUILD)/final/l2dl.gds
+VIEWS := $(FLOW_BUILD)/views/l2dl_SS.lib
+LAYOUT_SCRIPTS := $(KIT_SCRIPTS) flow/settings.tcl flow/scenes.tcl
 
-.PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow
+# own checks that the sign-off target runs after the sign-off command
+OWN_CHECKS ?=
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# its stamp is rewritten only when their checksums differ.
+define stamp
+$(FLOW_BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+.PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
+  cts route eco finish views gds pictures clock-layers signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -20,15 +42,18 @@ units: $(SYNTH_NETLIST)
 	grep -E '^=== |cells$$' $(FLOW_BUILD)/units/units.txt
 place: $(PLACE_DEF)
 
-$(SYNTH_NETLIST): $(RTL) $(CONSTRAINTS) tools/synth.tcl
+$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl))
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/synth
 	$(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/l2dl_func.sdc $(FLOW_THREADS) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 
-$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(KIT_SCRIPTS) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(KIT_SCRIPTS) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/floorplan
 	$(LAYOUT) -log $(FLOW_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
-$(PLACE_DEF): $(FLOORPLAN_DEF) $(KIT_SCRIPTS) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl))
+$(PLACE_DEF): $(FLOW_BUILD)/place/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/place
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/place/place.log flow/place.tcl
@@ -36,8 +61,9 @@ $(PLACE_DEF): $(FLOORPLAN_DEF) $(KIT_SCRIPTS) flow/settings.tcl flow/place.tcl f
 	  echo "constraints name objects that the layout lacks"; rm -f $@; exit 1; fi
 
 picture: $(FLOW_BUILD)/place/l2dl.png
-$(FLOW_BUILD)/place/l2dl.png: $(PLACE_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+pictures: $(foreach stage,place cts route final,$(FLOW_BUILD)/$(stage)/l2dl.png)
+$(FLOW_BUILD)/%/l2dl.png: $(FLOW_BUILD)/%/l2dl.def flow/picture.tcl
+	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
 
 check-floorplan: $(PLACE_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl
@@ -47,5 +73,54 @@ early: $(PLACE_DEF)
 
 ci-flow: place check-floorplan early
 
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+eco: $(ECO_DEF)
+finish: $(FINAL_DEF)
+views: $(VIEWS)
+gds: $(FINAL_GDS)
+
+$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl))
+$(CTS_DEF): $(FLOW_BUILD)/cts/inputs.sha256
+	rm -f $@
+	$(LAYOUT) -log $(FLOW_BUILD)/cts/cts.log flow/cts.tcl > /dev/null
+
+$(eval $(call stamp,route,$(CTS_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl))
+$(ROUTE_DEF): $(FLOW_BUILD)/route/inputs.sha256
+	rm -f $@
+	$(LAYOUT) -log $(FLOW_BUILD)/route/route.log flow/route.tcl > /dev/null
+
+$(eval $(call stamp,eco,$(ROUTE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/eco.tcl))
+$(ECO_DEF): $(FLOW_BUILD)/eco/inputs.sha256
+	rm -f $@
+	$(LAYOUT) -log $(FLOW_BUILD)/eco/eco.log flow/eco.tcl > /dev/null
+
+$(eval $(call stamp,final,$(ECO_DEF) $(KIT_SCRIPTS) flow/settings.tcl flow/finish.tcl))
+$(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256
+	rm -f $@
+	$(LAYOUT) -log $(FLOW_BUILD)/final/finish.log flow/finish.tcl > /dev/null
+
+$(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py))
+$(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd top_name=l2dl -rd out_file=$@ -r flow/gds.py > $(FLOW_BUILD)/gds/gds.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/gds/gds.log; exit 1; }
+
+# hand-off views, from constraints without the input drivers
+$(eval $(call stamp,views,$(FINAL_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) flow/views.tcl))
+$(VIEWS): $(FLOW_BUILD)/views/inputs.sha256
+	cp constraints/l2dl_func.sdc constraints/l2dl_shift.sdc constraints/grade.tcl $(FLOW_BUILD)/views/
+	grep -v set_driving_cell constraints/l2dl_func.sdc > $(FLOW_BUILD)/views/l2dl_func_model.sdc
+	$(LAYOUT) -log $(FLOW_BUILD)/views/views.log flow/views.tcl > /dev/null
+
+# every clock net above the leaves on the grade's layers, the leaves below
+clock-layers: $(FINAL_DEF)
+	python3 flow/clock_layers.py $(FINAL_DEF) > $(FLOW_BUILD)/final/clock_layers.txt; status=$$?; \
+	  cat $(FLOW_BUILD)/final/clock_layers.txt; exit $$status
+
+signoff: $(FINAL_GDS) $(VIEWS)
+	signoff run signoff/l2dl.toml --out $(FLOW_BUILD)/signoff/full
+	$(MAKE) clock-layers $(OWN_CHECKS)
+
 clean-flow:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/cts \
+	  $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/gds $(FLOW_BUILD)/views

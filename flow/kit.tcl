@@ -4,6 +4,7 @@ set build $::env(FLOW_BUILD)
 set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
 set_thread_count $::env(FLOW_THREADS)
+source $::env(LAYOUT_HOOKS)
 
 # views
 read_lef $kit/lef/asap7_tech_1x_201209.lef

@@ -13,3 +13,20 @@ set chain_count 16
 # routing
 set signal_layers {M2 M7}
 set pin_layers {M4 M5 M6 M7}
+set leaf_layers {M2 M5}
+
+# clock tree
+set clock_slew 45
+set clock_skew 40
+set leaf_sinks 30
+set leaf_span 20
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+
+# repair
+set setup_margin 20
+set hold_margin 8
+set slew_margin 10
+
+# sign-off margins
+set eco_setup_margin 10
+set eco_hold_margin 8

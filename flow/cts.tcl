@@ -1,0 +1,133 @@
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/scenes.tcl
+
+read_db $build/place/l2dl.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+load_modes {func shift}
+source $kit/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+foretell_extraction $kit/rcx_patterns.rules
+
+# tree above the leaves on the grade's layers
+set_routing_layers -signal [join $signal_layers -] -clock [join $grade_clock_layers -]
+
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers, so their clock pins leave the net until the register
+# tree stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "CLOCK" || [$pin getNet] eq "NULL"} continue
+    lappend macro_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+build_clock_tree $clock_skew $clock_slew $leaf_sinks $leaf_span
+
+# the net that a tree buffer's branch hangs from, above every tree buffer
+proc branch_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# leaf buffers by branch: tree buffers that drive register clock pins
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      dict lappend leaves [[branch_source $net] getName] [$driver getInst]
+      break
+    }
+  }
+}
+
+# Each macro gets a leaf buffer of its own beside its clock pins, a sibling of
+# the nearest register leaf, so it is clocked with the registers around it.
+set pins_by_macro {}
+foreach {pin source} $macro_clocks {
+  dict lappend pins_by_macro [[$pin getInst] getName] $pin $source
+}
+dict for {macro entries} $pins_by_macro {
+  set pins [lmap {pin source} $entries { set pin }]
+  set source [lindex $entries 1]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins])}]
+    set y [expr {$y + $pin_y / double([llength $pins])}]
+  }
+  set nearest ""
+  foreach buffer [dict get $leaves [$source getName]] {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $buffer
+      set best $distance
+    }
+  }
+  set name clock_macro_[regsub -all {[^A-Za-z0-9]+} [string map {.u_macro ""} $macro] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins { $pin connect $net }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock: $macro beside its pins, sibling of [$nearest getName]"
+}
+
+# Hold repair would shrink these buffers to delay the macros' clocks, past the
+# slew limit, so they keep their size and hold is mended on the data side.
+set_dont_touch [get_cells clock_macro_*]
+global_connect
+detailed_placement
+
+# port budgets from the tree
+set ::clock_tree_built 1
+load_modes {func shift}
+estimate_parasitics -placement
+
+balance_clock_tree $clock_skew $clock_slew
+estimate_parasitics -placement
+
+# The lockup latch sits at the scan pins, far from the chain's next flop, and
+# the scan enable tree's nets miss the slew limit once extracted, so both are
+# freed for repair. Nets under case analysis, as scan_en is in both modes, are
+# repaired only with -case_ports.
+unset_dont_touch [get_nets {scan_lockup_q scan_enable_*}]
+unset_dont_touch [get_cells scan_enable_buffer_*]
+repair_design -case_ports -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+file mkdir $build/cts
+write_db $build/cts/l2dl.odb
+write_def $build/cts/l2dl.def
+write_verilog $build/cts/l2dl.v
+
+estimate_parasitics -placement
+report_cts -out_file $build/cts/tree.txt
+report_clock_skew -digits 1 > $build/cts/skew.txt
+report_clock_latency -digits 1 >> $build/cts/skew.txt
+report_scenes $build/cts/slack.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $build/cts/timing.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/cts/hold.txt
+report_check_types -max_slew -max_capacitance -violators > $build/cts/limits.txt
+report_design_area

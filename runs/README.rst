@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run is named by its number and the last stage it reached. Slacks are
+the worst over both modes and the three corners, in ps, on estimated wires
+up to the tree and on extracted wires from routing on. Overflow counts the
+global router's gcell edges short of tracks, and DRC the detailed router's
+markers. Area is the standard-cell area that the layout step reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01-place
+     - place
+     - 27.3 (func SS)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 16603
+     - r01-place.rst
+   * - r02-cts
+     - cts
+     - 60.3
+     - 0
+     - 14.6
+     - not routed
+     - not routed
+     - 18007
+     - r02-cts.rst
+   * - r03-route
+     - global route, stopped
+     - 66.3
+     - 0
+     - 14.7
+     - 344 edges (22% of the die over capacity)
+     - not routed
+     - 18260
+     - r03-route.rst
+   * - r04-route
+     - detailed route
+     - 109.8
+     - 0
+     - 7.0
+     - 0
+     - 769
+     - 16248
+     - r04-route.rst
+   * - r05-final
+     - GDS, full sign-off
+     - 107.4 (func SS)
+     - 0
+     - 9.0 (shift FF)
+     - 0
+     - 0
+     - 16410
+     - r05-final.rst
