@@ -1,5 +1,5 @@
 EQUIV_THREADS ?= 4
-EQUIV_BUDGET ?= 1800
+EQUIV_BUDGET ?= 600
 EQUIV_NAME ?= l2dl
 EQUIV_SOURCE ?= $(FLOW_BUILD)/place/l2dl.v
 EQUIV_DIR := $(FLOW_BUILD)/equiv
@@ -16,16 +16,19 @@ EQUIV_LIB_LIST := $(subst $(empty) $(empty),$(comma) ,$(patsubst %,'%',$(EQUIV_L
 
 .PHONY: equiv
 
-# reference without the scan outputs
+$(FLOW_BUILD)/place/l2dl.v: $(PLACE_DEF) ;
+
+# Reference without the scan outputs. The hints pair its registers by name,
+# so it names them as read_rtl does in synth.tcl (-arrays words, the default).
 $(EQUIV_REF): $(RTL) tools/equiv.mk
 	mkdir -p $(EQUIV_DIR)
-	TMPDIR=/tmp gatesyn ref --top l2dl $(addprefix --lib ,$(EQUIV_LIBS)) \
+	TMPDIR=/tmp gatesyn ref --top l2dl --names verilog $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)) --findings $(EQUIV_DIR)/ref.findings \
 	  -o $@ $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 # The prover refuses paths through a link and inputs in its own folder, so
 # it runs in the real build folder and reads everything one folder down.
-equiv: $(PLACE_DEF) $(EQUIV_REF) tools/equiv.yaml tools/equiv_ports.py
+equiv: $(EQUIV_SOURCE) $(EQUIV_REF) tools/equiv.yaml tools/equiv_ports.py
 	rm -f $(EQUIV_DIR)/$(EQUIV_NAME).json $(EQUIV_DIR)/$(EQUIV_NAME).vcd
 	python3 tools/equiv_ports.py $(EQUIV_SOURCE) $(EQUIV_DIR)/$(EQUIV_NAME).v l2dl $(EQUIV_SCAN_PORTS)
 	sed -e 's|@NAME@|$(EQUIV_NAME)|g' -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" \
