@@ -107,11 +107,12 @@ estimate_parasitics -placement
 
 # The lockup latch sits at the scan pins, far from the chain's next flop, and
 # the scan enable tree's nets miss the slew limit once extracted, so both are
-# freed for repair. Nets under case analysis, as scan_en is in both modes, are
-# repaired only with -case_ports.
+# freed for repair.
 unset_dont_touch [get_nets {scan_lockup_q scan_enable_*}]
 unset_dont_touch [get_cells scan_enable_buffer_*]
+free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
+load_modes {func shift}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,7 +18,9 @@ report_scenes $build/eco/before.txt
 report_check_types -max_slew -max_capacitance -violators > $build/eco/limits_before.txt
 
 # sizing and buffers on the extracted wires, each round rerouted and extracted again
+free_scan_enable {func shift}
 repair_extracted $eco_setup_margin $eco_hold_margin $slew_margin [lindex $signal_layers 1]
+load_modes {func shift}
 check_placement -verbose
 check_routes
 

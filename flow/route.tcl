@@ -41,7 +41,9 @@ global_route -congestion_report_file $build/route/congestion.rpt
 estimate_parasitics -global_routing
 report_scenes $build/route/global.txt
 
-repair_design -slew_margin $slew_margin
+free_scan_enable {func shift}
+repair_design -case_ports -slew_margin $slew_margin
+load_modes {func shift}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

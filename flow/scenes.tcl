@@ -34,6 +34,16 @@ proc load_modes {modes} {
   }
 }
 
+# Case analysis holds scan_en in both modes, so the timer gives its nets no
+# slew and repair leaves them, though sign-off holds them to the limit. Repair
+# runs with it lifted, and load_modes sets it again.
+proc free_scan_enable {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # worst and total slack of every scene, into a file and the log
 proc report_scenes {file} {
   set lines {}

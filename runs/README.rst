@@ -64,3 +64,21 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16410
      - r05-final.rst
+   * - r06-signoff
+     - GDS, full sign-off
+     - 106.3 (func SS)
+     - 0
+     - 10.8 (shift FF)
+     - 0
+     - 0
+     - 16446
+     - r06-signoff.rst
+   * - r07-final
+     - GDS, timing and limits sign-off
+     - 106.3 (func SS)
+     - 0
+     - 8.6 (FF)
+     - 0
+     - 0
+     - 16420
+     - r07-final.rst

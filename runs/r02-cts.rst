@@ -27,22 +27,28 @@ Leaves are now held to 30 sinks within 20 um.
 
    * - Figure (SS, estimated wires)
      - Nearest leaf net
-     - Own buffer, 30 sinks a leaf
+     - Own buffer, sized by repair
+     - Own BUFx12f, 30 sinks a leaf
    * - Register latency (ps)
      - 233 to 257
      - 201 to 233
+     - 214 to 246
    * - Worst macro clock slew (ps)
      - 222
+     - 310
      - 62.5
    * - Worst register clock slew (ps)
      - 76.8
+     - 54.2
      - 54.6
-   * - Clock slew violations
-     - 23 nets
-     - 9 pins, the worst 62.5 ps
-   * - Setup / hold slack, func SS (ps)
-     - 60.3 / 35.8
-     - 76.2 / 38.1
+   * - Setup / hold slack, worst scene (ps)
+     - 58.5 / 14.7
+     - 76.2 / 14.6
+     - 66.3 / 14.7
+
+The third column is on the netlist of r03, the first two on that of r01.
+The 50 fF of a descriptor or staging macro's two clock pins still took a
+BUFx12f to 63 ps, so the macro buffers are now BUFx16f.
 
 The lockup latch's net was held from repair by the placement step and had
 169 ps of slew over a 56 um wire to the next chain flop. It is now freed

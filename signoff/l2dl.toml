@@ -78,6 +78,16 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the hclk head of chain 0 and its core flops"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awprot"]
+reason = "egress writes whole 16-byte beats in incrementing bursts of at most 16 beats as normal non-cacheable bufferable, unprivileged secure data, so these address, length and attribute bits are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "m_axi_bresp[0]"]
+reason = "the registers are whole 32-bit words, htrans[1] alone tells a transfer from IDLE and BUSY, and bresp[1] alone tells an error from OKAY and EXOKAY"
+
 # functional ports while the chains shift, held to their functional budgets
 [[timing.port]]
 name = "s_axis_*"
