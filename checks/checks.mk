@@ -22,6 +22,7 @@ RESET_X_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
 SLVT_NETLIST ?= $(CHECKS_FLOW)/synth/l2dl.v
 OUTLINE_DEF ?= $(CHECKS_FLOW)/floorplan/l2dl.def
 OUTLINE_STAGE ?= floorplan
+OUTLINE_NETLIST ?= $(CHECKS_FLOW)/synth/l2dl.v
 ROUTED_DEF ?= $(CHECKS_FLOW)/final/l2dl.def
 ROUTED_SPEF ?=
 SCAN_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
@@ -62,11 +63,10 @@ check-slvt:
 	python3 checks/slvt_share.py $(SLVT_NETLIST)
 
 check-outline:
-	python3 checks/outline.py $(OUTLINE_DEF) --stage $(OUTLINE_STAGE) $(addprefix --lef ,$(KIT_LEFS))
+	python3 checks/outline.py $(OUTLINE_DEF) --stage $(OUTLINE_STAGE) --netlist $(OUTLINE_NETLIST) $(addprefix --lef ,$(KIT_LEFS))
 
 check-clock-layers:
-	mkdir -p $(CHECKS_BUILD)
-	export CLOCK_DEF=$(ROUTED_DEF); $(call tcl_check,clock_layers,CLOCK_LAYERS)
+	python3 checks/clock_layers.py $(ROUTED_DEF)
 
 check-clock-tree:
 	mkdir -p $(CHECKS_BUILD)

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--aspect-tolerance", type=float, default=2.0, help="percent")
     parser.add_argument("--utilization", type=float, default=52.0, help="percent, at the floorplan")
     parser.add_argument("--utilization-tolerance", type=float, default=2.0, help="points")
+    parser.add_argument("--netlist", help="synthesized netlist, whose cells give the starting utilization")
     args = parser.parse_args()
 
     try:
@@ -159,7 +160,25 @@ def main():
         failures.append(f"aspect {aspect:.3f} off {args.aspect:g} by more than {args.aspect_tolerance:g}%")
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    print(f"  utilization {utilization:8.2f}%")
+    print(f"  utilization {utilization:8.2f}% (placed components)")
+
+    # the floorplan is sized from the synthesized cells, before taps and scan flops
+    if args.netlist:
+        try:
+            with open_text(args.netlist) as handle:
+                instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", handle.read(), re.M)
+        except OSError as error:
+            print(f"OUTLINE FAIL: {error}")
+            return 1
+        netlist_cells = [master for master in instances if master in sizes and not MACRO.match(master)]
+        netlist_macros = [master for master in instances if MACRO.match(master)]
+        if not netlist_cells or any(master not in sizes for master in netlist_macros):
+            print(f"OUTLINE FAIL: no cells with a LEF size in {args.netlist}")
+            return 1
+        netlist_area = sum(sizes[master][0] * sizes[master][1] for master in netlist_cells + netlist_macros)
+        print(f"  netlist    {len(netlist_cells):9d}  cells and {len(netlist_macros)} macros, {netlist_area:.1f} um2")
+        utilization = 100.0 * netlist_area / core_area
+        print(f"  utilization {utilization:8.2f}% (synthesized netlist)")
     if args.stage == "floorplan":
         if abs(utilization - args.utilization) > args.utilization_tolerance:
             failures.append(f"utilization {utilization:.2f}% not within {args.utilization_tolerance:g} points of {args.utilization:g}%")

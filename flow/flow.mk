@@ -18,7 +18,6 @@ VIEWS := $(FLOW_BUILD)/views/l2dl_SS.lib
 LAYOUT_SCRIPTS := $(KIT_SCRIPTS) flow/settings.tcl flow/scenes.tcl
 
 # own checks that the sign-off target runs after the sign-off command
-OWN_CHECKS ?=
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # its stamp is rewritten only when their checksums differ.
@@ -32,7 +31,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views gds pictures clock-layers signoff FORCE
+  cts route eco finish views gds pictures signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -112,14 +111,12 @@ $(VIEWS): $(FLOW_BUILD)/views/inputs.sha256
 	grep -v set_driving_cell constraints/l2dl_func.sdc > $(FLOW_BUILD)/views/l2dl_func_model.sdc
 	$(LAYOUT) -log $(FLOW_BUILD)/views/views.log flow/views.tcl > /dev/null
 
-# every clock net above the leaves on the grade's layers, the leaves below
-clock-layers: $(FINAL_DEF)
-	python3 flow/clock_layers.py $(FINAL_DEF) > $(FLOW_BUILD)/final/clock_layers.txt; status=$$?; \
-	  cat $(FLOW_BUILD)/final/clock_layers.txt; exit $$status
-
+# the command's verdict and the own checks, all run whatever fails first
 signoff: $(FINAL_GDS) $(VIEWS)
-	signoff run signoff/l2dl.toml --out $(FLOW_BUILD)/signoff/full
-	$(MAKE) clock-layers $(OWN_CHECKS)
+	status=0; \
+	signoff run signoff/l2dl.toml --out $(FLOW_BUILD)/signoff/full || status=1; \
+	$(MAKE) -k checks ROUTED_SPEF=$(FLOW_BUILD)/final/l2dl.spef || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/cts \
