@@ -179,6 +179,8 @@ The die is 4:1, sized from synthesized cell and macro area at 52% utilization. T
      - 2 ``fakeregfile_64x64`` (one pair)
      - ``desc_writer``, ``egress``, AXI pins on the east edge
 
+The three descriptor macros are the exception: all three are mirrored and face east, because their supply rails start 24 nm from their signal pins and the router could not reach those pins on an unmirrored one (run r04).
+
 The long paths are cut in the RTL. The write bus has a register at the west end and one at each pair, and the read bus one in each channel and one where it leaves the buffer region. The keystream and the processed beats each cross one register stage. Stream inputs and AXI outputs are registered within about 20 um of their pins. The north edge has no pins. AHB-Lite, ``irq``, both clocks and both resets sit at the middle of the south edge, the clock ports on M7, and the scan ports on the south edge either side of that group.
 
 Power grid and clock tree

@@ -113,7 +113,8 @@ def main():
     # macros: one row along the north edge in data-flow order, pairs facing their channel
     order = [f'g_pair[{pair}].u_half{half}' for pair in range(4) for half in range(2)] + \
         ['u_mac.', 'u_rlc.', 'u_pdcp.', 'u_stage_low.', 'u_stage_high.']
-    facing = ['FN', 'N'] * 4 + ['FN', 'N', 'N', 'FN', 'N']
+    # the descriptor macros all face east, see the floorplan script
+    facing = ['FN', 'N'] * 4 + ['FN', 'FN', 'FN', 'FN', 'N']
     macros = sorted((location[0], name) for name, (master, location) in placed.cells.items() if master.startswith('fake'))
     if len(macros) != len(order):
         faults.append(f'{len(macros)} macros, not {len(order)}')
