@@ -166,7 +166,7 @@ class Block:
 
 
 class Case:
-    def __init__(self, name, seed, contexts, rings=DEFAULT_RINGS, consume="publish", reference=0):
+    def __init__(self, name, seed, contexts, rings=DEFAULT_RINGS, consume="publish", reference=0, read_indexes=None):
         self.name = name
         self.rng = random.Random(seed)
         self.contexts = list(contexts) + [model.Context()] * (model.BEARERS - len(contexts))
@@ -174,6 +174,7 @@ class Case:
         self.rings = rings
         self.consume = consume
         self.reference = reference
+        self.read_indexes = read_indexes
         self.blocks = []
         self.sequence = {}
 
@@ -196,6 +197,8 @@ class Case:
         writes = []
         for ring, (base, size) in enumerate(self.rings):
             writes += [(model.ring_base(ring), base), (model.ring_size(ring), size)]
+            if self.read_indexes:
+                writes.append((model.ring_read_index(ring), self.read_indexes[ring]))
         for number, context in enumerate(self.contexts):
             if context.cfg():
                 writes += [(model.bearer_cfg(number), context.cfg()), (model.bearer_rx_deliv(number), context.rx_deliv)]
@@ -250,7 +253,7 @@ class Case:
         path = os.path.join(directory, self.name)
         os.makedirs(path, exist_ok=True)
 
-        meta = [len(beats), len(setup), len(self.blocks), len(checks), self.reference]
+        meta = [len(beats), len(setup), len(self.blocks), len(checks), self.reference, int(self.consume == "ring_full")]
         write_hex(path, "meta", (f"{value:08x}" for value in meta))
         write_hex(path, "stream", (f"{last << 144 | keep << 128 | int.from_bytes(data, 'little'):037x}"
                                    for data, keep, last in beats))
@@ -529,6 +532,95 @@ def ringfull():
     return case
 
 
+def ringwait():
+    contexts = [
+        bearer(7, True, True, True, nea.NEA1, 0, identity=3, direction=1, rx_deliv=0x0000_1234),
+        bearer(8, False, True, False, nea.NEA2, 1, identity=4, direction=1, rx_deliv=0x0000_0100),
+        bearer(9, True, False, False, 3, 0, identity=5, rx_deliv=0x0000_0020),
+    ]
+    # SIZE 15 is taken as 8, so READ_INDEX 0xFF00 leaves the payload ring full until the first wait is served
+    rings = ((0x04000, 15), (0x20000, 3), (0x30000, 2), (0x38000, 2))
+    case = Case("ringwait", 7, contexts, rings=rings, consume="ring_full", read_indexes=(0xFF00, 0, 0, 0))
+
+    block = case.block()
+    block.pdu(0, 200, delta=0)
+    block.pdu(1, 100, delta=0)
+    block.pdu(1, 60, delta=1)
+    block.ce(61)
+    block.pad(600)
+
+    block = case.block()
+    block.pdu(2, 40, delta=0)
+    block.pdu(0, 30, delta=1)
+    block.ce(56)
+    block.sdu(20, 10)
+    block.pad(300)
+
+    block = case.block()
+    block.pdu(1, 50, delta=2)
+    block.pdu(2, 20, delta=1)
+    block.segment(0, 1, 30)
+    block.ce(62)
+    block.pad(400)
+
+    block = case.block()
+    block.ce(58)
+    block.pdu(0, 500, delta=2)
+    block.pdu(1, 300, delta=3)
+    block.pdu(1, 20, delta=4)
+    block.ce(47)
+    block.pad(1200)
+
+    block = case.block()
+    block.sdu(20, 5)
+    block.sdu(21, 6)
+    for index in range(3):
+        block.pdu(2, 10 + index, delta=2 + index)
+    block.ce(60)
+    block.pad(200)
+
+    block = case.block()
+    block.pdu(0, 1000, delta=3)
+    block.pdu(1, 1000, delta=5)
+    block.pdu(1, 1000, delta=6)
+    block.pdu(0, 100, delta=4)
+    block.pad(4000)
+
+    block = case.block()
+    block.ce(57)
+    block.pdu(2, 8, delta=5)
+    block.pad(64)
+    return case
+
+
+def tiny():
+    contexts = [
+        bearer(5, False, False, False, nea.NEA2, 0, identity=6, direction=1, rx_deliv=0x0000_0040),
+        bearer(6, True, False, False, nea.NEA1, 1, identity=7, direction=1, rx_deliv=0x0000_0300),
+    ]
+    case = Case("tiny", 8, contexts)
+    rng = case.rng
+    # blocks of one to three beats, mostly ending on a subPDU with one-byte CEs in the last beat
+    for length in (1, 2, 7, 15, 16, 17, 18, 19, 20, 31, 32, 33, 34, 40, 47, 48, 49, 16, 3, 24):
+        block = case.block()
+        while True:
+            room = length - len(block)
+            choice = rng.random()
+            if room >= 8 and choice < 0.3:
+                block.pdu(rng.randrange(2), rng.randrange(1, room - 6), delta=rng.randrange(-4, 4))
+            elif room >= 3 and choice < 0.6:
+                block.sdu(rng.choice([20, 21, 30]), rng.randrange(1, min(room - 1, 12)))
+            elif room >= 7 and choice < 0.8:
+                block.ce(rng.choice(sorted(model.FIXED_CE_SIZE)))
+            else:
+                break
+        if rng.random() < 0.25:
+            block.pad(length)
+        while len(block) < length:
+            block.ce(rng.choice([59, 60]))
+    return case
+
+
 def mix(name, seed):
     rng = random.Random(seed)
     contexts = []
@@ -558,6 +650,8 @@ CASES = {
     "control": control,
     "errors": errors,
     "ringfull": ringfull,
+    "ringwait": ringwait,
+    "tiny": tiny,
     "mix1": lambda: mix("mix1", 101),
     "mix2": lambda: mix("mix2", 202),
 }

@@ -272,6 +272,10 @@ module axi_memory #(
     end
   end
 
+  function automatic void clear();
+    for (int i = 0; i < LINES; i++) mem[i] = '0;
+  endfunction
+
   function automatic int pending();
     return requests.size() + beats.size() + responses.size() + (burst_active ? 1 : 0);
   endfunction

@@ -102,8 +102,10 @@ module l2dl_tb;
   int           check_count;
   int           reference_blocks;
 
-  logic [31:0]  payload_base;
-  logic [31:0]  payload_bytes;
+  logic [31:0]  record_base [1:3];
+  logic [31:0]  record_bytes [1:3];
+  bit           ring_full_mode;
+  logic         scan_mode;
 
   // throughput bookkeeping
   int           stream_block;
@@ -151,7 +153,7 @@ module l2dl_tb;
     .ahb_hresp     (ahb_hresp),
     .irq           (irq),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
@@ -312,10 +314,16 @@ module l2dl_tb;
     end
   end
 
+  function automatic bit in_record_ring(logic [31:0] addr);
+    for (int r = 1; r < 4; r++)
+      if (addr >= record_base[r] && addr - record_base[r] < record_bytes[r]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // write shapes and last record write of each block
   always @(posedge core_clk) begin
     if (checking && core_rst_n && mem_applied) begin
-      if (mem_applied_addr >= payload_base && mem_applied_addr - payload_base < payload_bytes) begin
+      if (!in_record_ring(mem_applied_addr)) begin
         if (!(mem_applied_strb inside {16'h0001, 16'h0003, 16'h0007, 16'h000F, 16'h001F, 16'h003F, 16'h007F, 16'h00FF,
                                        16'h01FF, 16'h03FF, 16'h07FF, 16'h0FFF, 16'h1FFF, 16'h3FFF, 16'h7FFF, 16'hFFFF}))
           fail($sformatf("payload write at 0x%05x with strobes 0x%04x", mem_applied_addr, mem_applied_strb));
@@ -398,11 +406,14 @@ module l2dl_tb;
     $readmemh({folder, "mem.hex"}, expected);
     u_source.load({folder, "stream.hex"}, beats);
 
-    payload_base = '0;
-    payload_bytes = 32'd8192;
-    for (int i = 0; i < setup_count; i++) begin
-      if (setup[i][63:32] == 32'(RING)) payload_base = {setup[i][31:12], 12'h000};
-      if (setup[i][63:32] == 32'(RING + 4)) payload_bytes = 32'd8192 << (setup[i][3:0] > 8 ? 8 : setup[i][3:0]);
+    ring_full_mode = meta[5][0];
+    for (int r = 1; r < 4; r++) begin
+      record_base[r] = '0;
+      record_bytes[r] = '0;
+      for (int i = 0; i < setup_count; i++) begin
+        if (setup[i][63:32] == 32'(RING + 16 * r)) record_base[r] = {setup[i][31:4], 4'h0};
+        if (setup[i][63:32] == 32'(RING + 16 * r + 4)) record_bytes[r] = 32'd16 << (setup[i][3:0] > 12 ? 12 : setup[i][3:0]);
+      end
     end
     $display("case %s: %0d beats, %0d blocks, %0d setup writes, %0d checks, %0d reference blocks",
              case_name, beats, blocks, setup_count, check_count, reference_blocks);
@@ -422,6 +433,82 @@ module l2dl_tb;
     reg_write(CTRL, 32'h1);
     expect_reg(IRQ_ENABLE, 32'h1 << BLOCK_DONE, 32'hFFFF_FFFF, "IRQ_ENABLE read back");
     expect_reg(CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL read back");
+  endtask
+
+  // ring and bearer registers
+  function automatic logic [31:0] register_mask(int addr);
+    if (addr >= BEARER) return (addr & 'hF) == 0 ? 32'h003F_7F7F : 32'hFFFF_FFFF;
+    case (addr & 'hF)
+      'h4: return 32'h0000_000F;
+      'hC: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_value(int addr, bit second);
+    logic [31:0] value;
+    value = (32'(addr) * 32'h9E37_79B1) ^ (second ? 32'hC3A5_5A3C : 32'h1D2B_4E87);
+    if ((addr & 'hF) == 'h4 && addr < BEARER) value = 32'(((addr - RING) >> 4) + (second ? 9 : 1));
+    return value & register_mask(addr);
+  endfunction
+
+  task automatic fill_registers(input bit second);
+    for (int i = 0; i < 4; i++) begin
+      int r;
+      r = second ? 3 - i : i;
+      if (second) begin
+        reg_write(RING + 16 * r + 12, register_value(RING + 16 * r + 12, second));
+        reg_write(RING + 16 * r + 8, 32'hFFFF_FFFF);
+        reg_write(RING + 16 * r + 4, register_value(RING + 16 * r + 4, second));
+        reg_write(RING + 16 * r, register_value(RING + 16 * r, second));
+      end else begin
+        reg_write(RING + 16 * r, register_value(RING + 16 * r, second));
+        reg_write(RING + 16 * r + 4, register_value(RING + 16 * r + 4, second));
+        reg_write(RING + 16 * r + 12, register_value(RING + 16 * r + 12, second));
+        reg_write(RING + 16 * r + 8, 32'hFFFF_FFFF);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      int b;
+      b = second ? 7 - i : i;
+      if (second) begin
+        reg_write(BEARER + 16 * b + 12, 32'h6C5A_3B19);
+        reg_write(BEARER + 16 * b + 4, register_value(BEARER + 16 * b + 4, second));
+        reg_write(BEARER + 16 * b + 8, 32'h93A5_C4E6);
+        reg_write(BEARER + 16 * b, register_value(BEARER + 16 * b, second));
+      end else begin
+        reg_write(BEARER + 16 * b, register_value(BEARER + 16 * b, second));
+        reg_write(BEARER + 16 * b + 4, register_value(BEARER + 16 * b + 4, second));
+        reg_write(BEARER + 16 * b + 8, 32'h93A5_C4E6);
+        reg_write(BEARER + 16 * b + 12, 32'h6C5A_3B19);
+      end
+    end
+  endtask
+
+  task automatic expect_registers(input bit second, string what);
+    for (int r = 0; r < 4; r++) begin
+      expect_reg(RING + 16 * r, register_value(RING + 16 * r, second), 32'hFFFF_FFFF, what);
+      expect_reg(RING + 16 * r + 4, register_value(RING + 16 * r + 4, second), 32'hFFFF_FFFF, what);
+      expect_reg(RING + 16 * r + 8, 32'h0, 32'hFFFF_FFFF, what);
+      expect_reg(RING + 16 * r + 12, register_value(RING + 16 * r + 12, second), 32'hFFFF_FFFF, what);
+    end
+    for (int b = 0; b < 8; b++) begin
+      expect_reg(BEARER + 16 * b, register_value(BEARER + 16 * b, second), 32'hFFFF_FFFF, what);
+      expect_reg(BEARER + 16 * b + 4, register_value(BEARER + 16 * b + 4, second), 32'hFFFF_FFFF, what);
+      expect_reg(BEARER + 16 * b + 8, 32'h0, 32'hFFFF_FFFF, what);
+      expect_reg(BEARER + 16 * b + 12, 32'h0, 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  task automatic check_register_file();
+    fill_registers(1'b0);
+    expect_registers(1'b0, "ring and bearer registers in address order");
+    fill_registers(1'b1);
+    expect_registers(1'b1, "ring and bearer registers in reverse order");
+    for (int r = 0; r < 4; r++)
+      for (int w = 0; w < 4; w++) reg_write(RING + 16 * r + 4 * w, 32'h0);
+    for (int b = 0; b < 8; b++)
+      for (int w = 0; w < 2; w++) reg_write(BEARER + 16 * b + 4 * w, 32'h0);
   endtask
 
   // access rules on a freshly reset core
@@ -453,6 +540,7 @@ module l2dl_tb;
     reg_write(BEARER + 16 * 7 + 4, 32'hA5C3_0F96);
     expect_reg(BEARER + 16 * 7 + 4, 32'hA5C3_0F96, 32'hFFFF_FFFF, "RX_DELIV read back");
     reg_write(BEARER + 16 * 7 + 4, 32'h0);
+    check_register_file();
 
     // other sizes end with ERROR and change nothing
     for (int size = 0; size < 3; size++) begin
@@ -480,6 +568,20 @@ module l2dl_tb;
     for (int r = 0; r < 4; r++) reg_write(RING + 16 * r + 12, {16'h0, index[r]});
   endtask
 
+  // a wait sets RING_FULL once. with nothing freed, at most one payload wait
+  // and one descriptor wait can begin after the first clear, so the third
+  // clear must stick
+  task automatic clear_ring_full();
+    logic [31:0] data;
+    for (int round = 0; round < 3; round++) begin
+      reg_write(STATUS, 32'h1 << RING_FULL);
+      repeat (16) @(posedge hclk);
+      reg_read(STATUS, data);
+      if (!data[RING_FULL]) return;
+    end
+    fail("STATUS.RING_FULL set again after three clears with no slot freed");
+  endtask
+
   // interrupt service until every block is published
   task automatic serve(input int target);
     logic [31:0] count;
@@ -489,9 +591,7 @@ module l2dl_tb;
     int          last_position;
     int          last_beats;
     bit          irq_seen;
-    bit          ring_full_mode;
     int          ring_full_waits;
-    ring_full_mode = case_name == "ringfull";
     ring_full_waits = 0;
     last_count = '0;
     last_progress = cycle;
@@ -517,7 +617,7 @@ module l2dl_tb;
       // clear before consuming, so a wait that begins meanwhile is seen again
       if (ring_full_mode && status[RING_FULL]) begin
         ring_full_waits++;
-        reg_write(STATUS, 32'h1 << RING_FULL);
+        clear_ring_full();
         consume();
       end else if (!ring_full_mode && count != last_count) begin
         consume();
@@ -541,7 +641,7 @@ module l2dl_tb;
       end
     end
     if (ring_full_mode) begin
-      $display("software consumed after %0d RING_FULL reports", ring_full_waits);
+      $display("%s: software consumed after %0d RING_FULL reports", case_name, ring_full_waits);
       if (ring_full_waits == 0) fail("the engine never reported RING_FULL");
     end
   endtask
@@ -754,6 +854,9 @@ module l2dl_tb;
     end
     $display("hresetn across 24 writes: %0d performed, %0d not performed", taken, kept);
     if (taken == 0 || kept == 0) fail("hresetn never fell both before and after a write was performed");
+
+    restart("tiny", 1'b0);
+    test_status_race();
   endtask
 
   task automatic short_pulse_during(input bit write, input int addr, input logic [31:0] value);
@@ -800,6 +903,125 @@ module l2dl_tb;
     source_run = 1'b1;
     serve(blocks);
     finish_case();
+
+    // one-beat blocks back to back
+    restart("tiny", 1'b0);
+    configure();
+    source_run = 1'b1;
+    serve(blocks);
+    finish_case();
+  endtask
+
+  // core reset between two cases
+  task automatic restart(input string next_case, input bit scan);
+    logic [31:0] data;
+    int          resp;
+    int          cycles;
+    int          tries;
+
+    source_run = 1'b0;
+    scan_mode = scan;
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    if (scan) hresetn = 1'b0;
+    enable_issued = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(period_ns * 0.6);
+    core_rst_n = 1'b1;
+    if (scan) hresetn = 1'b1;
+
+    // synchronizers settle before scan_mode falls
+    repeat (4) @(posedge hclk);
+    scan_mode = 1'b0;
+    tries = 0;
+    do begin
+      u_ahb.transfer(1'b0, 12'(CTRL), 32'h0, 3'd2, 1'b0, data, resp, cycles);
+      tries++;
+    end while (resp != u_ahb.OKAY && tries < 20);
+    if (resp != u_ahb.OKAY) fail($sformatf("CTRL read after the reset before case %s ended with %s",
+                                           next_case, response_name(resp)));
+    expect_reg(CTRL, 32'h0, 32'hFFFF_FFFF, "after reset");
+    expect_reg(STATUS, 32'h0, 32'hFFFF_FFFF, "after reset");
+    expect_reg(BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "after reset");
+
+    u_memory.clear();
+    late_requests = 0;
+    case_name = next_case;
+    load_case();
+  endtask
+
+  task automatic test_ring_waits();
+    run_case();
+    restart("ringwait", 1'b1);
+    run_case();
+  endtask
+
+  // one block of the stream, then the source stops
+  task automatic release_block();
+    int last;
+    last = source_position;
+    while (last < beats - 1 && !u_source.stream[last][144]) last++;
+    source_run = 1'b1;
+    while (source_position <= last) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    source_run = 1'b0;
+  endtask
+
+  // an hresetn pulse that spans no hclk edge, after the core has taken a
+  // write of one to STATUS.BLOCK_DONE. the write is performed once, so irq
+  // must not fall again once a block published after it has raised it.
+  task automatic test_status_race();
+    int races;
+    configure();
+    races = 0;
+    for (int b = 0; b < blocks; b++) begin
+      int rose;
+      bit fell;
+      logic [31:0] data;
+      int resp;
+      int cycles;
+      rose = -1;
+      fell = 1'b0;
+      fork
+        release_block();
+        begin
+          repeat (4 * b) @(posedge core_clk);
+          fork
+            u_ahb.transfer(1'b1, 12'(STATUS), 32'h1 << BLOCK_DONE, 3'd2, 1'b0, data, resp, cycles);
+            begin
+              repeat (4 + b % 2) @(posedge hclk);
+              #0.4;
+              hresetn = 1'b0;
+              #0.5;
+              hresetn = 1'b1;
+              for (int edge_count = 1; edge_count <= 80; edge_count++) begin
+                @(posedge hclk);
+                #0.1;
+                if (edge_count >= 6 && irq === 1'b1 && rose < 0) rose = edge_count;
+                if (edge_count >= 6 && irq !== 1'b1 && rose >= 0) fell = 1'b1;
+              end
+            end
+          join
+        end
+      join
+      if (fell)
+        fail($sformatf("block %0d: irq rose %0d hclk cycles after an hresetn pulse inside a STATUS write, then fell with no write",
+                       b, rose));
+      if (rose >= 6 && rose <= 14) races++;
+
+      for (int tries = 0; tries < 50; tries++) begin
+        reg_read(BLOCK_COUNT, data);
+        if (data[15:0] == 16'(b + 1)) break;
+      end
+      if (data[15:0] != 16'(b + 1)) fail($sformatf("BLOCK_COUNT %0d after block %0d", data[15:0], b));
+      consume();
+    end
+    $display("%0d of %0d blocks published just after a STATUS write cut by an hresetn pulse", races, blocks);
+    if (races == 0) fail("no block was published just after a STATUS write cut by an hresetn pulse");
+    finish_case();
   endtask
 
   // watchdog
@@ -816,6 +1038,7 @@ module l2dl_tb;
   initial begin
     core_rst_n = 1'b0;
     hresetn = 1'b0;
+    scan_mode = 1'b0;
     checking = 1'b0;
     source_run = 1'b0;
     errors = 0;
@@ -865,6 +1088,7 @@ module l2dl_tb;
       "core_reset": test_core_reset();
       "hclk_reset": test_hclk_reset();
       "short_reset": test_short_reset();
+      "ringfull": test_ring_waits();
       default: run_case();
     endcase
     finish_run();
