@@ -1,0 +1,88 @@
+Verification
+============
+
+The block is verified against a Python reference model (``model/``) by a self-checking top-level testbench (``tb/``) that was written from the specification alone. The model writes each test case to ``tests/cases/`` as the stream to send, the register set-up, the expected image of system memory and the register values to read at the end. The testbench plays the stream, acts as software over AHB-Lite, stands in for system memory behind the AXI master, and compares the whole memory image and the registers with the model's.
+
+Reference model
+---------------
+
+The model's ciphers are checked against test data typed in by hand from FIPS-197 (Appendix C.1), the SNOW 3G Design Conformance Test Data (test sets 1 and 4) and TS 33.401 Annex C (128-EEA1 test set 1, 128-EEA2 test sets 1 and 3). Its COUNT rule is checked at both window edges and across the SN wrap. ``python3 -m unittest discover -s model`` runs these checks, and CI also regenerates every case and compares it with the committed files.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it adds
+   * - ``test=workload``
+     - workload
+     - four reference blocks back to back with the memory always ready, then four mixed blocks. Prints ``FIGURE block_cycles``
+   * - ``test=snow``
+     - snow
+     - NEA1 and NEA0, segments, MAC CEs, 16-bit L, every SN length, COUNT window edges and wrap
+   * - ``test=sdap``
+     - sdap
+     - SDAP header on NEA2 and NEA1 bearers (DR-5)
+   * - ``test=control``
+     - control
+     - RLC STATUS and PDCP status reports among data PDUs on a ciphered AM bearer (DR-6)
+   * - ``test=errors``
+     - errors
+     - oversize block, reserved LCID, L past the block end, partial and empty last beats
+   * - ``test=ringfull``
+     - ringfull, ringwait
+     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
+   * - ``test=mix1 +stall +seed=1``
+     - mix1
+     - random backpressure on the stream and every AXI channel
+   * - ``test=mix2 +axi_error +seed=2``
+     - mix2
+     - one error response, STATUS.AXI_ERROR
+   * - ``test=core_reset``
+     - mix2
+     - ``core_rst_n`` alone in mid-block, registers at reset values, a beat offered in the first cycle after release (DR-1, DR-2)
+   * - ``test=hclk_reset``
+     - mix1, tiny
+     - ``hresetn`` alone in mid-traffic with ``ahb_hreadyout`` high, a write in the first cycle after release, ``hresetn`` at a write request, pulses shorter than an ``hclk`` period during STATUS writes (DR-1, DR-3, DR-7)
+   * - ``test=short_reset``
+     - sdap, tiny
+     - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
+   * - ``test=mix1``
+     - mix1
+     - random traffic with the memory always ready
+
+Every run also writes distinct values to every ring and bearer register and reads them back in two orders, checks the AXI and AHB-Lite protocol rules throughout, and checks that no port takes or offers a transfer while a reset is asserted.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. At the commit named in the README the runs reach 99.89% of lines and 99.71% of branches. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``.
+
+The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic. Two survive, and neither changes any output:
+
+- In ``cipher_ctl``, the condition that holds an AES job back while earlier SNOW 3G jobs still need keystream space, stuck at 1. With one AES engine the engine takes no new block while its result waits, and no result is collected while a SNOW 3G job is at the head, so an early AES job holds at most one of the four keystream entries and SNOW 3G always has room. The condition matters only with more engines, and the testbench may not override parameters.
+- In ``hdr_walker``, the second term of the walk-step condition for a block's last beat, stuck at 0. While the walk is open and that beat is in the window, the offset already lies in it, so the first term is true and the second adds nothing.
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tool
+     - Result at the commit named in the README
+   * - Gate-level runs of every testbench run on the synthesized and final netlists, from random and all-ones starts
+     - sign-off command
+     - see the README
+   * - Equivalence of the placed, scan-stitched netlist with the RTL (CI)
+     - equivalence tool, ``make equiv``
+     - proved, with ``scan_en`` and ``scan_mode`` held low and glitches and crossings unchecked
+   * - Four-state reset simulation, scan shift, clock layers, insertion and skew, SLVT share, outline, grade in the constraints
+     - ``make checks``
+     - see ``checks/README.rst`` and the README
+
+The unit benches in ``tests/unit/`` check the AES engine against FIPS-197 and SNOW 3G against its conformance test data on their own.
