@@ -31,7 +31,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views gds pictures signoff FORCE
+  cts route eco finish views gds pictures readme-picture signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -63,6 +63,12 @@ picture: $(FLOW_BUILD)/place/l2dl.png
 pictures: $(foreach stage,place cts route final,$(FLOW_BUILD)/$(stage)/l2dl.png)
 $(FLOW_BUILD)/%/l2dl.png: $(FLOW_BUILD)/%/l2dl.def flow/picture.tcl
 	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
+
+# the README's small picture of the routed block, committed
+readme-picture: $(FLOW_BUILD)/route/l2dl.def flow/picture.tcl
+	mkdir -p doc/images
+	FLOW_STAGE=route PICTURE_RESOLUTION=0.3 PICTURE_FILE=doc/images/l2dl_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/route/readme_picture.log 2>&1
 
 check-floorplan: $(PLACE_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl

@@ -10,4 +10,10 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $build/$stage/l2dl.def
 
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage/l2dl.png
+# um per pixel and file, overridden for the README's picture
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+set picture $build/$stage/l2dl.png
+if {[info exists ::env(PICTURE_FILE)]} { set picture $::env(PICTURE_FILE) }
+
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

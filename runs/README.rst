@@ -82,3 +82,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16420
      - r07-final.rst
+   * - r08-signoff
+     - GDS, whole sign-off on r07
+     - 106.3 (func SS)
+     - 0
+     - 8.6 (FF)
+     - 0
+     - 0
+     - 16420
+     - r08-signoff.rst
