@@ -1,6 +1,6 @@
 CI_OUT := $(FLOW_BUILD)/ci
 CI_STEPS := model cases function flow equiv
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-cases ci-function ci-equiv
 

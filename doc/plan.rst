@@ -273,3 +273,8 @@ The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 
      - 337
 
 ``hdr_walker`` is about twice the estimate, mostly because its window holds three beats so that a beat can leave in the same cycle as a walk step, and because its header pipeline keeps six records in flight. The pins fit the edges at a track pitch of 0.048 um: about 147 on the west edge, 206 on the east edge and 125 on the south edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c6b2c6a, the last change to ``rtl/`` and ``sim/``, with ``AES_ENGINES`` = 1. The whole sign-off of run r08 and the project's own checks were run on that RTL. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own. The frozen die is 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), the 4:1 outline sized for 52% starting utilization.
