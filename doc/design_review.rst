@@ -16,61 +16,61 @@ The plan was reviewed once before design work, against the requirements alone, b
      - high
      - ``s_axis_tready`` was gated by the domain reset, which releases one cycle before the unit's registered reset, so a beat offered in the first cycle after ``core_rst_n`` was handshaken and wiped. After ``hresetn``, up to three AHB address phases fell in the bridge's reset and ended OKAY with nothing done.
      - Ports are gated by the registered reset of the unit behind them. The AHB address phase is captured in flops without reset and held with wait states until the bridge leaves reset.
-     - Bench runs ``test=core_reset`` (a beat offered in the first cycle after release is stored) and ``test=hclk_reset`` (a write in the first cycle after release is performed).
+     - Bench runs ``test=core_reset`` (a beat offered in the first cycle after release is stored) and ``test=hclk_reset`` (a write in the first cycle after release is performed). Both pass, also on the synthesized and final netlists (r08).
    * - DR-2
      - high
      - Clock gates on register banks and engines were enabled only by write strobes or job start, so a synchronous reset never clocked them. Keys and contexts survived ``core_rst_n``, and gated flops stayed unknown after power-up.
      - Each unit's registered reset is ORed into its clock-gate enables.
-     - Bench run ``test=core_reset`` (every readable register at its reset value after a core reset, then a deciphered block). The four-state reset simulation. Gate-level runs from random starts.
+     - Bench run ``test=core_reset`` (every readable register at its reset value after a core reset, then a deciphered block). The four-state reset simulation. Gate-level runs from random starts. All pass in r08. Keys read as zero, so a key that survived a reset would only show in the deciphered data that follows.
    * - DR-3
      - medium
      - ``hresetn`` asserted as the bridge raised a request cleared the held address and data while the core sampled them, so the core could write a mix of old and cleared bits.
      - The held address, data, write flag and read data have no reset and load only while request and acknowledge are both low.
-     - Sign-off crossings check with these words listed as qualified. Bench run ``test=hclk_reset`` with ``hresetn`` in the cycle of a write request (old or new value, never a mix).
+     - Sign-off crossings check with these words listed as qualified. Bench run ``test=hclk_reset`` with ``hresetn`` in the cycle of a write request (old or new value, never a mix). Both pass in r08.
    * - DR-4
      - medium
      - Stitching by location could end the hclk segment of chain 0 on a synchronizer's first stage, which then also drove the lockup latch, and the crossings check failed in ``func``.
      - The flop ahead of the lockup latch counts as a chain end.
-     - Sign-off crossings in both modes on the stitched netlist. The scan shift simulation through every chain.
+     - Sign-off crossings in both modes on the stitched netlist. The scan shift simulation through every chain. Both pass in r08. The crossings check searches ``func`` only, since ``shift`` only shifts the chains.
    * - DR-5
      - high
      - On a bearer with a downlink SDAP header the job started at the SDAP byte, which NR sends in the clear, so every payload byte got the wrong keystream byte.
      - An SDAP bit in each bearer context moves the job start one byte later.
-     - Model case and bench run ``test=sdap`` (NEA2 and NEA1 bearers with an SDAP header).
+     - Model case and bench run ``test=sdap`` (NEA2 and NEA1 bearers with an SDAP header). Passes in r08.
    * - DR-6
      - high
      - RLC and PDCP D/C were not decoded. An RLC STATUS PDU (01 23 00) on an AM bearer became a cipher job of negative length, and a PDCP status report was deciphered.
      - D/C is decoded at both sublayers. Control PDUs get their records and no cipher job.
-     - Model case and bench run ``test=control`` (RLC STATUS and PDCP status report on a ciphered AM bearer, among data PDUs).
+     - Model case and bench run ``test=control`` (RLC STATUS and PDCP status report on a ciphered AM bearer, among data PDUs). Passes in r08.
    * - DR-7
      - medium
      - Gating every ready by reset held ``ahb_hreadyout`` low through ``hresetn`` and stalled every master on the AHB layer.
      - ``ahb_hreadyout`` is high with OKAY during reset.
-     - Bench run ``test=hclk_reset`` checks ``ahb_hreadyout`` and ``ahb_hresp`` through ``hresetn`` in mid-traffic.
+     - Bench run ``test=hclk_reset`` checks ``ahb_hreadyout`` and ``ahb_hresp`` through ``hresetn`` in mid-traffic. Passes in r08.
    * - DR-8
      - medium
      - A ``core_rst_n`` pulse of one core cycle could fall between two hclk edges, leaving the core waiting for the request to fall and the bridge waiting for an acknowledge.
      - A request already high when the core leaves reset is answered with an error acknowledge and not performed. The bridge raises a new request only while the acknowledge is low.
-     - Bench run ``test=short_reset`` (a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR, and the next access works).
+     - Bench run ``test=short_reset`` (a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR, and the next access works). Passes in r08.
    * - DR-9
      - medium
      - ``ICGx1`` reaches 60 ps of output transition at about 4.8 fF, so a gate driving a register bank directly gave about 325 ps.
      - The wrapper uses ``ICGx4``, and the tree builder buffers every gate's output net.
-     - Sign-off electrical checks with the 60 ps clock transition, and the project's clock report at SS.
+     - Sign-off electrical checks with the 60 ps clock transition, and the project's clock report at SS. Pass in r08: worst clock slew 34.7 ps at TT, and every clock-gate output drives only tree buffers.
    * - DR-10
      - medium
      - With ``regs``, ``ahb_bridge`` and ``hdr_walker`` in one band under pair 4, local density reached about 70% with the 128-bit buses and clock branches through it.
      - ``hdr_walker`` sits under pairs 2 and 3, and the band under pair 4 holds ``regs``, ``ahb_bridge`` and the clock roots.
-     - Placement density and global-route congestion maps of the first placed run, in ``runs/``.
+     - Placement density and global-route congestion maps of the first placed run, in ``runs/``. Records r01 and r03 give the region densities and the global-route overflow (22% of the die with regions kept through placement, 3% with them lifted after the first placement). No map picture is committed.
    * - DR-11
      - medium
      - South-edge pins default to M5, so the net from the clock ports to the tree root would leave M6 and M7.
      - The clock ports are placed on M7.
-     - The project's clock-layer report on the routed design.
+     - The project's clock-layer report on the routed design. The clock ports are on M7 in the final DEF, and the clock-layer check passes in r08.
    * - DR-12
      - medium
      - Blocks sent back to back each wait for the read pass of the block before, so latency under load is about 5,500 cycles, against 3,250 for a lone block and a limit of 6,000.
      - ``block_cycles`` is the largest count over at least four reference blocks sent back to back.
-     - The workload run's ``FIGURE block_cycles``, held by the locked goal.
+     - The workload run's ``FIGURE block_cycles``, held by the locked goal. 9,315 cycles with one AES engine, open against the locked two-engine figure of 6,000 (see the README).
 
 One further point was examined and left unchanged. Setting ``AES_ENGINES`` from trial synthesis could be read as adding logic to reach a size. The requirements let the count follow the trial area within one to three, and every engine raises throughput, so it is function. The README reports the count with its cell total and its ``block_cycles``.
