@@ -277,4 +277,4 @@ The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c6b2c6a, the last change to ``rtl/`` and ``sim/``, with ``AES_ENGINES`` = 1. The whole sign-off of run r08 and the project's own checks were run on that RTL. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own. The frozen die is 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), the 4:1 outline sized for 52% starting utilization.
+The RTL is frozen at commit c6b2c6a, the last change to ``rtl/`` and ``sim/``, with ``AES_ENGINES`` = 1. The whole sign-off runs r08 and r10 and the project's own checks were run on that RTL. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own. The frozen die is 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), the 4:1 outline sized for 52% starting utilization.

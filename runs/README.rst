@@ -91,3 +91,21 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16420
      - r08-signoff.rst
+   * - r09-place-buffers
+     - GDS
+     - 88.5 (func SS)
+     - 0
+     - 10.3 (shift FF)
+     - 0
+     - 0
+     - 15891
+     - r09-place-buffers.rst
+   * - r10-signoff
+     - GDS, whole sign-off on r09
+     - 89.8 (func SS)
+     - 0
+     - 9.7 (shift FF)
+     - 0
+     - 0
+     - 15891
+     - r10-signoff.rst
