@@ -47,6 +47,8 @@ What is open or weak:
 | [doc/interface.rst](doc/interface.rst) | ports, stream, processing rules, memory layout and records, registers, resets |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, port budgets, power and test set-up for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
+| [doc/verification.rst](doc/verification.rst) | reference model, testbench runs, coverage and mutants |
+| [checks/README.rst](checks/README.rst) | the project's own checks and their pass rules |
 | [runs/README.rst](runs/README.rst) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the tools each step uses, with their versions |
 
@@ -74,7 +76,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make ci` | the test command of CI: model self-test, committed cases against the generator, the bench and mutation checks of the sign-off command, the flow through placement with its floorplan check and early sign-off, and the equivalence proof |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
-| `make views` | GDS, LEF abstract, SS Liberty with aging and the hand-off constraints |
+| `make gds` | the GDS, with the kit's cells merged |
+| `make views` | LEF abstract, SS Liberty with aging and the hand-off constraints |
 | `make signoff` | rebuilds everything and runs the whole sign-off and the project's own checks |
 | `make checks` | the project's own checks alone |
 
