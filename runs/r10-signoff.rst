@@ -70,3 +70,10 @@ derates, and the scan shift through 16 chains of 706 or 707 flops.
 
 Not run: the DRC deck checked 60 of the die's 297 windows, and the SRAMs
 are black boxes in DRC and LVS with typical-only timing views.
+
+After the figures were recorded, the whole sign-off ran again on the same
+layout at commit e8013a5, with the same figures::
+
+   PASS  record       16 of 16 items passed, 0 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN l2dl (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Status
 
-The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass. RTL is frozen at commit c6b2c6a. Unless a row says otherwise, figures come from run r10 (the whole sign-off of layout r09, at commit ccd0386) and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
+The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass. RTL is frozen at commit c6b2c6a. Unless a row says otherwise, figures come from run r10 (the whole sign-off of layout r09, at commit ccd0386, repeated at e8013a5 after the main figures were recorded, which ended `SIGNOFF OPEN`) and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
