@@ -177,7 +177,7 @@ A subheader starts with one byte of R (bit 7), F (bit 6) and LCID (bits 5 to 0).
      - 1 byte
      - rest of the block, no record
 
-The walk starts at offset 0 and moves to the offset after each payload. It ends without error at padding or when the offset equals the block length. It ends with ``STATUS.HDR_ERROR`` at an LCID of 33 to 46, when the subheader does not fit in the block, or when the payload runs past the block end. In the last two cases a MAC record with the error bit is written for that subPDU, with its length field holding the bytes that remain after the subheader (0 when the subheader itself does not fit). An error record never has the bearer-match bit, and no RLC record follows it. The F field of a record is bit 6 of the subheader's first byte, also for one-byte subheaders. The bytes after the point where a walk ends are written to the payload ring unchanged.
+The walk starts at offset 0 and moves to the offset after each payload. It ends without error at padding or when the offset equals the block length. It ends with ``STATUS.HDR_ERROR`` at an LCID of 33 to 46, when the subheader does not fit in the block, or when the payload runs past the block end. In the last two cases a MAC record with the error bit is written for that subPDU, with its length field holding the bytes that remain after the subheader (0 when the subheader itself does not fit). An error record never has the bearer-match bit, and no RLC record follows it. No cipher job is made for it either, so a length that runs past the block end on a ciphered bearer leaves no keystream behind for the next block; the length is checked against the block length before any record or job of the subPDU is made. The F field of a record is bit 6 of the subheader's first byte, also for one-byte subheaders. The bytes after the point where a walk ends are written to the payload ring unchanged.
 
 RLC and PDCP headers
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +211,7 @@ A MAC SDU (LCID 1 to 32) whose LCID equals the LCID of a bearer context with ENA
 
 UM PDUs count as data PDUs (D/C = 1 in the record). An AM control PDU and a segment (SI other than 00) get an RLC record and nothing else. The record of an AM control PDU has D/C, SI, SN and SO all 0. An RLC PDU shorter than its header gets an RLC record with the fields that were read and nothing else.
 
-The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and the SDAP bit 0, and is never deciphered. A data PDU gets a PDCP record with its COUNT. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
+The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and the SDAP bit 0, and is never deciphered. A data PDU gets a PDCP record with its COUNT. A data PDU shorter than its PDCP header gets a PDCP record with COUNT 0 and is not deciphered; an empty data field reads as D/C = 0. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
 
 COUNT
 ~~~~~
@@ -232,7 +232,11 @@ A PDCP data PDU on a bearer with ALG of NEA1 or NEA2 is deciphered from the firs
 
 NEA2 is AES-128 in counter mode as 128-EEA2 in TS 33.401 Annex B. The first counter block is COUNT(32) BEARER(5) DIRECTION(1) followed by 90 zero bits, and each further block adds one to its 64 least significant bits. Keystream byte *j* of a block is byte *j* of its AES output. NEA1 is 128-EEA1 of TS 33.401 Annex B, SNOW 3G initialised with the key and IV = (COUNT, BEARER || DIRECTION || 0^26, COUNT, BEARER || DIRECTION || 0^26) as in the SNOW 3G specification, section 4. Keystream word z1 gives bytes 0 to 3, most significant byte first. Payload byte *k* of the range is XORed with keystream byte *k*.
 
-A PDU's context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) are those held when its headers are parsed, and its key is the one held in the slot when its keystream generation starts. A register or key write during a block therefore applies from some later PDU, and which PDU is first is not defined. Software changes a context or key between blocks to get a defined result.
+A PDU's context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) and its key are taken together, in the cycle in which its RLC header is parsed, from the registers and the key loaded in the slot at that time. The PDU keeps them for its COUNT, its records and every keystream byte, whatever software writes afterwards. A context write or key load during a block therefore applies from some later PDU, and which PDU is first is not defined, but every PDU is deciphered wholly with one key and the context it was parsed with. A PDU parsed between two register writes sees the first and not the second, so a change that spans registers (key slot and RX_DELIV, say) is made where no PDU of the bearer arrives, or by the key-slot switch below.
+
+Key words are written into a staging register of the slot. A write of word 3 loads the four staged words, as last written, into the slot: PDUs parsed after the load use the new key, and PDUs parsed before it keep the key they were parsed with. Each slot holds two keys, the loaded one and the one before it, so the load takes place within two cycles of the write, unless a PDU parsed before the slot's previous load has still not started its keystream. The load then waits until every such PDU has started, which takes at most the keystream time of the jobs ahead of it, or longer while a ring is full. Words written while a load waits become part of the key that it loads. Only a write of word 3 loads a key; words 0 to 2 alone change nothing that a PDU uses.
+
+To change the key of a bearer during operation, software writes the new key into the slot that no enabled bearer uses and then writes the bearer's CFG with that key slot and its new ALG, BEARER or DIRECTION. Every PDU is then parsed either wholly with the old context and key or wholly with the new ones.
 
 Memory
 ------
@@ -443,7 +447,7 @@ Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize``
      - KEY s word w
      - WO
      - 0
-     - key bytes 4w to 4w+3, byte 4w in bits 31:24. Reads return 0.
+     - key bytes 4w to 4w+3, byte 4w in bits 31:24, into the slot's staging register; a write of word 3 loads the key (see Deciphering). Reads return 0.
 
 *r* is 0 to 3, *b* is 0 to 7 and *s* is 0 or 1.
 
