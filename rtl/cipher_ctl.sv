@@ -3,11 +3,12 @@ module cipher_ctl #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [1:0][127:0] keys,
+  input  logic [3:0][127:0] keys,
+  output logic [3:0]   key_busy,
   input  logic         job_valid,
   output logic         job_ready,
   input  logic [1:0]   job_alg,
-  input  logic         job_key_slot,
+  input  logic [1:0]   job_key,
   input  logic [31:0]  job_count,
   input  logic [4:0]   job_bearer_id,
   input  logic         job_direction,
@@ -51,7 +52,7 @@ module cipher_ctl #(
 
   // job queue, entries stay until their last keystream word is written
   logic [JOB_DEPTH-1:0][1:0]  queue_alg;
-  logic [JOB_DEPTH-1:0]       queue_key_slot;
+  logic [JOB_DEPTH-1:0][1:0]  queue_key;
   logic [JOB_DEPTH-1:0][31:0] queue_count;
   logic [JOB_DEPTH-1:0][4:0]  queue_bearer_id;
   logic [JOB_DEPTH-1:0]       queue_direction;
@@ -67,7 +68,7 @@ module cipher_ctl #(
   always_ff @(posedge clk) begin
     if (job_push) begin
       queue_alg[write_ptr[1:0]] <= job_alg;
-      queue_key_slot[write_ptr[1:0]] <= job_key_slot;
+      queue_key[write_ptr[1:0]] <= job_key;
       queue_count[write_ptr[1:0]] <= job_count;
       queue_bearer_id[write_ptr[1:0]] <= job_bearer_id;
       queue_direction[write_ptr[1:0]] <= job_direction;
@@ -80,6 +81,20 @@ module cipher_ctl #(
       write_ptr <= '0;
     end else if (job_push) begin
       write_ptr <= write_ptr + 3'd1;
+    end
+  end
+
+  // keys taken by jobs that have not started
+  logic [2:0] waiting;
+
+  assign waiting = write_ptr - issue_ptr;
+
+  always_comb begin
+    key_busy = '0;
+    for (int i = 0; i < JOB_DEPTH; i++) begin
+      if (3'(2'(i - int'(issue_ptr[1:0]))) < waiting) begin
+        key_busy[queue_key[i]] = 1'b1;
+      end
     end
   end
 
@@ -133,7 +148,7 @@ module cipher_ctl #(
   always_ff @(posedge clk) begin
     if (issue_start) begin
       issue_snow <= next_snow;
-      issue_key <= keys[queue_key_slot[issue_ptr[1:0]]];
+      issue_key <= keys[queue_key[issue_ptr[1:0]]];
       issue_count <= queue_count[issue_ptr[1:0]];
       issue_bearer_id <= queue_bearer_id[issue_ptr[1:0]];
       issue_direction <= queue_direction[issue_ptr[1:0]];

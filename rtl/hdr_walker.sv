@@ -4,6 +4,7 @@ module hdr_walker
   input  logic         clk,
   input  logic         rst_n,
   input  bearer_ctx_t [BEARERS-1:0] ctx,
+  input  logic [1:0]   key_bank,
   input  logic         rd_valid,
   output logic         rd_ready,
   input  logic [127:0] rd_data,
@@ -22,7 +23,7 @@ module hdr_walker
   output logic         job_valid,
   input  logic         job_ready,
   output logic [1:0]   job_alg,
-  output logic         job_key_slot,
+  output logic [1:0]   job_key,
   output logic [31:0]  job_count,
   output logic [4:0]   job_bearer_id,
   output logic         job_direction,
@@ -41,7 +42,8 @@ module hdr_walker
   output logic [13:0]  blk_mac_count,
   output logic [13:0]  blk_rlc_count,
   output logic [13:0]  blk_pdcp_count,
-  output logic         ev_hdr_error
+  output logic         ev_hdr_error,
+  output logic [3:0]   key_busy
 );
 
   localparam int BEAT_SLOTS = 6;
@@ -217,7 +219,8 @@ module hdr_walker
   logic [12:0] decode_range_start;
   logic [13:0] decode_range_length;
   logic [1:0]  decode_alg;
-  logic        decode_key_slot;
+  logic [1:0]  decode_key;
+  logic [3:0]  decode_key_busy;
   logic [4:0]  decode_bearer_id;
   logic        decode_direction;
   logic        decode_error;
@@ -226,6 +229,7 @@ module hdr_walker
     .clk              (clk),
     .rst_q            (rst_q),
     .ctx              (ctx),
+    .key_bank         (key_bank),
     .in_valid         (issue),
     .in_sequence      (walk_sequence),
     .in_offset        (offset[12:0]),
@@ -249,10 +253,11 @@ module hdr_walker
     .out_range_start  (decode_range_start),
     .out_range_length (decode_range_length),
     .out_alg          (decode_alg),
-    .out_key_slot     (decode_key_slot),
+    .out_key          (decode_key),
     .out_bearer_id    (decode_bearer_id),
     .out_direction    (decode_direction),
-    .out_error        (decode_error)
+    .out_error        (decode_error),
+    .out_key_busy     (decode_key_busy)
   );
 
   // two walks can end with an error in the same cycle, so one pulse may wait
@@ -283,7 +288,7 @@ module hdr_walker
     logic [12:0] range_start;
     logic [13:0] range_length;
     logic [1:0]  alg;
-    logic        key_slot;
+    logic [1:0]  key;
     logic [4:0]  bearer_id;
     logic        direction;
   } entry_t;
@@ -306,7 +311,7 @@ module hdr_walker
     decoded.range_start = decode_range_start;
     decoded.range_length = decode_range_length;
     decoded.alg = decode_alg;
-    decoded.key_slot = decode_key_slot;
+    decoded.key = decode_key;
     decoded.bearer_id = decode_bearer_id;
     decoded.direction = decode_direction;
   end
@@ -369,7 +374,7 @@ module hdr_walker
   assign rng_start = head.range_start;
   assign rng_length = head.range_length;
   assign job_alg = head.alg;
-  assign job_key_slot = head.key_slot;
+  assign job_key = head.key;
   assign job_count = head.pdcp[63:32];
   assign job_bearer_id = head.bearer_id;
   assign job_direction = head.direction;
@@ -402,6 +407,32 @@ module hdr_walker
         rlc_done <= rlc_done || rlc_fire;
         pdcp_done <= pdcp_done || pdcp_fire;
         range_done <= range_done || range_fire;
+      end
+    end
+  end
+
+  // keys taken by queued entries whose job has not left
+  logic [ENTRY_SLOTS-1:0] entry_held;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      entry_held <= '0;
+    end else begin
+      for (int i = 0; i < ENTRY_SLOTS; i++) begin
+        if (decode_valid && entry_write[i]) begin
+          entry_held[i] <= 1'b1;
+        end else if (entry_pop && entry_read[i]) begin
+          entry_held[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    key_busy = decode_key_busy;
+    for (int i = 0; i < ENTRY_SLOTS; i++) begin
+      if (entry_held[i] && entry[i].range_valid && !(entry_read[i] && range_done)) begin
+        key_busy[entry[i].key] = 1'b1;
       end
     end
   end

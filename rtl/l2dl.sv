@@ -77,7 +77,10 @@ module l2dl
   // configuration and events
   logic                              ctrl_enable;
   bearer_ctx_t [BEARERS-1:0]         bearer_ctx;
-  logic [1:0][127:0]                 keys;
+  logic [3:0][127:0]                 keys;
+  logic [1:0]                        key_bank;
+  logic [3:0]                        walker_key_busy;
+  logic [3:0]                        cipher_key_busy;
   logic [RINGS-1:0][31:0]            ring_base;
   logic [RINGS-1:0][3:0]             ring_size_log2;
   logic [RINGS-1:0][15:0]            ring_read_index;
@@ -133,7 +136,7 @@ module l2dl
   logic         job_valid;
   logic         job_ready;
   logic [1:0]   job_alg;
-  logic         job_key_slot;
+  logic [1:0]   job_key;
   logic [31:0]  job_count;
   logic [4:0]   job_bearer_id;
   logic         job_direction;
@@ -245,6 +248,7 @@ module l2dl
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .ctx            (bearer_ctx),
+    .key_bank       (key_bank),
     .rd_valid       (rd_valid),
     .rd_ready       (rd_ready),
     .rd_data        (rd_data),
@@ -263,7 +267,7 @@ module l2dl
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_alg        (job_alg),
-    .job_key_slot   (job_key_slot),
+    .job_key        (job_key),
     .job_count      (job_count),
     .job_bearer_id  (job_bearer_id),
     .job_direction  (job_direction),
@@ -282,7 +286,8 @@ module l2dl
     .blk_mac_count  (blk_mac_count),
     .blk_rlc_count  (blk_rlc_count),
     .blk_pdcp_count (blk_pdcp_count),
-    .ev_hdr_error   (ev_hdr_error)
+    .ev_hdr_error   (ev_hdr_error),
+    .key_busy       (walker_key_busy)
   );
 
   desc_ram u_desc_ram (
@@ -314,10 +319,11 @@ module l2dl
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .keys            (keys),
+    .key_busy        (cipher_key_busy),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_alg         (job_alg),
-    .job_key_slot    (job_key_slot),
+    .job_key         (job_key),
     .job_count       (job_count),
     .job_bearer_id   (job_bearer_id),
     .job_direction   (job_direction),
@@ -483,6 +489,8 @@ module l2dl
     .ctrl_enable      (ctrl_enable),
     .bearer_ctx       (bearer_ctx),
     .keys             (keys),
+    .key_bank         (key_bank),
+    .key_busy         (walker_key_busy | cipher_key_busy),
     .ring_base        (ring_base),
     .ring_size_log2   (ring_size_log2),
     .ring_read_index  (ring_read_index),

@@ -17,7 +17,9 @@ module regs
   output logic         irq_level,
   output logic         ctrl_enable,
   output bearer_ctx_t [BEARERS-1:0] bearer_ctx,
-  output logic [1:0][127:0] keys,
+  output logic [3:0][127:0] keys,
+  output logic [1:0]   key_bank,
+  input  logic [3:0]   key_busy,
   output logic [RINGS-1:0][31:0] ring_base,
   output logic [RINGS-1:0][3:0]  ring_size_log2,
   output logic [RINGS-1:0][15:0] ring_read_index,
@@ -241,10 +243,29 @@ module regs
   end
 
   // key slots, word 0 in the most significant bits
+  // Each slot keeps the loaded key and the one before it. A PDU takes the
+  // loaded bank when it is parsed, so a load must not overwrite a bank that a
+  // PDU parsed earlier has not yet read. The busy flags come one cycle late,
+  // and a load waits a cycle after the previous one, so a PDU that took the
+  // bank at the previous load is already among them.
+  logic [3:0] key_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      key_busy_q <= '0;
+    end else begin
+      key_busy_q <= key_busy;
+    end
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_key
     logic key_write;
-    logic key_clock;
-    logic [127:0] key;
+    logic stage_clock;
+    logic [127:0] stage;
+    logic load_request;
+    logic load;
+    logic load_q;
+    logic bank;
 
     assign key_write = write && select_key && key_slot == s;
 
@@ -252,22 +273,61 @@ module regs
       .clk     (clk),
       .enable  (key_write | rst_q),
       .scan_en (scan_en),
-      .gclk    (key_clock)
+      .gclk    (stage_clock)
     );
 
-    always_ff @(posedge key_clock) begin
+    always_ff @(posedge stage_clock) begin
       if (rst_q) begin
-        key <= '0;
+        stage <= '0;
       end else begin
         for (int w = 0; w < 4; w++) begin
           if (key_write && field == 2'(w)) begin
-            key[32*(3-w) +: 32] <= xwdata;
+            stage[32*(3-w) +: 32] <= xwdata;
           end
         end
       end
     end
 
-    assign keys[s] = key;
+    // load at word 3, into the bank that is not loaded
+    assign load = load_request & ~load_q & ~key_busy_q[{1'(s), ~bank}];
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        load_request <= 1'b0;
+        load_q <= 1'b0;
+        bank <= 1'b0;
+      end else begin
+        load_request <= (key_write && field == 2'd3) | (load_request & ~load);
+        load_q <= load;
+        if (load) begin
+          bank <= ~bank;
+        end
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic bank_clock;
+      logic [127:0] key;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  ((load & (bank != 1'(b))) | rst_q),
+        .scan_en (scan_en),
+        .gclk    (bank_clock)
+      );
+
+      always_ff @(posedge bank_clock) begin
+        if (rst_q) begin
+          key <= '0;
+        end else begin
+          key <= stage;
+        end
+      end
+
+      assign keys[2*s + b] = key;
+    end
+
+    assign key_bank[s] = bank;
   end
 
   // read data, keys read as zero

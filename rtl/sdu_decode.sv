@@ -4,6 +4,7 @@ module sdu_decode
   input  logic                      clk,
   input  logic                      rst_q,
   input  bearer_ctx_t [BEARERS-1:0] ctx,
+  input  logic [1:0]                key_bank,
   input  logic                      in_valid,
   input  logic [2:0]                in_sequence,
   input  logic [12:0]               in_offset,
@@ -27,16 +28,17 @@ module sdu_decode
   output logic [12:0]               out_range_start,
   output logic [13:0]               out_range_length,
   output logic [1:0]                out_alg,
-  output logic                      out_key_slot,
+  output logic [1:0]                out_key,
   output logic [4:0]                out_bearer_id,
   output logic                      out_direction,
-  output logic                      out_error
+  output logic                      out_error,
+  output logic [3:0]                out_key_busy
 );
 
   typedef struct packed {
     logic        direction;
     logic [4:0]  bearer_id;
-    logic        key_slot;
+    logic [1:0]  key;
     logic [1:0]  alg;
     logic        sdap;
     logic        pdcp_sn_long;
@@ -200,7 +202,7 @@ module sdu_decode
     rlc_rx_deliv <= ctx[bearer].rx_deliv;
     rlc_ctx.direction <= ctx[bearer].direction;
     rlc_ctx.bearer_id <= ctx[bearer].bearer_id;
-    rlc_ctx.key_slot <= ctx[bearer].key_slot;
+    rlc_ctx.key <= {ctx[bearer].key_slot, key_bank[ctx[bearer].key_slot]};
     rlc_ctx.alg <= ctx[bearer].alg;
     rlc_ctx.sdap <= ctx[bearer].sdap;
     rlc_ctx.pdcp_sn_long <= ctx[bearer].pdcp_sn_long;
@@ -360,11 +362,12 @@ module sdu_decode
   logic [12:0] count_offset;
   logic [12:0] count_length;
   logic        count_dc;
+  logic        count_header;
   logic        count_sdap;
   logic [2:0]  count_clear_length;
   logic        count_ciphered;
   logic [1:0]  count_alg;
-  logic        count_key_slot;
+  logic [1:0]  count_key;
   logic [4:0]  count_bearer_id;
   logic        count_direction;
   logic [31:0] count;
@@ -387,11 +390,12 @@ module sdu_decode
     count_offset <= pdcp_offset;
     count_length <= pdcp_length;
     count_dc <= pdcp_dc;
+    count_header <= pdcp_length >= (pdcp_ctx.pdcp_sn_long ? 13'd3 : 13'd2);
     count_sdap <= sdap_present;
     count_clear_length <= clear_length;
     count_ciphered <= ciphered;
     count_alg <= pdcp_ctx.alg;
-    count_key_slot <= pdcp_ctx.key_slot;
+    count_key <= pdcp_ctx.key;
     count_bearer_id <= pdcp_ctx.bearer_id;
     count_direction <= pdcp_ctx.direction;
   end
@@ -408,7 +412,7 @@ module sdu_decode
   pdcp_desc_t pdcp;
 
   always_comb begin
-    pdcp.count = count_dc ? count : 32'd0;
+    pdcp.count = (count_dc && count_header) ? count : 32'd0;
     pdcp.deciphered = count_ciphered;
     pdcp.sdap = count_sdap;
     pdcp.dc = count_dc;
@@ -428,8 +432,22 @@ module sdu_decode
   assign out_range_start = count_offset + 13'(count_clear_length);
   assign out_range_length = {1'b0, count_length - 13'(count_clear_length)};
   assign out_alg = count_alg;
-  assign out_key_slot = count_key_slot;
+  assign out_key = count_key;
   assign out_bearer_id = count_bearer_id;
   assign out_direction = count_direction;
+
+  // keys taken by the pdus in the stages
+  always_comb begin
+    out_key_busy = '0;
+    if (rlc_valid && rlc_match) begin
+      out_key_busy[rlc_ctx.key] = 1'b1;
+    end
+    if (pdcp_valid && pdcp_rlc_valid) begin
+      out_key_busy[pdcp_ctx.key] = 1'b1;
+    end
+    if (count_valid && count_present && count_ciphered) begin
+      out_key_busy[count_key] = 1'b1;
+    end
+  end
 
 endmodule
