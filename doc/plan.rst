@@ -57,7 +57,7 @@ Units
      - 2 x ``fakeregfile_64x64``
    * - ``regs``
      - core
-     - Control, status, rings, eight bearer contexts, two key slots, core side of the register crossing
+     - Control, status, rings, eight bearer contexts, two key slots of a staging register and two loaded keys each, core side of the register crossing
      -
    * - ``ahb_bridge``
      - hclk
@@ -72,6 +72,8 @@ Data flow
 A block fills the free half at one beat a cycle. When its last beat has been written the half passes to the read side, and the next block fills the other half. Halves alternate strictly. ``s_axis_tready`` is low while both are occupied.
 
 The read pass streams the half in beat order. ``hdr_walker`` holds a two-beat window (32 bytes), so every header of a subPDU (at most 3 MAC, 5 RLC, 3 PDCP and 1 SDAP byte) lies in the window when the walk reaches its subheader. The walk step is one cycle: the subheader byte is selected by the offset, F and LCID are decoded, L or the fixed CE size is selected and added to the offset. A walk that reaches a subheader beyond the window waits for the read pass. Header decode, the COUNT window and descriptor assembly follow the loop in pipeline stages. A beat is passed on to ``xor_align`` only after every ciphered range that starts in it has been handed to ``xor_align`` and its job to ``cipher_ctl``.
+
+The RLC header stage takes a PDU's context and the loaded key of its slot in one cycle. The key travels as a two-bit index (slot and bank) with the descriptor and the job, and the job reads the key itself when it starts. A slot keeps its previous key in the other bank, and ``regs`` loads a new key into that bank only when no PDU in the decode stages, the entry queue or the job queue still holds its index. The walker and ``cipher_ctl`` report those indexes every cycle, and ``regs`` registers them and waits one cycle after each load, so a PDU that took the index in the load's own cycle is counted before the next load.
 
 ``cipher_ctl`` turns each job into keystream in job order. For NEA2 it hands counter blocks to the AES engines in turn and collects their outputs in order. For NEA1 it initialises SNOW 3G and packs four words into each 128-bit keystream word. ``xor_align`` consumes keystream bytes in order for each range, rotates them to the range's byte offset within the beat and applies them. A beat whose ciphered bytes have no keystream yet waits, so the read pass is held back to the keystream rate inside ciphered PDUs and runs at one beat a cycle elsewhere.
 

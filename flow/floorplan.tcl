@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 set needed [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {(2.0 * ($aspect + 1) * $margin + sqrt(4.0 * ($aspect + 1) ** 2 * $margin ** 2 - 4.0 * $aspect * (4.0 * $margin ** 2 - $needed))) / (2.0 * $aspect)}]
 set height [expr {ceil($height / 2.16) * 2.16}]
+
+# The outline is frozen with the RTL, so a later netlist keeps that die, and
+# the outline check reports its starting utilization.
+if {[info exists die_height]} {
+  puts "floorplan: sized for [format %.2f $height] um high, frozen at $die_height um"
+  set height $die_height
+}
 set width [expr {$aspect * $height}]
 puts "floorplan: cells $cell_area um2, macros $macro_area um2, die $width x $height um"
 

@@ -1,6 +1,7 @@
 # floorplan
 set utilization 0.52
 set aspect 4.0
+set die_height 82.08
 set margin 1.08
 set pair_channel 8.64
 set pair_gap 2.16
