@@ -285,6 +285,12 @@ class L2dl:
     def __init__(self, memory_size=0x40000, consume="publish"):
         self.memory = Memory(memory_size)
         self.consume = consume
+        self.blocks = []
+        self.reset()
+
+    def reset(self):
+        # core reset: every register, key, staging word and index returns to 0;
+        # system memory keeps its contents
         self.ctrl = 0
         self.status = 0
         self.irq_enable = 0
@@ -292,8 +298,10 @@ class L2dl:
         self.rings = [Ring(r) for r in range(RINGS)]
         self.cfg = [0] * BEARERS
         self.rx_deliv = [0] * BEARERS
+        # the key a PDU uses is the loaded one; words are first written to the
+        # slot's staging register and a write of word 3 loads all four
         self.keys = [bytearray(16) for _ in range(KEY_SLOTS)]
-        self.blocks = []
+        self.key_staging = [bytearray(16) for _ in range(KEY_SLOTS)]
 
     # registers
 
@@ -324,7 +332,9 @@ class L2dl:
         elif REG_KEY_BASE <= address < REG_KEY_BASE + 16 * KEY_SLOTS:
             slot = (address - REG_KEY_BASE) // 16
             word = (address & 0xF) // 4
-            self.keys[slot][4 * word:4 * word + 4] = value.to_bytes(4, "big")
+            self.key_staging[slot][4 * word:4 * word + 4] = value.to_bytes(4, "big")
+            if word == 3:
+                self.keys[slot] = bytearray(self.key_staging[slot])
 
     def read_register(self, address):
         if address == REG_ID:

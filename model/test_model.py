@@ -107,6 +107,12 @@ class CountTest(unittest.TestCase):
 class BlockTest(unittest.TestCase):
     def setUp(self):
         self.engine = model.L2dl(memory_size=0x10000)
+        self.configure()
+        self.key = bytes(range(0xA0, 0xB0))
+        for word in range(4):
+            self.engine.write_register(model.key_word(1, word), int.from_bytes(self.key[4 * word:4 * word + 4], "big"))
+
+    def configure(self):
         setup = [
             (model.ring_base(0), 0x0000), (model.ring_size(0), 1),
             (model.ring_base(1), 0x4000), (model.ring_size(1), 4),
@@ -121,9 +127,6 @@ class BlockTest(unittest.TestCase):
         ]
         for address, value in setup:
             self.engine.write_register(address, value)
-        self.key = bytes(range(0xA0, 0xB0))
-        for word in range(4):
-            self.engine.write_register(model.key_word(1, word), int.from_bytes(self.key[4 * word:4 * word + 4], "big"))
 
     def record(self, address):
         data = self.engine.memory.data[address:address + 16]
@@ -175,6 +178,73 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(descriptor, model.pdcp_descriptor(3, 23, 1, 1, False, True, count))
         self.assertEqual(descriptor >> 31 & 1, 1)
         self.assertEqual(bytes(self.engine.memory.data[6:26]), plain)
+
+    def pdu_image(self, key, count=0x10):
+        # one NEA2 PDU on bearer 1 ciphered with key; returns the image bytes
+        # after the headers and the deciphered bit of its PDCP record
+        plain = bytes(range(40, 60))
+        cipher = nea.apply(nea.NEA2, key, count, 3, 1, plain)
+        rlc = bytes((0x00, 0x80 | count >> 16 & 3, count >> 8 & 0xFF, count & 0xFF)) + cipher
+        self.engine.receive(model.beats_from_block(bytes((0x05, len(rlc))) + rlc))
+        result = self.engine.blocks[-1]
+        pdcp = [record.descriptor for record in result["records"] if record.ring == model.RING_PDCP]
+        return result["image"][6:] == plain, pdcp[0] >> 31 & 1
+
+    def write_key_words(self, slot, key, words):
+        for word in words:
+            self.engine.write_register(model.key_word(slot, word), int.from_bytes(key[4 * word:4 * word + 4], "big"))
+
+    def test_key_loads_at_word_3(self):
+        other = bytes(range(0x10, 0x20))
+        third = bytes(range(0x60, 0x70))
+        # words 0 to 2 alone go to the staging register and change nothing
+        self.write_key_words(1, other, (0, 1, 2))
+        self.assertEqual(self.pdu_image(self.key), (True, 1))
+        self.assertFalse(self.pdu_image(other)[0])
+        # word 3 loads the four staged words
+        self.write_key_words(1, other, (3,))
+        self.assertEqual(self.pdu_image(other), (True, 1))
+        self.assertFalse(self.pdu_image(self.key)[0])
+        # staged words stay: word 3 alone loads them again with the new word 3
+        mixed = other[:12] + third[12:]
+        self.write_key_words(1, third, (3,))
+        self.assertEqual(self.pdu_image(mixed), (True, 1))
+        # words staged in slot 1 never reach slot 0
+        self.write_key_words(0, third, (0, 1, 2, 3))
+        self.assertEqual(self.pdu_image(mixed), (True, 1))
+
+    def test_reset_clears_keys(self):
+        self.write_key_words(1, bytes(range(0x10, 0x20)), (0, 1, 2))
+        self.engine.reset()
+        self.assertEqual(self.engine.read_register(model.bearer_cfg(1)), 0)
+        self.assertEqual(self.engine.keys, [bytearray(16)] * model.KEY_SLOTS)
+        self.assertEqual(self.engine.key_staging, [bytearray(16)] * model.KEY_SLOTS)
+        # after reset, word 3 alone loads zeros in words 0 to 2
+        self.configure()
+        key = bytes(12) + bytes((1, 2, 3, 4))
+        self.write_key_words(1, key, (3,))
+        self.assertEqual(self.pdu_image(key), (True, 1))
+
+    def test_short_pdcp_data_pdu(self):
+        # UM SI=00, then one byte of an 18-bit PDCP data header: COUNT 0, not deciphered
+        block = bytes((0x05, 2, 0x00, 0x80)) + bytes((0x05, 1, 0x00))
+        self.engine.receive(model.beats_from_block(block))
+        self.assertEqual(self.record(0x6000)[0], model.pdcp_descriptor(3, 1, 1, 1, False, False, 0))
+        # an empty PDCP PDU reads as D/C = 0
+        self.assertEqual(self.record(0x6010)[0], model.pdcp_descriptor(7, 0, 1, 0, False, False, 0))
+        self.assertEqual(bytes(self.engine.memory.data[0:len(block)]), block)
+        self.assertEqual(self.engine.status, model.ST_BLOCK_DONE)
+
+    def test_length_past_end_on_bearer(self):
+        # a ciphered bearer's PDU whose L runs past the block end: error record, no job
+        head = bytes((0x00, 0x80, 0x00, 0x10)) + bytes(30)
+        block = bytes((0x45, 0x05, 0xDC)) + head
+        self.engine.receive(model.beats_from_block(block))
+        self.assertEqual(self.record(0x4000)[0], model.mac_descriptor(0, 3, len(head), 5, 1, error=True))
+        self.assertEqual(self.engine.read_register(model.ring_write_index(2)), 0)
+        self.assertEqual(self.engine.read_register(model.ring_write_index(3)), 0)
+        self.assertTrue(self.engine.status & model.ST_HDR_ERROR)
+        self.assertEqual(bytes(self.engine.memory.data[0:len(block)]), block)
 
     def test_link_and_overflow(self):
         # 20 one-byte CEs fill a 16-slot MAC ring and the last four are dropped
