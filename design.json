@@ -65,17 +65,15 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=snow",
-      "+test=sdap",
+      "+test=snow +then=mix1",
+      "+test=sdap +then=errors",
       "+test=control",
-      "+test=errors",
       "+test=ringfull",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",
       "+test=core_reset",
       "+test=hclk_reset",
-      "+test=short_reset",
-      "+test=mix1"
+      "+test=short_reset"
     ],
     "seconds": 20
   },

@@ -20,18 +20,15 @@ Testbench runs
    * - ``test=workload``
      - workload
      - four reference blocks back to back with the memory always ready, then four mixed blocks. Prints ``FIGURE block_cycles``
-   * - ``test=snow``
-     - snow
-     - NEA1 and NEA0, segments, MAC CEs, 16-bit L, every SN length, COUNT window edges and wrap
-   * - ``test=sdap``
-     - sdap
-     - SDAP header on NEA2 and NEA1 bearers (DR-5)
+   * - ``test=snow +then=mix1``
+     - snow, mix1
+     - NEA1 and NEA0, segments, MAC CEs, 16-bit L, every SN length, COUNT window edges and wrap; then random traffic with the memory always ready
+   * - ``test=sdap +then=errors``
+     - sdap, errors
+     - SDAP header on NEA2 and NEA1 bearers (DR-5); then oversize block, reserved LCID, L past the block end, partial and empty last beats
    * - ``test=control``
      - control
      - RLC STATUS and PDCP status reports among data PDUs on a ciphered AM bearer (DR-6)
-   * - ``test=errors``
-     - errors
-     - oversize block, reserved LCID, L past the block end, partial and empty last beats
    * - ``test=ringfull``
      - ringfull, ringwait
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
@@ -50,9 +47,8 @@ Testbench runs
    * - ``test=short_reset``
      - sdap, tiny
      - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
-   * - ``test=mix1``
-     - mix1
-     - random traffic with the memory always ready
+
+The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more case after a core reset, as the first case is run (access rules, set-up, service, memory and register checks), so that a run can hold two cases.
 
 Every run also writes distinct values to every ring and bearer register and reads them back in two orders, checks the AXI and AHB-Lite protocol rules throughout, and checks that no port takes or offers a transfer while a reset is asserted.
 

@@ -1036,6 +1036,7 @@ module l2dl_tb;
 
   // main
   initial begin
+    string next_case;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     scan_mode = 1'b0;
@@ -1091,6 +1092,11 @@ module l2dl_tb;
       "ringfull": test_ring_waits();
       default: run_case();
     endcase
+    // +then=CASE runs one more case after a core reset, as run_case does
+    if ($value$plusargs("then=%s", next_case)) begin
+      restart(next_case, 1'b0);
+      run_case();
+    end
     finish_run();
   end
 
