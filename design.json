@@ -68,6 +68,7 @@
       "+test=snow +then=mix1",
       "+test=sdap +then=errors",
       "+test=control",
+      "+test=bounds",
       "+test=ringfull",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",

@@ -29,6 +29,9 @@ Testbench runs
    * - ``test=control``
      - control
      - RLC STATUS and PDCP status reports among data PDUs on a ciphered AM bearer (DR-6)
+   * - ``test=bounds``
+     - bounds
+     - lengths checked before any record or job: an L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block, an RLC PDU shorter than its header gets an RLC record alone, a PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, empty cipher ranges, subheaders cut by the block end, all between ciphered PDUs of both algorithms
    * - ``test=ringfull``
      - ringfull, ringwait
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases

@@ -134,6 +134,43 @@ class Block:
         self.rlc_records += 1
         self.pdcp_records.append((number, 0, 0, False))
 
+    # length checks
+
+    def short_rlc(self, number, data):
+        # an RLC PDU shorter than its header: an RLC record and nothing else
+        self.subpdu(self.case.contexts[number].lcid, bytes(data))
+        self.rlc_records += 1
+
+    def short_pdcp(self, number, data):
+        # a complete RLC data PDU whose PDCP PDU is data: shorter than the PDCP
+        # header gets COUNT 0 and no deciphering, and an empty one reads as D/C = 0
+        context = self.case.contexts[number]
+        self.subpdu(context.lcid, rlc_header(context, 0, self.case.next_sn(number)) + bytes(data))
+        self.rlc_records += 1
+        self.pdcp_records.append((number, data[0] >> 7 if data else 0, 0, False))
+
+    def past_end(self, number, length, remaining):
+        # last subPDU of the block: a 3-byte subheader of the bearer's LCID whose L
+        # runs past the block end, then what would be the headers of a ciphered
+        # PDU. An error record, no RLC record, no job and the bytes unchanged.
+        context = self.case.contexts[number]
+        sn = self.case.next_sn(number)
+        body = rlc_header(context, 0, sn) + pdcp_header(context, context.rx_deliv + 1 & ((1 << context.pdcp_sn_bits) - 1))
+        body += self.random_bytes(remaining - len(body))
+        if length <= remaining:
+            raise ValueError("the length must run past the block end")
+        self.raw(bytes((0x40 | context.lcid,)) + length.to_bytes(2, "big") + body)
+        self.mac_records += 1
+
+    def cut_subheader(self, number, long, present):
+        # a subheader of the bearer's LCID with only its first present bytes in the block
+        lcid = self.case.contexts[number].lcid
+        header = bytes((0x40 | lcid, 0x01, 0x20)) if long else bytes((lcid, 0x20))
+        if present >= len(header):
+            raise ValueError("the subheader must not fit")
+        self.raw(header[:present])
+        self.mac_records += 1
+
     # block end
 
     def pad(self, length=model.BLOCK_BYTES):
@@ -493,6 +530,94 @@ def errors():
     return case
 
 
+def bounds():
+    contexts = [
+        bearer(1, True, True, True, nea.NEA2, 0, identity=17, direction=1, rx_deliv=0x0000_4000),
+        bearer(2, False, True, False, nea.NEA1, 1, identity=18, direction=1, rx_deliv=0x0000_0900),
+        bearer(3, True, False, False, nea.NEA2, 1, identity=19, direction=1, sdap=True, rx_deliv=0x0001_2000),
+        bearer(4, False, False, True, nea.NEA1, 0, identity=20, direction=1, rx_deliv=0x0000_0123),
+    ]
+    case = Case("bounds", 9, contexts)
+
+    def ciphered(block, sizes, start=0):
+        # NEA2 and NEA1 PDUs in turn, so keystream left over from an earlier
+        # PDU or block would show in the next one of either algorithm
+        for index, size in enumerate(sizes):
+            number = (0, 1, 2, 3)[(start + index) % 4]
+            block.pdu(number, size, delta=start + index)
+
+    # (a) NEA2 bearer: the last subheader has L = 1,500 with 100 bytes left
+    block = case.block()
+    ciphered(block, (40, 17, 33, 5))
+    block.ce(56)
+    block.past_end(0, 1500, 100)
+
+    block = case.block()
+    ciphered(block, (1, 3, 20, 64, 300, 9), start=1)
+    block.pad(600)
+
+    # (b) the same on the NEA1 bearer
+    block = case.block()
+    ciphered(block, (23, 48, 2, 70), start=2)
+    block.past_end(1, 1500, 97)
+
+    block = case.block()
+    ciphered(block, (5, 250, 16, 31, 1, 8), start=1)
+    block.pad(500)
+
+    # (c) L shorter than the RLC header, between ciphered PDUs: partial header
+    # bytes hold zero SN bits, so any reading of "the fields that were read" agrees
+    block = case.block()
+    ciphered(block, (12, 30), start=0)
+    block.short_rlc(0, bytes((0x80,)))              # AM 18-bit, 1 of 3 bytes
+    ciphered(block, (7, 19), start=1)
+    block.short_rlc(0, bytes((0xC0, 0x00)))          # AM 18-bit with poll, 2 of 3 bytes
+    block.short_rlc(2, bytes((0x80,)))              # AM 12-bit, 1 of 2 bytes
+    ciphered(block, (3, 45), start=2)
+    block.short_rlc(0, b"")                          # AM, L = 0: every field 0
+    block.short_rlc(1, b"")                          # UM, L = 0: D/C 1
+    block.short_rlc(1, bytes((0x80 | 0x5, 0x21, 0x00)))  # UM 12-bit segment, SO cut after its first byte
+    ciphered(block, (60, 2, 11, 90), start=3)
+    # (d) L = RLC header + 1 and + 2 with PDCP D/C = 1: shorter than the PDCP
+    # header. SN bits in the bytes present are not 0, so a COUNT taken from a
+    # partial header shows
+    block.short_pdcp(0, bytes((0x83,)))              # 1 of 3 PDCP bytes, NEA2
+    ciphered(block, (14, 6), start=0)
+    block.short_pdcp(1, bytes((0x8F,)))              # 1 of 2, NEA1
+    block.short_pdcp(0, bytes((0x81, 0x23)))         # 2 of 3, NEA2
+    block.short_pdcp(3, bytes((0x82, 0x00)))         # 2 of 3, NEA1
+    ciphered(block, (25, 4, 38, 1), start=2)
+    # an empty PDCP PDU, L = RLC header
+    block.short_pdcp(1, b"")
+    block.short_pdcp(0, b"")
+    # (e) L = RLC + PDCP header: an empty range on NEA2 and NEA1, and with SDAP one more byte
+    block.pdu(0, 0, delta=7)
+    ciphered(block, (10,), start=1)
+    block.pdu(3, 0, delta=2)
+    block.pdu(2, 1, delta=3, sdap=0x42)
+    ciphered(block, (33, 3, 17, 120), start=0)
+    block.pad(1400)
+
+    # (f) a 3-byte subheader of the NEA2 bearer's LCID with two bytes in the block
+    block = case.block()
+    ciphered(block, (21, 9, 14), start=3)
+    block.cut_subheader(0, True, 2)
+
+    block = case.block()
+    ciphered(block, (2, 44, 18, 7), start=0)
+    block.pad(300)
+
+    # and a 2-byte subheader of the NEA1 bearer's LCID with one byte in the block
+    block = case.block()
+    ciphered(block, (11, 26), start=1)
+    block.cut_subheader(1, False, 1)
+
+    block = case.block()
+    ciphered(block, (19, 3, 80, 5), start=1)
+    block.pad(400)
+    return case
+
+
 def ringfull():
     contexts = [
         bearer(3, True, False, False, nea.NEA2, 0, identity=1, direction=1, rx_deliv=0x0000_0200),
@@ -649,6 +774,7 @@ CASES = {
     "sdap": sdap,
     "control": control,
     "errors": errors,
+    "bounds": bounds,
     "ringfull": ringfull,
     "ringwait": ringwait,
     "tiny": tiny,
