@@ -55,6 +55,14 @@ The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more cas
 
 Every run also writes distinct values to every ring and bearer register and reads them back in two orders, checks the AXI and AHB-Lite protocol rules throughout, and checks that no port takes or offers a transfer while a reset is asserted.
 
+Every run also checks that the engine never writes a ring slot that software has not released. The bench counts each ring's allocations from the writes it receives: a payload slot by its write at byte offset 0, a record by a single beat with all 16 strobes, and a link (strobes 0x0F00) not at all. The *k*-th allocation since the core left reset, *k* counted modulo 65,536 from the WRITE_INDEX reset value 0, fails when *k* minus the READ_INDEX last written by the bench's software, modulo 65,536, is 2^SIZE or more, with SIZE clipped to its range. The bench takes READ_INDEX from the start of its write and resets the counts with the core. Allocations must also take consecutive slots. Each case prints its allocation counts and the most slots held. The check was shown once to fail by hand, on the bench that the sign-off command builds: ``+ring_check_shrink`` makes it take every ring one SIZE smaller, and
+
+.. code-block:: sh
+
+   build/sig_bench/bench/obj/bench +verilator+seed+1 +test=ringfull +ring_check_shrink +period_ns=1.176
+
+stops after 31 errors, the first being ``BENCH FAIL ringfull, cycle 5071: ring 2: allocation 4 at 0x30040 with READ_INDEX 0, 4 slots not released, ring of 4``. The run is not in ``design.json``.
+
 Coverage and mutants
 --------------------
 

@@ -105,6 +105,16 @@ module l2dl_tb;
   logic [31:0]  record_base [1:3];
   logic [31:0]  record_bytes [1:3];
   bit           ring_full_mode;
+
+  // ring overwrite check: allocations counted from the writes the core
+  // makes, against the READ_INDEX the bench's software wrote last
+  logic [31:0]  ring_base [0:3];
+  int           ring_size [0:3];
+  logic [15:0]  ring_allocated [0:3];
+  logic [15:0]  software_read_index [0:3];
+  int           ring_most_held [0:3];
+  int           ring_shrink;
+
   logic         scan_mode;
 
   // throughput bookkeeping
@@ -342,14 +352,80 @@ module l2dl_tb;
     end
   end
 
+  // ring of a write: a record ring, else the payload ring, else none
+  function automatic int ring_of(logic [31:0] addr);
+    for (int r = 1; r < 4; r++)
+      if (addr >= ring_base[r] && addr - ring_base[r] < (32'd16 << ring_size[r])) return r;
+    if (addr >= ring_base[0] && addr - ring_base[0] < (32'd8192 << ring_size[0])) return 0;
+    return -1;
+  endfunction
+
+  // the engine never writes a slot that software has not released: the k-th
+  // allocation of a ring since the core left reset (k modulo 65,536, from the
+  // WRITE_INDEX reset value 0) needs k - READ_INDEX < 2^SIZE. A payload slot
+  // is allocated by its write at byte offset 0, a record by a single beat with
+  // all strobes; links (strobes 0x0F00) allocate nothing. +ring_check_shrink
+  // makes the check take every ring one SIZE smaller, to show that it fails.
+  task automatic ring_allocation(input int r, input logic [31:0] addr);
+    logic [15:0] held;
+    int          limit;
+    logic [31:0] slot_addr;
+    held = ring_allocated[r] - software_read_index[r];
+    limit = 1 << (ring_size[r] > ring_shrink ? ring_size[r] - ring_shrink : 0);
+    if (int'(held) >= limit)
+      fail($sformatf("ring %0d: allocation %0d at 0x%05x with READ_INDEX %0d, %0d slots not released, ring of %0d",
+                     r, ring_allocated[r], addr, software_read_index[r], held, limit));
+    // allocations of a ring take consecutive slots
+    slot_addr = ring_base[r] + (32'(ring_allocated[r] % (1 << ring_size[r])) << (r == 0 ? 13 : 4));
+    if (addr !== slot_addr)
+      fail($sformatf("ring %0d: allocation %0d written at 0x%05x, its slot is at 0x%05x", r, ring_allocated[r], addr,
+                     slot_addr));
+    if (int'(held) + 1 > ring_most_held[r]) ring_most_held[r] = int'(held) + 1;
+    ring_allocated[r] = ring_allocated[r] + 16'd1;
+  endtask
+
+  task automatic clear_ring_counts();
+    for (int r = 0; r < 4; r++) begin
+      ring_allocated[r] = '0;
+      software_read_index[r] = '0;
+      ring_most_held[r] = 0;
+    end
+  endtask
+
+  // the core's reset sets every index to 0
+  always @(negedge core_rst_n) clear_ring_counts();
+
+  always @(posedge core_clk) begin
+    if (checking && core_rst_n && mem_applied) begin
+      int r;
+      r = ring_of(mem_applied_addr);
+      if (r > 0 && mem_applied_len == 0 && mem_applied_strb == 16'hFFFF)
+        ring_allocation(r, mem_applied_addr);
+      else if (r == 0 && mem_applied_addr[12:0] == ring_base[0][12:0])
+        ring_allocation(0, mem_applied_addr);
+    end
+  end
+
   // register access
   task automatic reg_write(input int addr, input logic [31:0] data);
     logic [31:0] unused;
     int          resp;
     int          cycles;
+    int          r;
+    logic [15:0] old_index;
+    // the core may act on a READ_INDEX before the transfer ends, so the check
+    // takes it from the start of the write
+    r = -1;
+    if (addr >= RING && addr < RING + 64 && (addr & 'hF) == 'hC) begin
+      r = (addr - RING) >> 4;
+      old_index = software_read_index[r];
+      software_read_index[r] = data[15:0];
+    end
     u_ahb.transfer(1'b1, 12'(addr), data, 3'd2, 1'b0, unused, resp, cycles);
-    if (resp != u_ahb.OKAY)
+    if (resp != u_ahb.OKAY) begin
       fail($sformatf("write 0x%03x = 0x%08x ended with %s", addr, data, response_name(resp)));
+      if (r >= 0) software_read_index[r] = old_index;
+    end
   endtask
 
   task automatic reg_read(input int addr, output logic [31:0] data);
@@ -407,6 +483,16 @@ module l2dl_tb;
     u_source.load({folder, "stream.hex"}, beats);
 
     ring_full_mode = meta[5][0];
+    for (int r = 0; r < 4; r++) begin
+      ring_base[r] = '0;
+      ring_size[r] = 0;
+      for (int i = 0; i < setup_count; i++) begin
+        if (setup[i][63:32] == 32'(RING + 16 * r)) ring_base[r] = setup[i][31:0] & (r == 0 ? 32'hFFFF_F000 : 32'hFFFF_FFF0);
+        if (setup[i][63:32] == 32'(RING + 16 * r + 4)) ring_size[r] = int'(setup[i][3:0]);
+      end
+      // SIZE values above the range are taken as the largest
+      if (ring_size[r] > (r == 0 ? 8 : 12)) ring_size[r] = r == 0 ? 8 : 12;
+    end
     for (int r = 1; r < 4; r++) begin
       record_base[r] = '0;
       record_bytes[r] = '0;
@@ -662,6 +748,11 @@ module l2dl_tb;
       fail($sformatf("%0d of %0d stream beats accepted", source_position, beats));
     $display("memory: %0d bursts, %0d beats, %0d error responses", u_memory.bursts_done, u_memory.beats_written,
              u_memory.error_sent);
+
+    $display("ring check: %0d, %0d, %0d and %0d allocations, at most %0d, %0d, %0d and %0d slots held of %0d, %0d, %0d and %0d",
+             ring_allocated[0], ring_allocated[1], ring_allocated[2], ring_allocated[3], ring_most_held[0],
+             ring_most_held[1], ring_most_held[2], ring_most_held[3], 1 << ring_size[0], 1 << ring_size[1],
+             1 << ring_size[2], 1 << ring_size[3]);
 
     // memory image
     mismatches = 0;
@@ -1063,6 +1154,8 @@ module l2dl_tb;
     void'($value$plusargs("seed=%d", seed));
     stall = $test$plusargs("stall");
     axi_error = $test$plusargs("axi_error");
+    ring_shrink = $test$plusargs("ring_check_shrink") ? 1 : 0;
+    clear_ring_counts();
     case (test_name)
       "core_reset": case_name = "mix2";
       "hclk_reset": case_name = "mix1";
