@@ -70,6 +70,7 @@
       "+test=control",
       "+test=bounds",
       "+test=ringfull",
+      "+test=rekey",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",
       "+test=core_reset",

@@ -35,6 +35,9 @@ Testbench runs
    * - ``test=ringfull``
      - ringfull, ringwait
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
+   * - ``test=rekey``
+     - rekey
+     - a key and context change while PDUs wait: with the walk held by a full MAC ring, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots, sets bearer A to NEA0 and gives bearer B another BEARER, then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, and the block must be published
    * - ``test=mix1 +stall +seed=1``
      - mix1
      - random backpressure on the stream and every AXI channel

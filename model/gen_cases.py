@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import os
 import random
 import sys
@@ -214,6 +215,8 @@ class Case:
         self.read_indexes = read_indexes
         self.blocks = []
         self.sequence = {}
+        # writes that the bench makes in mid-block on its first RING_FULL (test rekey)
+        self.rekey = []
 
     def block(self):
         block = Block(self)
@@ -283,6 +286,47 @@ class Case:
         checks.append((model.REG_ID, model.ID_VALUE, 0xFFFFFF00))
         return checks
 
+    def rekey_images(self, engine):
+        # image B: the same stream with the rekey writes made before it. The
+        # bench takes every PDU of the memory from image A up to one PDU and
+        # from image B after it, so the images may differ only inside the
+        # ciphered ranges and PDCP records listed here, and every listed PDU
+        # must differ.
+        other = model.L2dl(memory_size=MEMORY_BYTES, consume=self.consume)
+        for address, value in self.setup() + self.rekey:
+            other.write_register(address, value)
+        beats = []
+        for block in self.blocks:
+            beats += block.beats()
+        other.receive(beats)
+        for address, _, _ in self.checks(engine):
+            if other.read_register(address) != engine.read_register(address):
+                raise AssertionError(f"{self.name}: register 0x{address:03x} differs between the images")
+
+        pdus = []
+        inside = bytearray(MEMORY_BYTES)
+        contexts = engine.contexts()
+        for result in engine.blocks:
+            slot = engine.rings[model.RING_PAYLOAD].address(result["sequence"])
+            for record in result["records"]:
+                if record.ring != model.RING_PDCP:
+                    continue
+                descriptor = record.descriptor
+                if not descriptor >> 31 & 1:
+                    raise AssertionError(f"{self.name}: every PDU of image A must be deciphered")
+                offset, length, number = descriptor & 0x1FFF, descriptor >> 13 & 0x1FFF, descriptor >> 26 & 7
+                start = slot + offset + contexts[number].pdcp_header + int(contexts[number].sdap)
+                end = slot + offset + length
+                pdus.append((start, end, record.address))
+                for first, last in ((start, end), (record.address, record.address + 16)):
+                    inside[first:last] = b"\1" * (last - first)
+                if engine.memory.data[start:end] == other.memory.data[start:end]:
+                    raise AssertionError(f"{self.name}: PDU at 0x{start:05x} is the same in both images")
+        for address in range(MEMORY_BYTES):
+            if not inside[address] and engine.memory.data[address] != other.memory.data[address]:
+                raise AssertionError(f"{self.name}: images differ at 0x{address:05x}, outside every PDU")
+        return other.memory.data, pdus
+
     def write(self, directory):
         engine, beats = self.run()
         setup = self.setup()
@@ -291,6 +335,12 @@ class Case:
         os.makedirs(path, exist_ok=True)
 
         meta = [len(beats), len(setup), len(self.blocks), len(checks), self.reference, int(self.consume == "ring_full")]
+        if self.rekey:
+            image_b, pdus = self.rekey_images(engine)
+            meta += [len(self.rekey), len(pdus)]
+            write_hex(path, "rekey", (f"{address:08x}{value:08x}" for address, value in self.rekey))
+            write_hex(path, "pdus", (f"{start:08x}{end:08x}{record:08x}" for start, end, record in pdus))
+            write_hex(path, "mem_b", (image_b[i:i + 16][::-1].hex() for i in range(0, MEMORY_BYTES, 16)))
         write_hex(path, "meta", (f"{value:08x}" for value in meta))
         write_hex(path, "stream", (f"{last << 144 | keep << 128 | int.from_bytes(data, 'little'):037x}"
                                    for data, keep, last in beats))
@@ -718,6 +768,36 @@ def ringwait():
     return case
 
 
+def rekey():
+    # bearer A on NEA2 with key slot 0, bearer B on NEA1 with key slot 1
+    contexts = [
+        bearer(5, True, False, False, nea.NEA2, 0, identity=9, direction=1, rx_deliv=0x0000_1000),
+        bearer(6, False, False, False, nea.NEA1, 1, identity=22, direction=1, rx_deliv=0x0000_0800),
+    ]
+    # READ_INDEX 0xFF00 leaves the 256-slot MAC ring full from the start
+    rings = ((0x00000, 2), (0x20000, 8), (0x30000, 8), (0x38000, 8))
+    case = Case("rekey", 10, contexts, rings=rings, consume="ring_full", read_indexes=(0, 0xFF00, 0, 0))
+
+    # on its first RING_FULL the bench loads new keys into both slots, turns A
+    # to NEA0 and gives B another BEARER identity
+    new_keys = [bytes(case.rng.getrandbits(8) for _ in range(16)) for _ in range(model.KEY_SLOTS)]
+    for slot, key in enumerate(new_keys):
+        for word in range(4):
+            case.rekey.append((model.key_word(slot, word), int.from_bytes(key[4 * word:4 * word + 4], "big")))
+    case.rekey.append((model.bearer_cfg(0), dataclasses.replace(contexts[0], alg=nea.NEA0).cfg()))
+    case.rekey.append((model.bearer_cfg(1), dataclasses.replace(contexts[1], bearer=5).cfg()))
+
+    # 180 ciphered subPDUs, A and B in turn, of 1 to 8 bytes after the PDCP
+    # header and a few longer ones. The walker stops when the MAC descriptor
+    # queue is full, some way before the end of the block.
+    longer = {12: 300, 119: 200, 122: 150, 125: 64, 128: 400, 131: 90, 160: 250}
+    block = case.block()
+    for index in range(180):
+        block.pdu(index % 2, longer.get(index, case.rng.randrange(1, 9)), delta=index // 2)
+    block.pad(len(block) + 40)
+    return case
+
+
 def tiny():
     contexts = [
         bearer(5, False, False, False, nea.NEA2, 0, identity=6, direction=1, rx_deliv=0x0000_0040),
@@ -777,6 +857,7 @@ CASES = {
     "bounds": bounds,
     "ringfull": ringfull,
     "ringwait": ringwait,
+    "rekey": rekey,
     "tiny": tiny,
     "mix1": lambda: mix("mix1", 101),
     "mix2": lambda: mix("mix2", 202),

@@ -7,6 +7,9 @@ module l2dl_tb;
   localparam int MAX_CHECKS = 1024;
   localparam int MAX_REFERENCE = 64;
   localparam int MAX_ERRORS = 30;
+  localparam int MAX_REKEY = 16;
+  localparam int MAX_PDUS = 512;
+  localparam int REKEY_WAIT = 3000;
 
   localparam int ID = 'h000;
   localparam int CTRL = 'h004;
@@ -115,6 +118,14 @@ module l2dl_tb;
   int           ring_most_held [0:3];
   int           ring_shrink;
 
+  // test rekey: writes made on the first RING_FULL, PDU ranges and image B
+  logic [63:0]  rekey_writes [0:MAX_REKEY-1];
+  logic [95:0]  pdus [0:MAX_PDUS-1];
+  logic [127:0] expected_b [0:MEM_LINES-1];
+  logic [15:0]  pdu_bytes [0:MEM_LINES-1];
+  int           rekey_count;
+  int           pdu_count;
+  bit           rekey_pending;
   logic         scan_mode;
 
   // throughput bookkeeping
@@ -482,6 +493,22 @@ module l2dl_tb;
     $readmemh({folder, "mem.hex"}, expected);
     u_source.load({folder, "stream.hex"}, beats);
 
+    // two images and the PDUs between them (rekey only)
+    rekey_count = meta[6];
+    pdu_count = meta[7];
+    if (rekey_count > MAX_REKEY || pdu_count > MAX_PDUS) begin
+      fail($sformatf("case %s is larger than the bench holds", case_name));
+      finish_run();
+    end
+    for (int i = 0; i < MAX_REKEY; i++) rekey_writes[i] = '0;
+    for (int i = 0; i < MAX_PDUS; i++) pdus[i] = '0;
+    if (rekey_count > 0) $readmemh({folder, "rekey.hex"}, rekey_writes);
+    if (pdu_count > 0) begin
+      for (int i = 0; i < MEM_LINES; i++) expected_b[i] = '0;
+      $readmemh({folder, "pdus.hex"}, pdus);
+      $readmemh({folder, "mem_b.hex"}, expected_b);
+    end
+
     ring_full_mode = meta[5][0];
     for (int r = 0; r < 4; r++) begin
       ring_base[r] = '0;
@@ -703,6 +730,7 @@ module l2dl_tb;
       // clear before consuming, so a wait that begins meanwhile is seen again
       if (ring_full_mode && status[RING_FULL]) begin
         ring_full_waits++;
+        if (rekey_pending) rekey();
         clear_ring_full();
         consume();
       end else if (!ring_full_mode && count != last_count) begin
@@ -732,6 +760,96 @@ module l2dl_tb;
     end
   endtask
 
+  // test rekey: on the first RING_FULL, with the walk held by the full MAC
+  // ring, wait, load new keys into both slots and change both contexts
+  task automatic rekey();
+    logic [31:0] start;
+    int          bursts;
+    start = cycle;
+    bursts = u_memory.bursts_done;
+    repeat (REKEY_WAIT) @(posedge core_clk);
+    for (int i = 0; i < rekey_count; i++) reg_write(int'(rekey_writes[i][43:32]), rekey_writes[i][31:0]);
+    rekey_pending = 1'b0;
+    $display("rekey: RING_FULL seen at cycle %0d, %0d writes from cycle %0d to %0d, %0d bursts during the wait",
+             start, rekey_count, start + REKEY_WAIT, cycle, u_memory.bursts_done - bursts);
+  endtask
+
+  function automatic logic [7:0] byte_of(input logic [127:0] line, input logic [31:0] addr);
+    return line[8 * addr[3:0] +: 8];
+  endfunction
+
+  task automatic mark_pdu_bytes();
+    for (int i = 0; i < MEM_LINES; i++) pdu_bytes[i] = '0;
+    for (int p = 0; p < pdu_count; p++) begin
+      for (logic [31:0] a = pdus[p][95:64]; a < pdus[p][63:32]; a++) pdu_bytes[a[31:4]][a[3:0]] = 1'b1;
+      for (logic [31:0] a = pdus[p][31:0]; a < pdus[p][31:0] + 16; a++) pdu_bytes[a[31:4]][a[3:0]] = 1'b1;
+    end
+  endtask
+
+  // whether the bytes from first to last (exclusive) equal image A and image B
+  task automatic match_images(input logic [31:0] first, input logic [31:0] last, output bit is_a, output bit is_b);
+    is_a = 1'b1;
+    is_b = 1'b1;
+    for (logic [31:0] a = first; a < last; a++) begin
+      logic [7:0] got;
+      got = byte_of(u_memory.mem[a[31:4]], a);
+      if (got !== byte_of(expected[a[31:4]], a)) is_a = 1'b0;
+      if (got !== byte_of(expected_b[a[31:4]], a)) is_b = 1'b0;
+    end
+  endtask
+
+  // every PDU, its ciphered bytes and its PDCP record together, equals image
+  // A (old keys and contexts) up to one PDU and image B (new ones) after it,
+  // with at least one PDU on each side
+  task automatic check_switch();
+    int  first_b;
+    int  neither;
+    int  old_count;
+    int  new_count;
+    bit  payload_a;
+    bit  payload_b;
+    bit  record_a;
+    bit  record_b;
+    int  side [0:MAX_PDUS-1];
+    first_b = pdu_count;
+    neither = 0;
+    for (int p = 0; p < pdu_count; p++) begin
+      match_images(pdus[p][95:64], pdus[p][63:32], payload_a, payload_b);
+      match_images(pdus[p][31:0], pdus[p][31:0] + 16, record_a, record_b);
+      side[p] = (payload_a && record_a) ? ((payload_b && record_b) ? 2 : 0) : ((payload_b && record_b) ? 1 : -1);
+      if (side[p] < 0) begin
+        neither++;
+        if (neither <= 8)
+          fail($sformatf("PDU %0d (bytes 0x%05x to 0x%05x, record 0x%05x) matches neither image: bytes A %0d B %0d, record A %0d B %0d",
+                         p, pdus[p][95:64], pdus[p][63:32] - 1, pdus[p][31:0], payload_a, payload_b, record_a, record_b));
+      end
+      if (side[p] == 1 && first_b == pdu_count) first_b = p;
+    end
+    if (neither > 0) fail($sformatf("%0d of %0d PDUs match neither image", neither, pdu_count));
+    old_count = 0;
+    new_count = 0;
+    for (int p = 0; p < pdu_count; p++) begin
+      if (side[p] == 0 && p > first_b)
+        fail($sformatf("PDU %0d matches image A after PDU %0d matched image B", p, first_b));
+      if (side[p] == 0 && p < first_b) old_count++;
+      if (side[p] == 1) new_count++;
+    end
+    $display("rekey switch at PDU %0d of %0d: %0d PDUs as image A before it, %0d as image B from it, %0d neither",
+             first_b, pdu_count, old_count, new_count, neither);
+    if (neither == 0 && (old_count == 0 || new_count == 0))
+      fail($sformatf("no ciphered PDU on the %s side of the switch", old_count == 0 ? "old" : "new"));
+  endtask
+
+  task automatic test_rekey();
+    if (rekey_count == 0 || pdu_count == 0 || !ring_full_mode) begin
+      fail($sformatf("case %s has no rekey writes, no PDU list or no RING_FULL software", case_name));
+      finish_run();
+    end
+    rekey_pending = 1'b1;
+    run_case();
+    if (rekey_pending) fail("no RING_FULL before the last block was published, so no key was changed");
+  endtask
+
   task automatic finish_case();
     int          mismatches;
     logic [31:0] data;
@@ -754,10 +872,15 @@ module l2dl_tb;
              ring_most_held[1], ring_most_held[2], ring_most_held[3], 1 << ring_size[0], 1 << ring_size[1],
              1 << ring_size[2], 1 << ring_size[3]);
 
-    // memory image
+    // memory image; with two images, the bytes of the listed PDUs are judged apart
+    if (pdu_count > 0) mark_pdu_bytes();
     mismatches = 0;
     for (int i = 0; i < MEM_LINES; i++) begin
-      if (u_memory.mem[i] !== expected[i]) begin
+      logic [127:0] mask;
+      mask = '1;
+      if (pdu_count > 0)
+        for (int b = 0; b < 16; b++) if (pdu_bytes[i][b]) mask[8*b +: 8] = 8'h00;
+      if (((u_memory.mem[i] ^ expected[i]) & mask) !== '0) begin
         mismatches++;
         if (mismatches <= 8)
           fail($sformatf("memory 0x%05x: expected %032x, got %032x", i * 16, expected[i], u_memory.mem[i]));
@@ -765,6 +888,7 @@ module l2dl_tb;
     end
     if (mismatches != 0) fail($sformatf("%0d of %0d memory lines differ from mem.hex", mismatches, MEM_LINES));
     else $display("memory image matches (%0d lines)", MEM_LINES);
+    if (pdu_count > 0) check_switch();
 
     // register checks
     for (int i = 0; i < check_count; i++) begin
@@ -1155,6 +1279,7 @@ module l2dl_tb;
     stall = $test$plusargs("stall");
     axi_error = $test$plusargs("axi_error");
     ring_shrink = $test$plusargs("ring_check_shrink") ? 1 : 0;
+    rekey_pending = 1'b0;
     clear_ring_counts();
     case (test_name)
       "core_reset": case_name = "mix2";
@@ -1183,6 +1308,7 @@ module l2dl_tb;
       "hclk_reset": test_hclk_reset();
       "short_reset": test_short_reset();
       "ringfull": test_ring_waits();
+      "rekey": test_rekey();
       default: run_case();
     endcase
     // +then=CASE runs one more case after a core reset, as run_case does
