@@ -6,7 +6,7 @@ The block is verified against a Python reference model (``model/``) by a self-ch
 Reference model
 ---------------
 
-The model's ciphers are checked against test data typed in by hand from FIPS-197 (Appendix C.1), the SNOW 3G Design Conformance Test Data (test sets 1 and 4) and TS 33.401 Annex C (128-EEA1 test set 1, 128-EEA2 test sets 1 and 3). Its COUNT rule is checked at both window edges and across the SN wrap. ``python3 -m unittest discover -s model`` runs these checks, and CI also regenerates every case and compares it with the committed files.
+The model's ciphers are checked against test data typed in by hand from FIPS-197 (Appendix C.1), the SNOW 3G Design Conformance Test Data (test sets 1 and 4) and TS 33.401 Annex C (128-EEA1 test set 1, 128-EEA2 test sets 1 and 3). Its COUNT rule is checked at both window edges and across the SN wrap. Unit tests also check the key rule (words 0 to 2 are staged and change nothing, a write of word 3 loads the four staged words, a core reset clears both), a PDCP data PDU shorter than its header (COUNT 0, not deciphered) and an L past the block end on a ciphered bearer (error record, no RLC record). ``python3 -m unittest discover -s model`` runs these checks, and CI also regenerates every case and compares it with the committed files.
 
 Testbench runs
 --------------
@@ -37,7 +37,7 @@ Testbench runs
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
    * - ``test=rekey``
      - rekey
-     - a key and context change while PDUs wait: with the walk held by a full MAC ring, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots, sets bearer A to NEA0 and gives bearer B another BEARER, then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, and the block must be published
+     - a key and context change while PDUs wait: with the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots, sets bearer A to NEA0 and gives bearer B another BEARER, then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, and the block must be published
    * - ``test=mix1 +stall +seed=1``
      - mix1
      - random backpressure on the stream and every AXI channel
@@ -53,6 +53,10 @@ Testbench runs
    * - ``test=short_reset``
      - sdap, tiny
      - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
+
+``test=rekey`` needs the walk to stop part of the way into its block of 180 PDUs while the MAC ring is full, which the interface does not promise: if the whole block were parsed before the writes, the run would fail with no PDU on the new side. No run writes key words 0 to 2 without word 3; the model's unit tests cover that rule.
+
+On the RTL of the freeze (``c6b2c6a``), which predates the specification change of ``b10007a``, ten runs pass and two fail. ``test=bounds`` fails on the PDCP records of the four data PDUs shorter than their header, which hold a COUNT taken from the bytes present instead of 0. ``test=rekey`` fails on PDUs 130 and 131, whose ciphered bytes match neither image while the record of PDU 130 is that of image A; PDUs 0 to 129 match image A and 132 to 179 image B, and nothing hangs.
 
 The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more case after a core reset, as the first case is run (access rules, set-up, service, memory and register checks), so that a run can hold two cases.
 
