@@ -209,9 +209,9 @@ A MAC SDU (LCID 1 to 32) whose LCID equals the LCID of a bearer context with ENA
      - control PDU (STATUS)
      - whole PDU
 
-UM PDUs count as data PDUs (D/C = 1 in the record). An AM control PDU and a segment (SI other than 00) get an RLC record and nothing else. The record of an AM control PDU has D/C, SI, SN and SO all 0. An RLC PDU shorter than its header gets an RLC record with the fields that were read and nothing else.
+UM PDUs count as data PDUs (D/C = 1 in the record). An AM control PDU and a segment (SI other than 00) get an RLC record and nothing else. The record of an AM control PDU has D/C, SI, SN and SO all 0. An RLC PDU shorter than its header gets an RLC record and nothing else. Its fields are read with the bytes past the PDU end taken as 0.
 
-The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and the SDAP bit 0, and is never deciphered. A data PDU gets a PDCP record with its COUNT. A data PDU shorter than its PDCP header gets a PDCP record with COUNT 0 and is not deciphered; an empty data field reads as D/C = 0. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
+The data field of a complete RLC data PDU is a PDCP PDU, with headers from TS 38.323 section 6.2: D/C(1) R(3) SN(12) in 2 bytes, or D/C(1) R(5) SN(18) in 3 bytes. A PDCP control PDU (D/C = 0) gets a PDCP record with COUNT 0 and the SDAP bit 0, and is never deciphered. A data PDU gets a PDCP record with its COUNT. A data PDU shorter than its PDCP header gets a PDCP record with COUNT 0 and is not deciphered, and an empty data field reads as D/C = 0. The SDAP bit of a data PDU's record is the context's SDAP bit, also when the PDU is too short to hold the SDAP byte. When the context has SDAP set, one SDAP header byte follows the PDCP header and stays in the clear (TS 38.323 section 5.8).
 
 COUNT
 ~~~~~
@@ -234,9 +234,9 @@ NEA2 is AES-128 in counter mode as 128-EEA2 in TS 33.401 Annex B. The first coun
 
 A PDU's context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) and its key are taken together, in the cycle in which its RLC header is parsed, from the registers and the key loaded in the slot at that time. The PDU keeps them for its COUNT, its records and every keystream byte, whatever software writes afterwards. A context write or key load during a block therefore applies from some later PDU, and which PDU is first is not defined, but every PDU is deciphered wholly with one key and the context it was parsed with. A PDU parsed between two register writes sees the first and not the second, so a change that spans registers (key slot and RX_DELIV, say) is made where no PDU of the bearer arrives, or by the key-slot switch below.
 
-Key words are written into a staging register of the slot. A write of word 3 loads the four staged words, as last written, into the slot: PDUs parsed after the load use the new key, and PDUs parsed before it keep the key they were parsed with. Each slot holds two keys, the loaded one and the one before it, so the load takes place within two cycles of the write, unless a PDU parsed before the slot's previous load has still not started its keystream. The load then waits until every such PDU has started, which takes at most the keystream time of the jobs ahead of it, or longer while a ring is full. Words written while a load waits become part of the key that it loads. Only a write of word 3 loads a key; words 0 to 2 alone change nothing that a PDU uses.
+Key words are written into a staging register of the slot. A write of word 3 loads the four staged words, as last written, into the slot: PDUs parsed after the load use the new key, and PDUs parsed before it keep the key they were parsed with. Each slot holds two keys, the loaded one and the one before it, so the load takes place within two cycles of the write, unless a PDU parsed before the slot's previous load has still not started its keystream. The load then waits until every such PDU has started, which takes at most the keystream time of the jobs ahead of it, or longer while a ring is full. PDUs parsed meanwhile use the key loaded before. ``KEY_STATUS`` bit *s* is 1 from the write of word 3 until the load has taken place. A further write of word 3 while a load waits makes no second load, and words written while a load waits become part of the key that it loads. Only a write of word 3 loads a key, and words 0 to 2 alone change nothing that a PDU uses.
 
-To change the key of a bearer during operation, software writes the new key into the slot that no enabled bearer uses and then writes the bearer's CFG with that key slot and its new ALG, BEARER or DIRECTION. Every PDU is then parsed either wholly with the old context and key or wholly with the new ones.
+To change the key of a bearer during operation, software writes the new key into the slot that no enabled bearer uses, reads ``KEY_STATUS`` until the slot's bit is 0, and then writes the bearer's CFG with that key slot and its new ALG, BEARER or DIRECTION. Every PDU is then parsed either wholly with the old context and key or wholly with the new ones.
 
 Memory
 ------
@@ -309,7 +309,7 @@ Offsets and lengths are in bytes from the start of the block.
    * - 12:0
      - Subheader offset
    * - 25:13
-     - Payload offset (first byte after the subheader)
+     - Payload offset (first byte after the subheader, at its full size also when it does not fit in the block)
    * - 38:26
      - Payload length (L, or the fixed CE size)
    * - 44:39
@@ -368,7 +368,7 @@ Offsets and lengths are in bytes from the start of the block.
 Ring full and overflow
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When a record or a payload slot is needed and its ring is full, l2dl waits until software frees a slot and sets ``STATUS.RING_FULL``. Blocks behind it wait, and ``s_axis_tready`` falls once both buffer halves are occupied. When the records already allocated to the block being written fill the whole ring (allocated slots of this block equal 2^SIZE), no slot can be freed before it is published, so the record is dropped instead, the list it belonged to ends at the record before it, and ``STATUS.RING_OVERFLOW`` is set. The block is still published.
+When a record or a payload slot is needed and its ring is full, l2dl waits until software frees a slot and sets ``STATUS.RING_FULL``. The walk goes on until 128 records of the full ring are waiting, and then stops with the PDUs it has parsed. Blocks behind it wait, and ``s_axis_tready`` falls once both buffer halves are occupied. When the records already allocated to the block being written fill the whole ring (allocated slots of this block equal 2^SIZE), no slot can be freed before it is published, so the record is dropped instead, the list it belonged to ends at the record before it, and ``STATUS.RING_OVERFLOW`` is set. The block is still published.
 
 Write responses
 ~~~~~~~~~~~~~~~
@@ -413,6 +413,11 @@ Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize``
      - RO
      - 0
      - bits 15:0, blocks published
+   * - 0x014
+     - KEY_STATUS
+     - RO
+     - 0
+     - bits 1:0, one for each key slot: a load of the slot waits
    * - 0x040 + 16 r
      - RING r BASE
      - RW

@@ -29,6 +29,7 @@ package l2dl_pkg;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h00C;
   localparam logic [11:0] REG_BLOCK_COUNT = 12'h010;
+  localparam logic [11:0] REG_KEY_STATUS = 12'h014;
   localparam logic [11:0] REG_RING_BASE = 12'h040;
   localparam logic [11:0] REG_BEARER_BASE = 12'h100;
   localparam logic [11:0] REG_KEY_BASE = 12'h200;

@@ -106,6 +106,7 @@ module regs
   logic select_status;
   logic select_irq_enable;
   logic select_block_count;
+  logic select_key_status;
   logic select_ring;
   logic select_bearer;
   logic select_key;
@@ -119,6 +120,7 @@ module regs
   assign select_status = xaddr[11:2] == REG_STATUS[11:2];
   assign select_irq_enable = xaddr[11:2] == REG_IRQ_ENABLE[11:2];
   assign select_block_count = xaddr[11:2] == REG_BLOCK_COUNT[11:2];
+  assign select_key_status = xaddr[11:2] == REG_KEY_STATUS[11:2];
   assign select_ring = xaddr[11:6] == REG_RING_BASE[11:6];
   assign select_bearer = xaddr[11:7] == REG_BEARER_BASE[11:7];
   assign select_key = xaddr[11:5] == REG_KEY_BASE[11:5];
@@ -249,6 +251,7 @@ module regs
   // and a load waits a cycle after the previous one, so a PDU that took the
   // bank at the previous load is already among them.
   logic [3:0] key_busy_q;
+  logic [1:0] key_waiting;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -328,6 +331,7 @@ module regs
     end
 
     assign key_bank[s] = bank;
+    assign key_waiting[s] = load_request;
   end
 
   // read data, keys read as zero
@@ -351,6 +355,9 @@ module regs
     end
     if (select_block_count) begin
       read_data[15:0] = block_count;
+    end
+    if (select_key_status) begin
+      read_data[1:0] = key_waiting;
     end
     if (select_ring) begin
       case (field)
