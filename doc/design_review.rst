@@ -74,3 +74,33 @@ The plan was reviewed once before design work, against the requirements alone, b
      - The workload run's ``FIGURE block_cycles``, held by the locked goal. 9,315 cycles with one AES engine, open against the locked two-engine figure of 6,000 (see the README).
 
 One further point was examined and left unchanged. Setting ``AES_ENGINES`` from trial synthesis could be read as adding logic to reach a size. The requirements let the count follow the trial area within one to three, and every engine raises throughput, so it is function. The README reports the count with its cell total and its ``block_cycles``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked three more cases through it, after the whole sign-off had been run on the frozen RTL. Each case got a directed test, run first on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - RC-1
+     - high
+     - A MAC length that runs past the block end on a ciphered bearer queues a job for bytes that never come, and its leftover keystream deciphers the next block. A length shorter than the RLC and PDCP headers gives a negative job length.
+     - Already handled for the job: the walker checks the length against the bytes left before it makes any record or job, writes an error record and passes the rest in the clear, and no job is made for an empty or negative range. One related miss was found and fixed: a PDCP data PDU shorter than its header got a COUNT built from the bytes present instead of 0.
+     - Case and bench run ``test=bounds`` (lengths past the end on NEA2 and NEA1 bearers followed by a valid block, lengths shorter than the RLC header, than the PDCP header, and exactly the headers). On the frozen RTL only the short PDCP items failed (COUNT 0xFFFF0000 against 0). Passes after the fix.
+   * - RC-2
+     - high
+     - Nothing stops the engine from overwriting ring slots that software has not read, so a slow reader loses data without an error.
+     - Already handled: every ring has a READ_INDEX written by software, a full ring stalls the engine with ``STATUS.RING_FULL``, and only a block whose own records fill a whole ring drops a record, with ``STATUS.RING_OVERFLOW``.
+     - A bench check on every run: each allocation a ring receives, counted from the AXI writes, must lie within 2^SIZE of the READ_INDEX that software last wrote. Runs ``test=ringfull`` (rings filled to 2, 16, 8 and 8 of 2, 16, 8 and 8 slots) and every other run pass it. Told that every ring is one SIZE smaller, the check fails on ``test=ringfull``.
+   * - RC-3
+     - high
+     - A job queued with the old COUNT meets a new bearer context or key when it starts. An ALG changed to NEA0 would leave the XOR waiting for keystream, and a rewritten key gives the old COUNT with the new key.
+     - Half handled: the context, ALG and key slot were already taken once at header parse and carried with the job, so nothing could hang. The key itself was read when the job started. Fixed: each key slot has a staging register and two loaded keys, a PDU takes the loaded key's index with its context, and a write of word 3 loads a key into the other bank only when no waiting PDU holds it. ``KEY_STATUS`` shows a waiting load.
+     - Case and bench run ``test=rekey``: PDUs are frozen between parse and keystream by a full MAC ring while both keys and both contexts change. On the frozen RTL two PDUs came out with the old context and the new key (matching neither expected image). Passes after the fix.

@@ -279,4 +279,4 @@ The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 
 RTL freeze
 ----------
 
-The RTL is frozen at commit c6b2c6a, the last change to ``rtl/`` and ``sim/``, with ``AES_ENGINES`` = 1. The whole sign-off runs r08 and r10 and the project's own checks were run on that RTL. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own. The frozen die is 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), the 4:1 outline sized for 52% starting utilization.
+The RTL was first frozen at commit c6b2c6a with ``AES_ENGINES`` = 1, and the whole sign-off runs r08 and r10 were run on it. The second review then found that a key rewritten while a job waited gave that job the new key with the old COUNT (RC-3 in the design review). Its fix adds a staging register and a second loaded key to each slot, a key index through the walker and the job queue, and ``KEY_STATUS``, about 560 flops across four units. No placement or metal ECO can carry a change of that size, so the freeze was reopened for it and for the COUNT of a PDCP PDU shorter than its header, and the RTL is frozen again at commit edef77d. The die stays at the frozen outline, 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), in which the new netlist starts at 52.1% utilization. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own.
