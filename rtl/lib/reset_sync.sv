@@ -18,7 +18,22 @@ module reset_sync (
     end
   end
 
-  // scan bypass
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_n;
+  // Scan bypass, built from cells. Synthesis may add a consensus term to a
+  // mux (rst_in_n and stage2_n), which gives rst_in_n a path that scan_mode
+  // does not block in functional mode.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_scan_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
