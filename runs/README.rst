@@ -109,3 +109,30 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15891
      - r10-signoff.rst
+   * - r11-review
+     - GDS, twice (die from the rule, then the frozen die)
+     - 87.6 (func SS, frozen die)
+     - 0
+     - 9.3 (FF)
+     - 0
+     - 0
+     - not kept
+     - r11-review.rst
+   * - r12-crossings
+     - GDS, whole sign-off failed on crossings
+     - 106.9 (func SS)
+     - 0
+     - 10.1 (FF)
+     - 0
+     - 0
+     - not kept
+     - r12-crossings.rst
+   * - r13-signoff
+     - GDS, whole sign-off with --record
+     - 94.0 (func SS)
+     - 0
+     - 8.2 (shift FF)
+     - 0
+     - 0
+     - 16296
+     - r13-signoff.rst
