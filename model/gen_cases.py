@@ -138,22 +138,18 @@ class Block:
     # length checks
 
     def short_rlc(self, number, data):
-        # an RLC PDU shorter than its header: an RLC record and nothing else
         self.subpdu(self.case.contexts[number].lcid, bytes(data))
         self.rlc_records += 1
 
     def short_pdcp(self, number, data):
-        # a complete RLC data PDU whose PDCP PDU is data: shorter than the PDCP
-        # header gets COUNT 0 and no deciphering, and an empty one reads as D/C = 0
+        # complete RLC data PDU around a short PDCP PDU
         context = self.case.contexts[number]
         self.subpdu(context.lcid, rlc_header(context, 0, self.case.next_sn(number)) + bytes(data))
         self.rlc_records += 1
         self.pdcp_records.append((number, data[0] >> 7 if data else 0, 0, False))
 
     def past_end(self, number, length, remaining):
-        # last subPDU of the block: a 3-byte subheader of the bearer's LCID whose L
-        # runs past the block end, then what would be the headers of a ciphered
-        # PDU. An error record, no RLC record, no job and the bytes unchanged.
+        # last subPDU, headers of a ciphered PDU and an L past the block end
         context = self.case.contexts[number]
         sn = self.case.next_sn(number)
         body = rlc_header(context, 0, sn) + pdcp_header(context, context.rx_deliv + 1 & ((1 << context.pdcp_sn_bits) - 1))
@@ -164,7 +160,7 @@ class Block:
         self.mac_records += 1
 
     def cut_subheader(self, number, long, present):
-        # a subheader of the bearer's LCID with only its first present bytes in the block
+        # first bytes of a subheader at the block end
         lcid = self.case.contexts[number].lcid
         header = bytes((0x40 | lcid, 0x01, 0x20)) if long else bytes((lcid, 0x20))
         if present >= len(header):
@@ -215,7 +211,7 @@ class Case:
         self.read_indexes = read_indexes
         self.blocks = []
         self.sequence = {}
-        # writes that the bench makes in mid-block on its first RING_FULL (test rekey)
+        # mid-block writes of test rekey
         self.rekey = []
 
     def block(self):
@@ -287,11 +283,9 @@ class Case:
         return checks
 
     def rekey_images(self, engine):
-        # image B: the same stream with the rekey writes made before it. The
-        # bench takes every PDU of the memory from image A up to one PDU and
-        # from image B after it, so the images may differ only inside the
-        # ciphered ranges and PDCP records listed here, and every listed PDU
-        # must differ.
+        # image B has the rekey writes made before the stream. The bench judges
+        # a PDU by its ciphered bytes and PDCP record alone, so the images must
+        # differ in every such PDU and nowhere else.
         other = model.L2dl(memory_size=MEMORY_BYTES, consume=self.consume)
         for address, value in self.setup() + self.rekey:
             other.write_register(address, value)
@@ -590,13 +584,12 @@ def bounds():
     case = Case("bounds", 9, contexts)
 
     def ciphered(block, sizes, start=0):
-        # NEA2 and NEA1 PDUs in turn, so keystream left over from an earlier
-        # PDU or block would show in the next one of either algorithm
+        # NEA2 and NEA1 in turn, so that stray keystream shows in either
         for index, size in enumerate(sizes):
             number = (0, 1, 2, 3)[(start + index) % 4]
             block.pdu(number, size, delta=start + index)
 
-    # (a) NEA2 bearer: the last subheader has L = 1,500 with 100 bytes left
+    # L past the block end on NEA2, then a block of ciphered PDUs
     block = case.block()
     ciphered(block, (40, 17, 33, 5))
     block.ce(56)
@@ -606,7 +599,7 @@ def bounds():
     ciphered(block, (1, 3, 20, 64, 300, 9), start=1)
     block.pad(600)
 
-    # (b) the same on the NEA1 bearer
+    # the same on NEA1
     block = case.block()
     ciphered(block, (23, 48, 2, 70), start=2)
     block.past_end(1, 1500, 97)
@@ -615,8 +608,7 @@ def bounds():
     ciphered(block, (5, 250, 16, 31, 1, 8), start=1)
     block.pad(500)
 
-    # (c) L shorter than the RLC header, between ciphered PDUs: partial header
-    # bytes hold zero SN bits, so any reading of "the fields that were read" agrees
+    # L shorter than the RLC header
     block = case.block()
     ciphered(block, (12, 30), start=0)
     block.short_rlc(0, bytes((0x80,)))              # AM 18-bit, 1 of 3 bytes
@@ -628,19 +620,17 @@ def bounds():
     block.short_rlc(1, b"")                          # UM, L = 0: D/C 1
     block.short_rlc(1, bytes((0x80 | 0x5, 0x21, 0x00)))  # UM 12-bit segment, SO cut after its first byte
     ciphered(block, (60, 2, 11, 90), start=3)
-    # (d) L = RLC header + 1 and + 2 with PDCP D/C = 1: shorter than the PDCP
-    # header. SN bits in the bytes present are not 0, so a COUNT taken from a
-    # partial header shows
+    # PDCP data PDUs shorter than their header, with SN bits set
     block.short_pdcp(0, bytes((0x83,)))              # 1 of 3 PDCP bytes, NEA2
     ciphered(block, (14, 6), start=0)
     block.short_pdcp(1, bytes((0x8F,)))              # 1 of 2, NEA1
     block.short_pdcp(0, bytes((0x81, 0x23)))         # 2 of 3, NEA2
     block.short_pdcp(3, bytes((0x82, 0x00)))         # 2 of 3, NEA1
     ciphered(block, (25, 4, 38, 1), start=2)
-    # an empty PDCP PDU, L = RLC header
+    # empty PDCP PDUs
     block.short_pdcp(1, b"")
     block.short_pdcp(0, b"")
-    # (e) L = RLC + PDCP header: an empty range on NEA2 and NEA1, and with SDAP one more byte
+    # empty cipher ranges, the last with the SDAP byte alone
     block.pdu(0, 0, delta=7)
     ciphered(block, (10,), start=1)
     block.pdu(3, 0, delta=2)
@@ -648,7 +638,7 @@ def bounds():
     ciphered(block, (33, 3, 17, 120), start=0)
     block.pad(1400)
 
-    # (f) a 3-byte subheader of the NEA2 bearer's LCID with two bytes in the block
+    # 3-byte subheader cut after two bytes, NEA2 LCID
     block = case.block()
     ciphered(block, (21, 9, 14), start=3)
     block.cut_subheader(0, True, 2)
@@ -657,7 +647,7 @@ def bounds():
     ciphered(block, (2, 44, 18, 7), start=0)
     block.pad(300)
 
-    # and a 2-byte subheader of the NEA1 bearer's LCID with one byte in the block
+    # 2-byte subheader cut after one byte, NEA1 LCID
     block = case.block()
     ciphered(block, (11, 26), start=1)
     block.cut_subheader(1, False, 1)
@@ -778,8 +768,7 @@ def rekey():
     rings = ((0x00000, 2), (0x20000, 8), (0x30000, 8), (0x38000, 8))
     case = Case("rekey", 10, contexts, rings=rings, consume="ring_full", read_indexes=(0, 0xFF00, 0, 0))
 
-    # on its first RING_FULL the bench loads new keys into both slots, turns A
-    # to NEA0 and gives B another BEARER identity
+    # new keys in both slots, A to NEA0, B to another BEARER
     new_keys = [bytes(case.rng.getrandbits(8) for _ in range(16)) for _ in range(model.KEY_SLOTS)]
     for slot, key in enumerate(new_keys):
         for word in range(4):
@@ -787,9 +776,7 @@ def rekey():
     case.rekey.append((model.bearer_cfg(0), dataclasses.replace(contexts[0], alg=nea.NEA0).cfg()))
     case.rekey.append((model.bearer_cfg(1), dataclasses.replace(contexts[1], bearer=5).cfg()))
 
-    # 180 ciphered subPDUs, A and B in turn, of 1 to 8 bytes after the PDCP
-    # header and a few longer ones. The walker stops when the MAC descriptor
-    # queue is full, some way before the end of the block.
+    # A and B in turn, mostly tiny
     longer = {12: 300, 119: 200, 122: 150, 125: 64, 128: 400, 131: 90, 160: 250}
     block = case.block()
     for index in range(180):

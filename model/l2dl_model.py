@@ -289,8 +289,7 @@ class L2dl:
         self.reset()
 
     def reset(self):
-        # core reset: every register, key, staging word and index returns to 0;
-        # system memory keeps its contents
+        # core reset, memory kept
         self.ctrl = 0
         self.status = 0
         self.irq_enable = 0
@@ -298,8 +297,7 @@ class L2dl:
         self.rings = [Ring(r) for r in range(RINGS)]
         self.cfg = [0] * BEARERS
         self.rx_deliv = [0] * BEARERS
-        # the key a PDU uses is the loaded one; words are first written to the
-        # slot's staging register and a write of word 3 loads all four
+        # loaded keys and staging registers
         self.keys = [bytearray(16) for _ in range(KEY_SLOTS)]
         self.key_staging = [bytearray(16) for _ in range(KEY_SLOTS)]
 

@@ -180,8 +180,7 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(bytes(self.engine.memory.data[6:26]), plain)
 
     def pdu_image(self, key, count=0x10):
-        # one NEA2 PDU on bearer 1 ciphered with key; returns the image bytes
-        # after the headers and the deciphered bit of its PDCP record
+        # plain text recovered, deciphered bit
         plain = bytes(range(40, 60))
         cipher = nea.apply(nea.NEA2, key, count, 3, 1, plain)
         rlc = bytes((0x00, 0x80 | count >> 16 & 3, count >> 8 & 0xFF, count & 0xFF)) + cipher
@@ -197,19 +196,19 @@ class BlockTest(unittest.TestCase):
     def test_key_loads_at_word_3(self):
         other = bytes(range(0x10, 0x20))
         third = bytes(range(0x60, 0x70))
-        # words 0 to 2 alone go to the staging register and change nothing
+        # words 0 to 2 alone
         self.write_key_words(1, other, (0, 1, 2))
         self.assertEqual(self.pdu_image(self.key), (True, 1))
         self.assertFalse(self.pdu_image(other)[0])
-        # word 3 loads the four staged words
+        # word 3
         self.write_key_words(1, other, (3,))
         self.assertEqual(self.pdu_image(other), (True, 1))
         self.assertFalse(self.pdu_image(self.key)[0])
-        # staged words stay: word 3 alone loads them again with the new word 3
+        # staged words kept
         mixed = other[:12] + third[12:]
         self.write_key_words(1, third, (3,))
         self.assertEqual(self.pdu_image(mixed), (True, 1))
-        # words staged in slot 1 never reach slot 0
+        # slots apart
         self.write_key_words(0, third, (0, 1, 2, 3))
         self.assertEqual(self.pdu_image(mixed), (True, 1))
 
@@ -219,24 +218,24 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(self.engine.read_register(model.bearer_cfg(1)), 0)
         self.assertEqual(self.engine.keys, [bytearray(16)] * model.KEY_SLOTS)
         self.assertEqual(self.engine.key_staging, [bytearray(16)] * model.KEY_SLOTS)
-        # after reset, word 3 alone loads zeros in words 0 to 2
+        # staged zeros after reset
         self.configure()
         key = bytes(12) + bytes((1, 2, 3, 4))
         self.write_key_words(1, key, (3,))
         self.assertEqual(self.pdu_image(key), (True, 1))
 
     def test_short_pdcp_data_pdu(self):
-        # UM SI=00, then one byte of an 18-bit PDCP data header: COUNT 0, not deciphered
+        # one byte of an 18-bit PDCP header
         block = bytes((0x05, 2, 0x00, 0x80)) + bytes((0x05, 1, 0x00))
         self.engine.receive(model.beats_from_block(block))
         self.assertEqual(self.record(0x6000)[0], model.pdcp_descriptor(3, 1, 1, 1, False, False, 0))
-        # an empty PDCP PDU reads as D/C = 0
+        # empty PDCP PDU
         self.assertEqual(self.record(0x6010)[0], model.pdcp_descriptor(7, 0, 1, 0, False, False, 0))
         self.assertEqual(bytes(self.engine.memory.data[0:len(block)]), block)
         self.assertEqual(self.engine.status, model.ST_BLOCK_DONE)
 
     def test_length_past_end_on_bearer(self):
-        # a ciphered bearer's PDU whose L runs past the block end: error record, no job
+        # ciphered bearer, L of 1,500 past the block end
         head = bytes((0x00, 0x80, 0x00, 0x10)) + bytes(30)
         block = bytes((0x45, 0x05, 0xDC)) + head
         self.engine.receive(model.beats_from_block(block))

@@ -109,8 +109,7 @@ module l2dl_tb;
   logic [31:0]  record_bytes [1:3];
   bit           ring_full_mode;
 
-  // ring overwrite check: allocations counted from the writes the core
-  // makes, against the READ_INDEX the bench's software wrote last
+  // ring overwrite check
   logic [31:0]  ring_base [0:3];
   int           ring_size [0:3];
   logic [15:0]  ring_allocated [0:3];
@@ -118,7 +117,7 @@ module l2dl_tb;
   int           ring_most_held [0:3];
   int           ring_shrink;
 
-  // test rekey: writes made on the first RING_FULL, PDU ranges and image B
+  // rekey writes, PDU ranges and image B
   logic [63:0]  rekey_writes [0:MAX_REKEY-1];
   logic [95:0]  pdus [0:MAX_PDUS-1];
   logic [127:0] expected_b [0:MEM_LINES-1];
@@ -363,7 +362,7 @@ module l2dl_tb;
     end
   end
 
-  // ring of a write: a record ring, else the payload ring, else none
+  // ring of a written address, -1 for none
   function automatic int ring_of(logic [31:0] addr);
     for (int r = 1; r < 4; r++)
       if (addr >= ring_base[r] && addr - ring_base[r] < (32'd16 << ring_size[r])) return r;
@@ -371,12 +370,8 @@ module l2dl_tb;
     return -1;
   endfunction
 
-  // the engine never writes a slot that software has not released: the k-th
-  // allocation of a ring since the core left reset (k modulo 65,536, from the
-  // WRITE_INDEX reset value 0) needs k - READ_INDEX < 2^SIZE. A payload slot
-  // is allocated by its write at byte offset 0, a record by a single beat with
-  // all strobes; links (strobes 0x0F00) allocate nothing. +ring_check_shrink
-  // makes the check take every ring one SIZE smaller, to show that it fails.
+  // allocation k of a ring needs k - READ_INDEX below 2^SIZE. +ring_check_shrink
+  // takes every ring one SIZE smaller so that the check can be seen to fail.
   task automatic ring_allocation(input int r, input logic [31:0] addr);
     logic [15:0] held;
     int          limit;
@@ -386,7 +381,7 @@ module l2dl_tb;
     if (int'(held) >= limit)
       fail($sformatf("ring %0d: allocation %0d at 0x%05x with READ_INDEX %0d, %0d slots not released, ring of %0d",
                      r, ring_allocated[r], addr, software_read_index[r], held, limit));
-    // allocations of a ring take consecutive slots
+    // consecutive slots
     slot_addr = ring_base[r] + (32'(ring_allocated[r] % (1 << ring_size[r])) << (r == 0 ? 13 : 4));
     if (addr !== slot_addr)
       fail($sformatf("ring %0d: allocation %0d written at 0x%05x, its slot is at 0x%05x", r, ring_allocated[r], addr,
@@ -403,7 +398,7 @@ module l2dl_tb;
     end
   endtask
 
-  // the core's reset sets every index to 0
+  // indexes return to 0 with the core
   always @(negedge core_rst_n) clear_ring_counts();
 
   always @(posedge core_clk) begin
@@ -424,8 +419,8 @@ module l2dl_tb;
     int          cycles;
     int          r;
     logic [15:0] old_index;
-    // the core may act on a READ_INDEX before the transfer ends, so the check
-    // takes it from the start of the write
+    // take READ_INDEX from the start of the write, because the core may act
+    // on it before the transfer ends
     r = -1;
     if (addr >= RING && addr < RING + 64 && (addr & 'hF) == 'hC) begin
       r = (addr - RING) >> 4;
@@ -493,7 +488,7 @@ module l2dl_tb;
     $readmemh({folder, "mem.hex"}, expected);
     u_source.load({folder, "stream.hex"}, beats);
 
-    // two images and the PDUs between them (rekey only)
+    // rekey writes and image B
     rekey_count = meta[6];
     pdu_count = meta[7];
     if (rekey_count > MAX_REKEY || pdu_count > MAX_PDUS) begin
@@ -517,7 +512,7 @@ module l2dl_tb;
         if (setup[i][63:32] == 32'(RING + 16 * r)) ring_base[r] = setup[i][31:0] & (r == 0 ? 32'hFFFF_F000 : 32'hFFFF_FFF0);
         if (setup[i][63:32] == 32'(RING + 16 * r + 4)) ring_size[r] = int'(setup[i][3:0]);
       end
-      // SIZE values above the range are taken as the largest
+      // clip SIZE
       if (ring_size[r] > (r == 0 ? 8 : 12)) ring_size[r] = r == 0 ? 8 : 12;
     end
     for (int r = 1; r < 4; r++) begin
@@ -760,8 +755,7 @@ module l2dl_tb;
     end
   endtask
 
-  // test rekey: on the first RING_FULL, with the walk held by the full MAC
-  // ring, wait, load new keys into both slots and change both contexts
+  // rekey writes while the walk is held by the full MAC ring
   task automatic rekey();
     logic [31:0] start;
     int          bursts;
@@ -786,7 +780,7 @@ module l2dl_tb;
     end
   endtask
 
-  // whether the bytes from first to last (exclusive) equal image A and image B
+  // bytes first to last - 1 against both images
   task automatic match_images(input logic [31:0] first, input logic [31:0] last, output bit is_a, output bit is_b);
     is_a = 1'b1;
     is_b = 1'b1;
@@ -798,9 +792,7 @@ module l2dl_tb;
     end
   endtask
 
-  // every PDU, its ciphered bytes and its PDCP record together, equals image
-  // A (old keys and contexts) up to one PDU and image B (new ones) after it,
-  // with at least one PDU on each side
+  // each PDU as image A up to one PDU and as image B from it
   task automatic check_switch();
     int  first_b;
     int  neither;
@@ -820,7 +812,7 @@ module l2dl_tb;
       if (side[p] < 0) begin
         neither++;
         if (neither <= 8)
-          fail($sformatf("PDU %0d (bytes 0x%05x to 0x%05x, record 0x%05x) matches neither image: bytes A %0d B %0d, record A %0d B %0d",
+          fail($sformatf("PDU %0d (bytes 0x%05x to 0x%05x, record at 0x%05x) matches neither image, bytes as A %0d and as B %0d, record as A %0d and as B %0d",
                          p, pdus[p][95:64], pdus[p][63:32] - 1, pdus[p][31:0], payload_a, payload_b, record_a, record_b));
       end
       if (side[p] == 1 && first_b == pdu_count) first_b = p;
@@ -834,7 +826,7 @@ module l2dl_tb;
       if (side[p] == 0 && p < first_b) old_count++;
       if (side[p] == 1) new_count++;
     end
-    $display("rekey switch at PDU %0d of %0d: %0d PDUs as image A before it, %0d as image B from it, %0d neither",
+    $display("rekey: PDU %0d of %0d is the first as image B, %0d PDUs before it are as image A, %0d from it as image B, %0d as neither",
              first_b, pdu_count, old_count, new_count, neither);
     if (neither == 0 && (old_count == 0 || new_count == 0))
       fail($sformatf("no ciphered PDU on the %s side of the switch", old_count == 0 ? "old" : "new"));
@@ -872,7 +864,7 @@ module l2dl_tb;
              ring_most_held[1], ring_most_held[2], ring_most_held[3], 1 << ring_size[0], 1 << ring_size[1],
              1 << ring_size[2], 1 << ring_size[3]);
 
-    // memory image; with two images, the bytes of the listed PDUs are judged apart
+    // memory image, rekey PDUs aside
     if (pdu_count > 0) mark_pdu_bytes();
     mismatches = 0;
     for (int i = 0; i < MEM_LINES; i++) begin
@@ -1311,7 +1303,7 @@ module l2dl_tb;
       "rekey": test_rekey();
       default: run_case();
     endcase
-    // +then=CASE runs one more case after a core reset, as run_case does
+    // second case
     if ($value$plusargs("then=%s", next_case)) begin
       restart(next_case, 1'b0);
       run_case();
