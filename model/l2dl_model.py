@@ -163,40 +163,33 @@ def record_bytes(descriptor, next_address, sequence, kind):
 
 
 def parse_rlc(context, pdu):
-    # fields that lie past the PDU end stay 0
-    size = len(pdu)
-    si = dc = sn = so = 0
+    # bytes past the PDU end read as 0
+    data = bytes(pdu[:5]).ljust(5, b"\0")
     if context.rlc_am:
-        header = 3 if context.rlc_sn_long else 2
-        if size == 0:
-            return si, dc, sn, so, header
-        dc = pdu[0] >> 7
-        if dc == 0:
-            return 0, 0, 0, 0, size
-        si = pdu[0] >> 4 & 3
-        if size >= header:
-            if context.rlc_sn_long:
-                sn = (pdu[0] & 3) << 16 | pdu[1] << 8 | pdu[2]
-            else:
-                sn = (pdu[0] & 0xF) << 8 | pdu[1]
+        if data[0] >> 7 == 0:
+            return 0, 0, 0, 0, len(pdu)
+        si = data[0] >> 4 & 3
+        if context.rlc_sn_long:
+            header = 3
+            sn = (data[0] & 3) << 16 | data[1] << 8 | data[2]
+        else:
+            header = 2
+            sn = (data[0] & 0xF) << 8 | data[1]
     else:
-        dc = 1
-        if size == 0:
-            return si, dc, sn, so, 1
-        si = pdu[0] >> 6
+        si = data[0] >> 6
         if si == 0:
-            return si, dc, sn, so, 1
-        header = 2 if context.rlc_sn_long else 1
-        if size >= header:
-            if context.rlc_sn_long:
-                sn = (pdu[0] & 0xF) << 8 | pdu[1]
-            else:
-                sn = pdu[0] & 0x3F
+            return 0, 1, 0, 0, 1
+        if context.rlc_sn_long:
+            header = 2
+            sn = (data[0] & 0xF) << 8 | data[1]
+        else:
+            header = 1
+            sn = data[0] & 0x3F
+    so = 0
     if si >= 2:
-        if size >= header + 2:
-            so = pdu[header] << 8 | pdu[header + 1]
+        so = data[header] << 8 | data[header + 1]
         header += 2
-    return si, dc, sn, so, header
+    return si, 1, sn, so, header
 
 
 def blocks_from_beats(beats):

@@ -104,6 +104,42 @@ class CountTest(unittest.TestCase):
         self.assertEqual(model.count_from_sn(0x20005, rx_deliv, 18), 0x1A0005)
 
 
+class ShortRlcTest(unittest.TestCase):
+    # SI, D/C, SN, SO and header length, bytes past the PDU end read as 0
+
+    def test_am_18_bit(self):
+        context = model.Context(rlc_am=True, rlc_sn_long=True)
+        self.assertEqual(model.parse_rlc(context, bytes((0x83,))), (0, 1, 0x30000, 0, 3))
+        self.assertEqual(model.parse_rlc(context, bytes((0xC1, 0x5A))), (0, 1, 0x15A00, 0, 3))
+        self.assertEqual(model.parse_rlc(context, bytes((0xA2, 0x34, 0x56, 0x3C))), (2, 1, 0x23456, 0x3C00, 5))
+        self.assertEqual(model.parse_rlc(context, bytes((0xB1, 0x02, 0x03))), (3, 1, 0x10203, 0, 5))
+
+    def test_am_12_bit(self):
+        context = model.Context(rlc_am=True)
+        self.assertEqual(model.parse_rlc(context, bytes((0x9A,))), (1, 1, 0xA00, 0, 2))
+        self.assertEqual(model.parse_rlc(context, bytes((0xE4, 0x56, 0x07))), (2, 1, 0x456, 0x0700, 4))
+
+    def test_um_12_bit(self):
+        context = model.Context(rlc_sn_long=True)
+        self.assertEqual(model.parse_rlc(context, bytes((0x8A,))), (2, 1, 0xA00, 0, 4))
+        self.assertEqual(model.parse_rlc(context, bytes((0xC5, 0x21, 0x2B))), (3, 1, 0x521, 0x2B00, 4))
+        self.assertEqual(model.parse_rlc(context, bytes((0x45,))), (1, 1, 0x500, 0, 2))
+
+    def test_um_6_bit(self):
+        context = model.Context()
+        self.assertEqual(model.parse_rlc(context, bytes((0x95,))), (2, 1, 0x15, 0, 3))
+        self.assertEqual(model.parse_rlc(context, bytes((0xD5, 0x3F))), (3, 1, 0x15, 0x3F00, 3))
+
+    def test_empty(self):
+        # an empty AM PDU reads as a control PDU, an empty UM PDU as SI = 00
+        self.assertEqual(model.parse_rlc(model.Context(rlc_am=True, rlc_sn_long=True), b"")[:4], (0, 0, 0, 0))
+        self.assertEqual(model.parse_rlc(model.Context(rlc_sn_long=True), b""), (0, 1, 0, 0, 1))
+
+    def test_control_pdu(self):
+        context = model.Context(rlc_am=True)
+        self.assertEqual(model.parse_rlc(context, bytes((0x0F,)))[:4], (0, 0, 0, 0))
+
+
 class BlockTest(unittest.TestCase):
     def setUp(self):
         self.engine = model.L2dl(memory_size=0x10000)
@@ -233,6 +269,15 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(self.record(0x6010)[0], model.pdcp_descriptor(7, 0, 1, 0, False, False, 0))
         self.assertEqual(bytes(self.engine.memory.data[0:len(block)]), block)
         self.assertEqual(self.engine.status, model.ST_BLOCK_DONE)
+
+    def test_short_rlc_pdus(self):
+        # AM 12-bit SN cut after its first byte, UM 6-bit segment cut in its SO
+        block = bytes((0x04, 1, 0x8F)) + bytes((0x05, 2, 0xC7, 0x25))
+        self.engine.receive(model.beats_from_block(block))
+        self.assertEqual(self.record(0x5000)[0], model.rlc_descriptor(2, 1, 0, 0, 1, 0xF00, 0))
+        self.assertEqual(self.record(0x5010)[0], model.rlc_descriptor(5, 2, 1, 3, 1, 0x07, 0x2500))
+        self.assertEqual(self.engine.read_register(model.ring_write_index(3)), 0)
+        self.assertEqual(bytes(self.engine.memory.data[0:len(block)]), block)
 
     def test_length_past_end_on_bearer(self):
         # ciphered bearer, L of 1,500 past the block end
