@@ -620,6 +620,17 @@ def bounds():
     block.short_rlc(1, b"")                          # UM, L = 0: D/C 1
     block.short_rlc(1, bytes((0x80 | 0x5, 0x21, 0x00)))  # UM 12-bit segment, SO cut after its first byte
     ciphered(block, (60, 2, 11, 90), start=3)
+    # the same with bits set in the part of the SN or SO present
+    block.short_rlc(0, bytes((0x83,)))              # AM 18-bit, SN 0x30000
+    block.short_rlc(0, bytes((0xC2, 0xA5)))          # AM 18-bit, SN 0x2A500
+    ciphered(block, (9, 27), start=1)
+    block.short_rlc(0, bytes((0xA1, 0x23, 0x45, 0x2E)))  # AM 18-bit, SI 10, SO 0x2E00
+    block.short_rlc(1, bytes((0x8B,)))              # UM 12-bit, SI 10, SN 0xB00
+    ciphered(block, (16, 5), start=3)
+    block.short_rlc(1, bytes((0xC3, 0x7E, 0x15)))    # UM 12-bit, SI 11, SO 0x1500
+    block.short_rlc(1, bytes((0x8C, 0x12, 0x3D)))    # UM 12-bit, SI 10, SO 0x3D00
+    block.short_rlc(3, bytes((0xD5, 0x29)))          # UM 6-bit, SI 11, SO 0x2900
+    ciphered(block, (31, 8), start=0)
     # PDCP data PDUs shorter than their header, with SN bits set
     block.short_pdcp(0, bytes((0x83,)))              # 1 of 3 PDCP bytes, NEA2
     ciphered(block, (14, 6), start=0)
@@ -627,16 +638,21 @@ def bounds():
     block.short_pdcp(0, bytes((0x81, 0x23)))         # 2 of 3, NEA2
     block.short_pdcp(3, bytes((0x82, 0x00)))         # 2 of 3, NEA1
     ciphered(block, (25, 4, 38, 1), start=2)
-    # empty PDCP PDUs
+    # SDAP bearer, SDAP bit 1 without the SDAP byte
+    block.short_pdcp(2, bytes((0x8A,)))              # 1 of 2 PDCP bytes
+    block.pdu(2, 0, delta=4)
+    ciphered(block, (12, 3), start=2)
+    # empty PDCP PDUs, D/C and SDAP bit 0
     block.short_pdcp(1, b"")
     block.short_pdcp(0, b"")
+    block.short_pdcp(2, b"")
     # empty cipher ranges, the last with the SDAP byte alone
     block.pdu(0, 0, delta=7)
     ciphered(block, (10,), start=1)
     block.pdu(3, 0, delta=2)
     block.pdu(2, 1, delta=3, sdap=0x42)
     ciphered(block, (33, 3, 17, 120), start=0)
-    block.pad(1400)
+    block.pad(1800)
 
     # 3-byte subheader cut after two bytes, NEA2 LCID
     block = case.block()
@@ -655,6 +671,15 @@ def bounds():
     block = case.block()
     ciphered(block, (19, 3, 80, 5), start=1)
     block.pad(400)
+
+    # 3-byte subheader cut after its first byte, NEA1 LCID
+    block = case.block()
+    ciphered(block, (6, 33, 2), start=2)
+    block.cut_subheader(3, True, 1)
+
+    block = case.block()
+    ciphered(block, (7, 1, 52, 24), start=3)
+    block.pad(350)
     return case
 
 
