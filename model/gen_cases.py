@@ -280,6 +280,7 @@ class Case:
         checks.append((model.REG_BLOCK_COUNT, engine.read_register(model.REG_BLOCK_COUNT), 0xFFFF))
         checks.append((model.REG_STATUS, engine.read_register(model.REG_STATUS) & status_mask, status_mask))
         checks.append((model.REG_ID, model.ID_VALUE, 0xFFFFFF00))
+        checks.append((model.REG_KEY_STATUS, engine.read_register(model.REG_KEY_STATUS), MASK32))
         return checks
 
     def rekey_images(self, engine):

@@ -33,6 +33,7 @@ REG_CTRL = 0x004
 REG_STATUS = 0x008
 REG_IRQ_ENABLE = 0x00C
 REG_BLOCK_COUNT = 0x010
+REG_KEY_STATUS = 0x014
 REG_RING_BASE = 0x040
 REG_BEARER_BASE = 0x100
 REG_KEY_BASE = 0x200
@@ -338,6 +339,9 @@ class L2dl:
             return self.irq_enable
         if address == REG_BLOCK_COUNT:
             return self.block_count
+        if address == REG_KEY_STATUS:
+            # loads take place between blocks, so none waits
+            return 0
         if REG_RING_BASE <= address < REG_RING_BASE + 16 * RINGS:
             ring = self.rings[(address - REG_RING_BASE) // 16]
             return {0: ring.base, 4: ring.size_field, 8: ring.write_index, 0xC: ring.read_index}.get(address & 0xF, 0)

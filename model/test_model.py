@@ -247,6 +247,7 @@ class BlockTest(unittest.TestCase):
         # slots apart
         self.write_key_words(0, third, (0, 1, 2, 3))
         self.assertEqual(self.pdu_image(mixed), (True, 1))
+        self.assertEqual(self.engine.read_register(model.REG_KEY_STATUS), 0)
 
     def test_reset_clears_keys(self):
         self.write_key_words(1, bytes(range(0x10, 0x20)), (0, 1, 2))

@@ -16,11 +16,12 @@ module l2dl_tb;
   localparam int STATUS = 'h008;
   localparam int IRQ_ENABLE = 'h00C;
   localparam int BLOCK_COUNT = 'h010;
+  localparam int KEY_STATUS = 'h014;
   localparam int RING = 'h040;
   localparam int BEARER = 'h100;
   localparam int KEY = 'h200;
 
-  localparam int UNMAPPED [5] = '{'h014, 'h03C, 'h0FC, 'h180, 'h220};
+  localparam int UNMAPPED [5] = '{'h018, 'h03C, 'h0FC, 'h180, 'h220};
   localparam int FIELD_ADDR [4] = '{'h00C, 'h074, 'h07C, 'h170};
   localparam int FIELD_MASK [4] = '{'h3F, 'hF, 'hFFFF, 'h3F_7F7F};
 
@@ -638,8 +639,12 @@ module l2dl_tb;
     expect_reg(RING + 8, 32'h0, 32'hFFFF_FFFF, "WRITE_INDEX is read-only");
     reg_write(STATUS, 32'hFFFF_FFFF);
     expect_reg(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write of ones");
+    expect_reg(KEY_STATUS, 32'h0, 32'hFFFF_FFFF, "KEY_STATUS at rest");
+    reg_write(KEY_STATUS, 32'hFFFF_FFFF);
+    expect_reg(KEY_STATUS, 32'h0, 32'hFFFF_FFFF, "KEY_STATUS is read-only");
     reg_write(KEY + 16 + 12, 32'hDEAD_BEEF);
     expect_reg(KEY + 16 + 12, 32'h0, 32'hFFFF_FFFF, "key words read 0");
+    expect_reg(KEY_STATUS, 32'h0, 32'hFFFF_FFFF, "KEY_STATUS after a load");
     foreach (FIELD_ADDR[i]) begin
       reg_write(FIELD_ADDR[i], 32'hFFFF_FFFF);
       expect_reg(FIELD_ADDR[i], FIELD_MASK[i], 32'hFFFF_FFFF, "reserved bits");
@@ -972,6 +977,7 @@ module l2dl_tb;
     expect_reg(STATUS, 32'h0, 32'hFFFF_FFFF, "after core reset");
     expect_reg(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "after core reset");
     expect_reg(BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "after core reset");
+    expect_reg(KEY_STATUS, 32'h0, 32'hFFFF_FFFF, "after core reset");
     for (int r = 0; r < 4; r++)
       for (int w = 0; w < 4; w++) expect_reg(RING + 16 * r + 4 * w, 32'h0, 32'hFFFF_FFFF, "after core reset");
     for (int b = 0; b < 8; b++)
