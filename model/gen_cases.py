@@ -211,7 +211,7 @@ class Case:
         self.read_indexes = read_indexes
         self.blocks = []
         self.sequence = {}
-        # mid-block writes of test rekey
+        # mid-block writes and reads of test rekey, a write where the mask is 0
         self.rekey = []
 
     def block(self):
@@ -288,7 +288,8 @@ class Case:
         # a PDU by its ciphered bytes and PDCP record alone, so the images must
         # differ in every such PDU and nowhere else.
         other = model.L2dl(memory_size=MEMORY_BYTES, consume=self.consume)
-        for address, value in self.setup() + self.rekey:
+        writes = [(address, value) for address, value, mask in self.rekey if mask == 0]
+        for address, value in self.setup() + writes:
             other.write_register(address, value)
         beats = []
         for block in self.blocks:
@@ -333,7 +334,7 @@ class Case:
         if self.rekey:
             image_b, pdus = self.rekey_images(engine)
             meta += [len(self.rekey), len(pdus)]
-            write_hex(path, "rekey", (f"{address:08x}{value:08x}" for address, value in self.rekey))
+            write_hex(path, "rekey", (f"{address:08x}{value:08x}{mask:08x}" for address, value, mask in self.rekey))
             write_hex(path, "pdus", (f"{start:08x}{end:08x}{record:08x}" for start, end, record in pdus))
             write_hex(path, "mem_b", (image_b[i:i + 16][::-1].hex() for i in range(0, MEMORY_BYTES, 16)))
         write_hex(path, "meta", (f"{value:08x}" for value in meta))
@@ -794,19 +795,37 @@ def rekey():
     rings = ((0x00000, 2), (0x20000, 8), (0x30000, 8), (0x38000, 8))
     case = Case("rekey", 10, contexts, rings=rings, consume="ring_full", read_indexes=(0, 0xFF00, 0, 0))
 
+    def load(slot, key):
+        for word in range(4):
+            case.rekey.append((model.key_word(slot, word), int.from_bytes(key[4 * word:4 * word + 4], "big"), 0))
+
+    def key_status(value):
+        case.rekey.append((model.REG_KEY_STATUS, value, MASK32))
+
     # new keys in both slots, A to NEA0, B to another BEARER
     new_keys = [bytes(case.rng.getrandbits(8) for _ in range(16)) for _ in range(model.KEY_SLOTS)]
     for slot, key in enumerate(new_keys):
-        for word in range(4):
-            case.rekey.append((model.key_word(slot, word), int.from_bytes(key[4 * word:4 * word + 4], "big")))
-    case.rekey.append((model.bearer_cfg(0), dataclasses.replace(contexts[0], alg=nea.NEA0).cfg()))
-    case.rekey.append((model.bearer_cfg(1), dataclasses.replace(contexts[1], bearer=5).cfg()))
+        load(slot, key)
+    key_status(0)
+    case.rekey.append((model.bearer_cfg(0), dataclasses.replace(contexts[0], alg=nea.NEA0).cfg(), 0))
+    case.rekey.append((model.bearer_cfg(1), dataclasses.replace(contexts[1], bearer=5).cfg(), 0))
 
-    # A and B in turn, mostly tiny
-    longer = {12: 300, 119: 200, 122: 150, 125: 64, 128: 400, 131: 90, 160: 250}
+    # A PDUs parsed before the first load and not yet started hold the old
+    # key, so a second load of slot 0 must wait for them. Writes to KEY_STATUS
+    # must not end the wait.
+    load(0, bytes(case.rng.getrandbits(8) for _ in range(16)))
+    key_status(1)
+    case.rekey.append((model.REG_KEY_STATUS, 2, 0))
+    key_status(1)
+
+    # A and B in turn, A alone around where the walk stops
+    longer = {12: 300, 160: 250}
+    sent = [0, 0]
     block = case.block()
     for index in range(180):
-        block.pdu(index % 2, longer.get(index, case.rng.randrange(1, 9)), delta=index // 2)
+        number = 0 if 112 <= index < 152 else index % 2
+        block.pdu(number, longer.get(index, case.rng.randrange(1, 9)), delta=sent[number])
+        sent[number] += 1
     block.pad(len(block) + 40)
     return case
 

@@ -7,7 +7,7 @@ module l2dl_tb;
   localparam int MAX_CHECKS = 1024;
   localparam int MAX_REFERENCE = 64;
   localparam int MAX_ERRORS = 30;
-  localparam int MAX_REKEY = 16;
+  localparam int MAX_REKEY = 32;
   localparam int MAX_PDUS = 512;
   localparam int REKEY_WAIT = 3000;
 
@@ -118,8 +118,8 @@ module l2dl_tb;
   int           ring_most_held [0:3];
   int           ring_shrink;
 
-  // rekey writes, PDU ranges and image B
-  logic [63:0]  rekey_writes [0:MAX_REKEY-1];
+  // rekey steps, PDU ranges and image B
+  logic [95:0]  rekey_steps [0:MAX_REKEY-1];
   logic [95:0]  pdus [0:MAX_PDUS-1];
   logic [127:0] expected_b [0:MEM_LINES-1];
   logic [15:0]  pdu_bytes [0:MEM_LINES-1];
@@ -489,16 +489,16 @@ module l2dl_tb;
     $readmemh({folder, "mem.hex"}, expected);
     u_source.load({folder, "stream.hex"}, beats);
 
-    // rekey writes and image B
+    // rekey steps and image B
     rekey_count = meta[6];
     pdu_count = meta[7];
     if (rekey_count > MAX_REKEY || pdu_count > MAX_PDUS) begin
       fail($sformatf("case %s is larger than the bench holds", case_name));
       finish_run();
     end
-    for (int i = 0; i < MAX_REKEY; i++) rekey_writes[i] = '0;
+    for (int i = 0; i < MAX_REKEY; i++) rekey_steps[i] = '0;
     for (int i = 0; i < MAX_PDUS; i++) pdus[i] = '0;
-    if (rekey_count > 0) $readmemh({folder, "rekey.hex"}, rekey_writes);
+    if (rekey_count > 0) $readmemh({folder, "rekey.hex"}, rekey_steps);
     if (pdu_count > 0) begin
       for (int i = 0; i < MEM_LINES; i++) expected_b[i] = '0;
       $readmemh({folder, "pdus.hex"}, pdus);
@@ -760,16 +760,33 @@ module l2dl_tb;
     end
   endtask
 
-  // rekey writes while the walk is held by the full MAC ring
+  // rekey writes and reads while the walk is held by the full MAC ring, a
+  // write where the mask is 0
   task automatic rekey();
     logic [31:0] start;
     int          bursts;
+    int          addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
     start = cycle;
     bursts = u_memory.bursts_done;
     repeat (REKEY_WAIT) @(posedge core_clk);
-    for (int i = 0; i < rekey_count; i++) reg_write(int'(rekey_writes[i][43:32]), rekey_writes[i][31:0]);
+    for (int i = 0; i < rekey_count; i++) begin
+      addr = int'(rekey_steps[i][75:64]);
+      value = rekey_steps[i][63:32];
+      mask = rekey_steps[i][31:0];
+      if (mask == 0) begin
+        reg_write(addr, value);
+      end else begin
+        reg_read(addr, data);
+        $display("rekey: step %0d at cycle %0d reads 0x%03x = 0x%08x", i, cycle, addr, data);
+        if ($isunknown(data & mask) || ((data ^ value) & mask) != 0)
+          fail($sformatf("rekey step %0d: 0x%03x read 0x%08x, expected 0x%08x mask 0x%08x", i, addr, data, value, mask));
+      end
+    end
     rekey_pending = 1'b0;
-    $display("rekey: RING_FULL seen at cycle %0d, %0d writes from cycle %0d to %0d, %0d bursts during the wait",
+    $display("rekey: RING_FULL seen at cycle %0d, %0d steps from cycle %0d to %0d, %0d bursts during the wait",
              start, rekey_count, start + REKEY_WAIT, cycle, u_memory.bursts_done - bursts);
   endtask
 
