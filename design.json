@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=snow +then=mix1",
       "+test=sdap +then=errors",
-      "+test=control",
+      "+test=control +then=dense",
       "+test=bounds",
       "+test=ringfull",
       "+test=rekey",

@@ -830,6 +830,30 @@ def rekey():
     return case
 
 
+def dense():
+    contexts = [
+        bearer(5, True, False, False, nea.NEA2, 0, identity=9, direction=1, rx_deliv=0x0000_1000),
+        bearer(6, False, False, False, nea.NEA1, 1, identity=22, direction=1, rx_deliv=0x0000_0800),
+    ]
+    case = Case("dense", 11, contexts)
+
+    # a ciphered PDU, then one-byte PDUs of the same bearer
+    for number in (0, 1):
+        block = case.block()
+        block.pdu(number, 100, delta=0)
+        for index in range(8):
+            block.pdu(number, 1, delta=1 + index)
+        block.pad(len(block) + 20)
+
+    # the same with both bearers in turn
+    block = case.block()
+    block.pdu(0, 300, delta=9)
+    for index in range(16):
+        block.pdu(index % 2, 1, delta=10 + index)
+    block.pad(len(block) + 20)
+    return case
+
+
 def tiny():
     contexts = [
         bearer(5, False, False, False, nea.NEA2, 0, identity=6, direction=1, rx_deliv=0x0000_0040),
@@ -890,6 +914,7 @@ CASES = {
     "ringfull": ringfull,
     "ringwait": ringwait,
     "rekey": rekey,
+    "dense": dense,
     "tiny": tiny,
     "mix1": lambda: mix("mix1", 101),
     "mix2": lambda: mix("mix2", 202),

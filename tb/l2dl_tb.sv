@@ -253,7 +253,8 @@ module l2dl_tb;
   endtask
 
   function automatic void fail(string message);
-    $display("BENCH FAIL %s, cycle %0d: %s", test_name, cycle, message);
+    if (case_name == test_name) $display("BENCH FAIL %s, cycle %0d: %s", test_name, cycle, message);
+    else $display("BENCH FAIL %s, case %s, cycle %0d: %s", test_name, case_name, cycle, message);
     errors++;
   endfunction
 
