@@ -6,7 +6,7 @@ The block is verified against a Python reference model (``model/``) by a self-ch
 Reference model
 ---------------
 
-The model's ciphers are checked against test data typed in by hand from FIPS-197 (Appendix C.1), the SNOW 3G Design Conformance Test Data (test sets 1 and 4) and TS 33.401 Annex C (128-EEA1 test set 1, 128-EEA2 test sets 1 and 3). Its COUNT rule is checked at both window edges and across the SN wrap. Unit tests also check the key rule (words 0 to 2 are staged and change nothing, a write of word 3 loads the four staged words, a core reset clears both), a PDCP data PDU shorter than its header (COUNT 0, not deciphered) and an L past the block end on a ciphered bearer (error record, no RLC record). ``python3 -m unittest discover -s model`` runs these checks, and CI also regenerates every case and compares it with the committed files.
+The model's ciphers are checked against test data typed in by hand from FIPS-197 (Appendix C.1), the SNOW 3G Design Conformance Test Data (test sets 1 and 4) and TS 33.401 Annex C (128-EEA1 test set 1, 128-EEA2 test sets 1 and 3). Its COUNT rule is checked at both window edges and across the SN wrap. Unit tests also check the key rule (words 0 to 2 are staged and change nothing, a write of word 3 loads the four staged words, a core reset clears both), a PDCP data PDU shorter than its header (COUNT 0, not deciphered), an L past the block end on a ciphered bearer (error record, no RLC record) and RLC PDUs shorter than their header. Those are read with the bytes past the PDU end taken as 0, and the tests give set bits in a partly present SN or SO for AM 18-bit, AM 12-bit, UM 12-bit and UM 6-bit headers. Five of these tests fail on a model that leaves a partly present field at 0. ``python3 -m unittest discover -s model`` runs these checks, and CI also regenerates every case and compares it with the committed files.
 
 Testbench runs
 --------------
@@ -26,18 +26,18 @@ Testbench runs
    * - ``test=sdap +then=errors``
      - sdap, errors
      - SDAP header on NEA2 and NEA1 bearers (DR-5); then oversize block, reserved LCID, L past the block end, partial and empty last beats
-   * - ``test=control``
-     - control
-     - RLC STATUS and PDCP status reports among data PDUs on a ciphered AM bearer (DR-6)
+   * - ``test=control +then=dense``
+     - control, dense
+     - RLC STATUS and PDCP status reports among data PDUs on a ciphered AM bearer (DR-6), then a ciphered PDU of 100 or 300 bytes followed by eight or sixteen one-byte PDUs, on NEA2, on NEA1 and on both in turn
    * - ``test=bounds``
      - bounds
-     - lengths checked before any record or job: an L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block, an RLC PDU shorter than its header gets an RLC record alone, a PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, empty cipher ranges, subheaders cut by the block end, all between ciphered PDUs of both algorithms
+     - lengths checked before any record or job, all between ciphered PDUs of both algorithms. An L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block. An RLC PDU shorter than its header gets an RLC record alone, with set bits in the part of its SN or SO that is present (AM 18-bit, UM 12-bit with SI 10 and 11, UM 6-bit). A PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, also on the SDAP bearer, where its SDAP bit is 1, as it is for a PDU without the SDAP byte. The case also holds empty cipher ranges, and subheaders cut by the block end, a 3-byte one after one and after two bytes and a 2-byte one after one byte
    * - ``test=ringfull``
      - ringfull, ringwait
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
    * - ``test=rekey``
      - rekey
-     - a key and context change while PDUs wait: with the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots, sets bearer A to NEA0 and gives bearer B another BEARER, then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, and the block must be published
+     - a key and context change while PDUs wait. With the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots and reads KEY_STATUS as 0, sets bearer A to NEA0 and gives bearer B another BEARER. It then loads a third key into slot 0, which must wait for the A PDUs held with the old key, so KEY_STATUS must read 0x1, and 0x1 again after a write of 2 to it. The bench then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, the block must be published and KEY_STATUS must read 0
    * - ``test=mix1 +stall +seed=1``
      - mix1
      - random backpressure on the stream and every AXI channel
@@ -54,13 +54,11 @@ Testbench runs
      - sdap, tiny
      - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
 
-``test=rekey`` needs the walk to stop part of the way into its block of 180 PDUs while the MAC ring is full, which the interface does not promise: if the whole block were parsed before the writes, the run would fail with no PDU on the new side. No run writes key words 0 to 2 without word 3; the model's unit tests cover that rule.
-
-On the RTL of the freeze (``c6b2c6a``), which predates the specification change of ``b10007a``, ten runs pass and two fail. ``test=bounds`` fails on the PDCP records of the four data PDUs shorter than their header, which hold a COUNT taken from the bytes present instead of 0. ``test=rekey`` fails on PDUs 130 and 131, whose ciphered bytes match neither image while the record of PDU 130 is that of image A; PDUs 0 to 129 match image A and 132 to 179 image B, and nothing hangs.
+``test=rekey`` relies on two things that the interface allows but does not promise. The walk must stop part of the way into its block of 180 PDUs while the MAC ring is full, or the run fails with no PDU on the new side. At least one PDU of bearer A must be parsed but not yet started when the walk stops, or KEY_STATUS reads 0 after the third key and the run fails. PDUs 112 to 151 are all on bearer A, so that the PDUs held there are A's wherever the walk stops within that range. On this RTL the walk stops after PDU 135, and PDUs 131 to 135 are held. The third key is never used, because A is on NEA0 by then. No run writes key words 0 to 2 without word 3, and the model's unit tests cover that rule.
 
 The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more case after a core reset, as the first case is run (access rules, set-up, service, memory and register checks), so that a run can hold two cases.
 
-Every run also writes distinct values to every ring and bearer register and reads them back in two orders, checks the AXI and AHB-Lite protocol rules throughout, and checks that no port takes or offers a transfer while a reset is asserted.
+Every run also writes distinct values to every ring and bearer register and reads them back in two orders, checks the AXI and AHB-Lite protocol rules throughout, and checks that no port takes or offers a transfer while a reset is asserted. KEY_STATUS must read 0 with all 32 bits on a fresh core, after a write of ones to it and after a key load made at rest, and at the end of every case. ``test=core_reset`` reads it as 0 after the reset.
 
 Every run also checks that the engine never writes a ring slot that software has not released. The bench counts each ring's allocations from the writes it receives: a payload slot by its write at byte offset 0, a record by a single beat with all 16 strobes, and a link (strobes 0x0F00) not at all. The *k*-th allocation since the core left reset, *k* counted modulo 65,536 from the WRITE_INDEX reset value 0, fails when *k* minus the READ_INDEX last written by the bench's software, modulo 65,536, is 2^SIZE or more, with SIZE clipped to its range. The bench takes READ_INDEX from the start of its write and resets the counts with the core. Allocations must also take consecutive slots. Each case prints its allocation counts and the most slots held. The check was shown once to fail by hand, on the bench that the sign-off command builds: ``+ring_check_shrink`` makes it take every ring one SIZE smaller, and
 
@@ -69,6 +67,77 @@ Every run also checks that the engine never writes a ring slot that software has
    build/sig_bench/bench/obj/bench +verilator+seed+1 +test=ringfull +ring_check_shrink +period_ns=1.176
 
 stops after 31 errors, the first being ``BENCH FAIL ringfull, cycle 5071: ring 2: allocation 4 at 0x30040 with READ_INDEX 0, 4 slots not released, ring of 4``. The run is not in ``design.json``.
+
+Results
+-------
+
+The results below were taken at commit ``698326e`` on the RTL of ``edef77d``:
+
+.. code-block:: sh
+
+   python3 -m unittest discover -s model -v
+   python3 model/gen_cases.py --out tests/cases
+   signoff run signoff/l2dl.toml --only lock,design,bench --out build/sig_bench
+
+The model's 27 tests pass, and the regenerated cases equal the committed ones. Eleven of the twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``test=workload``
+     - pass, ``FIGURE block_cycles 9315``
+   * - ``test=snow +then=mix1``, ``test=sdap +then=errors``
+     - pass
+   * - ``test=control +then=dense``
+     - control passes, dense fails
+   * - ``test=bounds``
+     - pass
+   * - ``test=ringfull``
+     - pass
+   * - ``test=rekey``
+     - pass. KEY_STATUS reads 0x0, 0x1 and 0x1, and PDU 136 is the first of 44 as image B
+   * - ``test=mix1 +stall +seed=1``, ``test=mix2 +axi_error +seed=2``
+     - pass
+   * - ``test=core_reset``, ``test=hclk_reset``, ``test=short_reset``
+     - pass
+
+The dense case is never published. Every beat is taken and no AXI write is made:
+
+.. code-block:: text
+
+   BENCH FAIL control, case dense, cycle 34933: no progress for 20000 cycles: BLOCK_COUNT 0 of 3, 50 of 50 beats sent, tready 0, STATUS 0x00
+   BENCH FAIL control, case dense, cycle 35268: 143 of 16384 memory lines differ from mem.hex
+
+A ciphered PDU followed by a run of one-byte PDUs of the same bearer is enough. Single blocks of one bearer with no full ring and no key change hang with a PDU of 100 bytes or more followed by six one-byte PDUs, on NEA2 and on NEA1, and pass with 64 bytes and six. The RTL of ``c6b2c6a`` hangs on dense in the same way, so the fault predates the key banks. The first layout of the new ``test=rekey`` hit it with a 120-byte NEA1 PDU before the run of A PDUs, and that PDU was left out of the case.
+
+Each new check was seen to fail once. The bad register files below are uncommitted copies of ``regs.sv`` with one line changed, built into the bench by hand, and ``+case_root=DIR`` makes the bench read its cases from another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - First failure
+   * - Short RLC records in bounds
+     - case written by a model that leaves a partly present SN or SO at 0
+     - ``memory 0x30240: expected ...0000000080002169, got ...0003000080002169``, and exactly the seven new RLC records differ
+   * - KEY_STATUS at rest, read-only, after a load and at the end of a case
+     - KEY_STATUS with bit 2 set
+     - ``KEY_STATUS at rest: 0x014 read 0x00000004, expected 0x00000000 mask 0xffffffff``, and the same for the three other reads
+   * - KEY_STATUS while the third key waits
+     - KEY_STATUS bits tied to 0
+     - ``rekey step 15: 0x014 read 0x00000000, expected 0x00000001 mask 0xffffffff``, the images still match
+   * - A load that waits for held PDUs
+     - a load that ignores the PDUs holding the bank
+     - KEY_STATUS reads 0, and PDUs 131 to 135 of bearer A, held where the walk stopped, match neither image because they take the third key
+
+The write of ones to KEY_STATUS was seen to fail only through the reserved bit, and no register file that stores a write to it was tried.
+
+On the RTL of the freeze (``c6b2c6a``), which predates the specification change of ``b10007a``, ``test=bounds`` failed on the PDCP records of the four data PDUs shorter than their header, which held a COUNT taken from the bytes present instead of 0. The first form of ``test=rekey`` failed on PDUs 130 and 131, whose ciphered bytes matched neither image while the record of PDU 130 was that of image A. PDUs 0 to 129 matched image A and 132 to 179 image B, and nothing hung.
+
+Gate-level runs, coverage and the mutants of the sign-off command were not run for these changes.
 
 Coverage and mutants
 --------------------
