@@ -476,6 +476,26 @@ module hdr_walker
   logic                   block_closing;
   logic                   pb_fire;
 
+  // A beat that cannot leave for want of queue room keeps the count from when
+  // the walk moved past it. Subheaders stepped in the next beat meanwhile must
+  // not join its tag, or it would wait for ranges that need it to finish.
+  logic       tag_held;
+  logic [8:0] held_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst_q || leave) begin
+      tag_held <= 1'b0;
+    end else if (slot_valid[0] && !(walk_open && here_first)) begin
+      tag_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tag_held) begin
+      held_tag <= issued;
+    end
+  end
+
   assign beat_remaining = slot_length[0] - {1'b0, slot_index[0], 4'd0};
 
   for (genvar i = 0; i < 16; i++) begin : g_keep
@@ -485,7 +505,7 @@ module hdr_walker
   assign leaving.data = slot_data[0];
   assign leaving.keep = leave_keep;
   assign leaving.last = slot_last[0];
-  assign leaving.tag = issued;
+  assign leaving.tag = tag_held ? held_tag : issued;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < BEAT_SLOTS; i++) begin
