@@ -104,3 +104,5 @@ A second reading of the plan against the requirements worked three more cases th
      - A job queued with the old COUNT meets a new bearer context or key when it starts. An ALG changed to NEA0 would leave the XOR waiting for keystream, and a rewritten key gives the old COUNT with the new key.
      - Half handled: the context, ALG and key slot were already taken once at header parse and carried with the job, so nothing could hang. The key itself was read when the job started. Fixed: each key slot has a staging register and two loaded keys, a PDU takes the loaded key's index with its context, and a write of word 3 loads a key into the other bank only when no waiting PDU holds it. ``KEY_STATUS`` shows a waiting load.
      - Case and bench run ``test=rekey``: PDUs are frozen between parse and keystream by a full MAC ring while both keys and both contexts change. On the frozen RTL two PDUs came out with the old context and the new key (matching neither expected image). Passes after the fix.
+
+The tests written for these cases found one fault that the review had not named. A beat that could not leave the walker's window while the beat queue was full took as its release count every subheader stepped until it left, including those in the next beat. With a ciphered PDU ending in that beat and six or more one-byte ciphered PDUs after it, the beat then waited for a range that the full range FIFO of ``xor_align`` could take only once the first PDU had finished, which needed the beat, and the engine stopped. The frozen RTL had the same fault. A held beat now keeps the count from the cycle the walk moved past it. Case ``dense`` (run ``test=control +then=dense``) hung before the fix and passes after it.

@@ -279,4 +279,4 @@ The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 
 RTL freeze
 ----------
 
-The RTL was first frozen at commit c6b2c6a with ``AES_ENGINES`` = 1, and the whole sign-off runs r08 and r10 were run on it. The second review then found that a key rewritten while a job waited gave that job the new key with the old COUNT (RC-3 in the design review). Its fix adds a staging register and a second loaded key to each slot, a key index through the walker and the job queue, and ``KEY_STATUS``, about 560 flops across four units. No placement or metal ECO can carry a change of that size, so the freeze was reopened for it and for the COUNT of a PDCP PDU shorter than its header, and the RTL is frozen again at commit edef77d. The die stays at the frozen outline, 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), in which the new netlist starts at 52.1% utilization. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own.
+The RTL was first frozen at commit c6b2c6a with ``AES_ENGINES`` = 1, and the whole sign-off runs r08 and r10 were run on it. The second review then found that a key rewritten while a job waited gave that job the new key with the old COUNT (RC-3 in the design review). Its fix adds a staging register and a second loaded key to each slot, a key index through the walker and the job queue, and ``KEY_STATUS``, about 540 flops across four units (11,850 registers against 11,308). No placement or metal ECO can carry a change of that size, so the freeze was reopened for it and for the COUNT of a PDCP PDU shorter than its header. Two more changes followed while it was open: the reset synchronizer's scan bypass is built from cells, because synthesis had given it a path that the crossings check rejected (run r12), and a beat held in the walker's window keeps its release count, which removed a hang that the new tests found. The RTL is frozen again at commit f7834dc. The die stays at the frozen outline, 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), in which the new netlist starts at 52.1% utilization. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own.
