@@ -6,37 +6,38 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Status
 
-The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass. RTL is frozen at commit c6b2c6a. Unless a row says otherwise, figures come from run r10 (the whole sign-off of layout r09, at commit ccd0386, repeated at e8013a5 after the main figures were recorded, which ended `SIGNOFF OPEN`) and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
+The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass. The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review (see [doc/design_review.rst](doc/design_review.rst)), and is frozen again at commit f7834dc, in the same die. Unless a row says otherwise, figures come from run r14, the whole sign-off of layout r14 at commit 0c908b8, and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func` and `shift` | 850 MHz (1.176 ns) | setup slack +89.8 ps at SS, +126.2 ps at FF | sign-off slack |
+| Core clock, `func` and `shift` | 850 MHz (1.176 ns) | setup slack +108.3 ps at SS (+114.1 ps register to register), +136.5 ps at FF | sign-off slack |
 | Fabric clock `hclk` | 400 MHz, asynchronous | met in the same runs, crossings bounded by 1.176 ns | sign-off slack, crossings |
-| Hold, every mode and corner | 0 | +9.7 ps at FF (late derate on capture clock cells) | sign-off slack |
+| Hold, every mode and corner | 0 | +10.1 ps at FF | sign-off slack |
 | Aging and OCV derates in every mode | 1.08 late cells, 1.05 nets, 0.95 early, SRAMs 10% more | present in `func` and `shift` | sign-off sdc, `check-grade-sdc` |
-| Maximum transition | 60 ps clock, 120 ps data | 32.7 ps clock (TT), 104.2 ps data (SS) | sign-off clocks, electrical |
-| Clock tree above the leaves on M6 and M7 | only M6 and M7 | 3,900 um on M6 and M7, 59 um of pin access on M2 to M5 (at most 0.5 um a pin) | `check-clock-layers` |
-| Insertion delay and skew at SS | 350 ps, 80 ps | 213.8 ps, 29.6 ps over every register and macro clock pin | `check-clock-tree` |
-| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held, port registers within 12.0 ps of the mean clock arrival | sign-off sdc, slack, clocks |
-| Full scan, 16 balanced chains, clock gating | balanced within one flop | 16 chains of 706 or 707 flops, shifted through | `check-scan-shift` |
-| SLVT share | 25% of cells | 3.4% of the final netlist | `check-slvt` |
-| Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 51.3% | `check-outline` |
+| Maximum transition | 60 ps clock, 120 ps data | 35.1 ps clock (TT), 104.4 ps data (SS) | sign-off clocks, electrical |
+| Clock tree above the leaves on M6 and M7 | only M6 and M7 | 4,615 um on M6 and M7, 69 um of pin access on M2 to M5 (at most 0.5 um a pin) | `check-clock-layers` |
+| Insertion delay and skew at SS | 350 ps, 80 ps | 240.5 ps, 32.1 ps over every register and macro clock pin | `check-clock-tree` |
+| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held, port registers within 12.6 ps of the mean clock arrival | sign-off sdc, slack, clocks |
+| Full scan, 16 balanced chains, clock gating | balanced within one flop | 16 chains of 741 flops, shifted through | `check-scan-shift` |
+| SLVT share | 25% of cells | 1.5% of the final netlist | `check-slvt` |
+| Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 52.2% | `check-outline` |
 | Signal and supply layers | signals M1 to M7, M8 and M9 for power | held | sign-off routing |
-| Static IR drop per rail | 3% | 1.27% VDD, 1.29% VSS | sign-off ir |
+| Static IR drop per rail | 3% | 1.28% VDD, 1.30% VSS | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | sign-off drc, lvs |
 | Block cycles, workload | 12,000 / `AES_ENGINES` by the requirements; 6,000 locked | 9,315 with one engine | sign-off goals, **open** |
-| Instances | about 50,000 (an estimate) | 48,881 cells at synthesis, 64,647 placed cells besides taps and fill | sign-off size, placement |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.71%; 29 of 30 and 19 of 20 | sign-off coverage, mutants |
-| Equivalence of the placed netlist with the RTL | proved | proved in 25 s (CI) | `make equiv` |
+| Instances | about 50,000 (an estimate) | 50,620 cells at synthesis, 70,720 placed cells | sign-off size, placement |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.72%; 27 of 30 and 19 of 20 | sign-off coverage, mutants |
+| Equivalence of the placed netlist with the RTL | proved | proved (CI) | `make equiv` |
 
-`AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one, and scan, the tree, hold buffers and repair add many instances after that, so one engine comes nearest the planned 50,000 instances. The requirements scale the block-cycle limit with the engine count (12,000 for one engine), but the locked goal holds the two-engine figure of 6,000, so the goal stays open in `signoff/pending`. The layout adds about 15,800 cells to the synthesized count (8,479 slew buffers, 5,471 hold buffers, about 500 clock buffers, 496 in the scan enable tree and 448 port buffers), so the instance count is well above the estimate. Run r09 removed about 10,000 more that the placer had kept from its own repair passes.
+`AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, and scan, the tree, hold buffers and repair add many instances after that, so one engine comes nearest the planned 50,000 instances. The requirements scale the block-cycle limit with the engine count (12,000 for one engine), but the locked goal holds the two-engine figure of 6,000, so the goal stays open in `signoff/pending`. The second review's fixes added about 540 flops (a staging register and a second loaded key in each key slot, and `KEY_STATUS`), and the layout adds slew buffers (about 9,000), hold buffers (about 6,000), the clock tree, the scan enable tree and port buffers, so the instance count is well above the estimate.
 
 What is open or weak:
 
 - The block-cycle goal, as above.
-- The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in DRC and LVS. The DRC deck ran on 60 of the die's 297 windows, as the command does at this size.
-- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. Reads past an array's end in the RTL are taken as don't-care. The sign-off RTL check rests 3 of 35,486 compare points on random simulation.
-- Two mutants survive. [doc/verification.rst](doc/verification.rst) explains why neither changes an output with one AES engine.
+- Four mutants survive. Two (in `cipher_ctl` and `hdr_walker`) are argued equivalent with one AES engine in [doc/verification.rst](doc/verification.rst). The other two are in the new key logic: a queue entry that never releases its key, and the job queue's busy flag of slot 1 bank 1 held low. The bench does not yet reach a state in which either changes an output.
+- The bench checks the key rules black-box and relies on how far the walk runs when a ring is full; the limits of test `rekey` are in [doc/verification.rst](doc/verification.rst).
+- The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in DRC and LVS. The DRC deck ran on a sample of the die's windows, as the command does at this size.
+- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. Reads past an array's end in the RTL are taken as don't-care. The sign-off RTL check rests 3 of 37,142 compare points (`u_tb_buffer.west_length`) on random simulation.
 - The hand-off Liberty is written at SS only.
 
 ## Documents
