@@ -136,3 +136,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16296
      - r13-signoff.rst
+   * - r14-signoff
+     - GDS, whole sign-off
+     - 108.3 (func SS)
+     - 0
+     - 10.1 (shift FF)
+     - 0
+     - 0
+     - 16458
+     - r14-signoff.rst
