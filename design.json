@@ -68,7 +68,7 @@
       "+test=snow +then=mix1",
       "+test=sdap +then=errors",
       "+test=control +then=dense",
-      "+test=bounds",
+      "+test=bounds +then=keys",
       "+test=ringfull",
       "+test=rekey",
       "+test=mix1 +stall +seed=1",

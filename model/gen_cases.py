@@ -16,6 +16,13 @@ MEMORY_BYTES = 0x40000
 DEFAULT_RINGS = ((0x00000, 4), (0x20000, 12), (0x30000, 11), (0x38000, 11))
 MASK32 = 0xFFFFFFFF
 
+# kinds of the steps that the bench takes between blocks
+STEP_WRITE = 0
+STEP_READ = 1
+STEP_POLL = 2
+STEP_HOLD = 3
+STEP_RELEASE = 4
+
 
 def bearer(lcid, am, rlc_long, pdcp_long, alg=nea.NEA0, key_slot=0, identity=0, direction=1, sdap=False,
            rx_deliv=0, enable=True):
@@ -111,7 +118,7 @@ class Block:
         ciphered = context.alg in (nea.NEA1, nea.NEA2) and size > clear
         wire_body = body
         if ciphered:
-            key = self.case.keys[context.key_slot]
+            key = self.case.cipher_keys[context.key_slot]
             wire_body = body[:clear] + nea.apply(context.alg, key, count, context.bearer, context.direction, body[clear:])
         rlc = rlc_header(context, 0, self.case.next_sn(number), poll=poll)
         self.subpdu(context.lcid, rlc + header + wire_body, rlc + header + body, long)
@@ -213,6 +220,10 @@ class Case:
         self.sequence = {}
         # mid-block writes and reads of test rekey, a write where the mask is 0
         self.rekey = []
+        # steps taken once the blocks built so far are published
+        self.steps = []
+        self.staging = [bytearray(key) for key in self.keys]
+        self.cipher_keys = list(self.keys)
 
     def block(self):
         block = Block(self)
@@ -228,6 +239,18 @@ class Case:
         else:
             self.sequence[number] = sn
         return sn
+
+    def step(self, kind, address=0, value=0, mask=0, limit=0):
+        self.steps.append((len(self.blocks), kind, limit, address, value, mask))
+        if kind == STEP_WRITE and model.REG_KEY_BASE <= address < model.key_word(model.KEY_SLOTS, 0):
+            slot, word = (address - model.REG_KEY_BASE) // 16, (address & 0xF) // 4
+            self.staging[slot][4 * word:4 * word + 4] = value.to_bytes(4, "big")
+            if word == 3:
+                self.cipher_keys[slot] = bytes(self.staging[slot])
+
+    def load_key(self, slot, key):
+        for word in range(4):
+            self.step(STEP_WRITE, model.key_word(slot, word), int.from_bytes(key[4 * word:4 * word + 4], "big"))
 
     def setup(self):
         writes = []
@@ -247,10 +270,23 @@ class Case:
         engine = model.L2dl(memory_size=MEMORY_BYTES, consume=self.consume)
         for address, value in self.setup():
             engine.write_register(address, value)
+        if not self.steps:
+            beats = []
+            for block in self.blocks:
+                beats += block.beats()
+            engine.receive(beats)
+            self.cross_check(engine)
+            return engine, beats
+
+        # the bench judges the reads, the model takes the writes
         beats = []
-        for block in self.blocks:
-            beats += block.beats()
-        engine.receive(beats)
+        for index, block in enumerate(self.blocks):
+            block_beats = block.beats()
+            engine.receive(block_beats)
+            beats += block_beats
+            for published, kind, _, address, value, _ in self.steps:
+                if published == index + 1 and kind == STEP_WRITE:
+                    engine.write_register(address, value)
         self.cross_check(engine)
         return engine, beats
 
@@ -337,6 +373,10 @@ class Case:
             write_hex(path, "rekey", (f"{address:08x}{value:08x}{mask:08x}" for address, value, mask in self.rekey))
             write_hex(path, "pdus", (f"{start:08x}{end:08x}{record:08x}" for start, end, record in pdus))
             write_hex(path, "mem_b", (image_b[i:i + 16][::-1].hex() for i in range(0, MEMORY_BYTES, 16)))
+        if self.steps:
+            meta += [0] * (8 - len(meta)) + [len(self.steps)]
+            write_hex(path, "steps", (f"{published:02x}{kind:02x}{limit:04x}{address:08x}{value:08x}{mask:08x}"
+                                      for published, kind, limit, address, value, mask in self.steps))
         write_hex(path, "meta", (f"{value:08x}" for value in meta))
         write_hex(path, "stream", (f"{last << 144 | keep << 128 | int.from_bytes(data, 'little'):037x}"
                                    for data, keep, last in beats))
@@ -854,6 +894,71 @@ def dense():
     return case
 
 
+def keys():
+    # A (NEA2) and C (NEA1) on key slot 0, B (NEA1) on key slot 1
+    contexts = [
+        bearer(12, True, False, False, nea.NEA2, 0, identity=3, direction=1, rx_deliv=0x0000_2000),
+        bearer(13, False, True, False, nea.NEA1, 1, identity=14, direction=1, rx_deliv=0x0000_0400),
+        bearer(14, True, True, True, nea.NEA1, 0, identity=25, direction=1, rx_deliv=0x0001_0000),
+    ]
+    case = Case("keys", 12, contexts)
+    sent = [0, 0, 0]
+
+    def pdus(block, numbers, sizes):
+        for number, size in zip(numbers, sizes):
+            block.pdu(number, size, delta=sent[number])
+            sent[number] += 1
+
+    def new_key():
+        return bytes(case.rng.getrandbits(8) for _ in range(16))
+
+    block = case.block()
+    pdus(block, (0, 1, 2, 1, 0, 2), (40, 120, 17, 9, 300, 64))
+    block.pad(900)
+
+    # words 0 to 2 alone load nothing
+    for slot in range(model.KEY_SLOTS):
+        staged = new_key()
+        for word in range(3):
+            case.step(STEP_WRITE, model.key_word(slot, word), int.from_bytes(staged[4 * word:4 * word + 4], "big"))
+    case.step(STEP_READ, model.REG_KEY_STATUS, 0, MASK32)
+
+    # the last PDUs of the block hold slot 0
+    block = case.block()
+    pdus(block, (1, 0, 2, 1, 0, 2, 0, 0, 2, 0), (33, 80, 21, 150, 12, 7, 3, 40, 5, 2))
+    block.pad(1000)
+
+    # two loads of slot 0 at rest, the second into the bank those PDUs took
+    case.load_key(0, new_key())
+    case.load_key(0, new_key())
+    case.step(STEP_POLL, model.REG_KEY_STATUS, 0, MASK32, limit=200)
+
+    block = case.block()
+    pdus(block, (0, 2, 1, 0, 2, 0), (25, 90, 60, 8, 4, 130))
+    block.pad(800)
+
+    # jobs of slot 1 wait in the job queue behind a long one while the bench
+    # holds the AXI write channels, and slot 1 is loaded twice meanwhile. The
+    # setup load put slot 1 on bank 1, so the second load targets the bank of
+    # the waiting jobs and must wait. On this RTL only a long PDU of about
+    # 1,100 bytes both outruns the write buffers and lets the walk reach the
+    # short PDUs during the hold; 1,050 and 1,200 bytes hold no job.
+    block = case.block()
+    pdus(block, (1, 1, 1, 1), (1100, 6, 11, 23))
+    block.pad(1300)
+    case.step(STEP_HOLD, value=4000)
+    case.load_key(1, new_key())
+    case.load_key(1, new_key())
+    case.step(STEP_READ, model.REG_KEY_STATUS, 0x2, MASK32)
+    case.step(STEP_RELEASE)
+    case.step(STEP_POLL, model.REG_KEY_STATUS, 0, MASK32, limit=200)
+
+    block = case.block()
+    pdus(block, (1, 0, 1, 2, 1), (45, 30, 7, 66, 300))
+    block.pad(900)
+    return case
+
+
 def tiny():
     contexts = [
         bearer(5, False, False, False, nea.NEA2, 0, identity=6, direction=1, rx_deliv=0x0000_0040),
@@ -915,6 +1020,7 @@ CASES = {
     "ringwait": ringwait,
     "rekey": rekey,
     "dense": dense,
+    "keys": keys,
     "tiny": tiny,
     "mix1": lambda: mix("mix1", 101),
     "mix2": lambda: mix("mix2", 202),

@@ -77,6 +77,7 @@ module axi_memory #(
   int          error_burst;
   bit          stall;
   bit          inject_error;
+  bit          hold;
   logic [31:0] random_state;
 
   function automatic logic [31:0] next_random();
@@ -99,6 +100,7 @@ module axi_memory #(
     inject_error = $test$plusargs("axi_error");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0111 + 32'h55);
     error_burst = 24 + (seed * 7) % 40;
+    hold = 1'b0;
     errors = 0;
     error_sent = 0;
     bursts_done = 0;
@@ -266,9 +268,9 @@ module axi_memory #(
         if (b_delay > 0) b_delay--;
       end
 
-      // ready delays
-      awready <= stall ? (next_random() % 4 != 0) : 1'b1;
-      wready <= stall ? (next_random() % 3 != 0) : 1'b1;
+      // ready delays, both channels closed while the bench holds them
+      awready <= !hold && (stall ? (next_random() % 4 != 0) : 1'b1);
+      wready <= !hold && (stall ? (next_random() % 3 != 0) : 1'b1);
     end
   end
 

@@ -10,6 +10,14 @@ module l2dl_tb;
   localparam int MAX_REKEY = 32;
   localparam int MAX_PDUS = 512;
   localparam int REKEY_WAIT = 3000;
+  localparam int MAX_STEPS = 64;
+  localparam int HOLD_SETTLE = 1000;
+
+  localparam int STEP_WRITE = 0;
+  localparam int STEP_READ = 1;
+  localparam int STEP_POLL = 2;
+  localparam int STEP_HOLD = 3;
+  localparam int STEP_RELEASE = 4;
 
   localparam int ID = 'h000;
   localparam int CTRL = 'h004;
@@ -96,7 +104,7 @@ module l2dl_tb;
   int           late_requests;
   int           release_edges;
 
-  logic [31:0]  meta [0:7];
+  logic [31:0]  meta [0:8];
   logic [63:0]  setup [0:MAX_SETUP-1];
   logic [95:0]  checks [0:MAX_CHECKS-1];
   logic [127:0] expected [0:MEM_LINES-1];
@@ -127,6 +135,11 @@ module l2dl_tb;
   int           pdu_count;
   bit           rekey_pending;
   logic         scan_mode;
+
+  // steps between blocks
+  logic [127:0] steps [0:MAX_STEPS-1];
+  int           step_count;
+  int           stream_end;
 
   // throughput bookkeeping
   int           stream_block;
@@ -467,7 +480,7 @@ module l2dl_tb;
     root = "tests/cases";
     void'($value$plusargs("case_root=%s", root));
     folder = {root, "/", case_name, "/"};
-    for (int i = 0; i < 8; i++) meta[i] = '0;
+    for (int i = 0; i < 9; i++) meta[i] = '0;
     for (int i = 0; i < MAX_SETUP; i++) setup[i] = '0;
     for (int i = 0; i < MAX_CHECKS; i++) checks[i] = '0;
     for (int i = 0; i < MEM_LINES; i++) expected[i] = '0;
@@ -505,6 +518,15 @@ module l2dl_tb;
       $readmemh({folder, "pdus.hex"}, pdus);
       $readmemh({folder, "mem_b.hex"}, expected_b);
     end
+
+    step_count = meta[8];
+    if (step_count > MAX_STEPS) begin
+      fail($sformatf("case %s is larger than the bench holds", case_name));
+      finish_run();
+    end
+    for (int i = 0; i < MAX_STEPS; i++) steps[i] = '0;
+    if (step_count > 0) $readmemh({folder, "steps.hex"}, steps);
+    stream_end = beats;
 
     ring_full_mode = meta[5][0];
     for (int r = 0; r < 4; r++) begin
@@ -744,7 +766,7 @@ module l2dl_tb;
         last_position = source_position;
         last_beats = u_memory.beats_written;
       end
-      if (count[15:0] == target[15:0] && source_position == beats) break;
+      if (count[15:0] == target[15:0] && source_position == stream_end) break;
       if (count[15:0] > target[15:0]) begin
         fail($sformatf("BLOCK_COUNT %0d, but the case has %0d blocks", count[15:0], target));
         break;
@@ -938,12 +960,111 @@ module l2dl_tb;
 
   // tests
   task automatic run_case();
-    source_run = 1'b1;
+    if (step_count > 0) begin
+      run_steps();
+    end else begin
+      source_run = 1'b1;
+      check_access_rules();
+      configure();
+      serve(blocks);
+      finish_case();
+      if (reference_blocks > 0) report_throughput();
+    end
+  endtask
+
+  task automatic take_step(input int i);
+    int          kind;
+    int          limit;
+    int          addr;
+    int          reads;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    kind = int'(steps[i][119:112]);
+    limit = int'(steps[i][111:96]);
+    addr = int'(steps[i][75:64]);
+    value = steps[i][63:32];
+    mask = steps[i][31:0];
+    case (kind)
+      STEP_WRITE: reg_write(addr, value);
+      STEP_READ, STEP_POLL: begin
+        reads = 0;
+        do begin
+          reg_read(addr, data);
+          reads++;
+        end while (kind == STEP_POLL && reads < limit && ($isunknown(data & mask) || ((data ^ value) & mask) != 0));
+        $display("step %0d after block %0d, cycle %0d: 0x%03x reads 0x%08x after %0d reads", i,
+                 steps[i][127:120], cycle, addr, data, reads);
+        if ($isunknown(data & mask) || ((data ^ value) & mask) != 0)
+          fail($sformatf("step %0d after block %0d: 0x%03x read 0x%08x after %0d reads, expected 0x%08x mask 0x%08x",
+                         i, steps[i][127:120], addr, data, reads, value, mask));
+      end
+      default: fail($sformatf("step %0d has kind %0d", i, kind));
+    endcase
+  endtask
+
+  // The stream stops at the block that a group of steps follows, and the
+  // group runs once that block is published. A group that starts with a hold
+  // closes the AXI write channels first, so that its block is parsed but
+  // cannot be written while the group runs.
+  task automatic run_steps();
+    int          sent;
+    int          i;
+    int          group;
+    bit          held;
+    int          hold_cycles;
+    logic [31:0] start;
+    int          written;
+
+    source_run = 1'b0;
     check_access_rules();
     configure();
+    sent = 0;
+    i = 0;
+    while (i < step_count) begin
+      group = int'(steps[i][127:120]);
+      held = int'(steps[i][119:112]) == STEP_HOLD;
+      while (sent < (held ? group - 1 : group)) begin
+        release_block();
+        sent++;
+      end
+      stream_end = source_position;
+      serve(sent);
+
+      if (held) begin
+        hold_cycles = int'(steps[i][63:32]);
+        u_memory.hold = 1'b1;
+        start = cycle;
+        written = u_memory.beats_written;
+        release_block();
+        sent++;
+        stream_end = source_position;
+        repeat (HOLD_SETTLE) @(posedge core_clk);
+        $display("hold from cycle %0d: block %0d taken, %0d beats written", start, group,
+                 u_memory.beats_written - written);
+        i++;
+      end
+      while (i < step_count && int'(steps[i][127:120]) == group && int'(steps[i][119:112]) != STEP_HOLD) begin
+        if (int'(steps[i][119:112]) == STEP_RELEASE) begin
+          if (!held) fail($sformatf("step %0d ends a hold that never began", i));
+        end else begin
+          take_step(i);
+        end
+        if (held && (int'(steps[i][119:112]) == STEP_RELEASE || i + 1 == step_count ||
+                     int'(steps[i + 1][127:120]) != group)) begin
+          while (cycle - start < hold_cycles) @(posedge core_clk);
+          $display("hold released at cycle %0d, %0d beats written meanwhile", cycle, u_memory.beats_written - written);
+          u_memory.hold = 1'b0;
+          held = 1'b0;
+        end
+        i++;
+      end
+    end
+
+    stream_end = beats;
+    source_run = 1'b1;
     serve(blocks);
     finish_case();
-    if (reference_blocks > 0) report_throughput();
   endtask
 
   // inside a block after the first, once memory writes have begun
