@@ -29,9 +29,9 @@ Testbench runs
    * - ``test=control +then=dense``
      - control, dense
      - RLC STATUS and PDCP status reports among data PDUs on a ciphered AM bearer (DR-6), then a ciphered PDU of 100 or 300 bytes followed by eight or sixteen one-byte PDUs, on NEA2, on NEA1 and on both in turn
-   * - ``test=bounds``
-     - bounds
-     - lengths checked before any record or job, all between ciphered PDUs of both algorithms. An L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block. An RLC PDU shorter than its header gets an RLC record alone, with set bits in the part of its SN or SO that is present (AM 18-bit, UM 12-bit with SI 10 and 11, UM 6-bit). A PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, also on the SDAP bearer, where its SDAP bit is 1, as it is for a PDU without the SDAP byte. The case also holds empty cipher ranges, and subheaders cut by the block end, a 3-byte one after one and after two bytes and a 2-byte one after one byte
+   * - ``test=bounds +then=keys``
+     - bounds, keys
+     - lengths checked before any record or job, all between ciphered PDUs of both algorithms. An L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block. An RLC PDU shorter than its header gets an RLC record alone, with set bits in the part of its SN or SO that is present (AM 18-bit, UM 12-bit with SI 10 and 11, UM 6-bit). A PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, also on the SDAP bearer, where its SDAP bit is 1, as it is for a PDU without the SDAP byte. The case also holds empty cipher ranges, and subheaders cut by the block end, a 3-byte one after one and after two bytes and a 2-byte one after one byte. Then key words written alone, two loads of a slot at rest and a load that waits for queued jobs (see below)
    * - ``test=ringfull``
      - ringfull, ringwait
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
@@ -54,7 +54,54 @@ Testbench runs
      - sdap, tiny
      - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
 
-``test=rekey`` relies on two things that the interface allows but does not promise. The walk must stop part of the way into its block of 180 PDUs while the MAC ring is full, or the run fails with no PDU on the new side. At least one PDU of bearer A must be parsed but not yet started when the walk stops, or KEY_STATUS reads 0 after the third key and the run fails. PDUs 112 to 151 are all on bearer A, so that the PDUs held there are A's wherever the walk stops within that range. On this RTL the walk stops after PDU 135, and PDUs 131 to 135 are held. The third key is never used, because A is on NEA0 by then. No run writes key words 0 to 2 without word 3, and the model's unit tests cover that rule.
+``test=rekey`` relies on two things that the interface allows but does not promise. The walk must stop part of the way into its block of 180 PDUs while the MAC ring is full, or the run fails with no PDU on the new side. At least one PDU of bearer A must be parsed but not yet started when the walk stops, or KEY_STATUS reads 0 after the third key and the run fails. PDUs 112 to 151 are all on bearer A, so that the PDUs held there are A's wherever the walk stops within that range. On this RTL the walk stops after PDU 135, and PDUs 131 to 135 are held. The third key is never used, because A is on NEA0 by then.
+
+Key loads between and during blocks
+-----------------------------------
+
+Case ``keys`` stops the stream after a block, waits until it is published, and then takes a group of steps (register writes, reads, and reads repeated until they match). The model takes the writes of a group between the same two blocks. One group instead holds ``m_axi_awready`` and ``m_axi_wready`` low from before its block is sent until 4,000 core cycles later, and takes its steps 1,000 cycles into the hold. The case has bearers A (NEA2) and C (NEA1) on key slot 0 and B (NEA1) on key slot 1, and five blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After block
+     - Steps
+     - Expected
+     - Mutant
+   * - 0
+     - key words 0 to 2 of both slots with new values, without word 3
+     - KEY_STATUS reads 0, and block 1 deciphers with the keys of the set-up
+     - 107, ``regs``: load condition inverted, so a slot loads its staging register whenever no load is asked for
+   * - 1, whose last six PDUs are on slot 0
+     - two loads of slot 0 at rest, four words each
+     - KEY_STATUS reads 0 within 200 reads, and block 2 deciphers slot 0 with the second key
+     - 13, ``hdr_walker``: a queue entry never releases the key it took, so the second load, which targets the bank of those PDUs, waits for ever
+   * - 3, held
+     - one NEA1 PDU of 1,100 bytes on slot 1, then three of 6, 11 and 23 bytes, and two loads of slot 1 during the hold
+     - KEY_STATUS reads 0x2 during the hold and 0 within 200 reads after it, the short PDUs decipher with the key of the set-up, and block 4 with the second new key
+     - 24, ``l2dl``: the cipher controller's busy flag of slot 1 bank 1 held at 0, so the load ignores jobs that wait in the job queue. Not caught, see below
+
+The set-up load is the only load of slot 1 since the core reset, so slot 1 is on bank 1 when block 3 is parsed, and the second load during the hold targets that bank. KEY_STATUS reading 0x2 shows that jobs parsed with bank 1 have not started. The held case relies on buffer sizes that the interface does not give. The long PDU must outrun the write buffers and the keystream buffer, or every short job starts, and it must end within the walk's reach of the buffered beats, or the short PDUs are parsed after the loads. On this RTL 1,100 bytes meets both, and 500, 800, 1,000, 1,050, 1,200, 1,300, 1,500 and 2,000 bytes were tried and fail on the real RTL. Up to 1,050 bytes KEY_STATUS reads 0 during the hold, and from 1,200 bytes the short PDUs also decipher with the newest key.
+
+Each mutant was applied to an uncommitted copy of the RTL, built into the bench by hand with the bench's own build command, and run with ``+test=keys``. The copy selects each mutant by a plusarg, so that one build serves all three, and the same build without a plusarg passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result of ``+test=keys``
+   * - real
+     - pass. KEY_STATUS reads 0 after the words alone and after the loads at rest, 0x2 at cycle 8834 of the hold and 0 after it
+   * - mutant 107
+     - fails, block 1 is deciphered with the staged words: ``BENCH FAIL keys, cycle 15925: memory 0x02000: expected 131566d75b627efd054d6f028400240d, got c0dad584a8bf6b219b33a8028400240d``
+   * - mutant 13
+     - fails: ``BENCH FAIL keys, cycle 10350: step 15 after block 2: 0x014 read 0x00000001 after 200 reads, expected 0x00000000 mask 0xffffffff``, and block 2 is deciphered with the first of the two keys (memory 0x04000 on)
+   * - mutant 24
+     - passes, so the mutant is not caught. KEY_STATUS reads 0x2 during the hold with the mutant too
+
+Mutant 24 survives because the waiting jobs are also marked as holding their bank outside the cipher controller during the hold, which KEY_STATUS shows as 0x2 with the busy flag held at 0. The likely cause is that the short PDUs' records cannot leave while both AXI write channels are held, so their entries stay in the walker. The same holds with two short PDUs instead of three (1,120 bytes, and 1,100 bytes holds no job). A test for this mutant needs jobs that wait in the job queue while every record of their PDUs has left, which the bench has not yet reached.
+
+With case ``keys`` added, the model's tests pass, the regenerated cases equal the committed ones, and all twelve runs of ``design.json`` pass on a bench built by hand from the real RTL with the bench's build command (``FIGURE block_cycles 9315``). The sign-off command itself, gate-level runs, coverage and its mutation check were not run on this state.
 
 The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more case after a core reset, as the first case is run (access rules, set-up, service, memory and register checks), so that a run can hold two cases.
 
