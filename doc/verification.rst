@@ -101,7 +101,7 @@ Each mutant was applied to an uncommitted copy of the RTL, built into the bench 
 
 Mutant 24 survives because the waiting jobs are also marked as holding their bank outside the cipher controller during the hold, which KEY_STATUS shows as 0x2 with the busy flag held at 0. The likely cause is that the short PDUs' records cannot leave while both AXI write channels are held, so their entries stay in the walker. The same holds with two short PDUs instead of three (1,120 bytes, and 1,100 bytes holds no job). A test for this mutant needs jobs that wait in the job queue while every record of their PDUs has left, which the bench has not yet reached.
 
-With case ``keys`` added, the model's tests pass, the regenerated cases equal the committed ones, and all twelve runs of ``design.json`` pass on a bench built by hand from the real RTL with the bench's build command (``FIGURE block_cycles 9315``). The sign-off command itself, gate-level runs, coverage and its mutation check were not run on this state.
+With case ``keys`` added, the model's tests pass, the regenerated cases equal the committed ones, and all twelve runs of ``design.json`` pass, both on a bench built by hand from the real RTL and in ``signoff run signoff/l2dl.toml --only lock,design,bench`` (16 of 16 bench items, ``FIGURE block_cycles 9315``). Gate-level runs, coverage and the mutation check of the sign-off command were not run on this state.
 
 The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more case after a core reset, as the first case is run (access rules, set-up, service, memory and register checks), so that a run can hold two cases.
 
