@@ -937,10 +937,15 @@ def keys():
     pdus(block, (0, 2, 1, 0, 2, 0), (25, 90, 60, 8, 4, 130))
     block.pad(800)
 
+    # reload slot 1 with its own key. The access rules and the setup have
+    # loaded it twice, and this third load puts it on bank 1 for the next block.
+    case.load_key(1, case.keys[1])
+    case.step(STEP_POLL, model.REG_KEY_STATUS, 0, MASK32, limit=200)
+
     # jobs of slot 1 wait in the job queue behind a long one while the bench
     # holds the AXI write channels, and slot 1 is loaded twice meanwhile. The
-    # setup load put slot 1 on bank 1, so the second load targets the bank of
-    # the waiting jobs and must wait. On this RTL only a long PDU of about
+    # waiting jobs hold bank 1, so the second load targets their bank and must
+    # wait. On this RTL only a long PDU of about
     # 1,100 bytes both outruns the write buffers and lets the walk reach the
     # short PDUs during the hold; 1,050 and 1,200 bytes hold no job.
     block = case.block()
