@@ -59,7 +59,7 @@ Testbench runs
 Key loads between and during blocks
 -----------------------------------
 
-Case ``keys`` stops the stream after a block, waits until it is published, and then takes a group of steps (register writes, reads, and reads repeated until they match). The model takes the writes of a group between the same two blocks. One group instead holds ``m_axi_awready`` and ``m_axi_wready`` low from before its block is sent until 4,000 core cycles later, and takes its steps 1,000 cycles into the hold. The case has bearers A (NEA2) and C (NEA1) on key slot 0 and B (NEA1) on key slot 1, and five blocks.
+Case ``keys`` stops the stream after a block, waits until it is published, and then takes a group of steps (register writes, reads, and reads repeated until they match). The model takes the writes of a group between the same two blocks. One group instead holds ``m_axi_awready`` and ``m_axi_wready`` low from before its block is sent until 4,000 core cycles later, and takes its steps 1,000 cycles into the hold. The case has bearers A (NEA2) and C (NEA1) on key slot 0 and B (NEA1) on key slot 1, and five blocks. It runs after case ``bounds`` and a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -76,32 +76,34 @@ Case ``keys`` stops the stream after a block, waits until it is published, and t
      - two loads of slot 0 at rest, four words each
      - KEY_STATUS reads 0 within 200 reads, and block 2 deciphers slot 0 with the second key
      - 13, ``hdr_walker``: a queue entry never releases the key it took, so the second load, which targets the bank of those PDUs, waits for ever
+   * - 2
+     - a load of slot 1 at rest with the key of the set-up, four words
+     - KEY_STATUS reads 0 within 200 reads, and block 3 deciphers slot 1 with the key of the set-up
+     -
    * - 3, held
      - one NEA1 PDU of 1,100 bytes on slot 1, then three of 6, 11 and 23 bytes, and two loads of slot 1 during the hold
      - KEY_STATUS reads 0x2 during the hold and 0 within 200 reads after it, the short PDUs decipher with the key of the set-up, and block 4 with the second new key
-     - 24, ``l2dl``: the cipher controller's busy flag of slot 1 bank 1 held at 0, so the load ignores jobs that wait in the job queue. Not caught, see below
+     - 24, ``l2dl``: the cipher controller's busy flag of slot 1 bank 1 held at 0, so the load ignores jobs that wait in the job queue
 
-The set-up load is the only load of slot 1 since the core reset, so slot 1 is on bank 1 when block 3 is parsed, and the second load during the hold targets that bank. KEY_STATUS reading 0x2 shows that jobs parsed with bank 1 have not started. The held case relies on buffer sizes that the interface does not give. The long PDU must outrun the write buffers and the keystream buffer, or every short job starts, and it must end within the walk's reach of the buffered beats, or the short PDUs are parsed after the loads. On this RTL 1,100 bytes meets both, and 500, 800, 1,000, 1,050, 1,200, 1,300, 1,500 and 2,000 bytes were tried and fail on the real RTL. Up to 1,050 bytes KEY_STATUS reads 0 during the hold, and from 1,200 bytes the short PDUs also decipher with the newest key.
+Every load of a slot writes the bank that is not loaded and then makes it the loaded bank, and a PDU takes the loaded bank when it is parsed. After the core reset slot 1 is loaded by the access rules (word 3 written with 0xDEADBEEF), by the set-up and by the load after block 2. Block 3 is therefore parsed with slot 1 on bank 1, the first load during the hold writes bank 0, and the second must wait for the jobs on bank 1. KEY_STATUS reading 0x2 shows that these jobs have not started. Without the load after block 2 the held jobs take bank 0, and mutant 24, which touches bank 1 alone, survives. The held case relies on buffer sizes that the interface does not give. The long PDU must outrun the write buffers and the keystream buffer, or every short job starts, and it must end within the walk's reach of the buffered beats, or the short PDUs are parsed after the loads. On this RTL 1,100 bytes meets both, and 500, 800, 1,000, 1,050, 1,200, 1,300, 1,500 and 2,000 bytes were tried and fail on the real RTL. Up to 1,050 bytes KEY_STATUS reads 0 during the hold, and from 1,200 bytes the short PDUs also decipher with the newest key.
 
-Each mutant was applied to an uncommitted copy of the RTL, built into the bench by hand with the bench's own build command, and run with ``+test=keys``. The copy selects each mutant by a plusarg, so that one build serves all three, and the same build without a plusarg passes.
+Each mutant was applied to an uncommitted copy of the RTL, built into the bench by hand with the bench's own build command, and run with ``+test=bounds +then=keys``. The copy selects each mutant by a plusarg, so that one build serves all three. The same build without a plusarg passes, and so does the bench built from the unchanged RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
-     - Result of ``+test=keys``
+     - Result of ``+test=bounds +then=keys``
    * - real
-     - pass. KEY_STATUS reads 0 after the words alone and after the loads at rest, 0x2 at cycle 8834 of the hold and 0 after it
+     - pass. KEY_STATUS reads 0 after the words alone and after the loads at rest, 0x2 during the hold (held from cycle 16200 to 20200) and 0 after it
    * - mutant 107
-     - fails, block 1 is deciphered with the staged words: ``BENCH FAIL keys, cycle 15925: memory 0x02000: expected 131566d75b627efd054d6f028400240d, got c0dad584a8bf6b219b33a8028400240d``
+     - fails, block 1 is deciphered with the staged words: ``BENCH FAIL bounds, case keys, cycle 24524: memory 0x02000: expected 131566d75b627efd054d6f028400240d, got c0dad584a8bf6b219b33a8028400240d``
    * - mutant 13
-     - fails: ``BENCH FAIL keys, cycle 10350: step 15 after block 2: 0x014 read 0x00000001 after 200 reads, expected 0x00000000 mask 0xffffffff``, and block 2 is deciphered with the first of the two keys (memory 0x04000 on)
+     - fails: ``BENCH FAIL bounds, case keys, cycle 18481: step 15 after block 2: 0x014 read 0x00000001 after 200 reads, expected 0x00000000 mask 0xffffffff``, and block 2 is deciphered with the first of the two keys (memory 0x04000 on)
    * - mutant 24
-     - passes, so the mutant is not caught. KEY_STATUS reads 0x2 during the hold with the mutant too
+     - fails, the second load during the hold does not wait: ``BENCH FAIL bounds, case keys, cycle 17433: step 30 after block 4: 0x014 read 0x00000000 after 1 reads, expected 0x00000002 mask 0xffffffff``. The short PDUs of block 3 are then deciphered with the newest key (memory 0x06470 and 0x06480)
 
-Mutant 24 survives because the waiting jobs are also marked as holding their bank outside the cipher controller during the hold, which KEY_STATUS shows as 0x2 with the busy flag held at 0. The likely cause is that the short PDUs' records cannot leave while both AXI write channels are held, so their entries stay in the walker. The same holds with two short PDUs instead of three (1,120 bytes, and 1,100 bytes holds no job). A test for this mutant needs jobs that wait in the job queue while every record of their PDUs has left, which the bench has not yet reached.
-
-With case ``keys`` added, the model's tests pass, the regenerated cases equal the committed ones, and all twelve runs of ``design.json`` pass, both on a bench built by hand from the real RTL and in ``signoff run signoff/l2dl.toml --only lock,design,bench`` (16 of 16 bench items, ``FIGURE block_cycles 9315``). Gate-level runs, coverage and the mutation check of the sign-off command were not run on this state.
+With the load after block 2 in case ``keys``, the model's tests pass, the regenerated cases equal the committed ones, and all twelve runs of ``design.json`` pass in ``signoff run signoff/l2dl.toml --only lock,design,bench`` (16 of 16 bench items, ``bench_block_cycles=9315``). The benches built by hand ran ``+test=bounds +then=keys`` alone. Gate-level runs, coverage and the mutation check of the sign-off command were not run on this state.
 
 The sign-off command takes at most twelve runs. ``+then=CASE`` runs one more case after a core reset, as the first case is run (access rules, set-up, service, memory and register checks), so that a run can hold two cases.
 
