@@ -93,7 +93,7 @@ A second reading of the plan against the requirements worked three more cases th
      - high
      - A MAC length that runs past the block end on a ciphered bearer queues a job for bytes that never come, and its leftover keystream deciphers the next block. A length shorter than the RLC and PDCP headers gives a negative job length.
      - Already handled for the job: the walker checks the length against the bytes left before it makes any record or job, writes an error record and passes the rest in the clear, and no job is made for an empty or negative range. One related miss was found and fixed: a PDCP data PDU shorter than its header got a COUNT built from the bytes present instead of 0.
-     - Case and bench run ``test=bounds`` (lengths past the end on NEA2 and NEA1 bearers followed by a valid block, lengths shorter than the RLC header, than the PDCP header, and exactly the headers). On the frozen RTL only the short PDCP items failed (COUNT 0xFFFF0000 against 0). Passes after the fix.
+     - Case ``bounds`` in bench run ``test=bounds +then=keys`` (lengths past the end on NEA2 and NEA1 bearers followed by a valid block, lengths shorter than the RLC header, than the PDCP header, and exactly the headers). On the frozen RTL only the short PDCP items failed (COUNT 0xFFFF0000 against 0). Passes after the fix.
    * - RC-2
      - high
      - Nothing stops the engine from overwriting ring slots that software has not read, so a slow reader loses data without an error.
@@ -103,6 +103,6 @@ A second reading of the plan against the requirements worked three more cases th
      - high
      - A job queued with the old COUNT meets a new bearer context or key when it starts. An ALG changed to NEA0 would leave the XOR waiting for keystream, and a rewritten key gives the old COUNT with the new key.
      - Half handled: the context, ALG and key slot were already taken once at header parse and carried with the job, so nothing could hang. The key itself was read when the job started. Fixed: each key slot has a staging register and two loaded keys, a PDU takes the loaded key's index with its context, and a write of word 3 loads a key into the other bank only when no waiting PDU holds it. ``KEY_STATUS`` shows a waiting load.
-     - Case and bench run ``test=rekey``: PDUs are frozen between parse and keystream by a full MAC ring while both keys and both contexts change. On the frozen RTL two PDUs came out with the old context and the new key (matching neither expected image). Passes after the fix.
+     - Case and bench run ``test=rekey``: PDUs are frozen between parse and keystream by a full MAC ring while both keys and both contexts change. On the frozen RTL two PDUs came out with the old context and the new key (matching neither expected image). Passes after the fix. Case ``keys`` adds key words written alone, two loads at rest and a load that waits for jobs held in the job queue, read through ``KEY_STATUS``.
 
 The tests written for these cases found one fault that the review had not named. A beat that could not leave the walker's window while the beat queue was full took as its release count every subheader stepped until it left, including those in the next beat. With a ciphered PDU ending in that beat and six or more one-byte ciphered PDUs after it, the beat then waited for a range that the full range FIFO of ``xor_align`` could take only once the first PDU had finished, which needed the beat, and the engine stopped. The frozen RTL had the same fault. A held beat now keeps the count from the cycle the walk moved past it. Case ``dense`` (run ``test=control +then=dense``) hung before the fix and passes after it.

@@ -120,7 +120,7 @@ stops after 31 errors, the first being ``BENCH FAIL ringfull, cycle 5071: ring 2
 Results
 -------
 
-The results below were taken at commit ``698326e`` on the RTL of ``edef77d``:
+The results below were taken at commit ``698326e`` on the RTL of ``edef77d``, before the walker fix of ``f7834dc``. Since that fix case ``dense`` passes, and every run passes in the whole sign-off runs r14 and r15 (see the README).
 
 .. code-block:: sh
 
@@ -186,7 +186,7 @@ The write of ones to KEY_STATUS was seen to fail only through the reserved bit, 
 
 On the RTL of the freeze (``c6b2c6a``), which predates the specification change of ``b10007a``, ``test=bounds`` failed on the PDCP records of the four data PDUs shorter than their header, which held a COUNT taken from the bytes present instead of 0. The first form of ``test=rekey`` failed on PDUs 130 and 131, whose ciphered bytes matched neither image while the record of PDU 130 was that of image A. PDUs 0 to 129 matched image A and 132 to 179 image B, and nothing hung.
 
-Gate-level runs, coverage and the mutants of the sign-off command were not run for these changes.
+Gate-level runs, coverage and the mutants of the sign-off command were not run at ``698326e``. They ran in the whole sign-off runs r14 and r15.
 
 Coverage and mutants
 --------------------
