@@ -191,9 +191,9 @@ Gate-level runs, coverage and the mutants of the sign-off command were not run a
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. At the commit named in the README the runs reach 99.89% of lines and 99.71% of branches. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``.
+The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. At the commit named in the README the runs reach 99.89% of lines and 99.72% of branches. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``.
 
-The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic. Two survive, and neither changes any output:
+The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic (run r15). Two survive, and neither changes any output:
 
 - In ``cipher_ctl``, the condition that holds an AES job back while earlier SNOW 3G jobs still need keystream space, stuck at 1. With one AES engine the engine takes no new block while its result waits, and no result is collected while a SNOW 3G job is at the head, so an early AES job holds at most one of the four keystream entries and SNOW 3G always has room. The condition matters only with more engines, and the testbench may not override parameters.
 - In ``hdr_walker``, the second term of the walk-step condition for a block's last beat, stuck at 0. While the walk is open and that beat is in the window, the offset already lies in it, so the first term is true and the second adds nothing.

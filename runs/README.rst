@@ -145,3 +145,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16458
      - r14-signoff.rst
+   * - r15-signoff
+     - whole sign-off on r14 with the final tests
+     - 108.3 (func SS)
+     - 0
+     - 10.1 (shift FF)
+     - 0
+     - 0
+     - 16458
+     - r15-signoff.rst
