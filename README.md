@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Status
 
-The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass. The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review (see [doc/design_review.rst](doc/design_review.rst)), and is frozen again at commit f7834dc, in the same die. Unless a row says otherwise, figures come from run r15, the whole sign-off of layout r14 at commit e4f30ea (the last change to the tests), and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
+The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass, and CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 6f8f087 in about 14 minutes. The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review (see [doc/design_review.rst](doc/design_review.rst)), and is frozen again at commit f7834dc, in the same die. Unless a row says otherwise, figures come from run r15, the whole sign-off of layout r14 at commit e4f30ea (the last change to the tests), and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The block is **not signed off**. The whole run of the `signoff` command on the r
 | Block cycles, workload | 12,000 / `AES_ENGINES` by the requirements; 6,000 locked | 9,315 with one engine | sign-off goals, **open** |
 | Instances | about 50,000 (an estimate) | 50,620 cells at synthesis, 70,720 placed cells | sign-off size, placement |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.72%; 29 of 30 and 19 of 20 | sign-off coverage, mutants |
-| Equivalence of the placed netlist with the RTL | proved | proved (CI) | `make equiv` |
+| Equivalence of the placed netlist with the RTL | proved | proved in 26 s (CI) | `make equiv` |
 
 `AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, and scan, the tree, hold buffers and repair add many instances after that, so one engine comes nearest the planned 50,000 instances. The requirements scale the block-cycle limit with the engine count (12,000 for one engine), but the locked goal holds the two-engine figure of 6,000, so the goal stays open in `signoff/pending`. The second review's fixes added about 540 flops (a staging register and a second loaded key in each key slot, and `KEY_STATUS`), and the layout adds slew buffers (about 9,000), hold buffers (about 6,000), the clock tree, the scan enable tree and port buffers, so the instance count is well above the estimate.
 
