@@ -91,6 +91,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# one AES-CTR engine: 6,000 cycles with two engines, scaled by the count
 [[goal]]
 figure = "bench_block_cycles"
-max = 6000
+max = 12000
+
+# outline at RTL freeze: 328.32 x 82.08 um, 4:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26949
