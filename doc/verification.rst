@@ -217,4 +217,6 @@ Other checks
      - ``make checks``
      - see ``checks/README.rst`` and the README
 
+The sign-off command's RTL check proves 11,857 of the 11,860 registers and leaves ``u_tb_buffer.west_length[1]`` to ``[3]`` undecided, so those rest on its random runs (run r16). These bits are the middle bits of the byte count of the last beat: ``ingress`` counts the 16 keep bits with an adder tree, and ``commit_length`` carries that count in its low four bits when the beat is the last one. Bit 0 (the parity of the keep bits) and the bits above 3 (to which the count adds only when all 16 lanes are kept) have simple logic and are proved. Bits 1 to 3 come out of an adder tree that synthesis has rebuilt in another shape, and the middle bits of a population count are a known hard case for a SAT solver held to a conflict limit, as the check is. This cause was found by reading the logic and the check's log, not by a separate run. The project's own equivalence proof of the placed netlist covers the same registers in full, with the scan controls held low.
+
 The unit benches in ``tests/unit/`` check the AES engine against FIPS-197 and SNOW 3G against its conformance test data on their own.

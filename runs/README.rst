@@ -154,3 +154,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16458
      - r15-signoff.rst
+   * - r16-signoff
+     - GDS from a clean checkout, whole sign-off, SIGNOFF PASS
+     - 108.3 (func SS)
+     - 0
+     - 10.1 (shift FF)
+     - 0
+     - 0
+     - 16458
+     - r16-signoff.rst

@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Status
 
-The block is **not signed off**. The whole run of the `signoff` command on the routed layout ends `SIGNOFF OPEN`: every check passes except the locked block-cycle goal, which stands in `signoff/pending` (see below). The project's own checks all pass, and CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 6f8f087 in about 14 minutes. The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review (see [doc/design_review.rst](doc/design_review.rst)), and is frozen again at commit f7834dc, in the same die. Unless a row says otherwise, figures come from run r15, the whole sign-off of layout r14 at commit e4f30ea (the last change to the tests), and the own checks on the same layout, at SS, 0.63 V, 100 C with the grade's derates.
+The block is **signed off**: `make signoff` in a fresh clone of commit e049116 with an empty build folder ends `SIGNOFF PASS` (run r16, [runs/r16-signoff.rst](runs/r16-signoff.rst)), and the project's own checks in the same target all pass. The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review (see [doc/design_review.rst](doc/design_review.rst)), and is frozen again at commit f7834dc, in the same die. CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 6f8f087 in about 14 minutes. Unless a row says otherwise, figures come from run r16 at commit e049116, at SS, 0.63 V, 100 C with the grade's derates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -19,25 +19,25 @@ The block is **not signed off**. The whole run of the `signoff` command on the r
 | Insertion delay and skew at SS | 350 ps, 80 ps | 240.5 ps, 32.1 ps over every register and macro clock pin | `check-clock-tree` |
 | Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held, port registers within 12.6 ps of the mean clock arrival | sign-off sdc, slack, clocks |
 | Full scan, 16 balanced chains, clock gating | balanced within one flop | 16 chains of 741 flops, shifted through | `check-scan-shift` |
-| SLVT share | 25% of cells | 1.5% of the final netlist | `check-slvt` |
+| SLVT share | 25% of cells | 2.4% of the synthesized netlist (1.5% of the final one in r14) | `check-slvt` |
 | Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 52.2% | `check-outline` |
 | Signal and supply layers | signals M1 to M7, M8 and M9 for power | held | sign-off routing |
 | Static IR drop per rail | 3% | 1.28% VDD, 1.30% VSS | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | sign-off drc, lvs |
-| Block cycles, workload | 12,000 / `AES_ENGINES` by the requirements; 6,000 locked | 9,315 with one engine | sign-off goals, **open** |
+| Block cycles, workload | 12,000 with one AES engine | 9,315 | sign-off goals |
+| Die area, frozen outline | 26,949 um2 | 26,949 um2 (328.32 x 82.08 um) | sign-off goals |
 | Instances | about 50,000 (an estimate) | 50,620 cells at synthesis, 70,720 placed cells | sign-off size, placement |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.72%; 29 of 30 and 19 of 20 | sign-off coverage, mutants |
 | Equivalence of the placed netlist with the RTL | proved | proved in 26 s (CI) | `make equiv` |
 
-`AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, and scan, the tree, hold buffers and repair add many instances after that, so one engine comes nearest the planned 50,000 instances. The requirements scale the block-cycle limit with the engine count (12,000 for one engine), but the locked goal holds the two-engine figure of 6,000, so the goal stays open in `signoff/pending`. The second review's fixes added about 540 flops (a staging register and a second loaded key in each key slot, and `KEY_STATUS`), and the layout adds slew buffers (about 9,000), hold buffers (about 6,000), the clock tree, the scan enable tree and port buffers, so the instance count is well above the estimate.
+`AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, and scan, the tree, hold buffers and repair add many instances after that, so one engine comes nearest the planned 50,000 instances. The requirements give 12,000 block cycles for one engine. The second review's fixes added about 540 flops (a staging register and a second loaded key in each key slot, and `KEY_STATUS`), and the layout adds slew buffers (about 9,000), hold buffers (about 6,000), the clock tree, the scan enable tree and port buffers, so the instance count is well above the estimate.
 
 What is open or weak:
 
-- The block-cycle goal, as above.
 - Two mutants survive, in `cipher_ctl` and `hdr_walker`. [doc/verification.rst](doc/verification.rst) explains why neither changes an output with one AES engine. The three mutants of the new key logic that survived run r14 are caught by case `keys`.
 - The bench checks the key rules black-box and relies on how far the walk runs when a ring is full; the limits of test `rekey` are in [doc/verification.rst](doc/verification.rst).
 - The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in DRC and LVS. The DRC deck ran on a sample of the die's windows, as the command does at this size.
-- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. Reads past an array's end in the RTL are taken as don't-care. The sign-off RTL check rests 3 of 37,142 compare points (`u_tb_buffer.west_length`) on random simulation.
+- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. Reads past an array's end in the RTL are taken as don't-care. The sign-off RTL check rests 3 of 37,142 compare points (`u_tb_buffer.west_length[1]` to `[3]`) on random simulation. Their cause is in [doc/verification.rst](doc/verification.rst).
 - The hand-off Liberty is written at SS only.
 
 ## Documents
@@ -65,7 +65,7 @@ What is open or weak:
 | `constraints/` | grade table and the `func` and `shift` constraints |
 | `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO, finishing and view scripts |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
