@@ -14,7 +14,11 @@ ROUTE_DEF := $(FLOW_BUILD)/route/l2dl.def
 ECO_DEF := $(FLOW_BUILD)/eco/l2dl.def
 FINAL_DEF := $(FLOW_BUILD)/final/l2dl.def
 FINAL_GDS := $(FLOW_BUILD)/final/l2dl.gds
-VIEWS := $(FLOW_BUILD)/views/l2dl_SS.lib
+VIEW_DIR := $(FLOW_BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEWS := $(VIEW_DIR)/l2dl.lef $(VIEW_DIR)/l2dl_SS.lib $(VIEW_DIR)/l2dl_FF.lib \
+  $(VIEW_DIR)/l2dl_func.sdc $(VIEW_DIR)/l2dl_shift.sdc $(VIEW_DIR)/l2dl.scan
 LAYOUT_SCRIPTS := $(KIT_SCRIPTS) flow/settings.tcl flow/scenes.tcl
 
 # own checks that the sign-off target runs after the sign-off command
@@ -31,7 +35,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views gds pictures readme-picture signoff FORCE
+  cts route eco finish views view-arcs gds pictures readme-picture signoff FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -110,12 +114,42 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 	klayout -zz -rd def_file=$(FINAL_DEF) -rd top_name=l2dl -rd out_file=$@ -r flow/gds.py > $(FLOW_BUILD)/gds/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/gds/gds.log; exit 1; }
 
-# hand-off views, from constraints without the input drivers
-$(eval $(call stamp,views,$(FINAL_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) flow/views.tcl))
-$(VIEWS): $(FLOW_BUILD)/views/inputs.sha256
-	cp constraints/l2dl_func.sdc constraints/l2dl_shift.sdc constraints/grade.tcl $(FLOW_BUILD)/views/
-	grep -v set_driving_cell constraints/l2dl_func.sdc > $(FLOW_BUILD)/views/l2dl_func_model.sdc
-	$(LAYOUT) -log $(FLOW_BUILD)/views/views.log flow/views.tcl > /dev/null
+# Hand-off views. The committed constraints are timed at each mode and corner
+# for the clock arrivals at their reference registers, then written out with
+# the port delays as numbers: setup side from SS, hold side from FF.
+$(eval $(call stamp,views,$(FINAL_DEF) $(CONSTRAINTS) flow/settings.tcl flow/views.tcl flow/view_corner.tcl \
+  flow/view_timing.tcl flow/export_sdc.tcl checks/scan_order.py checks/netlist.py))
+$(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
+	rm -f $(VIEWS)
+	mkdir -p $(VIEW_DIR)/timing
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/l2dl_$$mode.sdc VIEW_ARRIVALS=1 \
+	  VIEW_REPORT=$(VIEW_DIR)/timing/$${mode}_$$corner.txt \
+	  $(LAYOUT) -log $(VIEW_DIR)/timing/$${mode}_$$corner.log flow/view_timing.tcl > /dev/null || exit 1; \
+	done; done
+	for mode in $(VIEW_MODES); do \
+	  tclsh flow/export_sdc.tcl constraints/l2dl_$$mode.sdc $(VIEW_DIR)/timing/$${mode}_SS.txt \
+	    $(VIEW_DIR)/timing/$${mode}_FF.txt $(VIEW_DIR)/l2dl_$$mode.sdc || exit 1; \
+	done
+
+# models from the func mode with undriven clock ports, one corner a session
+	tclsh flow/export_sdc.tcl constraints/l2dl_func.sdc $(VIEW_DIR)/timing/func_SS.txt \
+	  $(VIEW_DIR)/timing/func_FF.txt $(VIEW_DIR)/l2dl_func_model.sdc model
+	grep -q 'set_driving_cell .*\[all_inputs -no_clocks\]$$' $(VIEW_DIR)/l2dl_func_model.sdc
+	! grep -q 'set_driving_cell .*\[all_inputs\]$$' $(VIEW_DIR)/l2dl_func_model.sdc
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner $(LAYOUT) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+	python3 checks/scan_order.py --netlist $(FLOW_BUILD)/final/l2dl.v \
+	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl) --write $(VIEW_DIR)/l2dl.scan
+
+# arcs of each model beside the routed block's own at that corner
+view-arcs: $(VIEWS)
+	for corner in SS FF; do for side in block model; do \
+	  VIEW_CORNER=$$corner VIEW_ARCS=$$side $(LAYOUT) -log $(VIEW_DIR)/arcs_$${side}_$$corner.log flow/view_arcs.tcl > /dev/null || exit 1; \
+	done; paste $(VIEW_DIR)/arcs_block_$$corner.txt $(VIEW_DIR)/arcs_model_$$corner.txt \
+	  | awk -v corner=$$corner '{ printf "%s %-20s %-13s block %7.1f model %7.1f\n", corner, $$1, $$2, $$4, $$8 }'; done
 
 # the command's verdict and the own checks, all run whatever fails first
 signoff: $(FINAL_GDS) $(VIEWS)
