@@ -28,6 +28,16 @@ ROUTED_SPEF ?=
 SCAN_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
 GRADE_NETLIST ?= $(CHECKS_FLOW)/synth/l2dl.v
 GRADE_SDCS ?= constraints/l2dl_func.sdc constraints/l2dl_shift.sdc
+PYTHON_EXE ?= python3
+VIEW_FOLDER ?= $(CHECKS_FLOW)/views
+READBACK_SDCS ?= $(VIEW_FOLDER)
+SIGNOFF_REPORT ?= $(CHECKS_FLOW)/signoff/full/report.json
+READBACK_TOLERANCE ?= 3
+VIEW_LEF ?= $(VIEW_FOLDER)/l2dl.lef
+VIEW_GDS ?= $(CHECKS_FLOW)/final/l2dl.gds
+VIEW_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
+SCAN_ORDER ?= $(VIEW_FOLDER)/l2dl.scan
+KIT_LAYERS ?= $(CHECKS_KIT)/KLayout/asap7.lyt
 
 export KIT_LEFS KIT_LIBS KIT_MODELS
 
@@ -43,7 +53,7 @@ esac
 endef
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-slvt check-outline check-clock-layers \
-  check-clock-tree check-scan-shift check-grade-sdc
+  check-clock-tree check-scan-shift check-grade-sdc check-views check-sdc-readback check-lef check-gds check-scan-order
 
 checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
   check-scan-shift check-reset-x-netlist
@@ -79,3 +89,29 @@ check-scan-shift:
 check-grade-sdc:
 	mkdir -p $(CHECKS_BUILD)
 	export GRADE_NETLIST=$(GRADE_NETLIST) GRADE_SDCS="$(GRADE_SDCS)"; $(call tcl_check,grade_sdc,GRADE_SDC)
+
+# hand-off views
+check-views: check-sdc-readback check-lef check-gds check-scan-order
+
+check-sdc-readback:
+	rm -rf $(CHECKS_BUILD)/readback
+	mkdir -p $(CHECKS_BUILD)/readback
+	for mode in func shift; do for corner in SS TT FF; do \
+	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=4 VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(READBACK_SDCS)/l2dl_$$mode.sdc \
+	  VIEW_REPORT=$(CHECKS_BUILD)/readback/$${mode}_$$corner.txt \
+	  $(LAYOUT_TCL) -log $(CHECKS_BUILD)/readback/$${mode}_$$corner.log flow/view_timing.tcl > /dev/null \
+	  || { echo "SDC_READBACK FAIL: $$mode $$corner did not time"; exit 1; }; \
+	done; done
+	python3 checks/sdc_readback.py --signoff $(SIGNOFF_REPORT) --readback $(CHECKS_BUILD)/readback \
+	  --arrivals $(VIEW_FOLDER)/timing --tolerance $(READBACK_TOLERANCE) --table $(CHECKS_BUILD)/readback/table.txt
+
+check-lef:
+	$(PYTHON_EXE) checks/lef_abstract.py --lef $(VIEW_LEF) --gds $(VIEW_GDS) --technology $(KIT_LAYERS)
+
+check-gds:
+	$(PYTHON_EXE) checks/gds_view.py --gds $(VIEW_GDS) --technology $(KIT_LAYERS) --netlist $(VIEW_NETLIST) \
+	  --black-box fakeram_256x64 --black-box fakeregfile_128x64 --black-box fakeregfile_64x64
+
+check-scan-order:
+	python3 checks/scan_order.py --netlist $(VIEW_NETLIST) --order $(SCAN_ORDER) \
+	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl)
