@@ -102,6 +102,8 @@ check-sdc-readback:
 	  $(LAYOUT_TCL) -log $(CHECKS_BUILD)/readback/$${mode}_$$corner.log flow/view_timing.tcl > /dev/null \
 	  || { echo "SDC_READBACK FAIL: $$mode $$corner did not time"; exit 1; }; \
 	done; done
+	if grep -E 'WARNING STA-[0-9]+\].*(not found|is dropped|matches nothing)' $(CHECKS_BUILD)/readback/*.log; then \
+	  echo "SDC_READBACK FAIL: the exported constraints name objects that the layout lacks"; exit 1; fi
 	python3 checks/sdc_readback.py --signoff $(SIGNOFF_REPORT) --readback $(CHECKS_BUILD)/readback \
 	  --arrivals $(VIEW_FOLDER)/timing --tolerance $(READBACK_TOLERANCE) --table $(CHECKS_BUILD)/readback/table.txt
 
