@@ -1,37 +1,54 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, an SS Liberty model that includes the aging derate, the final netlist, parasitics and the constraints of both modes. It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
+
+Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other and to sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File under ``build/``
      - Made by
      - Notes
    * - GDS
+     - ``final/l2dl.gds``
      - ``make gds``
-     - kit cells merged, pins on the text and pin layers
+     - one top cell ``l2dl``, kit cells merged, pins on the pin and label purposes of M4 to M7 and M9
    * - LEF abstract
+     - ``views/l2dl.lef``
      - ``make views``
-     - pins and obstructions on M1 to M7, supply pins on M9
-   * - Liberty, SS with aging
+     - pins on M4 to M7, supply pins on M9, M1 to M7 blocked over the die, M8 blocked over its straps only
+   * - Liberty, SS
+     - ``views/l2dl_SS.lib``
      - ``make views``
-     - written from the routed design at SS with the grade's late derates, one corner per session
+     - func mode, with the grade's derates in its setup and hold arcs
+   * - Liberty, FF
+     - ``views/l2dl_FF.lib``
+     - ``make views``
+     - as the SS model, written in a session of its own
    * - Netlist
+     - ``final/l2dl.v``
      - ``make finish``
      - scan chains stitched, clock tree and repair buffers in place
+   * - Scan-chain order
+     - ``views/l2dl.scan``
+     - ``make views``
+     - traced from the final netlist, 16 chains of 741 flops
    * - SPEF
+     - ``final/l2dl.spef``
      - ``make finish``
-     - extracted at each corner
+     - one file for every corner, since the kit has one set of extraction rules
    * - SDC
-     - ``constraints/``
-     - ``l2dl_func.sdc`` and ``l2dl_shift.sdc``, both reading ``grade.tcl``
+     - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc``
+     - ``make views``
+     - self-contained, port delays as numbers against the clock ports
 
-The views are built from the committed sources by ``make``. None is committed.
+The three memories (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are black boxes in the GDS, since the kit has only their LEF and Liberty. Their layouts must be merged at the top.
 
 Clocks and resets
 -----------------
@@ -39,6 +56,24 @@ Clocks and resets
 ``core_clk`` (850 MHz) and ``hclk`` (400 MHz) are asynchronous. Neither may be related to the other by a generated clock or clock group at the top level, because the block's crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core period and would lose that bound under a clock group. ``core_rst_n`` and ``hresetn`` are asynchronous active-low resets, each synchronized inside the block. ``core_rst_n`` is also ARESETn of the stream slave and the AXI master, so the HARQ buffer and the interconnect on those interfaces must be reset with it or must tolerate its valids and readies falling in mid-transfer.
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
+
+The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (run r17). The memories are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS mean (range), ps
+     - FF mean (range), ps
+   * - ``core_clk``
+     - 11,766
+     - 206.0 (191.9 to 221.0)
+     - 124.7 (114.8 to 140.1)
+   * - ``hclk``
+     - 107
+     - 71.3 (70.4 to 72.1)
+     - 40.2 (39.3 to 41.2)
 
 Port budgets
 ------------
@@ -64,6 +99,66 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and every output to see 5 fF.
 
+The committed constraints count each budget from a reference register near the mean arrival, which only a timed layout can find. The exported constraints give the same budgets as numbers against the clock ports. An input delay is the budget plus the clock's arrival at the reference register, and an output delay is the budget less it. Each mode has one file, so each side takes the arrival of one corner. Setup-side delays take that of SS and hold-side delays that of FF, the corners at which setup and hold bind. The file is therefore exact for setup at SS and for hold at FF. At other corners its port paths move by the difference of the arrivals, up to 89 ps on ``core_clk``. Input hold at SS and TT then reads short, and output hold at SS and TT and output setup at TT and FF read long, so port paths at those corners must be judged with the committed constraints.
+
+A bound set with ``-ignore_clock_latency`` leaves the reference arrival out of an output delay, but not out of a number. Each such bound therefore has a twin to the output ports of its clock in the exported file, shortened by the arrival that their delays now hold. ``make check-sdc-readback`` times both files at every corner against the sign-off report.
+
+Timing models
+-------------
+
+The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate the models agree with the block's own timing at the same corner, as the table shows (``make view-arcs``, run r17). Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, and the clock port undriven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS model
+     - SS block
+     - FF model
+     - FF block
+   * - ``s_axis_tdata`` setup to ``core_clk``
+     - 58.3
+     - 58.3
+     - 22.6
+     - 22.6
+   * - ``s_axis_tdata`` hold to ``core_clk``
+     - 103.6
+     - 103.7
+     - 80.9
+     - 80.9
+   * - ``core_clk`` to ``m_axi_wdata``, max
+     - 381.7
+     - 380.7
+     - 217.8
+     - 216.6
+   * - ``core_clk`` to ``m_axi_wdata``, min
+     - 266.7
+     - 266.7
+     - 160.1
+     - 160.2
+   * - ``ahb_hwdata`` setup to ``hclk``
+     - 72.5
+     - 72.4
+     - 34.5
+     - 34.4
+   * - ``ahb_hwdata`` hold to ``hclk``
+     - 8.2
+     - 8.3
+     - 10.1
+     - 10.1
+   * - ``hclk`` to ``ahb_hrdata``, max
+     - 197.7
+     - 197.4
+     - 106.1
+     - 105.9
+   * - ``hclk`` to ``ahb_hrdata``, min
+     - 149.1
+     - 149.1
+     - 81.8
+     - 81.8
+
+All times are in ps. Without the derate the SS model gives 353.5 ps to ``m_axi_wdata`` and 183.0 ps to ``ahb_hrdata``, about 7% short.
+
 Power
 -----
 
@@ -72,4 +167,4 @@ The supply pins are the M9 straps of the block's mesh. The block's static drop m
 Test
 ----
 
-The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` must be high for the whole test, which bypasses both reset synchronizers so that the tester controls the resets directly. ``scan_en`` selects shift. Chain 0 starts with the ``hclk`` flops, followed by a lockup latch ahead of its ``core_clk`` flops. In shift both clock ports are driven by the tester at 10 ns, in phase. The order of the flops in each chain is in the final netlist.
+The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` must be high for the whole test, which bypasses both reset synchronizers so that the tester controls the resets directly. ``scan_en`` selects shift. Chain 0 starts with the ``hclk`` flops, followed by a lockup latch ahead of its ``core_clk`` flops. In shift both clock ports are driven by the tester at 10 ns, in phase. The order of the flops in each chain is listed in ``l2dl.scan``, from ``scan_in[k]`` to ``scan_out[k]``, with the elements that take the complement of the scan input marked, since ``SDFHx1_ASAP7_75t_L`` has only an inverting output.
