@@ -154,3 +154,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16458
      - r15-signoff.rst
+   * - r17-views
+     - hand-off views of a clean build of e049116, whole sign-off passed
+     - 108.3 (func SS)
+     - 0
+     - 10.1 (shift FF)
+     - not read
+     - 0
+     - 16458
+     - r17-views.rst
