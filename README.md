@@ -38,7 +38,7 @@ What is open or weak:
 - The bench checks the key rules black-box and relies on how far the walk runs when a ring is full; the limits of test `rekey` are in [doc/verification.rst](doc/verification.rst).
 - The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in DRC and LVS. The DRC deck ran on a sample of the die's windows, as the command does at this size.
 - The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. Reads past an array's end in the RTL are taken as don't-care. The sign-off RTL check rests 3 of 37,142 compare points (`u_tb_buffer.west_length`) on random simulation.
-- The hand-off Liberty is written at SS only.
+- The hand-off models cover the func mode at SS and FF. Their delay arcs carry no derate, so the top must derate the block's cell as every other. The exported constraints are exact for setup at SS and hold at FF alone (run r17).
 
 ## Documents
 
@@ -78,7 +78,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
 | `make gds` | the GDS, with the kit's cells merged |
-| `make views` | LEF abstract, SS Liberty with aging and the hand-off constraints |
+| `make views` | LEF abstract, SS and FF Liberty, self-contained constraints of both modes and the scan-chain order |
+| `make check-views` | the hand-off views held to the GDS, the netlist and the sign-off report |
 | `make signoff` | rebuilds everything and runs the whole sign-off and the project's own checks |
 | `make checks` | the project's own checks alone |
 
