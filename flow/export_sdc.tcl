@@ -51,7 +51,7 @@ foreach command {create_clock set_clock_uncertainty set_timing_derate set_max_tr
 proc set_input_delay {args} { record [info frame -1] [port_delay set_input_delay $args] }
 proc set_output_delay {args} { record [info frame -1] [port_delay set_output_delay $args] }
 
-# The helper's register is replaced by its arrival in the timer.
+# at_mean_arrival marks its clock, and the port delays below put the arrival in.
 proc at_mean_arrival {clock} { list -clock $clock -reference_pin @$clock }
 
 # Input delays count from the reference register's late arrival for -max and
@@ -91,8 +91,8 @@ proc port_delay {command words} {
   return [list $command {*}[lreplace $words $value_at $value_at [format %.2f $value]]]
 }
 
-# The grade is written out in place. The sign-off helper is left out, as
-# at_mean_arrival above stands for it.
+# The grade is written out in place. The sign-off command's SDC procedures
+# are not read, since at_mean_arrival above stands for them.
 rename source tcl_source
 proc source {file} {
   if {$file eq "/opt/signoff/sdc.tcl"} return
