@@ -4,7 +4,8 @@ r17-views: hand-off views and their checks
 The layout is the clean build of commit e049116, whose whole sign-off
 passed (``SIGNOFF PASS l2dl: 28 passed``). Its stages were copied into the
 views build, so that only the views were made again. The views and checks
-were then built with the scripts of commit 95afd39::
+were then built with the scripts of commit 95afd39, and again at commit
+fd50250 (a change of comments), with the same results::
 
    make finish gds views view-arcs FLOW_THREADS=4
    make check-views FLOW_THREADS=4 SIGNOFF_REPORT=<clean build>/build/signoff/full/report.json
