@@ -162,9 +162,21 @@ All times are in ps. Without the derate the SS model gives 353.5 ps to ``m_axi_w
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh. The block's static drop must stay within its share of the grade's 3% rail budget, since the drops of the levels add. The block's own drop is reported by sign-off with the macro powers of the specification (4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro).
+The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 1.28% on VDD and 1.30% on VSS (9.1 mV) at the workload's average power of 101.9 mW (run r16, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro). The chip grid must therefore hold the drop at the block's M9 pins to 1.70% (11.9 mV) on each rail.
 
 Test
 ----
 
 The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` must be high for the whole test, which bypasses both reset synchronizers so that the tester controls the resets directly. ``scan_en`` selects shift. Chain 0 starts with the ``hclk`` flops, followed by a lockup latch ahead of its ``core_clk`` flops. In shift both clock ports are driven by the tester at 10 ns, in phase. The order of the flops in each chain is listed in ``l2dl.scan``, from ``scan_in[k]`` to ``scan_out[k]``, with the elements that take the complement of the scan input marked, since ``SDFHx1_ASAP7_75t_L`` has only an inverting output.
+
+Known limits
+------------
+
+The limits of this release that the chip team must allow for are listed below.
+
+- An AHB-Lite transfer in flight when ``core_rst_n`` falls is held with wait states for the whole core reset and ends a few cycles after the core leaves reset, with OKAY or ERROR as the interface specification gives. A long core reset therefore stalls the AHB-Lite fabric behind the block, so the fabric must not be used for other slaves on the same layer while ``core_rst_n`` is low.
+- The memories have typical Liberty views only. The block's timing derates them by a further 10%, and their power and drop are estimates.
+- The timing models cover the func mode. The shift mode is timed by the exported ``l2dl_shift.sdc`` on the netlist and parasitics.
+- The exported constraints are exact for setup at SS and hold at FF. Port paths at other corners must be judged with the committed constraints, as described above.
+- The LEF abstract carries no antenna figures, since the kit has no antenna rules.
+- One AES-CTR engine is built (``AES_ENGINES`` = 1). A workload block takes 9,315 core cycles against the specification's 12,000 for one engine.
