@@ -39,6 +39,17 @@ module cipher_ctl #(
   localparam int KS_DEPTH = 4;
   localparam int ENGINE_BITS = (AES_ENGINES > 1) ? $clog2(AES_ENGINES) : 1;
   localparam logic [ENGINE_BITS-1:0] LAST_ENGINE = ENGINE_BITS'(AES_ENGINES - 1);
+  localparam int ENGINE_SLOTS = 1 << ENGINE_BITS;
+
+  // engine ports widened to every value of an engine index; the slots past
+  // the last engine read 0, so no read of an engine port passes its end
+  logic [ENGINE_SLOTS-1:0]        engine_in_ready;
+  logic [ENGINE_SLOTS-1:0]        engine_out_valid;
+  logic [ENGINE_SLOTS-1:0][127:0] engine_out_block;
+
+  assign engine_in_ready = ENGINE_SLOTS'(aes_in_ready);
+  assign engine_out_valid = ENGINE_SLOTS'(aes_out_valid);
+  assign engine_out_block = (ENGINE_SLOTS * 128)'(aes_out_block);
 
   function automatic logic [127:0] reverse_bytes(input logic [127:0] value);
     for (int n = 0; n < 16; n++) begin
@@ -162,7 +173,7 @@ module cipher_ctl #(
 
   // counter blocks, round robin over the engines
   assign dispatch_valid = issue_busy & ~issue_snow & ks_room & ~rst_q;
-  assign dispatch = dispatch_valid & aes_in_ready[dispatch_engine];
+  assign dispatch = dispatch_valid & engine_in_ready[dispatch_engine];
   assign aes_in_key = issue_key;
   assign iv_word = {issue_count, issue_bearer_id, issue_direction, 26'h0000000};
 
@@ -214,7 +225,7 @@ module cipher_ctl #(
     assign aes_out_ready[engine] = head_valid & ~head_snow & (collect_engine == ENGINE_BITS'(engine));
   end
 
-  assign collect = head_valid & ~head_snow & aes_out_valid[collect_engine];
+  assign collect = head_valid & ~head_snow & engine_out_valid[collect_engine];
   assign snow_ks_ready = head_valid & head_snow & ks_room;
   assign snow_take = snow_ks_valid & snow_ks_ready;
   assign snow_push = snow_take & ((out_index[1:0] == 2'd3) | head_last);
@@ -264,7 +275,7 @@ module cipher_ctl #(
   logic [2:0]                 ks_read_ptr;
 
   assign ks_push = collect | snow_push;
-  assign ks_push_data = reverse_bytes(head_snow ? pack_next : aes_out_block[collect_engine]);
+  assign ks_push_data = reverse_bytes(head_snow ? pack_next : engine_out_block[collect_engine]);
   assign ks_pop = ks_valid & ks_ready;
   assign ks_valid = (ks_write_ptr != ks_read_ptr) & ~rst_q;
   assign ks_data = ks_mem[ks_read_ptr[1:0]];

@@ -98,6 +98,31 @@ module desc_writer
   logic        block_end;
   logic        publish;
 
+  // Reads by a ring number or a list number go through these copies, which
+  // have an entry for every value of the index (0 for ring 0 and for lists
+  // past the last), so that no read passes the end of an array.
+  logic [3:0]        eligible_all;
+  logic [3:0][63:0]  fifo_data_all;
+  logic [3:0][13:0]  popped_all;
+  logic [3:0][31:0]  ring_base_all;
+  logic [3:0][3:0]   ring_size_log2_all;
+  logic [3:0][15:0]  ring_read_index_all;
+  logic [3:0][15:0]  alloc_all;
+  logic [3:0][15:0]  published_all;
+  logic [31:0]       prev_valid_all;
+  logic [31:0][11:0] prev_slot_all;
+
+  assign eligible_all = {eligible, 1'b0};
+  assign fifo_data_all = {fifo_data, 64'h0};
+  assign popped_all = {popped, 14'h0};
+  assign ring_base_all = {ring_base, 32'h0};
+  assign ring_size_log2_all = {ring_size_log2, 4'h0};
+  assign ring_read_index_all = {ring_read_index, 16'h0};
+  assign alloc_all = {alloc, 16'h0};
+  assign published_all = {published, 16'h0};
+  assign prev_valid_all = 32'(prev_valid);
+  assign prev_slot_all = (32 * 12)'(prev_slot);
+
   assign fifo_valid = {pdcp_rvalid, rlc_rvalid, mac_rvalid};
   assign fifo_data = {pdcp_rdata, rlc_rdata, mac_rdata};
   assign blk_count = {blk_pdcp_count, blk_rlc_count, blk_mac_count};
@@ -118,7 +143,7 @@ module desc_writer
       if (candidate > 3'd3) begin
         candidate = candidate - 3'd3;
       end
-      if (!pick_valid && eligible[candidate[1:0]]) begin
+      if (!pick_valid && eligible_all[candidate[1:0]]) begin
         pick_valid = 1'b1;
         pick_ring = candidate[1:0];
       end
@@ -154,16 +179,16 @@ module desc_writer
   logic [11:0] address_slot;
   logic [31:4] slot_addr;
 
-  assign base = ring_base[cur_ring];
-  assign size = (ring_size_log2[cur_ring] > 4'd12) ? 4'd12 : ring_size_log2[cur_ring];
+  assign base = ring_base_all[cur_ring];
+  assign size = (ring_size_log2_all[cur_ring] > 4'd12) ? 4'd12 : ring_size_log2_all[cur_ring];
   assign capacity = 17'd1 << size;
   assign slot_mask = 12'(capacity - 17'd1);
-  assign used = alloc[cur_ring] - ring_read_index[cur_ring];
-  assign unpublished = alloc[cur_ring] - published[cur_ring];
+  assign used = alloc_all[cur_ring] - ring_read_index_all[cur_ring];
+  assign unpublished = alloc_all[cur_ring] - published_all[cur_ring];
   assign ring_full = {1'b0, used} >= capacity;
   assign overflow = {1'b0, unpublished} >= capacity;
-  assign slot = alloc[cur_ring][11:0] & slot_mask;
-  assign address_slot = (state == ALLOC) ? slot : prev_slot[cur_list];
+  assign slot = alloc_all[cur_ring][11:0] & slot_mask;
+  assign address_slot = (state == ALLOC) ? slot : prev_slot_all[cur_list];
   assign slot_addr = base[31:4] + {16'b0, address_slot};
 
   // record sequencing
@@ -192,7 +217,7 @@ module desc_writer
 
       if (|pop) begin
         ring_turn <= (pick_ring == 2'd3) ? 2'd1 : pick_ring + 2'd1;
-        popped[pick_ring] <= popped[pick_ring] + 14'd1;
+        popped[pick_ring] <= popped_all[pick_ring] + 14'd1;
       end
 
       case (state)
@@ -207,7 +232,7 @@ module desc_writer
         end
         ALLOC: begin
           if (!ring_full) begin
-            alloc[cur_ring] <= alloc[cur_ring] + 16'd1;
+            alloc[cur_ring] <= alloc_all[cur_ring] + 16'd1;
             full_wait <= 1'b0;
             rw_valid_q <= 1'b1;
             state <= RECORD;
@@ -255,11 +280,11 @@ module desc_writer
   always_ff @(posedge gclk) begin
     if (|pop) begin
       cur_ring <= pick_ring;
-      cur_desc <= fifo_data[pick_ring];
+      cur_desc <= fifo_data_all[pick_ring];
       if (pick_ring == 2'(RING_RLC)) begin
-        cur_list <= 5'd1 + {2'b0, fifo_data[pick_ring][28:26]};
+        cur_list <= 5'd1 + {2'b0, fifo_data_all[pick_ring][28:26]};
       end else if (pick_ring == 2'(RING_PDCP)) begin
-        cur_list <= 5'd1 + 5'(BEARERS) + {2'b0, fifo_data[pick_ring][28:26]};
+        cur_list <= 5'd1 + 5'(BEARERS) + {2'b0, fifo_data_all[pick_ring][28:26]};
       end else begin
         cur_list <= 5'd0;
       end
@@ -268,7 +293,7 @@ module desc_writer
       cur_slot <= slot;
       cur_addr <= slot_addr;
       rw_addr_q <= slot_addr;
-      link_needed <= prev_valid[cur_list];
+      link_needed <= prev_valid_all[cur_list];
     end
     if (state == RECORD && rw_fire) begin
       prev_slot[cur_list] <= cur_slot;

@@ -108,7 +108,8 @@ module xor_align (
 
   // bytes below the range offset take the tail of the previous word
   assign ks_pair = {ks_data, previous_ks};
-  assign rotated = ks_pair[{5'd16 - {1'b0, shift}, 3'b000} +: 128];
+  // a shift, not a part-select, so that no index can pass the end of ks_pair
+  assign rotated = 128'(ks_pair >> {5'd16 - {1'b0, shift}, 3'b000});
   assign held_ks_next = held_ks ^ contribution;
 
   // one range per cycle, the beat is held while further ranges start in it
