@@ -103,7 +103,6 @@ module desc_writer
   // past the last), so that no read passes the end of an array.
   logic [3:0]        eligible_all;
   logic [3:0][63:0]  fifo_data_all;
-  logic [3:0][13:0]  popped_all;
   logic [3:0][31:0]  ring_base_all;
   logic [3:0][3:0]   ring_size_log2_all;
   logic [3:0][15:0]  ring_read_index_all;
@@ -114,7 +113,6 @@ module desc_writer
 
   assign eligible_all = {eligible, 1'b0};
   assign fifo_data_all = {fifo_data, 64'h0};
-  assign popped_all = {popped, 14'h0};
   assign ring_base_all = {ring_base, 32'h0};
   assign ring_size_log2_all = {ring_size_log2, 4'h0};
   assign ring_read_index_all = {ring_read_index, 16'h0};
@@ -217,7 +215,13 @@ module desc_writer
 
       if (|pop) begin
         ring_turn <= (pick_ring == 2'd3) ? 2'd1 : pick_ring + 2'd1;
-        popped[pick_ring] <= popped_all[pick_ring] + 14'd1;
+      end
+
+      // each ring counts its own pops, which keeps the ring pick out of the adders
+      for (int ring = 1; ring < RINGS; ring++) begin
+        if (pop[ring]) begin
+          popped[ring] <= popped[ring] + 14'd1;
+        end
       end
 
       case (state)
