@@ -31,7 +31,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views gds pictures readme-picture signoff FORCE
+  cts route eco finish views gds pictures readme-picture signoff congestion congestion-picture FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -127,3 +127,18 @@ signoff: $(FINAL_GDS) $(VIEWS)
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/cts \
 	  $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/gds $(FLOW_BUILD)/views
+
+# global-route congestion of the final layout, routed again by openroad, which
+# draws heat maps only with its window open (offscreen here)
+CONGESTION = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion.tcl
+
+congestion: $(FINAL_DEF) flow/congestion.tcl
+	mkdir -p $(FLOW_BUILD)/congestion
+	$(CONGESTION) > $(FLOW_BUILD)/congestion/congestion.log 2>&1 || { tail -5 $(FLOW_BUILD)/congestion/congestion.log; exit 1; }
+	cat $(FLOW_BUILD)/congestion/summary.txt
+
+# the run record's picture, committed
+congestion-picture: $(FINAL_DEF) flow/congestion.tcl
+	mkdir -p $(FLOW_BUILD)/congestion
+	PICTURE_FILE=runs/r18-congestion.png $(CONGESTION) > $(FLOW_BUILD)/congestion/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/congestion/picture.log; exit 1; }

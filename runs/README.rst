@@ -154,3 +154,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16458
      - r15-signoff.rst
+   * - r18-congestion
+     - global-route map of the final layout of e049116
+     - 107.9 (func SS)
+     - 0
+     - 10.2 (FF)
+     - 0 (routed again by openroad)
+     - 0
+     - 16458
+     - r18-congestion.rst
