@@ -31,7 +31,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views gds pictures readme-picture signoff congestion congestion-picture FORCE
+  cts route eco finish views gds pictures readme-picture signoff congestion congestion-picture buffers FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -142,3 +142,11 @@ congestion-picture: $(FINAL_DEF) flow/congestion.tcl
 	mkdir -p $(FLOW_BUILD)/congestion
 	PICTURE_FILE=runs/r18-congestion.png $(CONGESTION) > $(FLOW_BUILD)/congestion/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/congestion/picture.log; exit 1; }
+
+# cells that the layout added, by step, with hold buffers by endpoint and
+# slew buffers by net, on the final layout and its extracted wires
+buffers: $(FINAL_DEF) $(LAYOUT_SCRIPTS) flow/buffers.tcl
+	mkdir -p $(FLOW_BUILD)/buffers
+	$(LAYOUT) -log $(FLOW_BUILD)/buffers/buffers.log flow/buffers.tcl > /dev/null \
+	  || { tail -2 $(FLOW_BUILD)/buffers/buffers.log; exit 1; }
+	cat $${BUFFERS_OUT:-$(FLOW_BUILD)/buffers}/buffers.txt

@@ -1,0 +1,319 @@
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/scenes.tcl
+
+set def $build/final/l2dl.def
+if {[info exists ::env(BUFFERS_DEF)]} { set def $::env(BUFFERS_DEF) }
+set spef [file rootname $def].spef
+set synth_netlist $build/synth/l2dl.v
+set out $build/buffers
+if {[info exists ::env(BUFFERS_OUT)]} { set out $::env(BUFFERS_OUT) }
+file mkdir $out
+
+foreach file [list $def $spef $synth_netlist] {
+  if {![file exists $file]} { error "buffers: $file is missing" }
+}
+read_def $def
+set block [ord::get_db_block]
+if {[llength [$block getInsts]] == 0} { error "buffers: $def places no cells" }
+set ::clock_tree_built 1
+load_modes {func shift}
+read_spef $spef
+
+# synthesized names, without the escapes that the netlist and DEF write differently
+set synthesized {}
+set channel [open $synth_netlist]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s+([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_]\S*)\s+\($} $line -> master name]} {
+    if {$master in {module input output inout wire}} continue
+    dict set synthesized [string map {\\ ""} $name] $master
+  }
+}
+close $channel
+if {[dict size $synthesized] < 1000} { error "buffers: $synth_netlist holds [dict size $synthesized] cells" }
+
+# The layout tool and the flow's own scripts name what they add by these
+# patterns. A name that matches none stops the count, so that a new repair
+# step is named here before it is counted.
+set patterns {
+  {^hold[0-9]+$}                         hold
+  {^load_slew[0-9]+$}                    slew
+  {^(max_cap|max_length|fanout|wire)[0-9]+$} slew
+  {^(rebuffer|remap)[0-9]+$}             timing
+  {^clkbuf_}                             tree
+  {^clock_macro_}                        tree
+  {^(input|output)[0-9]+$}               port
+  {^scan_enable_buffer_[0-9]+_[0-9]+$}   scan
+  {^scan_lockup$}                        scan
+  {^TAP_TAPCELL_ROW_}                    tap
+  {^PHY_EDGE_ROW_}                       tap
+  {^FILLER_}                             fill
+}
+
+proc plain {name} { string map {\\ ""} $name }
+
+set kind_of {}
+set counts {}
+set final_names {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  dict set final_names $name 1
+  if {[dict exists $synthesized $name]} {
+    set kind synthesis
+  } elseif {[string match TIE* [[$inst getMaster] getName]] && [regexp {^(.*)_[0-9]+$} $name -> origin]
+            && [dict exists $synthesized $origin]} {
+    # copies of a tie cell, one for each pin it held
+    set kind tie
+  } else {
+    set kind ""
+    foreach {pattern candidate} $patterns {
+      if {[regexp $pattern $name]} {
+        set kind $candidate
+        break
+      }
+    }
+    if {$kind eq ""} { error "buffers: no known step names [$inst getName] ([[$inst getMaster] getName])" }
+  }
+  dict set kind_of $inst $kind
+  dict incr counts $kind
+}
+set removed 0
+dict for {name master} $synthesized {
+  if {![dict exists $final_names $name]} { incr removed }
+}
+
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(SDFH|DFF|DHL|DLL|ICG)} [$master getName]]}
+}
+
+# input pins and output ports behind a net, through buffers that are not the tree's
+proc endpoints {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[is_buffer $inst] && [dict get $::kind_of $inst] ne "tree"} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} { lappend found {*}[endpoints $next] }
+    } else {
+      lappend found $pin
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} { lappend found $port }
+  }
+  return $found
+}
+
+# the driver of a net, back through buffers other than the trees' and the ports'
+proc root_driver {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach port [$net getBTerms] { return $port }
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] || [dict get $::kind_of $inst] in {tree scan port}} { return $driver }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc drives_port {loads} {
+  foreach pin $loads {
+    if {[catch {$pin getInst} load] || [dict get $::kind_of $load] eq "port"} { return 1 }
+  }
+  return 0
+}
+
+# whether the logic cone behind an output pin reaches a cell whose name or
+# master matches, within depth cells and without passing a register
+proc cone_reaches {driver depth name_pattern master_pattern} {
+  if {$driver eq "NULL" || [catch {$driver getInst} inst]} {
+    return [expr {$driver ne "NULL" && [regexp $name_pattern [$driver getName]]}]
+  }
+  if {[regexp $name_pattern [plain [$inst getName]]] || [regexp $master_pattern [[$inst getMaster] getName]]} { return 1 }
+  if {$depth == 0 || [is_register $inst]} { return 0 }
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    if {[cone_reaches [root_driver [$pin getNet]] [expr {$depth - 1}] $name_pattern $master_pattern]} { return 1 }
+  }
+  return 0
+}
+
+proc pin_name {pin} {
+  if {[catch {$pin getInst} inst]} { return [$pin getName] }
+  return "[$inst getName]/[[$pin getMTerm] getName]"
+}
+
+proc timing_pin {pin} {
+  if {[catch {$pin getInst}]} { return [get_ports [$pin getName]] }
+  return [get_pins [pin_name $pin]]
+}
+
+# worst hold path to or through a pin in one mode over its three corners:
+# slack, startpoint, the clock net of the launching register and the endpoint
+proc hold_path {pin mode} {
+  set through [expr {![catch {$pin getInst} inst] && ![is_register $inst]}]
+  set worst ""
+  foreach end [find_timing_paths {*}[expr {$through ? "-through" : "-to"}] [timing_pin $pin] -path_delay min \
+                 -scenes [list ${mode}_SS ${mode}_TT ${mode}_FF] -group_path_count 3 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst ne "" && $slack >= [lindex $worst 0]} continue
+    set start [get_property $end startpoint]
+    set clock ""
+    if {[string match */* [get_full_name $start]]} {
+      set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $start]] findITerm CLK]
+      if {$clock_pin ne "NULL"} { set clock [[$clock_pin getNet] getName] }
+    }
+    set endpoint [get_property $end endpoint]
+    if {[string match */* [get_full_name $endpoint]]} {
+      set endpoint [sta::sta_to_db_pin $endpoint]
+    } else {
+      set endpoint [[ord::get_db_block] findBTerm [get_full_name $endpoint]]
+    }
+    set worst [list $slack [get_full_name $start] $clock $endpoint]
+  }
+  return $worst
+}
+
+# hold buffers by endpoint and mode
+set hold_classes {}
+set hold_modes {}
+set leaf_pairs {}
+set cache {}
+set channel [open $out/hold.csv w]
+puts $channel "buffer,class,mode,func_slack,shift_slack,endpoint,startpoint"
+dict for {inst kind} $kind_of {
+  if {$kind ne "hold"} continue
+  set best ""
+  foreach pin [endpoints [[$inst findITerm Y] getNet]] {
+    set name [pin_name $pin]
+    if {![dict exists $cache $name]} {
+      dict set cache $name [list [hold_path $pin func] [hold_path $pin shift]]
+    }
+    lassign [dict get $cache $name] func_path shift_path
+    set func [lindex $func_path 0]
+    set shift [lindex $shift_path 0]
+
+    # the mode whose hold check is tighter at the endpoint, both within 1 ps
+    if {$func eq "" && $shift eq ""} {
+      set mode untimed
+    } elseif {$func eq ""} {
+      set mode shift
+    } elseif {$shift eq ""} {
+      set mode func
+    } elseif {abs($func - $shift) < 1.0} {
+      set mode both
+    } else {
+      set mode [expr {$func < $shift ? "func" : "shift"}]
+    }
+    set path [expr {$mode eq "shift" ? $shift_path : $func_path}]
+    if {$path ne ""} {
+      set pin [lindex $path 3]
+      set name [pin_name $pin]
+    }
+
+    if {[catch {$pin getInst} load]} {
+      set here [list 2 "port registers"]
+    } elseif {[[$load getMaster] isBlock]} {
+      set here [list 0 [expr {[regexp {^(wd|wdata|wmask)} [[$pin getMTerm] getName]] ? "SRAM data" : "SRAM address and control"}]]
+    } elseif {[[$pin getMTerm] getName] eq "SI"} {
+      set here [list 1 "scan input"]
+    } elseif {$path ne "" && ![string match */* [lindex $path 1]]} {
+      set here [list 2 "port registers"]
+    } elseif {[is_register $load]} {
+      set here [list 3 others]
+    } else {
+      set here [list 4 untimed]
+    }
+    if {$best eq "" || [lindex $here 0] < [lindex $best 0]} {
+      set best [list {*}$here $mode $func $shift $name $path $pin]
+    }
+  }
+  if {$best eq ""} { error "buffers: [$inst getName] drives no endpoint" }
+  lassign $best rank class mode func shift name path pin
+  dict incr hold_classes $class
+  dict incr hold_modes "$class,$mode"
+  puts $channel [join [list [$inst getName] $class $mode $func $shift $name [lindex $path 1]] ,]
+
+  # for a scan input, whether the flop before it in the chain hangs from the same leaf
+  if {$class eq "scan input" && [lindex $path 2] ne ""} {
+    set capture [[[[$pin getInst] findITerm CLK] getNet] getName]
+    dict incr leaf_pairs [expr {[lindex $path 2] eq $capture ? "same leaf" : "other leaf"}]
+  }
+}
+close $channel
+
+# slew buffers by the net they were put on
+set slew_classes {}
+set slew_roots {}
+set slew_fanouts {}
+set reset_ports {core_rst_n hresetn}
+dict for {inst kind} $kind_of {
+  if {$kind ne "slew"} continue
+  set driver [root_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "NULL"} { error "buffers: [$inst getName] has no driver" }
+  set port [catch {$driver getInst} root]
+  set root_name [expr {$port ? [$driver getName] : [plain [$root getName]]}]
+  set loads [endpoints [[$inst findITerm Y] getNet]]
+  if {($port && $root_name eq "scan_en") || (!$port && [dict get $kind_of $root] eq "scan")} {
+    set class "scan enable tree"
+  } elseif {($port && $root_name in $reset_ports) || [cone_reaches $driver 2 {reset_sync\.} {^$}]} {
+    set class "reset tree"
+  } elseif {[cone_reaches $driver 3 {^$} {^fakeram_256x64$}]} {
+    set class "buffer pair read path"
+  } elseif {[cone_reaches $driver 3 {^u_cipher_ctl\.ks_mem} {^$}]} {
+    set class "keystream bus"
+  } elseif {$port || [dict get $kind_of $root] eq "port" || [drives_port $loads]} {
+    set class ports
+  } else {
+    set class others
+    set unit [lindex [split $root_name .] 0]
+    set what [expr {[is_register $root] ? "register" : "logic"}]
+    dict incr slew_roots "$what [expr {[string match _* $unit] ? "(unnamed)" : $unit}]"
+    set fanout [llength [endpoints [$driver getNet]]]
+    dict incr slew_fanouts [expr {$fanout <= 4 ? "1 to 4" : $fanout <= 16 ? "5 to 16" : $fanout <= 64 ? "17 to 64" : "over 64"}]
+  }
+  dict incr slew_classes $class
+}
+
+# tables
+set lines {}
+lappend lines "cells by origin"
+set final_count [llength [$block getInsts]]
+foreach kind {synthesis scan port tree hold slew timing tie tap fill} {
+  lappend lines [format "  %-10s %7d" $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
+}
+lappend lines [format "  %-10s %7d" removed -$removed]
+lappend lines [format "  %-10s %7d (synthesized %d, of which %d macros)" final $final_count [dict size $synthesized] \
+  [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? 1 : [continue]} }]]]
+lappend lines "hold buffers by endpoint and mode"
+foreach class [lsort [dict keys $hold_classes]] {
+  set parts {}
+  foreach mode {func shift both untimed} {
+    if {[dict exists $hold_modes "$class,$mode"]} { lappend parts "$mode [dict get $hold_modes "$class,$mode"]" }
+  }
+  lappend lines [format "  %-26s %6d  %s" $class [dict get $hold_classes $class] [join $parts {, }]]
+}
+dict for {pair count} $leaf_pairs {
+  lappend lines [format "  scan input, launch on %-10s %6d" $pair $count]
+}
+lappend lines "slew buffers by net"
+foreach class [lsort [dict keys $slew_classes]] {
+  lappend lines [format "  %-26s %6d" $class [dict get $slew_classes $class]]
+}
+lappend lines "slew buffers of others, by loads of the net they split"
+foreach bin {"1 to 4" "5 to 16" "17 to 64" "over 64"} {
+  if {[dict exists $slew_fanouts $bin]} { lappend lines [format "  %-26s %6d" $bin [dict get $slew_fanouts $bin]] }
+}
+lappend lines "slew buffers of others, by root"
+foreach {root count} [lrange [lsort -integer -decreasing -stride 2 -index 1 $slew_roots] 0 19] {
+  lappend lines [format "  %-26s %6d" $root $count]
+}
+set channel [open $out/buffers.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
