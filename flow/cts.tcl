@@ -110,6 +110,10 @@ estimate_parasitics -placement
 # freed for repair.
 unset_dont_touch [get_nets {scan_lockup_q scan_enable_*}]
 unset_dont_touch [get_cells scan_enable_buffer_*]
+
+# scan order by leaf, now that the leaves stand
+source flow/scan_order.tcl
+
 free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
 load_modes {func shift}
