@@ -163,3 +163,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16458
      - r18-congestion.rst
+   * - r19-buffers
+     - GDS, clock tree to fill again with the scan chains in leaf order
+     - 91.5 (func SS)
+     - 0
+     - 10.6 (shift FF)
+     - 0 (routed again by openroad)
+     - 0
+     - 16121
+     - r19-buffers.rst
