@@ -33,18 +33,22 @@ proc scan_source {pin} {
   return ""
 }
 
-# the load on a net that leads, through buffers, to a scan output port
-proc tail_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} { return $bterm }
+# The chain's tail moves at the top of the path that serves the scan output
+# alone. Placement's repair may have hung that path on a buffer that also
+# feeds logic, and moving that buffer would move the logic with it.
+proc tail_pin {block port} {
+  set pin [$block findBTerm $port]
+  set net [$pin getNet]
+  while {1} {
+    set loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL"} { return $pin }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return $pin }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
   }
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[tail_load [[$inst findITerm Y] getNet] $port] ne ""} { return $pin }
-  }
-  return ""
 }
 
 # buffers left without loads once the links move
@@ -128,8 +132,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $elements $start end]
   if {[llength $members] < 2} continue
   set head_net [expr {$start ? [scan_output $block [lindex $elements $lockup]] : [[scan_input [lindex $members 0]] getNet]}]
-  set tail [tail_load [scan_output $block [lindex $members end]] "scan_out\[$chain\]"]
-  if {$tail eq ""} { error "scan order: chain $chain has no way to its output" }
+  set tail [tail_pin $block "scan_out\[$chain\]"]
+  if {[scan_source $tail] ne [[lindex $members end] getName]} {
+    error "scan order: chain $chain does not end at scan_out\[$chain\]"
+  }
 
   # a synchronizer's stages stay together
   set items {}
