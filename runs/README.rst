@@ -164,11 +164,11 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16458
      - r18-congestion.rst
    * - r19-buffers
-     - GDS, clock tree to fill again with the scan chains in leaf order
-     - 91.5 (func SS)
+     - GDS at 3592059, scan chains in leaf order; sign-off equiv, slack and electrical
+     - 107.8 (func SS)
      - 0
-     - 10.6 (shift FF)
-     - 0 (routed again by openroad)
+     - 11.0 (shift FF)
+     - not drawn
      - 0
-     - 16121
+     - 16115
      - r19-buffers.rst

@@ -73,12 +73,17 @@ flops are grouped by the net on their clock pin. The leaves are visited
 nearest first from the head of the chain, and so are the flops of each leaf.
 The two stages of a synchronizer stay together. Buffers that are left without
 loads are removed, and the repair after the tree buffers the new links as it
-does any other net. Leaf changes fell from 7,322 to 768. The stages from the
-clock tree to fill ran again with ``FLOW_THREADS=4 make finish`` in about 12
-minutes, with scripts that differ from 591a599 only in a comment and a blank
-line. A second
-``make finish`` at 591a599 rebuilt the clock tree stage to the same DEF, so
-the later stages were kept, and the figures below are those of 591a599.
+does any other net. Leaf changes fell from 7,322 to 768.
+
+The first version (591a599) moved the chain's tail at the first buffer on the
+way to ``scan_out``. Where placement's repair had hung that way on a buffer
+that also fed logic, the logic moved with it. The scan shift check passed on
+that layout, but the sign-off equivalence check found 95 of 11,860 registers
+whose next state differed from the synthesized netlist (``u_desc_writer.alloc``
+and ``cur_addr`` among them). From 3592059 the tail moves at the top of the
+path that serves the scan output alone. The stages from the clock tree to
+fill ran again at 3592059 with ``FLOW_THREADS=4 make finish`` in 10 minutes,
+and the figures below are those of that run.
 
 Results
 -------
@@ -88,13 +93,13 @@ Results
 
    * - Origin
      - e049116
-     - 591a599
+     - 3592059
    * - Synthesis (cells and 13 macros)
      - 50,633
      - 50,633
    * - Removed by repair
      - -790
-     - -673
+     - -798
    * - Scan stitch
      - 360
      - 360
@@ -106,13 +111,13 @@ Results
      - 593
    * - Hold repair
      - 6,055
-     - 2,914
+     - 2,945
    * - Slew and load repair
      - 7,795
-     - 7,391
+     - 7,408
    * - Setup repair
      - 5,300
-     - 4,290
+     - 4,441
    * - Tie copies
      - 338
      - 338
@@ -121,13 +126,13 @@ Results
      - 4,397
    * - Final without fill
      - 75,130
-     - 70,692
+     - 70,766
    * - Placed cells without taps and end caps
      - 70,733
-     - 66,295
+     - 66,369
    * - Fill
      - 295,268
-     - 306,230
+     - 306,501
 
 .. list-table:: Hold buffers by endpoint and mode
    :header-rows: 1
@@ -135,48 +140,48 @@ Results
    * - Endpoint
      - e049116
      - Mode
-     - 591a599
+     - 3592059
      - Mode
    * - Memory data inputs
      - 725
      - both
-     - 759
+     - 733
      - both
    * - Memory address and control inputs
      - 376
      - both
-     - 421
+     - 413
      - both
    * - Scan inputs
      - 3,960
      - shift
-     - 687
+     - 698
      - shift
    * - Registers from or to ports
      - 376
      - both
-     - 416
+     - 401
      - both
    * - Other registers
      - 618
      - 355 shift, 260 both, 3 untimed
-     - 631
-     - 334 shift, 293 both, 4 untimed
+     - 700
+     - 380 shift, 316 both, 4 untimed
    * - All
      - 6,055
      - 4,315 shift, 1,737 both, 3 untimed
-     - 2,914
-     - 1,021 shift, 1,889 both, 4 untimed
+     - 2,945
+     - 1,078 shift, 1,863 both, 4 untimed
 
-No hold buffer is bound by the functional mode alone. The two modes time
-every path that both see with the same clocks and the same 10 ps of hold
-uncertainty, so their slacks agree. Only shift times the scan inputs, and
+No hold buffer is bound by the functional mode alone. A hold check does not
+depend on the period, and both modes take 10 ps of hold uncertainty, so where
+both time a path their slacks agree. Only shift times the scan inputs, and
 only shift times the paths from the bridge's hclk registers into ``u_regs``
 as one clock, which hold the other 355 shift buffers. On e049116 these had
 19.6 to 131.2 ps of hold slack in shift, more than the 8 ps that repair aims
 for. The untimed buffers drive scan-enable pins, which case analysis holds in
 both modes. Their names fall among the last 1,273 hold buffers, those of the
-ECO stage, which repairs with ``scan_en`` free. After the fix, 652 of the 687
+ECO stage, which repairs with ``scan_en`` free. After the fix, 668 of the 698
 scan-input buffers sit on links between two leaves.
 
 .. list-table:: Slew buffers by net
@@ -184,7 +189,7 @@ scan-input buffers sit on links between two leaves.
 
    * - Net
      - e049116
-     - 591a599
+     - 3592059
    * - 128-bit read path of the buffer pairs
      - 76
      - 76
@@ -193,28 +198,28 @@ scan-input buffers sit on links between two leaves.
      - 93
    * - Reset tree
      - 11
-     - 9
+     - 11
    * - Scan-enable tree
      - 342
      - 298
    * - Ports
      - 132
-     - 140
+     - 139
    * - Others, on nets of 1 to 4 loads
      - 3,764
-     - 3,436
+     - 3,438
    * - Others, 5 to 16 loads
      - 1,866
-     - 1,784
+     - 1,797
    * - Others, 17 to 64 loads
      - 578
-     - 555
+     - 548
    * - Others, over 64 loads
      - 934
-     - 1,000
+     - 1,008
    * - All
      - 7,795
-     - 7,391
+     - 7,408
 
 The named buses take few slew buffers. Most of the others split nets of a
 few loads, and about half of them are driven by unnamed logic (3,656 on
@@ -229,56 +234,60 @@ and power recovery.
 
    * - Scene
      - Setup, e049116
-     - Setup, 591a599
+     - Setup, 3592059
      - Hold, e049116
-     - Hold, 591a599
+     - Hold, 3592059
    * - func SS
      - 107.9
-     - 91.5
+     - 107.8
      - 29.3
-     - 32.5
+     - 31.5
    * - func TT
      - 126.1
-     - 113.7
+     - 126.0
      - 17.5
-     - 19.8
+     - 18.8
    * - func FF
      - 136.4
-     - 126.2
+     - 136.3
      - 10.2
-     - 11.2
+     - 11.3
    * - shift SS
      - 107.9
-     - 91.5
+     - 107.8
      - 25.7
-     - 32.5
+     - 31.5
    * - shift TT
      - 126.1
-     - 113.7
+     - 126.0
      - 17.5
-     - 19.8
+     - 18.8
    * - shift FF
      - 136.4
-     - 126.2
+     - 136.3
      - 10.2
-     - 10.6
+     - 11.0
 
-The worst setup path is the same in both layouts and in both modes: from
+The worst setup path is the same in both layouts and in both modes, from
 ``hresetn`` through its port buffer and one gate to ``irq``, held to 176 ps
-by the 1,176 ps maximum delay less the 1,000 ps output delay. It arrives at
-68.1 ps on e049116 and 84.5 ps on 591a599, where it passes one more buffer
-(``rebuffer127410``, 16.8 ps) that setup repair put on the ``hresetn`` net.
-No scan link touches this path. Repair took a different course once the
-chains changed. The cell area after the ECO stage fell
-from 16,458 to 16,121 um2 and the routed wire from 603,589 to 555,094 um.
-The detailed router ended with no markers. ``make check-scan-shift`` passed
-on the new netlist (16 chains of 741 flops). The global-route map of r18,
-drawn again on 591a599, shows the band under pair 4 at 66.5% mean usage
-(68.9% before) and no overflow.
+by the 1,176 ps maximum delay less the 1,000 ps output delay. The cell area
+after the ECO stage fell from 16,458 to 16,115 um2 and the routed wire from
+603,589 to 554,959 um. The detailed router ended with no markers, and
+``make check-scan-shift`` passed on the new netlist (16 chains of 741 flops).
 
-The sign-off command's timing on e049116 (``build/signoff/full``) gave setup
-slacks of 108.3, 126.4 and 136.5 ps at SS, TT and FF and a worst hold slack
-of 10.1 ps (shift FF).
+The whole sign-off of the e049116 layout passed, with setup slacks of 108.3,
+126.4 and 136.5 ps at SS, TT and FF in both modes, a worst hold slack of
+10.1 ps (shift FF) and 70,720 placed cells by its own count. On 3592059 the
+sign-off command ran only its equivalence, slack and electrical checks
+(``--only equiv,slack,electrical -j 4``), and all three passed::
+
+   PASS  equiv        6 of 6 items passed, 295 s
+   PASS  electrical   13 of 13 items passed, 538 s
+   PASS  slack        42 of 42 items passed, 540 s
+   figures: period_ns=1.176 setup_slack_ns=0.10811 hold_slack_ns=0.009691
+
+Its setup slacks are 108.1, 126.2 and 136.4 ps at SS, TT and FF in both
+modes, and its worst hold slack is 9.7 ps (shift FF), against 10.1 ps before.
 
 Not checked
 -----------
@@ -289,4 +298,8 @@ so a buffer that a later repair made redundant is still counted by its
 present endpoint. The slew classes follow the driver's cone only three cells
 back, and a bus bit that passes more logic falls under others. The mode is
 taken from the layout tool's timer on the flow's SPEF, not from the sign-off
-command's own timer. Equivalence was not run again on the reordered netlist.
+command's own timer. On 3592059 the rest of the sign-off (the benches on
+the netlist, structure, crossings, routing, DRC, LVS, power and drop) was not
+run, and ``runs/signoff.csv`` was not recorded again. The global-route map
+of r18 was not drawn on 3592059. The 355 and 380 shift buffers with tens of
+picoseconds of hold slack to spare were left in place.
