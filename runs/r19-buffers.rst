@@ -301,5 +301,6 @@ taken from the layout tool's timer on the flow's SPEF, not from the sign-off
 command's own timer. On 3592059 the rest of the sign-off (the benches on
 the netlist, structure, crossings, routing, DRC, LVS, power and drop) was not
 run, and ``runs/signoff.csv`` was not recorded again. The global-route map
-of r18 was not drawn on 3592059. The 355 and 380 shift buffers with tens of
-picoseconds of hold slack to spare were left in place.
+of r18 was not drawn on 3592059. The shift buffers on the bridge's paths
+into ``u_regs`` (355 before, 380 after, with 19.6 ps and 20.1 ps or more of
+hold slack in shift) were left in place.
