@@ -35,7 +35,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views view-arcs gds pictures readme-picture signoff FORCE
+  cts route eco finish views view-arcs gds pictures readme-picture signoff congestion congestion-picture buffers FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -89,7 +89,7 @@ finish: $(FINAL_DEF)
 views: $(VIEWS)
 gds: $(FINAL_GDS)
 
-$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl))
+$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_order.tcl))
 $(CTS_DEF): $(FLOW_BUILD)/cts/inputs.sha256
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/cts/cts.log flow/cts.tcl > /dev/null
@@ -161,3 +161,26 @@ signoff: $(FINAL_GDS) $(VIEWS)
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/cts \
 	  $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(FLOW_BUILD)/gds $(FLOW_BUILD)/views
+
+# global-route congestion of the final layout, routed again by openroad, which
+# draws heat maps only with its window open (offscreen here)
+CONGESTION = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion.tcl
+
+congestion: $(FINAL_DEF) flow/congestion.tcl
+	mkdir -p $(FLOW_BUILD)/congestion
+	$(CONGESTION) > $(FLOW_BUILD)/congestion/congestion.log 2>&1 || { tail -5 $(FLOW_BUILD)/congestion/congestion.log; exit 1; }
+	cat $(FLOW_BUILD)/congestion/summary.txt
+
+# the run record's picture, committed
+congestion-picture: $(FINAL_DEF) flow/congestion.tcl
+	mkdir -p $(FLOW_BUILD)/congestion
+	PICTURE_FILE=runs/r18-congestion.png $(CONGESTION) > $(FLOW_BUILD)/congestion/picture.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/congestion/picture.log; exit 1; }
+
+# cells that the layout added, by step, with hold buffers by endpoint and
+# slew buffers by net, on the final layout and its extracted wires
+buffers: $(FINAL_DEF) $(LAYOUT_SCRIPTS) flow/buffers.tcl
+	mkdir -p $(FLOW_BUILD)/buffers
+	$(LAYOUT) -log $(FLOW_BUILD)/buffers/buffers.log flow/buffers.tcl > /dev/null \
+	  || { tail -2 $(FLOW_BUILD)/buffers/buffers.log; exit 1; }
+	cat $${BUFFERS_OUT:-$(FLOW_BUILD)/buffers}/buffers.txt

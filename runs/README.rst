@@ -172,3 +172,21 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16458
      - r17-views.rst
+   * - r18-congestion
+     - global-route map of the final layout of e049116
+     - 107.9 (func SS)
+     - 0
+     - 10.2 (FF)
+     - 0 (routed again by openroad)
+     - 0
+     - 16458
+     - r18-congestion.rst
+   * - r19-buffers
+     - GDS at 3592059, scan chains in leaf order; sign-off equiv, slack and electrical
+     - 107.8 (func SS)
+     - 0
+     - 11.0 (shift FF)
+     - not drawn
+     - 0
+     - 16115
+     - r19-buffers.rst
