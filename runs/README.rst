@@ -190,3 +190,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16115
      - r19-buffers.rst
+   * - r20-record
+     - GDS of the bounded RTL with the scan chains in leaf order, figures recorded
+     - 107.9 (func SS)
+     - 0
+     - 11.3 (FF)
+     - not read
+     - 0
+     - 16186
+     - r20-record.rst
