@@ -212,7 +212,7 @@ Other checks
      - see the README
    * - Equivalence of the placed, scan-stitched netlist with the RTL (CI)
      - equivalence tool, ``make equiv``
-     - proved, with ``scan_en`` and ``scan_mode`` held low and glitches and crossings unchecked
+     - proved, with ``scan_en`` and ``scan_mode`` held low, x of the RTL left free, and glitches and crossings unchecked
    * - Four-state reset simulation, scan shift, clock layers, insertion and skew, SLVT share, outline, grade in the constraints
      - ``make checks``
      - see ``checks/README.rst`` and the README

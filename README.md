@@ -37,7 +37,7 @@ What is open or weak:
 - Two mutants survive, in `cipher_ctl` and `hdr_walker`. [doc/verification.rst](doc/verification.rst) explains why neither changes an output with one AES engine. The three mutants of the new key logic that survived run r14 are caught by case `keys`.
 - The bench checks the key rules black-box and relies on how far the walk runs when a ring is full; the limits of test `rekey` are in [doc/verification.rst](doc/verification.rst).
 - The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in DRC and LVS. The DRC deck ran on a sample of the die's windows, as the command does at this size.
-- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. Reads past an array's end in the RTL are taken as don't-care. The sign-off RTL check rests 3 of 37,142 compare points (`u_tb_buffer.west_length[1]` to `[3]`) on random simulation. Their cause is in [doc/verification.rst](doc/verification.rst).
+- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. The RTL reads no array past its end, and an x of the RTL is left free in the proof. The sign-off RTL check rests 3 of 37,142 compare points (`u_tb_buffer.west_length[1]` to `[3]`) on random simulation. Their cause is in [doc/verification.rst](doc/verification.rst).
 - The hand-off models cover the func mode at SS and FF. Their delay arcs carry no derate, so the top must derate the block's cell as every other. The exported constraints are exact for setup at SS and hold at FF alone (run r17).
 
 ## Documents
