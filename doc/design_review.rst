@@ -61,7 +61,7 @@ The plan was reviewed once before design work, against the requirements alone, b
      - medium
      - With ``regs``, ``ahb_bridge`` and ``hdr_walker`` in one band under pair 4, local density reached about 70% with the 128-bit buses and clock branches through it.
      - ``hdr_walker`` sits under pairs 2 and 3, and the band under pair 4 holds ``regs``, ``ahb_bridge`` and the clock roots.
-     - Records r01 and r03 give the region densities and the global-route overflow of the first placed runs (22% of the die with regions kept through placement, 3% with them lifted after the first placement). Run r18 commits the global-route congestion map of the final layout (``runs/r18-congestion.png``, ``make congestion-picture``): no overflow on any layer, with the band under pair 4 at 69% mean gcell usage against 48% in the rest of the core.
+     - Records r01 and r03 give the region densities and the global-route overflow of the first placed runs (22% of the die with regions kept through placement, 3% with them lifted after the first placement). Run r18 commits the global-route congestion map of the final layout (``runs/r18-congestion.png``, ``make congestion-picture``): no overflow on any layer, with the band under pair 4 at 69% mean gcell usage against 48% in the rest of the core. Run r21 draws the same map of the release layout (66% against 46%, no overflow).
    * - DR-11
      - medium
      - South-edge pins default to M5, so the net from the clock ports to the tree root would leave M6 and M7.
@@ -125,7 +125,7 @@ A review of the design as landed, after the whole sign-off had passed, found thr
      - medium
      - The RTL read 13 arrays past their end: the engine ports of ``cipher_ctl`` with one AES engine, the ring arrays of ``desc_writer`` at ring 0 and its list arrays above list 16, and the keystream part-select of ``xor_align``. Each read gave x in simulation and a free choice to synthesis, and the equivalence proof took every x of the RTL as a don't-care, which could hide a real mismatch.
      - Fixed. The engine ports and the ring and list arrays are read through copies with an entry for every index value, the keystream is rotated by a shift, and each ring counts its own pops. No index reaches the added entries, so the function is unchanged. The proof now leaves an x of the RTL free. The three compare points of ``u_tb_buffer.west_length`` that the sign-off RTL check leaves to random runs are the middle bits of a population count, as the verification notes explain.
-     - The reference findings list no read past an array's end. ``make equiv`` proves the synthesized and the placed netlists with ``golden_x: free``. The bench, coverage, mutants and the whole sign-off passed on the layout of the bounded RTL (run r20).
+     - The reference findings list no read past an array's end. ``make equiv`` proves the synthesized and the placed netlists with ``golden_x: free``. The bench, coverage, mutants and the whole sign-off passed on the layout of the bounded RTL (release run r21).
    * - R-2
      - low
      - The congestion map behind DR-10 was not committed, so the row rested on figures alone.
@@ -135,4 +135,4 @@ A review of the design as landed, after the whole sign-off had passed, found thr
      - medium
      - The final netlist held about 70,700 placed cells against 50,620 at synthesis, with about 6,000 hold buffers and 7,800 slew buffers, and no record said where they came from.
      - Scan inputs in ``shift`` took 3,960 of the 6,055 hold buffers. The chains were stitched at placement, before the tree, so 7,322 of 11,735 links ran between two clock leaves. Each chain is now reordered leaf by leaf once the tree is balanced, which leaves 768 such links. The slew buffers were left as they are, as the basis for later area and power recovery.
-     - ``make buffers`` and run r19 (hold buffers 6,055 before and 2,945 after, 698 of them on scan inputs). Run r20 gives the counts of the final layout.
+     - ``make buffers`` and run r19 (hold buffers 6,055 before and 2,945 after, 698 of them on scan inputs). Run r20 gives the counts of the release layout (3,309 hold buffers, 774 on scan inputs), and release run r21 passed the whole sign-off on it.

@@ -57,7 +57,7 @@ Clocks and resets
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
-The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (run r17). The memories are not counted.
+The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (release run r21, ``build/views/timing``). The memories are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +68,12 @@ The clock insertion delay at the registers is given below for balancing at the t
      - FF mean (range), ps
    * - ``core_clk``
      - 11,766
-     - 206.0 (191.9 to 221.0)
-     - 124.7 (114.8 to 140.1)
+     - 218.6 (204.7 to 236.4)
+     - 126.7 (116.9 to 142.1)
    * - ``hclk``
      - 107
-     - 71.3 (70.4 to 72.1)
-     - 40.2 (39.3 to 41.2)
+     - 72.7 (71.7 to 73.8)
+     - 42.1 (40.3 to 42.9)
 
 Port budgets
 ------------
@@ -106,7 +106,7 @@ A bound set with ``-ignore_clock_latency`` leaves the reference arrival out of a
 Timing models
 -------------
 
-The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate the models agree with the block's own timing at the same corner, as the table shows (``make view-arcs``, run r17). Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, and the clock port undriven.
+The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate the models agree with the block's own timing at the same corner, as the table shows (``make view-arcs`` on the build of release run r21). Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, and the clock port undriven.
 
 .. list-table::
    :header-rows: 1
@@ -117,52 +117,52 @@ The models are written from the func mode with the clock ports undriven, so that
      - FF model
      - FF block
    * - ``s_axis_tdata`` setup to ``core_clk``
-     - 58.3
-     - 58.3
-     - 22.6
-     - 22.6
+     - 112.3
+     - 112.6
+     - 48.7
+     - 49.0
    * - ``s_axis_tdata`` hold to ``core_clk``
-     - 103.6
-     - 103.7
-     - 80.9
-     - 80.9
+     - 123.8
+     - 123.9
+     - 77.0
+     - 77.0
    * - ``core_clk`` to ``m_axi_wdata``, max
-     - 381.7
-     - 380.7
-     - 217.8
-     - 216.6
+     - 385.4
+     - 384.1
+     - 215.8
+     - 214.7
    * - ``core_clk`` to ``m_axi_wdata``, min
-     - 266.7
-     - 266.7
-     - 160.1
-     - 160.2
+     - 281.8
+     - 281.9
+     - 164.6
+     - 164.6
    * - ``ahb_hwdata`` setup to ``hclk``
-     - 72.5
-     - 72.4
-     - 34.5
-     - 34.4
+     - 73.4
+     - 73.4
+     - 33.9
+     - 33.9
    * - ``ahb_hwdata`` hold to ``hclk``
-     - 8.2
-     - 8.3
-     - 10.1
+     - 11.3
+     - 11.4
+     - 10.0
      - 10.1
    * - ``hclk`` to ``ahb_hrdata``, max
-     - 197.7
-     - 197.4
-     - 106.1
-     - 105.9
+     - 209.6
+     - 209.3
+     - 111.4
+     - 111.2
    * - ``hclk`` to ``ahb_hrdata``, min
-     - 149.1
-     - 149.1
-     - 81.8
-     - 81.8
+     - 151.6
+     - 151.7
+     - 84.1
+     - 84.1
 
-All times are in ps. Without the derate the SS model gives 353.5 ps to ``m_axi_wdata`` and 183.0 ps to ``ahb_hrdata``, about 7% short.
+All times are in ps. Without the derate the delay arcs of the SS model are about 7% short (353.5 ps against 380.7 ps to ``m_axi_wdata`` in run r17).
 
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 1.28% on VDD and 1.30% on VSS (9.1 mV) at the workload's average power of 101.9 mW (run r16, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro). The chip grid must therefore hold the drop at the block's M9 pins to 1.70% (11.9 mV) on each rail.
+The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 1.28% on VDD and 1.30% on VSS (9.1 mV) at the workload's average power of 101.7 mW (release run r21, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro). The chip grid must therefore hold the drop at the block's M9 pins to 1.70% (11.9 mV) on each rail.
 
 Test
 ----

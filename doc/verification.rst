@@ -191,9 +191,9 @@ Gate-level runs, coverage and the mutants of the sign-off command were not run a
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. At the commit named in the README the runs reach 99.89% of lines and 99.72% of branches. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``.
+The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. In release run r21 the runs reach 99.89% of lines and 99.63% of branches. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines, the unreachable default state of ``desc_writer``, and the clip of a ring's SIZE above 12 in ``desc_writer``, which no run exercises on a ring in use. Before the ring arrays were bounded (run r16, 99.72%) that clip counted as covered, most likely because the read of ring 0, past the array's end, gave the simulator a value above 12. A case with a ring of SIZE 13 to 15 in use is missing.
 
-The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic (run r15). Two survive, and neither changes any output:
+The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic (runs r15 and r21). Two survive, and neither changes any output:
 
 - In ``cipher_ctl``, the condition that holds an AES job back while earlier SNOW 3G jobs still need keystream space, stuck at 1. With one AES engine the engine takes no new block while its result waits, and no result is collected while a SNOW 3G job is at the head, so an early AES job holds at most one of the four keystream entries and SNOW 3G always has room. The condition matters only with more engines, and the testbench may not override parameters.
 - In ``hdr_walker``, the second term of the walk-step condition for a block's last beat, stuck at 0. While the walk is open and that beat is in the window, the offset already lies in it, so the first term is true and the second adds nothing.
@@ -217,6 +217,6 @@ Other checks
      - ``make checks``
      - see ``checks/README.rst`` and the README
 
-The sign-off command's RTL check proves 11,857 of the 11,860 registers and leaves ``u_tb_buffer.west_length[1]`` to ``[3]`` undecided, so those rest on its random runs (run r16). These bits are the middle bits of the byte count of the last beat: ``ingress`` counts the 16 keep bits with an adder tree, and ``commit_length`` carries that count in its low four bits when the beat is the last one. Bit 0 (the parity of the keep bits) and the bits above 3 (to which the count adds only when all 16 lanes are kept) have simple logic and are proved. Bits 1 to 3 come out of an adder tree that synthesis has rebuilt in another shape, and the middle bits of a population count are a known hard case for a SAT solver held to a conflict limit, as the check is. This cause was found by reading the logic and the check's log, not by a separate run. The project's own equivalence proof of the placed netlist covers the same registers in full, with the scan controls held low.
+The sign-off command's RTL check proves 11,858 of the 11,860 registers in release run r21 and leaves ``u_tb_buffer.west_length[1]`` and ``[2]`` undecided, so those rest on its random runs (in run r16, on the netlist before the changes of the review of the landed design, bits 1 to 3). These bits are the middle bits of the byte count of the last beat: ``ingress`` counts the 16 keep bits with an adder tree, and ``commit_length`` carries that count in its low four bits when the beat is the last one. Bit 0 (the parity of the keep bits) and the bits above 3 (to which the count adds only when all 16 lanes are kept) have simple logic and are proved. The low bits above bit 0 come out of an adder tree that synthesis has rebuilt in another shape, and the middle bits of a population count are a known hard case for a SAT solver held to a conflict limit, as the check is. This cause was found by reading the logic and the check's log, not by a separate run. The project's own equivalence proof of the placed netlist covers the same registers in full, with the scan controls held low.
 
 The unit benches in ``tests/unit/`` check the AES engine against FIPS-197 and SNOW 3G against its conformance test data on their own.

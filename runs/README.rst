@@ -199,3 +199,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16186
      - r20-record.rst
+   * - r21-release
+     - GDS from a clean checkout of 7f8e69f, whole sign-off and release run, SIGNOFF PASS
+     - 107.9 (func SS)
+     - 0
+     - 11.3 (FF)
+     - not read
+     - 0
+     - 16186
+     - r21-release.rst
