@@ -825,6 +825,39 @@ def ringwait():
     return case
 
 
+def ringclip():
+    contexts = [
+        bearer(5, False, False, False, identity=1, direction=1, rx_deliv=0x0000_0010),
+        bearer(6, True, False, False, nea.NEA2, 0, identity=2, direction=1, rx_deliv=0x0000_0300),
+    ]
+    # record rings of SIZE 15, 14 and 13 are taken as 4,096 slots, which fill the memory
+    rings = ((0x00000, 3), (0x10000, 15), (0x20000, 14), (0x30000, 13))
+    case = Case("ringclip", 13, contexts, rings=rings, consume="ring_full")
+
+    # 2,730 subPDUs of three bytes a block, each with a MAC, an RLC and a PDCP
+    # record, so the three rings reach 4,096 unreleased records together in block 1
+    for index in range(2):
+        block = case.block()
+        for _ in range(2730):
+            block.short_pdcp(0, b"")
+        block.pad()
+
+    # 8,192 one-byte CEs. The MAC ring waits at record 1,366 and overflows at
+    # record 4,097 of the block, and the rest are dropped.
+    block = case.block()
+    for index in range(model.BLOCK_BYTES):
+        block.ce((59, 60)[index % 2])
+
+    # the MAC ring is full before this block's first record
+    block = case.block()
+    block.pdu(1, 40, delta=0)
+    block.ce(61)
+    block.pdu(1, 300, delta=1)
+    block.short_pdcp(0, b"")
+    block.pad(500)
+    return case
+
+
 def rekey():
     # bearer A on NEA2 with key slot 0, bearer B on NEA1 with key slot 1
     contexts = [
@@ -1023,6 +1056,7 @@ CASES = {
     "bounds": bounds,
     "ringfull": ringfull,
     "ringwait": ringwait,
+    "ringclip": ringclip,
     "rekey": rekey,
     "dense": dense,
     "keys": keys,

@@ -310,6 +310,16 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(self.record(0x4000 + 16 * 3)[2], 1)
         self.assertEqual(self.record(0x4000 + 16 * 4)[2], 0)
 
+    def test_record_ring_size_clip(self):
+        # SIZE 15 on the MAC ring is taken as 12, so the block overflows after 4,096 records
+        engine = model.L2dl(memory_size=0x20000)
+        engine.write_register(model.ring_base(1), 0x10000)
+        engine.write_register(model.ring_size(1), 15)
+        engine.receive(model.beats_from_block(bytes([0x3B] * 4100)))
+        self.assertEqual(engine.read_register(model.ring_size(1)), 15)
+        self.assertEqual(engine.read_register(model.ring_write_index(1)), 4096)
+        self.assertTrue(engine.status & model.ST_RING_OVERFLOW)
+
     def test_stream_split(self):
         beats = [(bytes(16), 0xFFFF, False)] * 515 + [(bytes(16), 0x0007, True)]
         beats += [(bytes(range(16)), 0xFFFF, False), (bytes(range(16)), 0x0000, True)]
