@@ -69,7 +69,7 @@
       "+test=sdap +then=errors",
       "+test=control +then=dense",
       "+test=bounds +then=keys",
-      "+test=ringfull",
+      "+test=ringfull +then=ringclip",
       "+test=rekey",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",
