@@ -32,9 +32,9 @@ Testbench runs
    * - ``test=bounds +then=keys``
      - bounds, keys
      - lengths checked before any record or job, all between ciphered PDUs of both algorithms. An L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block. An RLC PDU shorter than its header gets an RLC record alone, with set bits in the part of its SN or SO that is present (AM 18-bit, UM 12-bit with SI 10 and 11, UM 6-bit). A PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, also on the SDAP bearer, where its SDAP bit is 1, as it is for a PDU without the SDAP byte. The case also holds empty cipher ranges, and subheaders cut by the block end, a 3-byte one after one and after two bytes and a 2-byte one after one byte. Then key words written alone, two loads of a slot at rest and a load that waits for queued jobs (see below)
-   * - ``test=ringfull``
-     - ringfull, ringwait
-     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases
+   * - ``test=ringfull +then=ringclip``
+     - ringfull, ringwait, ringclip
+     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases, then record rings of SIZE 15, 14 and 13 filled to 4,096 slots and a MAC ring overflow at 4,096 records (see below)
    * - ``test=rekey``
      - rekey
      - a key and context change while PDUs wait. With the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots and reads KEY_STATUS as 0, sets bearer A to NEA0 and gives bearer B another BEARER. It then loads a third key into slot 0, which must wait for the A PDUs held with the old key, so KEY_STATUS must read 0x1, and 0x1 again after a write of 2 to it. The bench then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, the block must be published and KEY_STATUS must read 0
@@ -55,6 +55,31 @@ Testbench runs
      - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
 
 ``test=rekey`` relies on two things that the interface allows but does not promise. The walk must stop part of the way into its block of 180 PDUs while the MAC ring is full, or the run fails with no PDU on the new side. At least one PDU of bearer A must be parsed but not yet started when the walk stops, or KEY_STATUS reads 0 after the third key and the run fails. PDUs 112 to 151 are all on bearer A, so that the PDUs held there are A's wherever the walk stops within that range. On this RTL the walk stops after PDU 135, and PDUs 131 to 135 are held. The third key is never used, because A is on NEA0 by then.
+
+Record rings above SIZE 12
+--------------------------
+
+Case ``ringclip`` gives the MAC, RLC and PDCP rings SIZE 15, 14 and 13, which the interface takes as 12. The rings therefore have 4,096 slots each, at 0x10000, 0x20000 and 0x30000, and the payload ring has 8 slots at 0. Software frees slots only on RING_FULL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Contents
+     - Expected
+   * - 0, 1
+     - 2,730 subPDUs of three bytes each, an empty PDCP PDU on a UM bearer with one record in every record ring
+     - all three rings hold 4,096 unreleased records within block 1, and the engine waits until software frees block 0
+   * - 2
+     - 8,192 one-byte MAC CEs
+     - a wait on the MAC ring at record 1,367 of the block. Record 4,097 finds the ring held by the block alone, so it and the 4,095 after it are dropped, the MAC list ends at record 4,096 and RING_OVERFLOW is set
+   * - 3
+     - two NEA2 PDUs, a CE and one three-byte subPDU
+     - the MAC ring is full at the first record of the block
+
+The final WRITE_INDEX values are 4, 9,560, 5,463 and 5,463. The slot of an index is the index modulo 4,096 with or without the clip, so only the point at which a ring counts as full shows it, through the waits, the overflow and the ring check of the testbench. On this RTL the case reports RING_FULL four times, and the ring check finds 4,096 slots held at most in each record ring. A run of the case alone takes 118,657 core cycles. The whole run ``test=ringfull +then=ringclip`` takes 0.9 s of wall time alone and 1.5 s among the parallel runs of the sign-off command.
+
+The clip was removed from an uncommitted copy of ``desc_writer`` (SIZE taken as written), and the bench was built on that copy by hand with the bench's own build command. ``+test=ringfull +then=ringclip`` then passes ringfull and ringwait and stops in ringclip after 31 errors of the ring check, one for each record ring and allocation from 4,096 on, the first being ``BENCH FAIL ringfull, case ringclip, cycle 84531: ring 1: allocation 4096 at 0x10000 with READ_INDEX 0, 4096 slots not released, ring of 4096``. The run stops before the memory image and the registers are compared, so their differences on that RTL were not seen. The model's own test of the clip (SIZE 15 on the MAC ring, a block of 4,100 one-byte CEs, WRITE_INDEX 4,096 and RING_OVERFLOW) fails on a model that takes record rings up to SIZE 15.
 
 Key loads between and during blocks
 -----------------------------------
@@ -191,7 +216,7 @@ Gate-level runs, coverage and the mutants of the sign-off command were not run a
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. In release run r21 the runs reach 99.89% of lines and 99.63% of branches. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines, the unreachable default state of ``desc_writer``, and the clip of a ring's SIZE above 12 in ``desc_writer``, which no run exercises on a ring in use. Before the ring arrays were bounded (run r16, 99.72%) that clip counted as covered, most likely because the read of ring 0, past the array's end, gave the simulator a value above 12. A case with a ring of SIZE 13 to 15 in use is missing.
+The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. With case ``ringclip`` in the runs, a bench run in the worktree (``signoff run signoff/l2dl.toml --only lock,design,bench,coverage``) reaches 99.89% of lines (1,805 of 1,807) and 99.72% of branches (1,071 of 1,074), against 99.63% of branches in release run r21. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``. The clip of a record ring's SIZE above 12 in ``desc_writer`` is now covered. Before the ring arrays were bounded (run r16, 99.72%) that clip counted as covered, most likely because the read of ring 0, past the array's end, gave the simulator a value above 12.
 
 The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic (runs r15 and r21). Two survive, and neither changes any output:
 
