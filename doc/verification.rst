@@ -77,7 +77,7 @@ Case ``ringclip`` gives the MAC, RLC and PDCP rings SIZE 15, 14 and 13, which th
      - two NEA2 PDUs, a CE and one three-byte subPDU
      - the MAC ring is full at the first record of the block
 
-The final WRITE_INDEX values of the payload, MAC, RLC and PDCP rings are 4, 9,560, 5,463 and 5,463. The slot of an index is the index modulo 4,096 with or without the clip, so only the point at which a ring counts as full shows it, through the waits, the overflow and the ring check of the testbench. On this RTL the case reports RING_FULL four times, and the ring check finds 4,096 slots held at most in each record ring. A run of the case alone takes 118,657 core cycles. The whole run ``test=ringfull +then=ringclip`` takes 0.9 s of wall time alone and 1.5 s among the parallel runs of the sign-off command.
+The final WRITE_INDEX values of the payload, MAC, RLC and PDCP rings are 4, 9,560, 5,463 and 5,463. The slot of an index is the index modulo 4,096 with or without the clip, so only the point at which a ring counts as full shows it, through the waits, the overflow and the ring check of the testbench. On this RTL the case reports RING_FULL four times, where the model has three waits. The bench asks for at least one, and the fourth event was not looked into. The ring check finds 4,096 slots held at most in each record ring. A run of the case alone takes 118,657 core cycles. The whole run ``test=ringfull +then=ringclip`` takes 0.9 s of wall time alone and 1.5 s among the parallel runs of the sign-off command.
 
 The clip was removed from an uncommitted copy of ``desc_writer`` (SIZE taken as written), and the bench was built on that copy by hand with the bench's own build command. ``+test=ringfull +then=ringclip`` then passes ringfull and ringwait and stops in ringclip after 31 errors of the ring check, one for each record ring and allocation from 4,096 on, the first being ``BENCH FAIL ringfull, case ringclip, cycle 84531: ring 1: allocation 4096 at 0x10000 with READ_INDEX 0, 4096 slots not released, ring of 4096``. The run stops before the memory image and the registers are compared, so their differences on that RTL were not seen. The model's own test of the clip (SIZE 15 on the MAC ring, a block of 4,100 one-byte CEs, WRITE_INDEX 4,096 and RING_OVERFLOW) fails on a model that takes record rings up to SIZE 15.
 
@@ -216,9 +216,9 @@ Gate-level runs, coverage and the mutants of the sign-off command were not run a
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. With case ``ringclip`` in the runs, a bench run in the worktree (``signoff run signoff/l2dl.toml --only lock,design,bench,coverage``) reaches 99.89% of lines (1,805 of 1,807) and 99.72% of branches (1,071 of 1,074), against 99.63% of branches in release run r21. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``. The clip of a record ring's SIZE above 12 in ``desc_writer`` is now covered. Before the ring arrays were bounded (run r16, 99.72%) that clip counted as covered, most likely because the read of ring 0, past the array's end, gave the simulator a value above 12.
+The sign-off command measures line and branch coverage over all runs and draws mutants of the RTL. With case ``ringclip`` in the runs, a bench run after release 1.0 at commit 22273d3 (``signoff run signoff/l2dl.toml --only lock,design,bench,coverage``) reaches 99.89% of lines (1,805 of 1,807) and 99.72% of branches (1,071 of 1,074), against 99.63% of branches in release run r21. The branches left are the two round-robin arms of ``cipher_ctl`` that need two or more AES engines and the unreachable default state of ``desc_writer``. The clip of a record ring's SIZE above 12 in ``desc_writer`` is now covered. Before the ring arrays were bounded (run r16, 99.72%) that clip counted as covered, most likely because the read of ring 0, past the array's end, gave the simulator a value above 12.
 
-The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic (runs r15 and r21, and a run in the worktree with case ``ringclip``). Two survive, and neither changes any output:
+The mutation check catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic (runs r15 and r21, and ``--only mutants`` at commit 22273d3 with case ``ringclip``). Two survive, and neither changes any output:
 
 - In ``cipher_ctl``, the condition that holds an AES job back while earlier SNOW 3G jobs still need keystream space, stuck at 1. With one AES engine the engine takes no new block while its result waits, and no result is collected while a SNOW 3G job is at the head, so an early AES job holds at most one of the four keystream entries and SNOW 3G always has room. The condition matters only with more engines, and the testbench may not override parameters.
 - In ``hdr_walker``, the second term of the walk-step condition for a block's last beat, stuck at 0. While the walk is open and that beat is in the window, the offset already lies in it, so the first term is true and the second adds nothing.

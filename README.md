@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Release 1.0
 
-Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). CI (`.ci/run`) passed on the same commit in a fresh clone with an empty HOME in about 12 minutes. Later commits add only records and documents.
+Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). CI (`.ci/run`) passed on the same commit in a fresh clone with an empty HOME in about 12 minutes. After the release, case `ringclip` was added to the bench (commits 7c3aff2 to 22273d3, merged at 7d58510) to exercise a record ring with SIZE above 12; the RTL and the layout are unchanged, and the bench, coverage and mutation checks of the sign-off command passed with it (99.72% of branches). Other later commits add only records and documents.
 
 Closed: every check of the sign-off command, among them timing in both modes at SS, TT and FF with the grade's derates, crossings, equivalence and the RTL check, DRC and LVS, static drop, coverage, mutants and the goals (block cycles and the frozen outline); the own checks (scan shift, four-state reset, clock layers, insertion and skew, SLVT share, outline, grade in both modes' constraints); and the hand-off views (self-contained constraints read back against sign-off, LEF held to the GDS, the GDS's cells and pins, the scan-chain order). What is open or weak is listed below.
 
@@ -42,7 +42,7 @@ The block is **signed off**. Unless a row says otherwise, figures come from rele
 What is open or weak:
 
 - Two mutants survive, in `cipher_ctl` and `hdr_walker`. [doc/verification.rst](doc/verification.rst) explains why neither changes an output with one AES engine.
-- No run uses a ring with SIZE above 12, so the clip of SIZE to 12 is not exercised (branch coverage 99.63%).
+- In release run r21 no run used a record ring with SIZE above 12 (branch coverage 99.63%). Case `ringclip`, added after the release, covers it, but the whole sign-off has not been run again with it. On an RTL without the clip the case stops at the bench's ring check, so its memory image and register differences there were not seen.
 - The bench checks the key rules black-box and relies on how far the walk runs when a ring is full; the limits of test `rekey` are in [doc/verification.rst](doc/verification.rst).
 - The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in the GDS, DRC and LVS. The DRC deck ran on 60 of the die's 297 windows, as the command does at this size.
 - The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. The sign-off RTL check rests 2 of 37,142 compare points (`u_tb_buffer.west_length[1]` and `[2]`) on random simulation; the likely cause is in [doc/verification.rst](doc/verification.rst).
