@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Release 1.0
 
-Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). CI (`.ci/run`) passed on the same commit in a fresh clone with an empty HOME in about 12 minutes. After the release, case `ringclip` was added to the bench (commits 7c3aff2 to 22273d3, merged at 7d58510) to exercise a record ring with SIZE above 12; the RTL and the layout are unchanged, and the bench, coverage and mutation checks of the sign-off command passed with it (99.72% of branches). Other later commits add only records and documents.
+Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). CI (`.ci/run`) passed on the same commit in a fresh clone with an empty HOME in about 12 minutes. After the release, case `ringclip` was added to the bench (commits 7c3aff2 to 22273d3, merged at 7d58510) to exercise a record ring with SIZE above 12; the RTL and the layout are unchanged, and the bench, coverage and mutation checks of the sign-off command passed with it (99.72% of branches). CI passed again with it at commit 5df4ea0, in a fresh clone with an empty HOME, in about 11 minutes. Other later commits add only records and documents.
 
 Closed: every check of the sign-off command, among them timing in both modes at SS, TT and FF with the grade's derates, crossings, equivalence and the RTL check, DRC and LVS, static drop, coverage, mutants and the goals (block cycles and the frozen outline); the own checks (scan shift, four-state reset, clock layers, insertion and skew, SLVT share, outline, grade in both modes' constraints); and the hand-off views (self-contained constraints read back against sign-off, LEF held to the GDS, the GDS's cells and pins, the scan-chain order). What is open or weak is listed below.
 
