@@ -503,7 +503,11 @@ Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` i
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. The register file answers no request for 8 core cycles after it leaves reset, and the bridge raises no request for 4 ``hclk`` cycles after it leaves reset, so an answer to a request from before a reset is never taken for the answer to a later one.
+Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. The register file answers no request for 8 core cycles after it leaves reset.
+
+The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. An answer to a request from before a reset therefore reaches the bridge before any later request is raised, and is never taken for the answer to a later one.
+
+In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`` falls. The bridge's own view shows the reset from E1, or from E2 when the fall comes too close to E1.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +517,9 @@ Each reset is asserted asynchronously and released synchronously, two cycles of 
    * - ``core_rst_n`` low
      - ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fall at once and stay low until the core has left reset. Both buffer halves are freed, partly received or processed blocks are lost, and every register, key and index returns to its reset value. An AXI transaction in progress is abandoned, as AXI4 allows at ARESETn.
    * - Access while the core is in reset
-     - Ends with an ERROR response and is not performed. The bridge sees the core's reset state through a synchronizer, so this holds from a few ``hclk`` cycles after ``core_rst_n`` falls until a few cycles after the core has left reset.
+     - Ends with an ERROR response and is not performed, with or without ``core_clk``. This holds for every transfer whose data phase begins after E1 (E2 at a fall close to E1), until the bridge sees the core ready again: 3 ``hclk`` cycles after ``core_rst_n`` rises at the earliest, and not before ``core_active`` has risen and passed the synchronizer. A transfer offered in the 4 cycles after that is held with wait states and then performed once.
    * - Access in flight when ``core_rst_n`` falls
-     - Ends with OKAY if the core's answer reached the bridge before the reset, else with an ERROR response, however short the reset. The bridge keeps waiting for the core's answer, so the transfer is held with wait states until a few cycles after the core has left reset. A request that the core had not yet taken is not performed, and a write performed before the reset is cleared by it.
+     - Ends as the core's answer says if that answer reached the bridge first. Otherwise it ends with an ERROR response, however short the reset and whether or not ``core_clk`` runs. ``ahb_hresp`` rises by E3 at the latest, and the last cycle of the response (``ahb_hreadyout`` and ``ahb_hresp`` high) is sampled at E5 at the latest. A request that the core had not yet taken is not performed, a write performed before the reset is cleared by it, and every later transfer is performed exactly once with its own answer. Release 1.0 held the transfer with wait states until a few cycles after the core had left reset, and for the whole reset while ``core_clk`` was stopped.
    * - ``hresetn`` low
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``irq`` is low. A request already passed to the core is completed there exactly once and its response dropped. The core keeps working.
    * - First transfers after ``hresetn`` rises
