@@ -33,6 +33,38 @@ synth = "build/eco1/synth/l2dl.v"
 def = "build/eco1/final/l2dl.def"
 gds = "build/eco1/final/l2dl.gds"
 
+# The change starts from the released layout. Only the bridge's control logic
+# and a reset synchronizer are added, so everything else stays where it was.
+[frozen]
+start = "build/final/l2dl.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_core_reset_hclk_sync.stage1_n$_DFF_PN0_", "u_core_reset_hclk_sync.stage2_n$_DFF_PN0_", "u_ahb_bridge.core_reset_q$_DFF_P_"]
+reason = "the change adds cells and wires only, and its three new flops (the hclk synchronizer of core_rst_n and the bridge's registered copy of it) hang on the existing hclk leaves of the hresetn synchronizer and of the bridge's state register"
+
+# goals of the change, from its list of cells and nets before the first
+# measured run: 22 logic cells and up to 8 timing buffers, about two fill
+# cells replaced at each new site, 39 changed nets and their neighbours
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
