@@ -149,13 +149,18 @@ The crossings are:
    * - Interrupt level ``irq_level``
      - core to hclk
      - two-flop synchronizer
+   * - Core reset ``core_rst_n`` (release 1.1)
+     - port to hclk
+     - ``reset_sync`` clocked by ``hclk`` and a registered copy in the bridge
 
 They are timed by ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns) with ``set_false_path -hold``. The held words have no reset and load only while their side's request and synchronized acknowledge are both low, so a reset of one side never changes a word that the other side is sampling. The core side answers a request that is already high when it leaves reset with an error acknowledge and does not perform it, so a stale request is never served and a core reset too short for the bridge to see cannot hang the bus. What each reset alone does at the ports is given in Interface of l2dl, section Resets.
+
+From release 1.1 the bridge also sees ``core_rst_n`` through a ``reset_sync`` of its own in the ``hclk`` domain and registers its output once, as it does its own reset. That view needs no ``core_clk`` edge, so a transfer waiting on the core ends with ERROR within five ``hclk`` edges of the fall even when ``core_clk`` is stopped. The bridge takes the core as ready only when this view and the synchronized ``core_active`` agree, and its settle count restarts whenever the core is not ready. The change was made as an ECO on the routed 1.0 layout, as described in the integration notes.
 
 Test
 ----
 
-Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the four ``reset_sync`` flops stay out. The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks.
+Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the ``reset_sync`` flops stay out (four in release 1.0, six from release 1.1, which also leaves the bridge's registered copy of the core reset out of the chains). The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks.
 
 Floorplan
 ---------
