@@ -507,7 +507,7 @@ Each reset is asserted asynchronously and released synchronously, two cycles of 
 
 The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. An answer to a request from before a reset therefore reaches the bridge before any later request is raised, and is never taken for the answer to a later one.
 
-In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`` falls. The bridge's own view shows the reset from E1, or from E2 when the fall comes too close to E1.
+In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`` falls. The fall clears the bridge's reset synchronizer at once, and its output reaches the registered copy within 1.176 ns, the budget that the constraints give the port. The copy therefore shows the reset from E1 when the fall comes at least 1.176 ns before E1, and from E2 in every case, since a capture at E1 that goes metastable settles within the cycle. From there a transfer waiting on the core moves to the first ERROR cycle at the next edge (E3 at the latest) and to the second at the edge after (E4), and the master samples the end of the transfer at E5. Through ``core_active`` alone the same fall costs two ``core_clk`` edges, the crossing delay and the two-flop synchronizer before the bridge can react, which puts the end at E7 or later, and never while ``core_clk`` is stopped.
 
 .. list-table::
    :header-rows: 1

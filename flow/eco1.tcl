@@ -39,6 +39,21 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# an input port's net behind its input buffer, or the port's own net where
+# the port has none (scan_mode, held by case analysis)
+proc port_input {name} {
+  set net [[$::block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} { return [pin_net $buffer Y] }
+  }
+  foreach pin $loads {
+    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} { error "eco1: $name has a buffer beside other loads" }
+  }
+  return $net
+}
+
 set added {}
 set touched {}
 
@@ -71,8 +86,8 @@ proc gate_next_state {flop master name connections} {
 
 # nets that the change reads
 set hclk_sync_leaf [pin_net [register u_hclk_reset_sync.stage1_n] CLK]
-set core_reset_port [pin_net [$block findInst {u_core_reset_sync.u_bypass}] A2]
-set scan_mode_net [pin_net [$block findInst {u_hclk_reset_sync.u_scan_mode_inverter}] A]
+set core_reset_port [port_input core_rst_n]
+set scan_mode_net [port_input scan_mode]
 set bridge_leaf [pin_net [register {u_ahb_bridge.state[0]}] CLK]
 set active_not [pin_net [register {u_ahb_bridge.u_core_sync.q[1]}] QN]
 set ack_not [pin_net [register {u_ahb_bridge.u_core_sync.q[2]}] QN]
