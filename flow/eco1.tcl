@@ -97,12 +97,24 @@ set state1_not [pin_net [register {u_ahb_bridge.state[1]}] QN]
 foreach net [list $hclk_sync_leaf $bridge_leaf] {
   if {[$net getSigType] ne "CLOCK"} { error "eco1: [$net getName] is no clock net" }
 }
-# readers of active_sync, a scan link aside, before new cells read it too
-set readers {}
-foreach pin [$active_not getITerms] {
-  if {[$pin isOutputSignal] || [[$pin getMTerm] getName] eq "SI"} continue
-  lappend readers $pin
+# Readers of active_sync, found through the buffers behind its flop. A scan
+# input stays on its net, so the chain through this flop is unchanged.
+proc logic_readers {net} {
+  set readers {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] || [[$pin getMTerm] getName] eq "SI"} continue
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set readers [concat $readers [logic_readers [pin_net $inst Y]]]
+    } else {
+      lappend readers $pin
+    }
+  }
+  return $readers
 }
+
+set readers [logic_readers $active_not]
+if {[llength $readers] == 0} { error "eco1: active_sync has no reader" }
 
 puts "eco1: synchronizer on [$hclk_sync_leaf getName], bridge register on [$bridge_leaf getName]"
 puts "eco1: core_rst_n from [$core_reset_port getName], scan_mode from [$scan_mode_net getName]"
@@ -144,6 +156,7 @@ add_cell NOR2xp33_ASAP7_75t_L {u_ahb_bridge.core_ready_gate} [list A $active_not
 # Every reader of active_sync takes core_ready instead: the start condition
 # and the error for a fresh transfer in IDLE.
 foreach pin $readers {
+  lappend touched [$pin getNet]
   $pin disconnect
   $pin connect $not_ready
   puts "eco1: [[$pin getInst] getName]/[[$pin getMTerm] getName] reads core_not_ready"
