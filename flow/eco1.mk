@@ -14,10 +14,10 @@ $(eval $(call stamp,eco1/src,$(RTL) $(wildcard tb/*.sv) $(CONSTRAINTS) tools/syn
 $(ECO1)/design.json: $(ECO1_SOURCE)/inputs.sha256
 	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO1_SOURCE)/constraints $(ECO1_SOURCE)/tools
 	mkdir -p $(ECO1_SOURCE)/tools
-	cp -r rtl tb constraints $(ECO1_SOURCE)/
+	cp -r rtl tb constraints design.json $(ECO1_SOURCE)/
 	cp tools/synth.tcl $(ECO1_SOURCE)/tools/
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SOURCE) < $$patch || exit 1; done
-	sed -e 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO1_SOURCE)/tb/|' design.json > $@
+	sed -e 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO1_SOURCE)/tb/|' $(ECO1_SOURCE)/design.json > $@
 
 eco1-synth: $(ECO1_SYNTH)
 
