@@ -503,7 +503,7 @@ Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` i
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. The register file answers no request for 8 core cycles after it leaves reset.
+Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. The register file answers no request for 32 core cycles after it leaves reset (8 in release 1.0). The bridge can raise a request in the ``hclk`` cycle in which it sees a core reset and withdraws it at most three ``hclk`` cycles after the fall, and these 32 cycles let that request fall before the core answers again for any ``hclk`` of 100 MHz or more.
 
 The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. An answer to a request from before a reset therefore reaches the bridge before any later request is raised, and is never taken for the answer to a later one.
 
