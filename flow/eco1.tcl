@@ -23,7 +23,9 @@ set registers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![[$inst getMaster] isSequential]} continue
-  if {[string match {u_ahb_bridge.*$*} $name] || [string match {u_hclk_reset_sync.*$*} $name]} {
+  if {[string match {u_ahb_bridge.*$*} $name] || [string match {u_hclk_reset_sync.*$*} $name] ||
+      [string match {u_regs.settle_count*$*} $name] || [string match {u_regs.core_active$*} $name] ||
+      [string match {u_regs.rst_q$*} $name]} {
     dict set registers [string map {\\ {}} [lindex [split $name \$] 0]] $inst
   }
 }
@@ -187,10 +189,46 @@ $state0_pin connect $state0_new
 add_cell OA21x2_ASAP7_75t_L {u_ahb_bridge.state_0_drop_gate} \
   [list A1 $access_wait_n A2 $state0_not B $state0_next Y $state0_new]
 lappend touched $state0_next
+set bridge_cells [lrange $added [llength $sync_cells] end]
+
+# The register file's quiet count grows from 8 to 32 cycles: two more count
+# bits, and core_active waits for them too.
+set count_not {}
+foreach bit {0 1 2} {
+  lappend count_not [pin_net [register "u_regs.settle_count\[$bit\]"] QN]
+}
+set active [register u_regs.core_active]
+set active_n [pin_net $active QN]
+set core_reset_n [pin_net [register u_regs.rst_q] QN]
+set count_leaf [pin_net [register {u_regs.settle_count[0]}] CLK]
+set low_full [add_net u_regs.settle_count_low_full]
+set step_n [add_net u_regs.settle_count_carry_n]
+set step_high [add_net u_regs.settle_count_carry_high]
+set bit3_n [add_net {u_regs.settle_count_3_n}]
+set bit4_n [add_net {u_regs.settle_count_4_n}]
+set bit3_sum [add_net u_regs.settle_count_3_sum]
+set bit4_sum [add_net u_regs.settle_count_4_sum]
+set bit3_next [add_net u_regs.settle_count_3_next]
+set bit4_next [add_net u_regs.settle_count_4_next]
+set count_done [add_net u_regs.settle_count_done]
+add_cell NOR3xp33_ASAP7_75t_L {u_regs.settle_count_low_gate} \
+  [list A [lindex $count_not 0] B [lindex $count_not 1] C [lindex $count_not 2] Y $low_full]
+add_cell NAND2xp5_ASAP7_75t_L {u_regs.settle_count_carry_gate} [list A $low_full B $active_n Y $step_n]
+add_cell XOR2xp5_ASAP7_75t_L {u_regs.settle_count_3_sum_gate} [list A $bit3_n B $step_n Y $bit3_sum]
+add_cell AND2x2_ASAP7_75t_L {u_regs.settle_count_3_reset_gate} [list A $bit3_sum B $core_reset_n Y $bit3_next]
+add_cell DFFHQNx1_ASAP7_75t_L {u_regs.settle_count[3]$_SDFFE_PP0P_} [list CLK $count_leaf D $bit3_next QN $bit3_n]
+add_cell NOR2xp33_ASAP7_75t_L {u_regs.settle_count_high_carry_gate} [list A $step_n B $bit3_n Y $step_high]
+add_cell XNOR2xp5_ASAP7_75t_L {u_regs.settle_count_4_sum_gate} [list A $bit4_n B $step_high Y $bit4_sum]
+add_cell AND2x2_ASAP7_75t_L {u_regs.settle_count_4_reset_gate} [list A $bit4_sum B $core_reset_n Y $bit4_next]
+add_cell DFFHQNx1_ASAP7_75t_L {u_regs.settle_count[4]$_SDFFE_PP0P_} [list CLK $count_leaf D $bit4_next QN $bit4_n]
+add_cell OAI21xp5_ASAP7_75t_L {u_regs.settle_count_done_gate} [list A1 $bit3_n A2 $bit4_n B $active_n Y $count_done]
+gate_next_state $active AND2x2_ASAP7_75t_L {u_regs.core_active_wait_gate} [list B $count_done]
+set regs_cells [lrange $added [expr {[llength $sync_cells] + [llength $bridge_cells]}] end]
 puts "eco1: [llength $added] cells added"
 
 # New cells start beside the cells they join, the synchronizer beside the
-# one for hresetn and the bridge's logic among its state registers.
+# one for hresetn, the bridge's logic among its state registers and the count
+# bits beside the others.
 proc centre {insts} {
   set x 0
   set y 0
@@ -205,9 +243,12 @@ proc centre {insts} {
 set sync_centre [centre [list [register u_hclk_reset_sync.stage1_n] [register u_hclk_reset_sync.stage2_n]]]
 set bridge_centre [centre [lmap name {{u_ahb_bridge.state[0]} {u_ahb_bridge.state[1]} u_ahb_bridge.response_error
   u_ahb_bridge.xreq u_ahb_bridge.settled} {register $name}]]
+set regs_centre [centre [lmap bit {0 1 2} {register "u_regs.settle_count\[$bit\]"}]]
 foreach inst $added {
   if {[lsearch -exact $sync_cells $inst] >= 0} {
     lassign $sync_centre x y
+  } elseif {[lsearch -exact $regs_cells $inst] >= 0} {
+    lassign $regs_centre x y
   } else {
     lassign $bridge_centre x y
   }
@@ -224,7 +265,7 @@ set removed 0
 foreach inst [$block getInsts] {
   if {![string match FILLER* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  foreach group [list $sync_centre $bridge_centre] {
+  foreach group [list $sync_centre $bridge_centre $regs_centre] {
     lassign $group x y
     if {abs([$box xMin] - $x) < $reach_x && abs([$box yMin] - $y) < $reach_y} {
       odb::dbInst_destroy $inst

@@ -39,12 +39,13 @@ gds = "build/eco1/final/l2dl.gds"
 start = "build/final/l2dl.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_core_reset_hclk_sync.stage1_n$_DFF_PN0_", "u_core_reset_hclk_sync.stage2_n$_DFF_PN0_", "u_ahb_bridge.core_reset_q$_DFF_P_"]
-reason = "the change adds cells and wires only, and its three new flops (the hclk synchronizer of core_rst_n and the bridge's registered copy of it) hang on the existing hclk leaves of the hresetn synchronizer and of the bridge's state register"
+except = ["u_core_reset_hclk_sync.stage1_n$_DFF_PN0_", "u_core_reset_hclk_sync.stage2_n$_DFF_PN0_", "u_ahb_bridge.core_reset_q$_DFF_P_", "u_regs.settle_count[3]$_SDFFE_PP0P_", "u_regs.settle_count[4]$_SDFFE_PP0P_"]
+reason = "the change adds cells and wires only, and its five new flops hang on existing leaves: the hclk synchronizer of core_rst_n and the bridge's registered copy of it on those of the hresetn synchronizer and the bridge's state register, and the two new bits of the register file's quiet count on the core_clk leaf of the other three"
 
-# goals of the change, from its list of cells and nets before the first
-# measured run: 22 logic cells and up to 8 timing buffers, about two fill
-# cells replaced at each new site, 39 changed nets and their neighbours
+# goals of the change, set from its list of cells and nets before the first
+# measured run (22 logic cells then, 33 with the longer quiet count): up to 8
+# timing buffers, about two fill cells replaced at each new site, and the
+# changed nets with their neighbours
 [[goal]]
 figure = "cells_added"
 max = 100
