@@ -216,11 +216,13 @@ add_cell NOR3xp33_ASAP7_75t_L {u_regs.settle_count_low_gate} \
 add_cell NAND2xp5_ASAP7_75t_L {u_regs.settle_count_carry_gate} [list A $low_full B $active_n Y $step_n]
 add_cell XOR2xp5_ASAP7_75t_L {u_regs.settle_count_3_sum_gate} [list A $bit3_n B $step_n Y $bit3_sum]
 add_cell AND2x2_ASAP7_75t_L {u_regs.settle_count_3_reset_gate} [list A $bit3_sum B $core_reset_n Y $bit3_next]
-add_cell DFFHQNx1_ASAP7_75t_L {u_regs.settle_count[3]$_SDFFE_PP0P_} [list CLK $count_leaf D $bit3_next QN $bit3_n]
+# The flops keep the netlist's escaped brackets, since a DEF reader takes a
+# bare one for a bus bit.
+add_cell DFFHQNx1_ASAP7_75t_L {u_regs.settle_count\[3\]$_SDFFE_PP0P_} [list CLK $count_leaf D $bit3_next QN $bit3_n]
 add_cell NOR2xp33_ASAP7_75t_L {u_regs.settle_count_high_carry_gate} [list A $step_n B $bit3_n Y $step_high]
 add_cell XNOR2xp5_ASAP7_75t_L {u_regs.settle_count_4_sum_gate} [list A $bit4_n B $step_high Y $bit4_sum]
 add_cell AND2x2_ASAP7_75t_L {u_regs.settle_count_4_reset_gate} [list A $bit4_sum B $core_reset_n Y $bit4_next]
-add_cell DFFHQNx1_ASAP7_75t_L {u_regs.settle_count[4]$_SDFFE_PP0P_} [list CLK $count_leaf D $bit4_next QN $bit4_n]
+add_cell DFFHQNx1_ASAP7_75t_L {u_regs.settle_count\[4\]$_SDFFE_PP0P_} [list CLK $count_leaf D $bit4_next QN $bit4_n]
 add_cell OAI21xp5_ASAP7_75t_L {u_regs.settle_count_done_gate} [list A1 $bit3_n A2 $bit4_n B $active_n Y $count_done]
 gate_next_state $active AND2x2_ASAP7_75t_L {u_regs.core_active_wait_gate} [list B $count_done]
 set regs_cells [lrange $added [expr {[llength $sync_cells] + [llength $bridge_cells]}] end]
@@ -259,8 +261,8 @@ foreach inst $added {
 # Fillers near each group make room. Every other cell is locked, so
 # legalization moves only the new ones.
 set dbu [$block getDefUnits]
-set reach_x [expr {4 * $dbu}]
-set reach_y [expr {1 * $dbu}]
+set reach_x [expr {6 * $dbu}]
+set reach_y [expr {3 * $dbu / 2}]
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match FILLER* [[$inst getMaster] getName]]} continue
