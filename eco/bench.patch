@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 65b51d8..6772303 100644
+index 65b51d8..489ddc1 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,9 +73,9 @@
@@ -11,7 +11,7 @@ index 65b51d8..6772303 100644
 -      "+test=short_reset"
 +      "+test=core_reset +chain=clock_stop",
 +      "+test=hclk_reset +chain=bridge_states",
-+      "+test=short_reset +chain=pulse_phases +hclk_period_ns=4"
++      "+test=short_reset +chain=pulse_phases +hclk_period_ns=4 +pulse_hclk_ns=6,10 +watchdog_ns=1000000"
      ],
      "seconds": 20
    },
@@ -113,7 +113,7 @@ index bb6c2ae..0007926 100644
    task automatic idle_cycle(input logic [1:0] trans, input logic [11:0] addr, input logic [31:0] data);
      @(posedge hclk);
 diff --git a/tb/l2dl_tb.sv b/tb/l2dl_tb.sv
-index 350d750..e0913b5 100644
+index 350d750..0c94ec6 100644
 --- a/tb/l2dl_tb.sv
 +++ b/tb/l2dl_tb.sv
 @@ -43,7 +43,11 @@ module l2dl_tb;
@@ -214,7 +214,7 @@ index 350d750..e0913b5 100644
      expect_reg(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "write across a one-cycle core reset");
  
      configure();
-@@ -1376,6 +1412,621 @@ module l2dl_tb;
+@@ -1376,6 +1412,677 @@ module l2dl_tb;
      finish_case();
    endtask
  
@@ -509,15 +509,34 @@ index 350d750..e0913b5 100644
 +    end
 +  endtask
 +
-+  task automatic test_pulse_phases();
-+    int in_flight;
-+    int refused_in_flight;
-+    int most_refused;
-+    int latest;
-+    bit hclk_quarter [4];
-+    bit core_quarter [4];
-+    bit spans_core [2];
-+    bit spans_hclk [2];
++  // Waits for the hclk edge before a launch that puts the fall, ahead of the
++  // launch edge, in the given quarter of the core cycle. The fall keeps 20 ps
++  // from the ends of the quarter, clear of the 5 ps move in fall.
++  task automatic align_core_quarter(input real ahead, input int quarter);
++    real phase;
++    real start;
++    for (int k = 0; k < 200; k++) begin
++      @(posedge hclk);
++      phase = $realtime + hclk_period_ns + ahead - core_rise_ns;
++      phase = phase - period_ns * $floor(phase / period_ns);
++      start = quarter * period_ns / 4.0;
++      if (phase > start + 0.02 && phase < start + period_ns / 4.0 - 0.02) return;
++    end
++    fail($sformatf("no launch edge in 200 hclk cycles puts the fall in quarter %0d of the core cycle", quarter));
++  endtask
++
++  // With shift at 0 or above, pulse m falls in quarter m + shift of the core
++  // cycle. Otherwise the core phase is wherever the clocks put it.
++  task automatic test_pulse_phases(input int shift);
++    string sweep;
++    int    in_flight;
++    int    refused_in_flight;
++    int    most_refused;
++    int    latest;
++    bit    hclk_quarter [4];
++    bit    core_quarter [4];
++    bit    spans_core [2];
++    bit    spans_hclk [2];
 +
 +    source_run = 1'b0;
 +    case_name = "pulse phases";
@@ -540,6 +559,7 @@ index 350d750..e0913b5 100644
 +      int          refused;
 +      real         delay;
 +      real         width;
++      int          quarter;
 +      logic [31:0] held;
 +      m = n / 2;
 +      write = n % 2 == 1;
@@ -547,15 +567,20 @@ index 350d750..e0913b5 100644
 +      delay = hclk_period_ns * ((((m / 3) * 5) % 8) + 0.5) / 8.0;
 +      width = 0.2 + 0.3 * (m % 4);
 +      target = n % 12;
-+      case_name = $sformatf("pulse %0d, %s", n, pick(write, "write", "read"));
++      quarter = (m + shift) % 4;
++      case_name = $sformatf("pulse %0d, %s, hclk %0.1f ns", n, pick(write, "write", "read"), hclk_period_ns);
++      if (shift >= 0) case_name = $sformatf("%s, core quarter %0d", case_name, quarter);
 +
 +      scratch_renew(target, held);
 +      chain_set(0, write, SCRATCH[target], scratch_value(target));
 +      plan_later(1, (target + 1) % 12, (target + 5) % 12, (target + 9) % 12);
++      if (shift >= 0) align_core_quarter(after * hclk_period_ns + delay, quarter);
 +      fork
 +        u_ahb.chain(1 + LATER, 1'b0);
 +        fall_after(after, delay, width, 1'b0);
 +      join
++      if (shift >= 0 && int'($floor(4.0 * fall_core_phase / period_ns)) != quarter)
++        fail($sformatf("the pulse fell %0.3f ns after a core edge, outside quarter %0d", fall_core_phase, quarter));
 +      judge_in_flight(after, held, last);
 +      if (last < 1) fail($sformatf("%s ended before the pulse", pick(write, "write", "read")));
 +      judge_later(1, LATER, performed, refused);
@@ -577,9 +602,11 @@ index 350d750..e0913b5 100644
 +      end
 +    end
 +
-+    case_name = "pulse phases";
-+    $display("pulses under 48 transfers: %0d in flight, %0d of them ended with ERROR, responses ended by E%0d, at most %0d later ERROR",
-+             in_flight, refused_in_flight, latest, most_refused);
++    sweep = $sformatf("hclk %0.1f ns", hclk_period_ns);
++    if (shift >= 0) sweep = $sformatf("%s, core quarters shifted by %0d", sweep, shift);
++    case_name = {"pulse phases, ", sweep};
++    $display("pulses under 48 transfers at %s: %0d in flight, %0d of them ended with ERROR, responses ended by E%0d, at most %0d later ERROR",
++             sweep, in_flight, refused_in_flight, latest, most_refused);
 +    if (refused_in_flight == 0) fail("no transfer in flight at a pulse ended with ERROR");
 +    for (int q = 0; q < 4; q++) begin
 +      if (!hclk_quarter[q]) fail($sformatf("no pulse under a transfer in quarter %0d of the hclk cycle", q));
@@ -792,7 +819,7 @@ index 350d750..e0913b5 100644
 +    // the first cycles after the core is ready again
 +    first_okay = -1;
 +    errors_seen = 0;
-+    for (int d = 0; d < 16; d++) begin
++    for (int d = 0; d < 32; d++) begin
 +      int target;
 +      target = d % 12;
 +      case_name = $sformatf("two writes and reads %0d hclk cycles after the release", d);
@@ -815,19 +842,48 @@ index 350d750..e0913b5 100644
 +      scratch_expect();
 +    end
 +    case_name = "ready again";
-+    $display("writes and reads after the release: ERROR at %0d of 16 offsets, all four performed from %0d cycles",
++    $display("writes and reads after the release: ERROR at %0d of 32 offsets, all four performed from %0d cycles",
 +             errors_seen, first_okay);
 +    if (first_okay < 0 || errors_seen == 0)
 +      fail("the transfers after the release were never both refused and performed");
 +
 +    // short pulses at this hclk
-+    test_pulse_phases();
++    test_pulse_phases(-1);
++  endtask
++
++  // between sweeps, with the bus idle
++  task automatic set_hclk_period(input real ns);
++    @(negedge hclk);
++    hclk_period_ns = ns;
++  endtask
++
++  // pulse_phases at the run's hclk, then at each period of +pulse_hclk_ns
++  // with the falls moved through the four quarters of the core cycle
++  task automatic pulse_sweeps();
++    string list;
++    int    start;
++    real   ns;
++    test_pulse_phases(-1);
++    if (!$value$plusargs("pulse_hclk_ns=%s", list)) return;
++    start = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list[i] == ",") begin
++        ns = list.substr(start, i - 1).atoreal();
++        if (ns < 1.0) begin
++          fail($sformatf("+pulse_hclk_ns=%s: \"%s\" is no hclk period", list, list.substr(start, i - 1)));
++          return;
++        end
++        set_hclk_period(ns);
++        for (int shift = 0; shift < 4; shift++) test_pulse_phases(shift);
++        start = i + 1;
++      end
++    end
 +  endtask
 +
 +  task automatic run_reset_test(string name);
 +    case (name)
 +      "clock_stop": test_clock_stop();
-+      "pulse_phases": test_pulse_phases();
++      "pulse_phases": pulse_sweeps();
 +      "bridge_states": test_bridge_states();
 +      default: fail($sformatf("no test %s", name));
 +    endcase
@@ -836,7 +892,7 @@ index 350d750..e0913b5 100644
    // watchdog
    initial begin
      real limit_ns;
-@@ -1389,6 +2040,7 @@ module l2dl_tb;
+@@ -1389,6 +2096,7 @@ module l2dl_tb;
    // main
    initial begin
      string next_case;
@@ -844,7 +900,7 @@ index 350d750..e0913b5 100644
      core_rst_n = 1'b0;
      hresetn = 1'b0;
      scan_mode = 1'b0;
-@@ -1422,11 +2074,12 @@ module l2dl_tb;
+@@ -1422,11 +2130,12 @@ module l2dl_tb;
        "core_reset": case_name = "mix2";
        "hclk_reset": case_name = "mix1";
        "short_reset": case_name = "sdap";
@@ -859,7 +915,16 @@ index 350d750..e0913b5 100644
  
      load_case();
  
-@@ -1446,6 +2099,7 @@ module l2dl_tb;
+@@ -1439,6 +2148,8 @@ module l2dl_tb;
+     #0.3;
+     hresetn = 1'b1;
+     repeat (4) @(posedge hclk);
++    // transfers end with ERROR until the bridge sees the core ready
++    wait_core_ready();
+ 
+     case (test_name)
+       "core_reset": test_core_reset();
+@@ -1446,6 +2157,7 @@ module l2dl_tb;
        "short_reset": test_short_reset();
        "ringfull": test_ring_waits();
        "rekey": test_rekey();
@@ -867,7 +932,7 @@ index 350d750..e0913b5 100644
        default: run_case();
      endcase
      // second case
-@@ -1453,6 +2107,7 @@ module l2dl_tb;
+@@ -1453,6 +2165,7 @@ module l2dl_tb;
        restart(next_case, 1'b0);
        run_case();
      end
