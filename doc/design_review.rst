@@ -136,3 +136,40 @@ A review of the design as landed, after the whole sign-off had passed, found thr
      - The final netlist held about 70,700 placed cells against 50,620 at synthesis, with about 6,000 hold buffers and 7,800 slew buffers, and no record said where they came from.
      - Scan inputs in ``shift`` took 3,960 of the 6,055 hold buffers. The chains were stitched at placement, before the tree, so 7,322 of 11,735 links ran between two clock leaves. Each chain is now reordered leaf by leaf once the tree is balanced, which leaves 768 such links. The slew buffers were left as they are, as the basis for later area and power recovery.
      - ``make buffers`` and run r19 (hold buffers 6,055 before and 2,945 after, 698 of them on scan inputs). Run r20 gives the counts of the release layout (3,309 hold buffers, 774 on scan inputs), and release run r21 passed the whole sign-off on it.
+
+Review of the change for release 1.1
+------------------------------------
+
+Release 1.0 held an AHB-Lite transfer that was in flight when ``core_rst_n`` fell with wait states until the core had left reset, which could hang the fabric for the whole reset. The planned change ends such a transfer with ERROR. The plan of the change was reviewed by working cases through it, the interface's reset table and the RTL of ``ahb_bridge`` and ``regs``, and fixed before the change was made. Each finding is covered by a test of the release 1.1 bench (``eco/bench.patch``), which fails on the 1.0 RTL (run r22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - high
+     - A power manager stops ``core_clk`` and then pulls ``core_rst_n`` low while a read is in ACCESS. The register file's registered reset and ``core_active`` are core-clock flops, so with no core edges ``core_active`` stays high, no acknowledge comes, and the bridge waits for the whole reset.
+     - The bridge sees ``core_rst_n`` through a ``reset_sync`` of its own clocked by ``hclk`` (asserted at once, released after two ``hclk`` edges, bypassed in scan mode) and a registered copy. While that view or the synchronized ``core_active`` shows the core in reset, a transfer in ACCESS ends with ERROR and the request falls.
+     - Test ``clock_stop`` (run ``test=core_reset``): ``core_clk`` stopped, then ``core_rst_n`` low for 10,000 ``hclk`` cycles under a read and under a write in ACCESS, with the bound of E-3 on each. It hangs on the 1.0 RTL (no response within 64 ``hclk`` cycles).
+   * - E-2
+     - high
+     - A ``core_rst_n`` pulse shorter than one core cycle keeps ``core_active`` low for only a few core cycles. With slow ``hclk`` or long crossing delays the core still sees the old request when it becomes active, answers it with an error, and the bridge, back in IDLE, takes that stale answer for its next transfer.
+     - The bridge's settle count restarts while the core is not ready, so no request is raised until four ``hclk`` cycles after the core is seen ready again, by which time any late answer has arrived.
+     - Test ``pulse_phases`` (run ``test=short_reset``, at ``hclk`` 250 MHz, then 166 and 100 MHz in each quarter of the core cycle, and at 400 MHz in ``bridge_states``): 48 pulses of 0.2 to 1.1 ns at eight ``hclk`` phases under reads and writes, each followed at once by twelve pipelined transfers of distinct values. On the 1.0 RTL 36 of the 48 pulses at 250 MHz fail (transfers end after E5, writes are performed after the pulse).
+   * - E-3
+     - medium
+     - The bound on the ERROR response cannot come from the synchronizer depth alone, because the path through the register file costs two core edges and a crossing delay before the bridge can react.
+     - The bound is derived in the interface from the path the RTL uses: the last response cycle is sampled at the fifth rising ``hclk`` edge after the fall at the latest.
+     - Every in-flight case of ``clock_stop``, ``pulse_phases`` and ``bridge_states`` checks the bound (1.1 ends each by E4 in simulation, where the reset view is always captured at E1).
+
+Two points of the change's form were decided by cases worked after the review.
+
+- The bridge registers the output of its new synchronizer once before its state machine reads it, as it does its own reset. The output falls asynchronously, so reading it directly in the next-state logic of the state, the error flag, the request and the settle count could let one register see the reset at an edge and another miss it, and leave the bridge in RESPOND with no error. The copy costs one ``hclk`` cycle, which the bound of E-3 includes.
+- The register file now stays quiet for 32 core cycles after reset, not 8. With ``hclk`` at 166 MHz the bridge raised a request at the edge where it first saw a short core reset and withdrew it one cycle later, after the register file had left reset, armed itself and become active, so the write was performed though answered ERROR (run r22). The bridge can hold such a request for up to three ``hclk`` cycles after the fall, and the core needs it gone before it answers, so 8 cycles held only above about 360 MHz of ``hclk`` with the crossings at their bound. 32 cycles hold down to 100 MHz. The slow sweeps of ``pulse_phases`` fail with the 8-cycle count (3 writes at 166 MHz and 23 at 100 MHz performed though answered ERROR) and pass with 32. The core now answers its first transfer about 24 core cycles later after any reset, so the 1.1 bench reads ``ID`` until it ends with OKAY after the first reset, as the interface tells software to do.
+
+The review of release 1.0 found one further point. The SLVT share was read from the synthesized netlist, but the limit is on the block's cells and repair in the layout chooses cells too. ``make check-slvt`` now reads the final netlist, at both levels (1.1% in release 1.0 and in the ECO's layout).

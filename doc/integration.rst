@@ -1,52 +1,54 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Release 1.1 is the current release. It was made as an ECO on the routed layout of release 1.0, so its views are built from the ECO's layout in ``build/eco1/``, by the same rules as those of release 1.0, which stay buildable in ``build/``. It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
 
-Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other and to sign-off.
+Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other and to sign-off, and ``make eco1-checks`` does the same for release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/``
-     - Made by
+     - Release 1.1, under ``build/eco1/``
+     - Release 1.0, under ``build/``
      - Notes
    * - GDS
-     - ``final/l2dl.gds``
-     - ``make gds``
+     - ``final/l2dl.gds`` (``make eco1-gds``)
+     - ``final/l2dl.gds`` (``make gds``)
      - one top cell ``l2dl``, kit cells merged, pins on the pin and label purposes of M4 to M7 and M9
    * - LEF abstract
-     - ``views/l2dl.lef``
-     - ``make views``
+     - ``views/l2dl.lef`` (``make eco1-views``)
+     - ``views/l2dl.lef`` (``make views``)
      - pins on M4 to M7, supply pins on M9, M1 to M7 blocked over the die, M8 blocked over its straps only
    * - Liberty, SS
-     - ``views/l2dl_SS.lib``
-     - ``make views``
+     - ``views/l2dl_SS.lib`` (``make eco1-views``)
+     - ``views/l2dl_SS.lib`` (``make views``)
      - func mode, with the grade's derates in its setup and hold arcs
    * - Liberty, FF
-     - ``views/l2dl_FF.lib``
-     - ``make views``
+     - ``views/l2dl_FF.lib`` (``make eco1-views``)
+     - ``views/l2dl_FF.lib`` (``make views``)
      - as the SS model, written in a session of its own
    * - Netlist
-     - ``final/l2dl.v``
-     - ``make finish``
+     - ``final/l2dl.v`` (``make eco1``)
+     - ``final/l2dl.v`` (``make finish``)
      - scan chains stitched, clock tree and repair buffers in place
    * - Scan-chain order
-     - ``views/l2dl.scan``
-     - ``make views``
-     - traced from the final netlist, 16 chains of 741 flops
+     - ``views/l2dl.scan`` (``make eco1-views``)
+     - ``views/l2dl.scan`` (``make views``)
+     - traced from the final netlist, 16 chains of 741 flops, the same order in both releases
    * - SPEF
-     - ``final/l2dl.spef``
-     - ``make finish``
+     - ``final/l2dl.spef`` (``make eco1``)
+     - ``final/l2dl.spef`` (``make finish``)
      - one file for every corner, since the kit has one set of extraction rules
    * - SDC
-     - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc``
-     - ``make views``
+     - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc`` (``make eco1-views``)
+     - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc`` (``make views``)
      - self-contained, port delays as numbers against the clock ports
+
+The pins, outline and placement of release 1.0 are unchanged in release 1.1 (the sign-off command's frozen check), so a top level built on the 1.0 LEF takes the 1.1 views without a change of floorplan.
 
 The three memories (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are black boxes in the GDS, since the kit has only their LEF and Liberty. Their layouts must be merged at the top.
 
@@ -57,7 +59,7 @@ Clocks and resets
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
-The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (release run r21, ``build/views/timing``). The memories are not counted.
+The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (release 1.1, ``build/eco1/views/timing`` of run r24). The memories are not counted. Release 1.0 differs by at most 0.7 ps (release run r21).
 
 .. list-table::
    :header-rows: 1
@@ -67,13 +69,13 @@ The clock insertion delay at the registers is given below for balancing at the t
      - SS mean (range), ps
      - FF mean (range), ps
    * - ``core_clk``
-     - 11,766
+     - 11,768
      - 218.6 (204.7 to 236.4)
      - 126.7 (116.9 to 142.1)
    * - ``hclk``
-     - 107
-     - 72.7 (71.7 to 73.8)
-     - 42.1 (40.3 to 42.9)
+     - 110
+     - 73.0 (71.8 to 74.7)
+     - 42.2 (40.4 to 43.5)
 
 Port budgets
 ------------
@@ -174,7 +176,8 @@ Known limits
 
 The limits of this release that the chip team must allow for are listed below.
 
-- An AHB-Lite transfer in flight when ``core_rst_n`` falls is held with wait states for the whole core reset and ends a few cycles after the core leaves reset, with OKAY or ERROR as the interface specification gives. A long core reset therefore stalls the AHB-Lite fabric behind the block, so the fabric must not be used for other slaves on the same layer while ``core_rst_n`` is low.
+- Every AHB-Lite transfer that reaches the block while the core is in reset or not yet ready ends with ERROR and is not performed, so software must retry after a core reset until a transfer ends with OKAY. A transfer in flight when ``core_rst_n`` falls ends within five ``hclk`` edges, with or without ``core_clk`` (release 1.0 held it with wait states for the whole core reset). The guarantee that no transfer is performed twice or answered for another needs ``hclk`` of 100 MHz or more.
+- ``core_clk`` must run for the core to leave reset, since its reset is released synchronously. A transfer to a core that is out of reset with ``core_clk`` stopped waits until the clock runs again, as in release 1.0.
 - The memories have typical Liberty views only. The block's timing derates them by a further 10%, and their power and drop are estimates.
 - The timing models cover the func mode. The shift mode is timed by the exported ``l2dl_shift.sdc`` on the netlist and parasitics.
 - The exported constraints are exact for setup at SS and hold at FF. Port paths at other corners must be judged with the committed constraints, as described above.
