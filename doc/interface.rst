@@ -370,6 +370,12 @@ Ring full and overflow
 
 When a record or a payload slot is needed and its ring is full, l2dl waits until software frees a slot and sets ``STATUS.RING_FULL``. The walk goes on until 128 records of the full ring are waiting, and then stops with the PDUs it has parsed. Blocks behind it wait, and ``s_axis_tready`` falls once both buffer halves are occupied. When the records already allocated to the block being written fill the whole ring (allocated slots of this block equal 2^SIZE), no slot can be freed before it is published, so the record is dropped instead, the list it belonged to ends at the record before it, and ``STATUS.RING_OVERFLOW`` is set. The block is still published.
 
+Payload slots and records are taken in two separate sequences. Payload slots are taken in block order, each when the first beat of its block is ready to be written, which can be before the block ahead of it is published. Records are written one at a time, those of a block only after the block ahead of it has been published, and a record that waits holds back every later record of every ring. The order between records of different rings within a block is not defined. A payload wait and a record wait can therefore be in progress at the same time.
+
+Each wait sets ``STATUS.RING_FULL`` once, in the cycle in which it begins. A wait begins when a slot is needed and its ring is full, and it ends with the first READ_INDEX write that leaves that ring not full. The bit is not set again while the wait lasts, so a bit cleared during a wait stays clear until another wait begins. A write of 1 in the cycle in which a wait begins leaves the bit set. A dropped record does not set it.
+
+The number of times software finds the bit set therefore depends on when it clears the bit and frees slots. Waits that begin between a clear and the next read of STATUS are seen as one. Software that clears the bit and then writes the READ_INDEX registers one after another can find it set again although no block was published meanwhile. This happens when a write ends the wait on one ring and l2dl then needs a slot of another ring that is still full because its own READ_INDEX has not been written yet. That is a new wait. Software that frees slots only when it finds the bit set sees it at least as often as software that each time frees every published slot of all four rings at once, because each of those frees is needed for l2dl to go on.
+
 Write responses
 ~~~~~~~~~~~~~~~
 

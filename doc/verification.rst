@@ -34,7 +34,7 @@ Testbench runs
      - lengths checked before any record or job, all between ciphered PDUs of both algorithms. An L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block. An RLC PDU shorter than its header gets an RLC record alone, with set bits in the part of its SN or SO that is present (AM 18-bit, UM 12-bit with SI 10 and 11, UM 6-bit). A PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, also on the SDAP bearer, where its SDAP bit is 1, as it is for a PDU without the SDAP byte. The case also holds empty cipher ranges, and subheaders cut by the block end, a 3-byte one after one and after two bytes and a 2-byte one after one byte. Then key words written alone, two loads of a slot at rest and a load that waits for queued jobs (see below)
    * - ``test=ringfull +then=ringclip``
      - ringfull, ringwait, ringclip
-     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases, then record rings of SIZE 15, 14 and 13 filled to 4,096 slots and a MAC ring overflow at 4,096 records (see below)
+     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases, then record rings of SIZE 15, 14 and 13 filled to 4,096 slots and a MAC ring overflow at 4,096 records (see below). The number of RING_FULL reports of each case must lie in the case's range
    * - ``test=rekey``
      - rekey
      - a key and context change while PDUs wait. With the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots and reads KEY_STATUS as 0, sets bearer A to NEA0 and gives bearer B another BEARER. It then loads a third key into slot 0, which must wait for the A PDUs held with the old key, so KEY_STATUS must read 0x1, and 0x1 again after a write of 2 to it. The bench then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, the block must be published and KEY_STATUS must read 0
@@ -77,9 +77,47 @@ Case ``ringclip`` gives the MAC, RLC and PDCP rings SIZE 15, 14 and 13, which th
      - two NEA2 PDUs, a CE and one three-byte subPDU
      - the MAC ring is full at the first record of the block
 
-The final WRITE_INDEX values of the payload, MAC, RLC and PDCP rings are 4, 9,560, 5,463 and 5,463. The slot of an index is the index modulo 4,096 with or without the clip, so only the point at which a ring counts as full shows it, through the waits, the overflow and the ring check of the testbench. On this RTL the case reports RING_FULL four times, where the model has three waits. The bench asks for at least one, and the fourth event was not looked into. The ring check finds 4,096 slots held at most in each record ring. A run of the case alone takes 118,657 core cycles. The whole run ``test=ringfull +then=ringclip`` takes 0.9 s of wall time alone and 1.5 s among the parallel runs of the sign-off command.
+The final WRITE_INDEX values of the payload, MAC, RLC and PDCP rings are 4, 9,560, 5,463 and 5,463. The slot of an index is the index modulo 4,096 with or without the clip, so only the point at which a ring counts as full shows it, through the waits, the overflow and the ring check of the testbench. On this RTL the case reports RING_FULL four times, where the model has three waits, which is within the range of 3 to 4 that the testbench allows (see RING_FULL reports below). The ring check finds 4,096 slots held at most in each record ring. A run of the case alone takes 118,657 core cycles. The whole run ``test=ringfull +then=ringclip`` takes 0.9 s of wall time alone and 1.5 s among the parallel runs of the sign-off command.
 
 The clip was removed from an uncommitted copy of ``desc_writer`` (SIZE taken as written), and the bench was built on that copy by hand with the bench's own build command. ``+test=ringfull +then=ringclip`` then passes ringfull and ringwait and stops in ringclip after 31 errors of the ring check, one for each record ring and allocation from 4,096 on, the first being ``BENCH FAIL ringfull, case ringclip, cycle 84531: ring 1: allocation 4096 at 0x10000 with READ_INDEX 0, 4096 slots not released, ring of 4096``. The run stops before the memory image and the registers are compared, so their differences on that RTL were not seen. The model's own test of the clip (SIZE 15 on the MAC ring, a block of 4,100 one-byte CEs, WRITE_INDEX 4,096 and RING_OVERFLOW) fails on a model that takes record rings up to SIZE 15.
+
+RING_FULL reports
+-----------------
+
+In the cases whose software frees slots only on RING_FULL, the testbench counts the reads of STATUS in its service loop that find RING_FULL set, and it clears the bit before it writes the four READ_INDEX registers one after another. By the interface's rule for ring full and overflow, that count depends on how far l2dl gets between these accesses. The case generator therefore gives each of these cases the least and the most count that the testbench can see in any order of events that the interface allows, as the reference model's notes describe, and the testbench fails a count outside that range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Least (the model's waits)
+     - Most
+     - Release 1.0 RTL
+     - Release 1.1 RTL
+   * - ``ringfull``
+     - 3
+     - 9
+     - 4
+     - 4
+   * - ``ringwait``
+     - 7
+     - 12
+     - 9
+     - 9
+   * - ``ringclip``
+     - 3
+     - 4
+     - 4
+     - 4
+   * - ``rekey``
+     - 1
+     - 1
+     - 1
+     - 1
+
+In ``ringclip`` the first wait is on the MAC ring in block 1, when the RLC and PDCP rings are also full. The testbench's write of the MAC ring's READ_INDEX ends it, and l2dl then needs the RLC record of the same subPDU before the RLC ring's READ_INDEX is written. That is a new wait and a second report. The PDCP wait after it begins while the bit is still set, and blocks 2 and 3 add one MAC wait each (run r23). In ``ringfull`` the RLC ring is needed in the same way during the second and the third service, and the payload waits of blocks 2 and 4 begin together with MAC waits, so seven waits give four reports. The ranges of ``ringfull`` and ``ringwait`` are wide, because their payload and record waits can be seen together or apart in many orders.
+
+A copy of ``regs`` in which the first overflow also sets RING_FULL was built by hand, as for the clip above. ``+test=ringfull +then=ringclip`` passes ringfull and ringwait, whose overflow falls inside a wait already reported, and stops in ringclip with ``BENCH FAIL ringfull, case ringclip, cycle 134976: 5 RING_FULL reports, where the case allows 3 to 4``, the only error of the run. A copy that sets RING_FULL at every dropped record fails 14 times at the testbench's three clears during the overflow of block 2, and then at the count (18 reports).
 
 Key loads between and during blocks
 -----------------------------------

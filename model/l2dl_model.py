@@ -288,6 +288,7 @@ class L2dl:
         self.status = 0
         self.irq_enable = 0
         self.block_count = 0
+        self.ring_full_waits = 0
         self.rings = [Ring(r) for r in range(RINGS)]
         self.cfg = [0] * BEARERS
         self.rx_deliv = [0] * BEARERS
@@ -369,6 +370,7 @@ class L2dl:
 
     def wait_for_slot(self, ring):
         self.status |= ST_RING_FULL
+        self.ring_full_waits += 1
         self.free_slots()
         if ring.full():
             raise ModelError(f"ring {ring.number} stays full")

@@ -1,8 +1,10 @@
 import unittest
 
 import aes
+import gen_cases
 import l2dl_model as model
 import nea
+import ring_full
 import snow3g
 
 
@@ -325,6 +327,35 @@ class BlockTest(unittest.TestCase):
         beats += [(bytes(range(16)), 0xFFFF, False), (bytes(range(16)), 0x0000, True)]
         blocks = model.blocks_from_beats(beats)
         self.assertEqual([(len(data), oversize) for data, oversize in blocks], [(8192, True), (16, False)])
+
+
+class RingFullReportsTest(unittest.TestCase):
+    # record rings of 4 slots, and MAC, RLC and PDCP records a block
+    def reports(self, counts, payload_slots=8):
+        return ring_full.Reports([payload_slots, 4, 4, 4], (0, 0, 0, 0), counts).bounds()
+
+    def test_two_rings_full_together(self):
+        # freed at once, the MAC and RLC rings need one report. Freed one at a time, the RLC
+        # record can find its ring still full after the MAC ring's READ_INDEX is written
+        self.assertEqual(self.reports([(3, 3, 0), (3, 3, 0)]), (1, 2))
+
+    def test_overflow_is_no_wait(self):
+        self.assertEqual(self.reports([(6, 0, 0)]), (0, 0))
+
+    def test_payload_wait(self):
+        # a wait served before block 0 is published is never reported again, so the run
+        # ends only where block 0 is published first
+        self.assertEqual(self.reports([(0, 0, 0), (0, 0, 0)], payload_slots=1), (1, 1))
+
+    def test_least_is_model_waits(self):
+        # the model frees every ring at once at each wait
+        for name, make in gen_cases.CASES.items():
+            case = make()
+            if case.consume != "ring_full":
+                continue
+            engine, _ = case.run()
+            reports = ring_full.Reports.of_engine(engine, case.read_indexes or (0,) * model.RINGS)
+            self.assertEqual(reports.bounds()[0], engine.ring_full_waits, name)
 
 
 if __name__ == "__main__":

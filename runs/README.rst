@@ -208,3 +208,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16186
      - r21-release.rst
+   * - r23-ringfull
+     - bench only, ``test=ringfull +then=ringclip`` traced, RING_FULL count
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - r23-ringfull.rst
