@@ -34,7 +34,7 @@ Testbench runs
      - lengths checked before any record or job, all between ciphered PDUs of both algorithms. An L past the block end on an NEA2 and on an NEA1 bearer gives an error record and leaves no keystream for the next block. An RLC PDU shorter than its header gets an RLC record alone, with set bits in the part of its SN or SO that is present (AM 18-bit, UM 12-bit with SI 10 and 11, UM 6-bit). A PDCP data PDU shorter than its header gets COUNT 0 and is not deciphered, also on the SDAP bearer, where its SDAP bit is 1, as it is for a PDU without the SDAP byte. The case also holds empty cipher ranges, and subheaders cut by the block end, a 3-byte one after one and after two bytes and a 2-byte one after one byte. Then key words written alone, two loads of a slot at rest and a load that waits for queued jobs (see below)
    * - ``test=ringfull +then=ringclip``
      - ringfull, ringwait, ringclip
-     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases, then record rings of SIZE 15, 14 and 13 filled to 4,096 slots and a MAC ring overflow at 4,096 records (see below). The number of RING_FULL reports of each case must lie in the case's range
+     - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases, then record rings of SIZE 15, 14 and 13 filled to 4,096 slots and a MAC ring overflow at 4,096 records (see below). In the release 1.1 testbench, the number of RING_FULL reports of each case must lie in the case's range
    * - ``test=rekey``
      - rekey
      - a key and context change while PDUs wait. With the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots and reads KEY_STATUS as 0, sets bearer A to NEA0 and gives bearer B another BEARER. It then loads a third key into slot 0, which must wait for the A PDUs held with the old key, so KEY_STATUS must read 0x1, and 0x1 again after a write of 2 to it. The bench then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, the block must be published and KEY_STATUS must read 0
@@ -84,7 +84,7 @@ The clip was removed from an uncommitted copy of ``desc_writer`` (SIZE taken as 
 RING_FULL reports
 -----------------
 
-In the cases whose software frees slots only on RING_FULL, the testbench counts the reads of STATUS in its service loop that find RING_FULL set, and it clears the bit before it writes the four READ_INDEX registers one after another. By the interface's rule for ring full and overflow, that count depends on how far l2dl gets between these accesses. The case generator therefore gives each of these cases the least and the most count that the testbench can see in any order of events that the interface allows, as the reference model's notes describe, and the testbench fails a count outside that range.
+In the cases whose software frees slots only on RING_FULL, the testbench counts the reads of STATUS in its service loop that find RING_FULL set, and it clears the bit before it writes the four READ_INDEX registers one after another. By the interface's rule for ring full and overflow, that count depends on how far l2dl gets between these accesses. The case generator therefore gives each of these cases the least and the most count that the testbench can see in any order of events that the interface allows, as the reference model's notes describe, and the release 1.1 testbench (``eco/bench.patch``) fails a count outside that range. The frozen 1.0 testbench asks only for at least one report and does not read the range.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,28 @@ Other checks
 The sign-off command's RTL check proves 11,858 of the 11,860 registers in release run r21 and leaves ``u_tb_buffer.west_length[1]`` and ``[2]`` undecided, so those rest on its random runs (in run r16, on the netlist before the changes of the review of the landed design, bits 1 to 3). These bits are the middle bits of the byte count of the last beat: ``ingress`` counts the 16 keep bits with an adder tree, and ``commit_length`` carries that count in its low four bits when the beat is the last one. Bit 0 (the parity of the keep bits) and the bits above 3 (to which the count adds only when all 16 lanes are kept) have simple logic and are proved. The low bits above bit 0 come out of an adder tree that synthesis has rebuilt in another shape, and the middle bits of a population count are a known hard case for a SAT solver held to a conflict limit, as the check is. This cause was found by reading the logic and the check's log, not by a separate run. The project's own equivalence proof of the placed netlist covers the same registers in full, with the scan controls held low.
 
 The unit benches in ``tests/unit/`` check the AES engine against FIPS-197 and SNOW 3G against its conformance test data on their own.
+
+Release 1.1
+-----------
+
+The release 1.1 testbench is the frozen one with ``eco/bench.patch`` applied, and it runs on the RTL with ``eco/rtl.patch`` applied (``make eco1-source``, then ``signoff run signoff/l2dl_eco1.toml``). It keeps the twelve runs and adds three tests of a core reset under register traffic, each chained after an existing reset test, and the RING_FULL range check above. After a core reset it reads ``ID`` until the read ends with OKAY, since the register file now answers 32 core cycles after it leaves reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - Covers
+   * - ``clock_stop``
+     - ``test=core_reset +chain=clock_stop``
+     - E-1: ``core_clk`` stopped, ``core_rst_n`` low for 10,000 ``hclk`` cycles under a read and a write waiting on the core
+   * - ``pulse_phases``
+     - ``test=short_reset +chain=pulse_phases``, ``hclk`` 250 MHz, then 166 and 100 MHz
+     - E-2: pulses of 0.2 to 1.1 ns at every phase of both clocks, each followed by twelve pipelined transfers
+   * - ``bridge_states``
+     - ``test=hclk_reset +chain=bridge_states``
+     - the fall in each bridge state, with and without ``hresetn``, ``hresetn`` alone in the ERROR response, transfers in the first cycles after the response and after the core is ready again, and the pulses at 400 MHz
+
+Every in-flight transfer is held to the bound of E-3 (``ahb_hresp`` by E3, the last response cycle sampled by E5), and every later transfer must be performed once with its own answer, or end with ERROR and not be performed. Run r22 gives the failing lines of each test on the 1.0 RTL and of the slow sweep on a 1.1 RTL with the register file quiet for 8 cycles, and the pass on the release RTL. The tests observe only the ports, so a request that the core takes and the reset then clears is not seen, and in RTL simulation the bridge always sees a reset at the first ``hclk`` edge, so the later capture that the bound allows for is not exercised.
+
+Coverage and mutants of release 1.1 come from ``signoff run signoff/l2dl_eco1.toml --only bench,coverage,mutants,gatesim,power,ir,goals`` on the ECO's layout (run r24), with the bench before the RING_FULL range check was added to the patch: 99.89% of lines (1,809 of 1,811) and 99.63% of branches (1,071 of 1,075). Besides the three branches left in release 1.0, the error acknowledge in ACCESS (``state <= xerr ? ERROR : RESPOND`` with ``xerr`` high) is no longer reached. The core gives that answer only to a request raised before its reset, and the 1.1 bridge withdraws such a request before the register file answers again, so the answer never meets a waiting transfer. The branch stays as the defence it was in release 1.0. The mutation check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with the same two survivors as release 1.0. The gate-level runs of all twelve runs pass on the synthesized 1.1 netlist and on the ECO's final netlist. With the range check in the patch, the twelve runs pass again (``--only lock,design,bench``), where ``ringwait`` now reports RING_FULL eight times against nine with the 1.0 bench, inside its range of 7 to 12.

@@ -113,7 +113,7 @@ index bb6c2ae..0007926 100644
    task automatic idle_cycle(input logic [1:0] trans, input logic [11:0] addr, input logic [31:0] data);
      @(posedge hclk);
 diff --git a/tb/l2dl_tb.sv b/tb/l2dl_tb.sv
-index 350d750..0c94ec6 100644
+index 350d750..f6a2489 100644
 --- a/tb/l2dl_tb.sv
 +++ b/tb/l2dl_tb.sv
 @@ -43,7 +43,11 @@ module l2dl_tb;
@@ -128,7 +128,16 @@ index 350d750..0c94ec6 100644
  
    // dut ports
    logic [127:0] s_axis_tdata;
-@@ -283,7 +287,12 @@ module l2dl_tb;
+@@ -117,6 +121,8 @@ module l2dl_tb;
+   logic [31:0]  record_base [1:3];
+   logic [31:0]  record_bytes [1:3];
+   bit           ring_full_mode;
++  int           ring_full_least;
++  int           ring_full_most;
+ 
+   // ring overwrite check
+   logic [31:0]  ring_base [0:3];
+@@ -283,7 +289,12 @@ module l2dl_tb;
      period_ns = 1.176;
      void'($value$plusargs("period_ns=%f", period_ns));
      core_clk = 1'b0;
@@ -142,7 +151,7 @@ index 350d750..0c94ec6 100644
    end
  
    initial begin
-@@ -291,11 +300,16 @@ module l2dl_tb;
+@@ -291,11 +302,16 @@ module l2dl_tb;
      hclk_seed = 0;
      void'($value$plusargs("seed=%d", hclk_seed));
      hclk_offset_ns = ((hclk_seed * 733 + 311) % 2500) / 1000.0;
@@ -160,7 +169,7 @@ index 350d750..0c94ec6 100644
    initial cycle = '0;
    always @(posedge core_clk) cycle <= cycle + 1;
  
-@@ -462,7 +476,8 @@ module l2dl_tb;
+@@ -462,7 +478,8 @@ module l2dl_tb;
        0: return "OKAY";
        1: return "ERROR";
        2: return "no response within 64 hclk cycles";
@@ -170,7 +179,30 @@ index 350d750..0c94ec6 100644
      endcase
    endfunction
  
-@@ -1211,6 +1226,24 @@ module l2dl_tb;
+@@ -529,6 +546,8 @@ module l2dl_tb;
+     stream_end = beats;
+ 
+     ring_full_mode = meta[5][0];
++    ring_full_least = int'(meta[5][15:8]);
++    ring_full_most = int'(meta[5][23:16]);
+     for (int r = 0; r < 4; r++) begin
+       ring_base[r] = '0;
+       ring_size[r] = 0;
+@@ -778,8 +797,11 @@ module l2dl_tb;
+       end
+     end
+     if (ring_full_mode) begin
+-      $display("%s: software consumed after %0d RING_FULL reports", case_name, ring_full_waits);
+-      if (ring_full_waits == 0) fail("the engine never reported RING_FULL");
++      $display("%s: software consumed after %0d RING_FULL reports, %0d to %0d allowed", case_name, ring_full_waits,
++               ring_full_least, ring_full_most);
++      if (ring_full_waits < ring_full_least || ring_full_waits > ring_full_most)
++        fail($sformatf("%0d RING_FULL reports, where the case allows %0d to %0d", ring_full_waits, ring_full_least,
++                       ring_full_most));
+     end
+   endtask
+ 
+@@ -1211,6 +1233,24 @@ module l2dl_tb;
      test_status_race();
    endtask
  
@@ -195,7 +227,7 @@ index 350d750..0c94ec6 100644
    task automatic short_pulse_during(input bit write, input int addr, input logic [31:0] value);
      logic [31:0] data;
      int          resp;
-@@ -1241,14 +1274,17 @@ module l2dl_tb;
+@@ -1241,14 +1281,17 @@ module l2dl_tb;
      logic [31:0] data;
      configure();
  
@@ -214,7 +246,7 @@ index 350d750..0c94ec6 100644
      expect_reg(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "write across a one-cycle core reset");
  
      configure();
-@@ -1376,6 +1412,677 @@ module l2dl_tb;
+@@ -1376,6 +1419,677 @@ module l2dl_tb;
      finish_case();
    endtask
  
@@ -892,7 +924,7 @@ index 350d750..0c94ec6 100644
    // watchdog
    initial begin
      real limit_ns;
-@@ -1389,6 +2096,7 @@ module l2dl_tb;
+@@ -1389,6 +2103,7 @@ module l2dl_tb;
    // main
    initial begin
      string next_case;
@@ -900,7 +932,7 @@ index 350d750..0c94ec6 100644
      core_rst_n = 1'b0;
      hresetn = 1'b0;
      scan_mode = 1'b0;
-@@ -1422,11 +2130,12 @@ module l2dl_tb;
+@@ -1422,11 +2137,12 @@ module l2dl_tb;
        "core_reset": case_name = "mix2";
        "hclk_reset": case_name = "mix1";
        "short_reset": case_name = "sdap";
@@ -915,7 +947,7 @@ index 350d750..0c94ec6 100644
  
      load_case();
  
-@@ -1439,6 +2148,8 @@ module l2dl_tb;
+@@ -1439,6 +2155,8 @@ module l2dl_tb;
      #0.3;
      hresetn = 1'b1;
      repeat (4) @(posedge hclk);
@@ -924,7 +956,7 @@ index 350d750..0c94ec6 100644
  
      case (test_name)
        "core_reset": test_core_reset();
-@@ -1446,6 +2157,7 @@ module l2dl_tb;
+@@ -1446,6 +2164,7 @@ module l2dl_tb;
        "short_reset": test_short_reset();
        "ringfull": test_ring_waits();
        "rekey": test_rekey();
@@ -932,7 +964,7 @@ index 350d750..0c94ec6 100644
        default: run_case();
      endcase
      // second case
-@@ -1453,6 +2165,7 @@ module l2dl_tb;
+@@ -1453,6 +2172,7 @@ module l2dl_tb;
        restart(next_case, 1'b0);
        run_case();
      end
