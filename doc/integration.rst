@@ -59,7 +59,7 @@ Clocks and resets
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
-The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (release 1.1, ``build/eco1/views/timing`` of run r24). The memories are not counted. Release 1.0 differs by at most 0.7 ps (release run r21).
+The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (release 1.1, ``build/eco1/views/timing`` of run r25). The memories are not counted. Release 1.0 differs by at most 0.4 ps (release run r21).
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ The clock insertion delay at the registers is given below for balancing at the t
      - 126.7 (116.9 to 142.1)
    * - ``hclk``
      - 110
-     - 73.0 (71.8 to 74.7)
-     - 42.2 (40.4 to 43.5)
+     - 72.8 (71.7 to 74.2)
+     - 42.2 (40.3 to 43.2)
 
 Port budgets
 ------------
@@ -164,7 +164,7 @@ All times are in ps. Without the derate the delay arcs of the SS model are about
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 1.28% on VDD and 1.30% on VSS (9.1 mV) at the workload's average power of 101.7 mW (release run r21, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro). The chip grid must therefore hold the drop at the block's M9 pins to 1.70% (11.9 mV) on each rail.
+The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 1.28% on VDD and 1.30% on VSS (9.1 mV) at the workload's average power of 101.7 mW (release run r21, and the same in release 1.1, run r25, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro). The chip grid must therefore hold the drop at the block's M9 pins to 1.70% (11.9 mV) on each rail.
 
 Test
 ----

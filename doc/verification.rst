@@ -307,4 +307,4 @@ The release 1.1 testbench is the frozen one with ``eco/bench.patch`` applied, an
 
 Every in-flight transfer is held to the bound of E-3 (``ahb_hresp`` by E3, the last response cycle sampled by E5), and every later transfer must be performed once with its own answer, or end with ERROR and not be performed. Run r22 gives the failing lines of each test on the 1.0 RTL and of the slow sweep on a 1.1 RTL with the register file quiet for 8 cycles, and the pass on the release RTL. The tests observe only the ports, so a request that the core takes and the reset then clears is not seen, and in RTL simulation the bridge always sees a reset at the first ``hclk`` edge, so the later capture that the bound allows for is not exercised.
 
-Coverage and mutants of release 1.1 come from ``signoff run signoff/l2dl_eco1.toml --only bench,coverage,mutants,gatesim,power,ir,goals`` on the ECO's layout (run r24), with the bench before the RING_FULL range check was added to the patch: 99.89% of lines (1,809 of 1,811) and 99.63% of branches (1,071 of 1,075). Besides the three branches left in release 1.0, the error acknowledge in ACCESS (``state <= xerr ? ERROR : RESPOND`` with ``xerr`` high) is no longer reached. The core gives that answer only to a request raised before its reset, and the 1.1 bridge withdraws such a request before the register file answers again, so the answer never meets a waiting transfer. The branch stays as the defence it was in release 1.0. The mutation check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with the same two survivors as release 1.0. The gate-level runs of all twelve runs pass on the synthesized 1.1 netlist and on the ECO's final netlist. With the range check in the patch, the twelve runs pass again (``--only lock,design,bench``), where ``ringwait`` now reports RING_FULL eight times against nine with the 1.0 bench, inside its range of 7 to 12.
+Coverage and mutants of release 1.1 come from the sign-off of ``l2dl_eco1`` in run r25 (``make signoff`` from a clean checkout of 33a8e96): 99.89% of lines (1,809 of 1,811) and 99.63% of branches (1,071 of 1,075), the same as in run r24 before the RING_FULL range check was added to the patch. Besides the three branches left in release 1.0, the error acknowledge in ACCESS (``state <= xerr ? ERROR : RESPOND`` with ``xerr`` high) is no longer reached. The core gives that answer only to a request raised before its reset, and the 1.1 bridge withdraws such a request before the register file answers again, so the answer never meets a waiting transfer. The branch stays as the defence it was in release 1.0. The mutation check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with the same two survivors as release 1.0. The gate-level runs of all twelve runs pass on the synthesized 1.1 netlist and on the ECO's final netlist. With the range check in the patch ``ringwait`` reports RING_FULL eight times against nine with the 1.0 bench, inside its range of 7 to 12. The cause of that difference was not traced; the rule above lets the count follow the timing of the testbench's service.

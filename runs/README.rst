@@ -208,6 +208,15 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16186
      - r21-release.rst
+   * - r22-bench11
+     - bench only, the release 1.1 reset tests on the 1.0 RTL, on an 8-cycle quiet count and on the release 1.1 RTL
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - r22-bench11.rst
    * - r23-ringfull
      - bench only, ``test=ringfull +then=ringclip`` traced, RING_FULL count
      - no layout
@@ -217,3 +226,30 @@ markers. Area is the standard-cell area that the layout step reports.
      - no layout
      - no layout
      - r23-ringfull.rst
+   * - r24-eco1
+     - release 1.1 ECO on the 1.0 layout, its trial sign-offs and the sign-off of the final ECO
+     - 107.9 (func SS)
+     - 0
+     - 11.4 (FF)
+     - not read
+     - 0
+     - 16190
+     - r24-eco1.rst
+   * - r25-signoff
+     - both levels from a clean checkout of 33a8e96, ``make signoff``, SIGNOFF PASS for ``l2dl`` and ``l2dl_eco1``
+     - 107.9 (func SS)
+     - 0
+     - 11.4 (FF, 1.1), 11.3 (FF, 1.0)
+     - not read
+     - 0
+     - 16190
+     - r25-signoff.rst
+   * - r26-release
+     - release run of ``l2dl_eco1`` at 50fd044 on the build of r25
+     - 107.9 (func SS)
+     - 0
+     - 11.4 (FF)
+     - not read
+     - 0
+     - 16190
+     - r26-release.rst

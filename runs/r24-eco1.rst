@@ -50,9 +50,10 @@ stage takes about three minutes on 8 threads.
      - 0
    * - Nets rerouted
      - 150 at most
-     - see below
+     - 71
 
-Fill is not counted by the frozen check. The goals were written from the
+The frozen check counts no fill, and 71 nets against 59 that the script
+touched, since the router also rerouted some neighbours. The goals were written from the
 change list of the first form (22 cells), while the script was being
 brought up and before the frozen check had measured any run, and were not
 changed when the count grew to 33 cells.
@@ -130,3 +131,33 @@ Timing
 Figures from the layout tool on extracted wires (``build/eco/slack.txt`` of
 1.0 and ``build/eco1/final/slack.txt``). No cell was added for timing. The
 detailed router ended with no violation and check_antennas found none.
+
+Sign-off of the final ECO
+-------------------------
+
+``signoff run signoff/l2dl_eco1.toml -j 8 --record`` on the final layout
+(the script of commit ffd85a4) passed 22 checks, among them frozen, equiv, rtl,
+crossings, structure, slack, electrical, clocks, sdc, parasitics, routing,
+drc and lvs. Bench, coverage, mutants, gatesim, power and ir failed there
+because the bench of that moment still made its first transfer before the
+register file answered (32 quiet cycles); with the bench fixed,
+``--record --only bench,coverage,mutants,gatesim,power,ir,goals`` passed all
+of them (bench 16 of 16, 99.89% of lines and 99.63% of branches, 29 of 30
+and 19 of 20 mutants, gate-level runs 24 of 24, 101.7 mW, drop 1.28% on VDD
+and 1.30% on VSS). ::
+
+    PASS  frozen       11 of 11 items passed
+            note: clock_tree: frozen.except allows 5 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    figures: cells_added=33 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=71
+
+The RTL check rests 3 of 37,157 compare points
+(``u_tb_buffer.west_length[1]`` to ``[3]``) on random runs, one more than
+for release 1.0, in the same population count.
+
+The own checks on the ECO (``make eco1-checks``) passed on an earlier form of
+the layout, the readback of the exported constraints aside, which needs the
+sign-off report. The whole set ran again in the release run.

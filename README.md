@@ -2,50 +2,78 @@
 
 l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem. It takes decoded NR transport blocks from the HARQ buffer on a 128-bit AXI4-Stream, stores them in a ping-pong buffer, walks their MAC, RLC and PDCP headers, deciphers every complete PDCP data PDU with AES-CTR (NEA2) or SNOW 3G (NEA1), and writes the block and linked MAC, RLC and PDCP descriptor lists to system memory through a 128-bit AXI4 write master. Software sets it up over AHB-Lite and is told of each block by one interrupt. It is one flat level in ASAP7 at 850 MHz with 13 SRAM macros, in a 4:1 strip closed to an automotive grade's aging and transition rules.
 
-![l2dl, routed](doc/images/l2dl_routed.png)
+![l2dl, routed (the layout of release 1.0, to which the ECO of release 1.1 adds 33 cells)](doc/images/l2dl_routed.png)
+
+## Release 1.1
+
+Release 1.1 ends an AHB-Lite transfer that is in flight when `core_rst_n` falls with the two-cycle ERROR response, within five `hclk` edges and whether or not `core_clk` runs, where release 1.0 held it with wait states for the whole core reset. The bridge sees `core_rst_n` through a reset synchronizer of its own in the `hclk` domain, its settle count restarts while the core is not ready, and the register file stays quiet for 32 core cycles after reset (8 before), so that no transfer is performed twice or answered for another down to 100 MHz of `hclk` ([doc/interface.rst](doc/interface.rst), section Resets; [doc/design_review.rst](doc/design_review.rst), review of the change for release 1.1).
+
+The change is an ECO on the routed layout of release 1.0. The 1.0 RTL, bench and scripts are unchanged, so `make` still rebuilds the 1.0 database. The RTL and bench changes are `eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy under `build/eco1/src` and synthesizes as the equivalence reference. `flow/eco1.tcl` adds 33 cells to the released database beside the registers they join, with every start cell locked, and routes the changed nets incrementally; the views of 1.1 are built from that layout by the 1.0 rules. `signoff/l2dl_eco1.toml` signs it off with the same locked limits, a frozen table (ports, pins, pin order, outline, placement, clock tree, M8, M9, V7 and V8 of the 1.0 layout) and its own goals (run r24, [runs/r24-eco1.rst](runs/r24-eco1.rst)).
+
+| ECO figure | Goal | Release 1.1 |
+|---|---|---|
+| Cells added | at most 100 | 33 |
+| Cells removed | at most 100 | 0 |
+| Start cells moved | 0 | 0 |
+| Cells resized | 0 | 0 |
+| Nets rerouted | at most 150 | 71 |
+
+Release 1.1 is commit 50fd044, tagged `v1.1`. A fresh clone of commit 33a8e96 with an empty build folder rebuilt the 1.0 database, applied the ECO and ran `make signoff`: `SIGNOFF PASS` for `l2dl` and for `l2dl_eco1`, with every own check and view check passing at both levels (run r25, [runs/r25-signoff.rst](runs/r25-signoff.rst)). Commit 50fd044 adds only the crossing entry of the new synchronizer to `signoff/l2dl_eco1.toml`, and `signoff run signoff/l2dl_eco1.toml --release` at that commit, on the same build, ended `SIGNOFF PASS` with the release bars (run r26, [runs/r26-release.rst](runs/r26-release.rst)). CI passed on 33a8e96 in a fresh clone with an empty HOME in 1,062 s, with the 1.1 bench among its steps.
+
+Closed in release 1.1: the bus stall at a core reset (E-1 to E-3 of the review of the change, each with a test that fails on the 1.0 RTL), the RING_FULL count (the interface now says when the bit is set, and the 1.1 bench holds each ring case's count to the range the model derives from that rule, run r23), and the SLVT share read from the final netlist at both levels. The ECO held every frozen item and met its goals.
+
+Open or weak in release 1.1, besides the points of release 1.0 below:
+
+- The 1.1 bench cannot show the case in which the bridge sees a core reset only at the second `hclk` edge, since RTL simulation has no metastability, and it does not show how much of the register file's 32 quiet cycles is needed (copies quiet for 16 or 24 cycles also pass at 100 MHz). The margin rests on the derivation in the interface.
+- The error acknowledge that the core gives a request from before its reset is no longer reached in ACCESS (branch coverage 99.63%), as the verification notes explain.
+- The three new flops of the bridge and the register file and the two of the new reset synchronizer are outside the scan chains, which are the same as in release 1.0.
+- The RING_FULL ranges of `ringfull` (3 to 9) and `ringwait` (7 to 12) are wide, and the order rules they rest on were read from the RTL, not proved. The frozen 1.0 bench still asks only for at least one report.
+- The sign-off RTL check rests 3 of 37,157 compare points (`u_tb_buffer.west_length[1]` to `[3]`) on random runs, one more than in release 1.0.
+- The ECO's gates were written by hand from the RTL. The sign-off equivalence and RTL checks prove them; the project's own equivalence job (`make equiv`, in CI) still proves only the placed 1.0 netlist. The ECO's incremental routing gave the release build an `hclk` insertion range 0.5 ps narrower than a development build of the same script, with equal sign-off figures; the cause was not looked into.
+- `make signoff` ran at 33a8e96 and CI at 33a8e96; at the release commit only `l2dl_eco1` was signed off again (r26), as nothing else changed.
+- The goals of the ECO were written while its script was being brought up, before any frozen figure had been measured, and were not changed after (run r24). The timing models' arc table in the integration notes is that of release 1.0, since `make view-arcs` was not run on the 1.1 views.
 
 ## Release 1.0
 
-Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). CI (`.ci/run`) passed on the same commit in a fresh clone with an empty HOME in about 12 minutes. After the release, case `ringclip` was added to the bench (commits 7c3aff2 to 22273d3, merged at 7d58510) to exercise a record ring with SIZE above 12; the RTL and the layout are unchanged, and the bench, coverage and mutation checks of the sign-off command passed with it (99.72% of branches). CI passed again with it at commit 5df4ea0, in a fresh clone with an empty HOME, in about 11 minutes. Other later commits add only records and documents.
-
-Closed: every check of the sign-off command, among them timing in both modes at SS, TT and FF with the grade's derates, crossings, equivalence and the RTL check, DRC and LVS, static drop, coverage, mutants and the goals (block cycles and the frozen outline); the own checks (scan shift, four-state reset, clock layers, insertion and skew, SLVT share, outline, grade in both modes' constraints); and the hand-off views (self-contained constraints read back against sign-off, LEF held to the GDS, the GDS's cells and pins, the scan-chain order). What is open or weak is listed below.
+Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). Its database is still built and signed off by `make signoff`, as the first of the two levels.
 
 ## Status
 
-The block is **signed off**. Unless a row says otherwise, figures come from release run r21 at commit 7f8e69f, at SS, 0.63 V, 100 C with the grade's derates. The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review, frozen again at f7834dc, and changed once more for the review of the landed design (no array read past its end, commits 65eaf76 and 1404f4e), all in the same die (see [doc/design_review.rst](doc/design_review.rst)).
+Release 1.1 is **signed off**, and so is release 1.0, which `make signoff` still builds. Unless a row says otherwise, figures are those of release 1.1 (level `l2dl_eco1`) from run r25 at commit 33a8e96 and release run r26 at 50fd044, at SS, 0.63 V, 100 C with the grade's derates. Release 1.0's figures are in [runs/r21-release.rst](runs/r21-release.rst). The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review, frozen again at f7834dc, and changed once more for the review of the landed design (no array read past its end, commits 65eaf76 and 1404f4e), all in the same die (see [doc/design_review.rst](doc/design_review.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, `func` and `shift` | 850 MHz (1.176 ns) | setup slack +107.9 ps at SS, +136.4 ps at FF | sign-off slack |
 | Fabric clock `hclk` | 400 MHz, asynchronous | met in the same runs, crossings bounded by 1.176 ns | sign-off slack, crossings |
-| Hold, every mode and corner | 0 | +11.3 ps at FF | sign-off slack |
+| Hold, every mode and corner | 0 | +11.4 ps at FF | sign-off slack |
 | Aging and OCV derates in every mode | 1.08 late cells, 1.05 nets, 0.95 early, SRAMs 10% more | present in `func` and `shift` | sign-off sdc, `check-grade-sdc` |
 | Maximum transition | 60 ps clock, 120 ps data | 31.7 ps clock, 103.2 ps data (SS) | sign-off clocks, electrical |
 | Clock tree above the leaves on M6 and M7 | only M6 and M7 | 4,652 um on M6 and M7, 76 um of pin access on M2 to M5 | `check-clock-layers` |
 | Insertion delay and skew at SS | 350 ps, 80 ps | 255.3 ps, 33.3 ps over every register and macro clock pin | `check-clock-tree` |
 | Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held, port registers within 13.9 ps of the mean clock arrival | sign-off sdc, slack, clocks |
 | Full scan, 16 balanced chains, clock gating | balanced within one flop | 16 chains of 741 flops, shifted through, ordered by clock leaf | `check-scan-shift`, `check-scan-order` |
-| SLVT share | 25% of cells | 2.2% of the synthesized netlist | `check-slvt` |
-| Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 52.2% | `check-outline` |
+| SLVT share | 25% of cells | 1.1% of the final netlist | `check-slvt` |
+| Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 52.2% of the 1.0 netlist, 52.1% of the 1.1 netlist | `check-outline` |
 | Signal and supply layers | signals M1 to M7, M8 and M9 for power | held | sign-off routing |
 | Static IR drop per rail | 3% | 1.28% VDD, 1.30% VSS | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | sign-off drc, lvs |
 | Block cycles, workload | 12,000 with one AES engine | 9,315 | sign-off goals |
 | Die area, frozen outline | 26,949 um2 | 26,949 um2 (328.32 x 82.08 um) | sign-off goals |
-| Instances | about 50,000 (an estimate) | 50,558 cells at synthesis, 66,689 placed cells | sign-off size, placement |
+| Instances | about 50,000 (an estimate) | 50,558 cells at synthesis of 1.0, 66,722 placed cells (66,689 in 1.0, and 33 from the ECO) | sign-off size, placement |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.63%; 29 of 30 and 19 of 20 | sign-off coverage, mutants |
-| Equivalence of the placed netlist with the RTL | proved | proved with x of the RTL free, in 26 s (CI) | `make equiv` |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | all built by `make views`, `make gds`, `make finish`, and checked | `make check-views` |
+| Equivalence | proved | final 1.1 netlist against the synthesized 1.1 sources and against their RTL (sign-off equiv, rtl); placed 1.0 netlist against the 1.0 RTL with x of the RTL free (CI) | sign-off equiv, rtl; `make equiv` |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | 1.1 views built by `make eco1 eco1-gds eco1-views` from the ECO's layout, and checked | `make eco1-checks` |
+| ECO frozen items and goals | unchanged ports, pins, pin order, outline, placement, clock tree, top layers; goals above | held (5 new flops on existing leaves, listed) | sign-off frozen, goals |
 
 `AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, so one engine comes nearest the planned 50,000 instances, and the requirements give 12,000 block cycles for one engine. The layout adds hold buffers (3,309, of which 774 on scan inputs in `shift`), slew and load buffers (7,219), setup repair (4,445), the clock tree, the scan enable tree and port buffers (`make buffers` on the layout of run r20, which r21 rebuilt unchanged), so the placed count is above the estimate. Ordering the scan chains by clock leaf after the tree cut the hold buffers from 6,055 ([runs/r19-buffers.rst](runs/r19-buffers.rst)).
 
-What is open or weak:
+What is open or weak in both releases:
 
 - Two mutants survive, in `cipher_ctl` and `hdr_walker`. [doc/verification.rst](doc/verification.rst) explains why neither changes an output with one AES engine.
-- In release run r21 no run used a record ring with SIZE above 12 (branch coverage 99.63%). Case `ringclip`, added after the release, covers it, but the whole sign-off has not been run again with it. On an RTL without the clip the case stops at the bench's ring check, so its memory image and register differences there were not seen.
+- In release run r21 no run used a record ring with SIZE above 12. Case `ringclip`, added after release 1.0, covers it, and run r25 signed off both levels with it. On an RTL without the clip the case stops at the bench's ring check, so its memory image and register differences there were not seen.
 - The bench checks the key rules black-box and relies on how far the walk runs when a ring is full; the limits of test `rekey` are in [doc/verification.rst](doc/verification.rst).
 - The SRAMs have typical-only Liberty, so timing, power and drop on paths through them are estimates, and they are black boxes in the GDS, DRC and LVS. The DRC deck ran on 60 of the die's 297 windows, as the command does at this size.
-- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. The sign-off RTL check rests 2 of 37,142 compare points (`u_tb_buffer.west_length[1]` and `[2]`) on random simulation; the likely cause is in [doc/verification.rst](doc/verification.rst).
+- The equivalence proof holds `scan_en` and `scan_mode` low and leaves glitches and crossings unchecked. The sign-off RTL check rests 2 of 37,142 compare points of release 1.0 (`u_tb_buffer.west_length[1]` and `[2]`) on random simulation; the likely cause is in [doc/verification.rst](doc/verification.rst).
 - The hand-off models cover the func mode at SS and FF. Their delay arcs carry no derate, so the top must derate the block's cell as every other. The exported constraints are exact for setup at SS and hold at FF alone, and their readback check is loose at the other corners (run r17). The kit has one set of extraction rules, so there is one SPEF for every corner.
 
 ## Documents
@@ -71,9 +99,10 @@ What is open or weak:
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases (`tests/cases/`), unit benches and check fixtures |
 | `constraints/` | grade table and the `func` and `shift` constraints |
-| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO, finishing and view scripts |
+| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO, finishing and view scripts, and the release 1.1 ECO (`eco1.tcl`, `eco1.mk`) |
+| `eco/` | the release 1.1 patches of the RTL and the testbench |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both levels (`l2dl`, `l2dl_eco1`) and the locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
@@ -82,13 +111,16 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, committed cases against the generator, the bench and mutation checks of the sign-off command, the flow through placement with its floorplan check and early sign-off, and the equivalence proof |
+| `make ci` | the test command of CI: model self-test, committed cases against the generator, the bench and mutation checks of the sign-off command, the release 1.1 bench, the flow through placement with its floorplan check and early sign-off, and the equivalence proof |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
 | `make gds` | the GDS, with the kit's cells merged |
 | `make views` | LEF abstract, SS and FF Liberty, self-contained constraints of both modes and the scan-chain order |
 | `make check-views` | the hand-off views held to the GDS, the netlist and the sign-off report |
-| `make signoff` | rebuilds everything and runs the whole sign-off, the project's own checks and the view checks |
+| `make signoff` | rebuilds everything and runs the whole sign-off, the project's own checks and the view checks, for release 1.0 (`l2dl`) and then for release 1.1 (`l2dl_eco1`) |
+| `make eco1-source`, `make eco1-synth` | the release 1.1 sources (the patches in `eco/` applied to a copy under `build/eco1/src`) and their synthesis, the ECO's equivalence reference |
+| `make eco1`, `make eco1-gds`, `make eco1-views` | the release 1.1 ECO on the released 1.0 database, its GDS and its hand-off views under `build/eco1/` |
+| `make eco1-checks`, `make eco1-signoff` | the own and view checks on release 1.1, and with them its whole sign-off |
 | `make checks` | the project's own checks alone |
 | `make view-arcs` | the timing models' arcs beside the block's own at SS and FF |
 | `make buffers` | the cells that the layout added, by step, with hold buffers by endpoint and slew buffers by net |
