@@ -18,7 +18,7 @@ The change is an ECO on the routed layout of release 1.0. The 1.0 RTL, bench and
 | Cells resized | 0 | 0 |
 | Nets rerouted | at most 150 | 71 |
 
-Release 1.1 is commit 50fd044, tagged `v1.1`. A fresh clone of commit 33a8e96 with an empty build folder rebuilt the 1.0 database, applied the ECO and ran `make signoff`: `SIGNOFF PASS` for `l2dl` and for `l2dl_eco1`, with every own check and view check passing at both levels (run r25, [runs/r25-signoff.rst](runs/r25-signoff.rst)). Commit 50fd044 adds only the crossing entry of the new synchronizer to `signoff/l2dl_eco1.toml`, and `signoff run signoff/l2dl_eco1.toml --release` at that commit, on the same build, ended `SIGNOFF PASS` with the release bars (run r26, [runs/r26-release.rst](runs/r26-release.rst)). CI passed on 33a8e96 in a fresh clone with an empty HOME in 1,062 s, with the 1.1 bench among its steps.
+Release 1.1 is commit 50fd044, tagged `v1.1`. A fresh clone of commit 33a8e96 with an empty build folder rebuilt the 1.0 database, applied the ECO and ran `make signoff`: `SIGNOFF PASS` for `l2dl` and for `l2dl_eco1`, with every own check and view check passing at both levels (run r25, [runs/r25-signoff.rst](runs/r25-signoff.rst)). Commit 50fd044 adds only the crossing entry of the new synchronizer to `signoff/l2dl_eco1.toml`, and `signoff run signoff/l2dl_eco1.toml --release` at that commit, on the same build, ended `SIGNOFF PASS` with the release bars (run r26, [runs/r26-release.rst](runs/r26-release.rst)). CI passed on 33a8e96 in a fresh clone with an empty HOME in 1,062 s, with the 1.1 bench among its steps, and again on 2bcbe49 (the records of these runs) in 1,122 s.
 
 Closed in release 1.1: the bus stall at a core reset (E-1 to E-3 of the review of the change, each with a test that fails on the 1.0 RTL), the RING_FULL count (the interface now says when the bit is set, and the 1.1 bench holds each ring case's count to the range the model derives from that rule, run r23), and the SLVT share read from the final netlist at both levels. The ECO held every frozen item and met its goals.
 
@@ -30,7 +30,7 @@ Open or weak in release 1.1, besides the points of release 1.0 below:
 - The RING_FULL ranges of `ringfull` (3 to 9) and `ringwait` (7 to 12) are wide, and the order rules they rest on were read from the RTL, not proved. The frozen 1.0 bench still asks only for at least one report.
 - The sign-off RTL check rests 3 of 37,157 compare points (`u_tb_buffer.west_length[1]` to `[3]`) on random runs, one more than in release 1.0.
 - The ECO's gates were written by hand from the RTL. The sign-off equivalence and RTL checks prove them; the project's own equivalence job (`make equiv`, in CI) still proves only the placed 1.0 netlist. The ECO's incremental routing gave the release build an `hclk` insertion range 0.5 ps narrower than a development build of the same script, with equal sign-off figures; the cause was not looked into.
-- `make signoff` ran at 33a8e96 and CI at 33a8e96; at the release commit only `l2dl_eco1` was signed off again (r26), as nothing else changed.
+- `make signoff` ran at 33a8e96; at the release commit only `l2dl_eco1` was signed off again (r26), as nothing else changed.
 - The goals of the ECO were written while its script was being brought up, before any frozen figure had been measured, and were not changed after (run r24). The timing models' arc table in the integration notes is that of release 1.0, since `make view-arcs` was not run on the 1.1 views.
 
 ## Release 1.0
