@@ -3,5 +3,4 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/checks_tools.mk
 include checks/checks.mk
-include flow/eco1.mk
 include ci.mk

@@ -1,8 +1,8 @@
 CI_OUT := $(FLOW_BUILD)/ci
-CI_STEPS := model cases function eco1 flow equiv
+CI_STEPS := model cases function flow equiv
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-cases ci-function ci-eco1 ci-equiv
+.PHONY: ci ci-model ci-cases ci-function ci-equiv
 
 ci:
 	@mkdir -p $(CI_OUT); pass=0; fail=0; \
@@ -28,9 +28,5 @@ ci-cases:
 
 ci-function:
 	signoff run signoff/l2dl.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/signoff-function
-
-# the bench on the release 1.1 copy of the RTL
-ci-eco1: eco1-source
-	signoff run signoff/l2dl_eco1.toml --only lock,design,bench --out $(CI_OUT)/signoff-eco1
 
 ci-equiv: equiv

@@ -73,9 +73,9 @@
       "+test=rekey",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",
-      "+test=core_reset",
-      "+test=hclk_reset",
-      "+test=short_reset"
+      "+test=core_reset +chain=clock_stop",
+      "+test=hclk_reset +chain=bridge_states",
+      "+test=short_reset +chain=pulse_phases +hclk_period_ns=4 +pulse_hclk_ns=6,10 +watchdog_ns=1000000"
     ],
     "seconds": 20
   },

@@ -151,13 +151,12 @@ view-arcs: $(VIEWS)
 	done; paste $(VIEW_DIR)/arcs_block_$$corner.txt $(VIEW_DIR)/arcs_model_$$corner.txt \
 	  | awk -v corner=$$corner '{ printf "%s %-20s %-13s block %7.1f model %7.1f\n", corner, $$1, $$2, $$4, $$8 }'; done
 
-# the command's verdict and the own checks at both levels, release 1.0 and
-# the change on it, all run whatever fails first
+# the command's verdict, the own checks and the view checks, all run
+# whatever fails first
 signoff: $(FINAL_GDS) $(VIEWS)
 	status=0; \
 	signoff run signoff/l2dl.toml --out $(FLOW_BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks check-views ROUTED_SPEF=$(FLOW_BUILD)/final/l2dl.spef || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -2,6 +2,7 @@ module ahb_bridge (
   input  logic         hclk,
   input  logic         hresetn,
   input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
   input  logic [1:0]   ahb_htrans,
@@ -32,9 +33,11 @@ module ahb_bridge (
   } state_t;
 
   logic rst_q;
+  logic core_reset_q;
 
   always_ff @(posedge hclk) begin
     rst_q <= ~rst_n;
+    core_reset_q <= ~core_rst_n;
   end
 
   // core state seen from hclk
@@ -49,6 +52,12 @@ module ahb_bridge (
     .d   ({xack, core_active, irq_level}),
     .q   ({ack_sync, active_sync, irq_sync})
   );
+
+  // The bridge's own view of the core reset needs no core clock edge, so a
+  // transfer is ended even while core_clk is stopped.
+  logic core_ready;
+
+  assign core_ready = active_sync && !core_reset_q;
 
   // address phase, kept through reset so that a transfer accepted before
   // the bridge leaves reset is still performed
@@ -80,13 +89,13 @@ module ahb_bridge (
   end
 
   // A reset can drop xreq after the core has taken the request. Requests wait
-  // four more cycles after reset so that the core's answer to it is seen
+  // four cycles after either reset so that the core's answer to it is seen
   // before a new request is raised.
   logic [1:0] settle_count;
   logic settled;
 
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
+    if (rst_q || !core_ready) begin
       settle_count <= '0;
       settled <= 1'b0;
     end else if (!settled) begin
@@ -103,7 +112,7 @@ module ahb_bridge (
 
   assign fresh = transfer && !transfer_started;
   assign word_size = transfer_size == 3'd2;
-  assign start = !rst_q && state == IDLE && fresh && word_size && active_sync && settled && !xreq && !ack_sync;
+  assign start = !rst_q && state == IDLE && fresh && word_size && core_ready && settled && !xreq && !ack_sync;
 
   always_ff @(posedge hclk) begin
     if (rst_q) begin
@@ -112,7 +121,7 @@ module ahb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (fresh && (!word_size || !active_sync)) begin
+          if (fresh && (!word_size || !core_ready)) begin
             state <= ERROR;
             response_error <= 1'b1;
           end else if (start) begin
@@ -123,6 +132,9 @@ module ahb_bridge (
           if (ack_sync) begin
             state <= xerr ? ERROR : RESPOND;
             response_error <= xerr;
+          end else if (!core_ready) begin
+            state <= ERROR;
+            response_error <= 1'b1;
           end
         end
         ERROR: begin
@@ -148,7 +160,7 @@ module ahb_bridge (
       xreq <= 1'b0;
     end else if (start) begin
       xreq <= 1'b1;
-    end else if (ack_sync) begin
+    end else if (ack_sync || !core_ready) begin
       xreq <= 1'b0;
     end
   end

@@ -59,6 +59,7 @@ module l2dl
   // resets
   logic core_rst_sync_n;
   logic hclk_rst_sync_n;
+  logic core_rst_hclk_sync_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -72,6 +73,14 @@ module l2dl
     .rst_in_n  (hresetn),
     .scan_mode (scan_mode),
     .rst_out_n (hclk_rst_sync_n)
+  );
+
+  // the core reset as the bridge sees it, with or without core_clk
+  reset_sync u_core_reset_hclk_sync (
+    .clk       (hclk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_hclk_sync_n)
   );
 
   // configuration and events
@@ -507,6 +516,7 @@ module l2dl
     .hclk          (hclk),
     .hresetn       (hresetn),
     .rst_n         (hclk_rst_sync_n),
+    .core_rst_n    (core_rst_hclk_sync_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

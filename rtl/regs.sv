@@ -47,17 +47,20 @@ module regs
     .q   (request_sync)
   );
 
-  // The crossing stays quiet for eight cycles after reset. An answer given just
+  // The crossing stays quiet for 32 cycles after reset. An answer given just
   // before the reset may still be in the bridge's synchronizer, and the held
-  // answer words must not change until the bridge has taken it.
-  logic [2:0] settle_count;
+  // answer words must not change until the bridge has taken it. The bridge
+  // can also raise a request in the hclk cycle in which it sees the reset and
+  // withdraw it up to three hclk cycles after the fall, and such a request
+  // must be gone before the core answers again, down to 100 MHz of hclk.
+  logic [4:0] settle_count;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       settle_count <= '0;
       core_active <= 1'b0;
     end else if (!core_active) begin
-      settle_count <= settle_count + 3'd1;
+      settle_count <= settle_count + 5'd1;
       core_active <= &settle_count;
     end
   end

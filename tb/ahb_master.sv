@@ -23,6 +23,8 @@ module ahb_master #(
   localparam int ERROR = 1;
   localparam int TIMED_OUT = 2;
   localparam int ABORTED = 3;
+  localparam int NOT_OFFERED = 4;
+  localparam int MAX_CHAIN = 16;
   localparam real DRIVE_DELAY = 0.2;
 
   logic        sel_q;
@@ -31,6 +33,15 @@ module ahb_master #(
   logic        write_q;
   logic [2:0]  size_q;
   logic [31:0] wdata_q;
+
+  // pipelined transfers
+  logic        chain_write [MAX_CHAIN];
+  logic [11:0] chain_addr [MAX_CHAIN];
+  logic [2:0]  chain_size [MAX_CHAIN];
+  logic [31:0] chain_data [MAX_CHAIN];
+  logic [31:0] chain_rdata [MAX_CHAIN];
+  int          chain_resp [MAX_CHAIN];
+  int          chain_end [MAX_CHAIN];
 
   logic        data_phase;
   logic        data_write;
@@ -130,6 +141,67 @@ module ahb_master #(
         cycles = count;
         return;
       end
+    end
+  endtask
+
+  task automatic chain_address(input int t);
+    sel_q = 1'b1;
+    addr_q = chain_addr[t];
+    trans_q = 2'b10;
+    write_q = chain_write[t];
+    size_q = chain_size[t];
+  endtask
+
+  // transfers back to back as an AHB-Lite master issues them. the address
+  // phase of each is driven during the data phase of the one before and is
+  // sampled with its last cycle, and an ERROR response does not cancel the
+  // next transfer. chain_end counts rising edges from the launch edge to the
+  // one that samples the last cycle of each response.
+  task automatic chain(input int count, input bit now);
+    int edge_number;
+    int count_wait;
+    for (int t = 0; t < count; t++) begin
+      chain_rdata[t] = '0;
+      chain_resp[t] = NOT_OFFERED;
+      chain_end[t] = -1;
+    end
+    edge_number = 0;
+    if (!now) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    chain_address(0);
+
+    for (int t = 0; t <= count; t++) begin
+      count_wait = 0;
+      forever begin
+        @(posedge hclk);
+        edge_number++;
+        if (!hresetn) begin
+          if (t > 0) chain_resp[t - 1] = ABORTED;
+          #(DRIVE_DELAY);
+          go_idle();
+          return;
+        end
+        if (hreadyout === 1'b1) break;
+        count_wait++;
+        if (count_wait >= TIMEOUT) begin
+          if (t > 0) chain_resp[t - 1] = TIMED_OUT;
+          #(DRIVE_DELAY);
+          go_idle();
+          return;
+        end
+      end
+      if (t > 0) begin
+        chain_rdata[t - 1] = hrdata;
+        chain_resp[t - 1] = hresp === 1'b1 ? ERROR : OKAY;
+        chain_end[t - 1] = edge_number;
+      end
+      if (t == count) break;
+      #(DRIVE_DELAY);
+      wdata_q = chain_data[t];
+      if (t + 1 < count) chain_address(t + 1);
+      else go_idle();
     end
   endtask
 
