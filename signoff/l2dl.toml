@@ -39,6 +39,15 @@ stage = "layout"
 reason = "the chains are stitched after the first placement, and both scan controls are low in functional operation"
 
 # resets
+# core_rst_n also enters the hclk domain, for the bridge's own view of the
+# core reset.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_hclk_sync.*"]
+modes = ["func"]
+reason = "asserted at any time and released through reset_sync u_core_reset_hclk_sync in the hclk domain, whose output the bridge registers once (core_reset_q), so that a transfer waiting on the core ends with ERROR even while core_clk is stopped"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]
