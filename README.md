@@ -4,11 +4,17 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ![l2dl, routed (the layout of release 1.0, to which the ECO of release 1.1 adds 33 cells)](doc/images/l2dl_routed.png)
 
+## Release 1.2, under way
+
+Release 1.2 takes a full layout again. The change of release 1.1 is now part of the RTL and the testbench (commit 483f1ce): the bridge's own view of the core reset, its settle count and the register file's 32-cycle quiet count are in `rtl/`, and `tb/` is the release 1.1 bench. The ECO's patches, its layout script, its make rules and its sign-off level have left the repository; they stay in the history with the records of runs r24 to r26. `make signoff` signs off one level again, `l2dl`, with the same locked limits, and the three functional flops that release 1.1 left outside scan go through scan insertion with the rest. The layout of release 1.2 recovers the buffering and power that the first closure left behind, against goals written from the baseline run of the folded RTL. Until that layout is signed off, the status below is that of release 1.1.
+
+Releases 1.0 and 1.1 are rebuilt from their commits: `git checkout v1.0` (7f8e69f) or `git checkout v1.1` (50fd044), an empty `build/`, then `make signoff`. At v1.1 that builds the 1.0 layout and applies the ECO, with both levels signed off. The sign-off command compares every checkout with the locked limits of today, in which the testbench is now the release 1.1 bench, so at either commit its lock check fails on `tb/` (at v1.0 the whole bench, at v1.1 the bench before the patch). Such a rebuild has not been run since the fold.
+
 ## Release 1.1
 
 Release 1.1 ends an AHB-Lite transfer that is in flight when `core_rst_n` falls with the two-cycle ERROR response, within five `hclk` edges and whether or not `core_clk` runs, where release 1.0 held it with wait states for the whole core reset. The bridge sees `core_rst_n` through a reset synchronizer of its own in the `hclk` domain, its settle count restarts while the core is not ready, and the register file stays quiet for 32 core cycles after reset (8 before), so that no transfer is performed twice or answered for another down to 100 MHz of `hclk` ([doc/interface.rst](doc/interface.rst), section Resets; [doc/design_review.rst](doc/design_review.rst), review of the change for release 1.1).
 
-The change is an ECO on the routed layout of release 1.0. The 1.0 RTL, bench and scripts are unchanged, so `make` still rebuilds the 1.0 database. The RTL and bench changes are `eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy under `build/eco1/src` and synthesizes as the equivalence reference. `flow/eco1.tcl` adds 33 cells to the released database beside the registers they join, with every start cell locked, and routes the changed nets incrementally; the views of 1.1 are built from that layout by the 1.0 rules. `signoff/l2dl_eco1.toml` signs it off with the same locked limits, a frozen table (ports, pins, pin order, outline, placement, clock tree, M8, M9, V7 and V8 of the 1.0 layout) and its own goals (run r24, [runs/r24-eco1.rst](runs/r24-eco1.rst)).
+The change was made as an ECO on the routed layout of release 1.0, up to commit 50fd044. The 1.0 RTL, bench and scripts were unchanged then, so `make` rebuilt the 1.0 database. The RTL and bench changes are `eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy under `build/eco1/src` and synthesizes as the equivalence reference. `flow/eco1.tcl` adds 33 cells to the released database beside the registers they join, with every start cell locked, and routes the changed nets incrementally; the views of 1.1 are built from that layout by the 1.0 rules. `signoff/l2dl_eco1.toml` signs it off with the same locked limits, a frozen table (ports, pins, pin order, outline, placement, clock tree, M8, M9, V7 and V8 of the 1.0 layout) and its own goals (run r24, [runs/r24-eco1.rst](runs/r24-eco1.rst)).
 
 | ECO figure | Goal | Release 1.1 |
 |---|---|---|
@@ -35,11 +41,11 @@ Open or weak in release 1.1, besides the points of release 1.0 below:
 
 ## Release 1.0
 
-Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). Its database is still built and signed off by `make signoff`, as the first of the two levels.
+Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty build folder rebuilt every result, `make signoff` ended `SIGNOFF PASS` with every own check and view check passing, and `signoff run signoff/l2dl.toml --release` on the same build ended `SIGNOFF PASS` with the release bars (run r21, [runs/r21-release.rst](runs/r21-release.rst)). Up to the fold its database was built and signed off by `make signoff`, as the first of the two levels.
 
 ## Status
 
-Release 1.1 is **signed off**, and so is release 1.0, which `make signoff` still builds. Unless a row says otherwise, figures are those of release 1.1 (level `l2dl_eco1`) from run r25 at commit 33a8e96 and release run r26 at 50fd044, at SS, 0.63 V, 100 C with the grade's derates. Release 1.0's figures are in [runs/r21-release.rst](runs/r21-release.rst). The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review, frozen again at f7834dc, and changed once more for the review of the landed design (no array read past its end, commits 65eaf76 and 1404f4e), all in the same die (see [doc/design_review.rst](doc/design_review.rst)).
+Release 1.1 is **signed off**, and so is release 1.0; both are rebuilt from their commits as said above. Unless a row says otherwise, figures are those of release 1.1 (level `l2dl_eco1`) from run r25 at commit 33a8e96 and release run r26 at 50fd044, at SS, 0.63 V, 100 C with the grade's derates. Release 1.0's figures are in [runs/r21-release.rst](runs/r21-release.rst). The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review, frozen again at f7834dc, and changed once more for the review of the landed design (no array read past its end, commits 65eaf76 and 1404f4e), all in the same die (see [doc/design_review.rst](doc/design_review.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,7 +68,7 @@ Release 1.1 is **signed off**, and so is release 1.0, which `make signoff` still
 | Instances | about 50,000 (an estimate) | 50,558 cells at synthesis of 1.0, 66,722 placed cells (66,689 in 1.0, and 33 from the ECO) | sign-off size, placement |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.63%; 29 of 30 and 19 of 20 | sign-off coverage, mutants |
 | Equivalence | proved | final 1.1 netlist against the synthesized 1.1 sources and against their RTL (sign-off equiv, rtl); placed 1.0 netlist against the 1.0 RTL with x of the RTL free (CI) | sign-off equiv, rtl; `make equiv` |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | 1.1 views built by `make eco1 eco1-gds eco1-views` from the ECO's layout, and checked | `make eco1-checks` |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | 1.1 views built by `make eco1 eco1-gds eco1-views` from the ECO's layout at 50fd044, and checked | `make eco1-checks` at 50fd044 |
 | ECO frozen items and goals | unchanged ports, pins, pin order, outline, placement, clock tree, top layers; goals above | held (5 new flops on existing leaves, listed) | sign-off frozen, goals |
 
 `AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, so one engine comes nearest the planned 50,000 instances, and the requirements give 12,000 block cycles for one engine. The layout adds hold buffers (3,309, of which 774 on scan inputs in `shift`), slew and load buffers (7,219), setup repair (4,445), the clock tree, the scan enable tree and port buffers (`make buffers` on the layout of run r20, which r21 rebuilt unchanged), so the placed count is above the estimate. Ordering the scan chains by clock leaf after the tree cut the hold buffers from 6,055 ([runs/r19-buffers.rst](runs/r19-buffers.rst)).
@@ -99,10 +105,9 @@ What is open or weak in both releases:
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases (`tests/cases/`), unit benches and check fixtures |
 | `constraints/` | grade table and the `func` and `shift` constraints |
-| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO, finishing and view scripts, and the release 1.1 ECO (`eco1.tcl`, `eco1.mk`) |
-| `eco/` | the release 1.1 patches of the RTL and the testbench |
+| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO, finishing and view scripts |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | sign-off configurations of both levels (`l2dl`, `l2dl_eco1`) and the locked limits |
+| `signoff/` | the sign-off configuration of `l2dl` and the locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
@@ -111,16 +116,13 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model self-test, committed cases against the generator, the bench and mutation checks of the sign-off command, the release 1.1 bench, the flow through placement with its floorplan check and early sign-off, and the equivalence proof |
+| `make ci` | the test command of CI: model self-test, committed cases against the generator, the bench and mutation checks of the sign-off command, the flow through placement with its floorplan check and early sign-off, and the equivalence proof |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
 | `make gds` | the GDS, with the kit's cells merged |
 | `make views` | LEF abstract, SS and FF Liberty, self-contained constraints of both modes and the scan-chain order |
 | `make check-views` | the hand-off views held to the GDS, the netlist and the sign-off report |
-| `make signoff` | rebuilds everything and runs the whole sign-off, the project's own checks and the view checks, for release 1.0 (`l2dl`) and then for release 1.1 (`l2dl_eco1`) |
-| `make eco1-source`, `make eco1-synth` | the release 1.1 sources (the patches in `eco/` applied to a copy under `build/eco1/src`) and their synthesis, the ECO's equivalence reference |
-| `make eco1`, `make eco1-gds`, `make eco1-views` | the release 1.1 ECO on the released 1.0 database, its GDS and its hand-off views under `build/eco1/` |
-| `make eco1-checks`, `make eco1-signoff` | the own and view checks on release 1.1, and with them its whole sign-off |
+| `make signoff` | rebuilds everything and runs the whole sign-off, the project's own checks and the view checks |
 | `make checks` | the project's own checks alone |
 | `make view-arcs` | the timing models' arcs beside the block's own at SS and FF |
 | `make buffers` | the cells that the layout added, by step, with hold buffers by endpoint and slew buffers by net |
