@@ -131,3 +131,16 @@ input_ns = [0.0, 0.235]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.235]
+
+# Release 1.2 recovery goals, written from the baseline run r27 (the folded
+# RTL through the release 1.1 flow unchanged: 67,078 placed cells, 101.81 mW)
+# before the first recovery run, and not to be loosened. A third fewer cells
+# added by the layout than in release 1.1 (66,722 placed, 50,558 synthesized).
+[[goal]]
+figure = "placed_cells"
+max = 61000
+
+# 90% of the baseline's workload power, on the same workload
+[[goal]]
+figure = "power_mw"
+max = 91.63
