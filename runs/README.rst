@@ -253,3 +253,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16190
      - r26-release.rst
+   * - r27-baseline
+     - GDS, whole sign-off: the folded RTL through the release 1.1 flow, SIGNOFF FAIL on the record check alone
+     - 93.8 (func SS)
+     - 0
+     - 10.1 (shift FF)
+     - not read
+     - 0
+     - 16169
+     - r27-baseline.rst
