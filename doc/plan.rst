@@ -160,7 +160,7 @@ From release 1.1 the bridge also sees ``core_rst_n`` through a ``reset_sync`` of
 Test
 ----
 
-Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the ``reset_sync`` flops stay out (four in release 1.0, six from release 1.1, which also leaves the bridge's registered copy of the core reset out of the chains). The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks.
+Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the ``reset_sync`` flops stay out (four in release 1.0, six from release 1.1). Release 1.1, an ECO, also left three functional flops out (the bridge's registered copy of the core reset and two bits of the register file's quiet count); from release 1.2 they are in the chains, which hold 742 and 741 flops. The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks, and from release 1.2 on each macro's clock inside its SRAM wrapper. The scan enable reaches the flops through a tree built by place at stitching: 24 enable pins under each ``BUFx6f`` at the leaves and six buffers under each ``BUFx12f`` above.
 
 Floorplan
 ---------
@@ -195,7 +195,7 @@ Power grid and clock tree
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Straps on M5 cross the macros' M4 supply pins. The static drop must stay within 3% of the supply on each rail, counting 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro.
 
-The clock root is at the south-middle pins. A trunk on M6 runs along the strip with M7 branches down to the last buffers above the leaves, and the leaf nets use M1 to M5. Insertion delay is at most 350 ps and skew at most 80 ps at SS. The macros' clock pins hang on the register tree, not on a separate macro tree. Every clock-gate output net is buffered by the tree builder, because ``ICGx4`` reaches the 60 ps transition limit at a few femtofarads.
+The clock root is at the south-middle pins. A trunk on M6 runs along the strip with M7 branches down to the last buffers above the leaves, and the leaf nets use M1 to M5. Insertion delay is at most 350 ps and skew at most 80 ps at SS. The macros' clock pins hang on the register tree, not on a separate macro tree. Every register clock-gate output net is buffered by the tree builder, because ``ICGx4`` reaches the 60 ps transition limit at a few femtofarads. From release 1.2 each macro's clock comes through its own gate, enabled by the macro's access (chip enable, or the register file port's write or read enable), since the macros' clock pins take power on every edge. These gates are sized to ``ICGx8DC`` and drive their macro's pin alone; they stand beside the macro and hang from the tree one level above the nearest register leaf, behind one clock buffer for the gates of that net where the net alone would miss the slew aim, so that the macros are clocked somewhat ahead of the registers that launch into them and their inputs' 50 ps of hold needs fewer buffers.
 
 Grade
 -----
@@ -284,4 +284,4 @@ The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 
 RTL freeze
 ----------
 
-The RTL was first frozen at commit c6b2c6a with ``AES_ENGINES`` = 1, and the whole sign-off runs r08 and r10 were run on it. The second review then found that a key rewritten while a job waited gave that job the new key with the old COUNT (RC-3 in the design review). Its fix adds a staging register and a second loaded key to each slot, a key index through the walker and the job queue, and ``KEY_STATUS``, about 540 flops across four units (11,850 registers against 11,308). No placement or metal ECO can carry a change of that size, so the freeze was reopened for it and for the COUNT of a PDCP PDU shorter than its header. Two more changes followed while it was open: the reset synchronizer's scan bypass is built from cells, because synthesis had given it a path that the crossings check rejected (run r12), and a beat held in the walker's window keeps its release count, which removed a hang that the new tests found. The RTL is frozen again at commit f7834dc. The die stays at the frozen outline, 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), in which the new netlist starts at 52.1% utilization. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own.
+The RTL was first frozen at commit c6b2c6a with ``AES_ENGINES`` = 1, and the whole sign-off runs r08 and r10 were run on it. The second review then found that a key rewritten while a job waited gave that job the new key with the old COUNT (RC-3 in the design review). Its fix adds a staging register and a second loaded key to each slot, a key index through the walker and the job queue, and ``KEY_STATUS``, about 540 flops across four units (11,850 registers against 11,308). No placement or metal ECO can carry a change of that size, so the freeze was reopened for it and for the COUNT of a PDCP PDU shorter than its header. Two more changes followed while it was open: the reset synchronizer's scan bypass is built from cells, because synthesis had given it a path that the crossings check rejected (run r12), and a beat held in the walker's window keeps its release count, which removed a hang that the new tests found. The RTL is frozen again at commit f7834dc. The die stays at the frozen outline, 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), in which the new netlist starts at 52.1% utilization. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own. Release 1.1 was made so. Release 1.2 folds that change into the RTL and takes a full layout again, with one more RTL change: the macros' clock gates.

@@ -262,3 +262,30 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 16169
      - r27-baseline.rst
+   * - r28-recovery1
+     - GDS, whole sign-off: gated macro clocks, setup repair on failing paths, delay cells; SIGNOFF FAIL (electrical, goals: placed cells 62,820, record)
+     - 47.2 (func SS)
+     - 0
+     - 10.8 (shift FF)
+     - not read
+     - 0
+     - 15649
+     - r28-recovery1.rst
+   * - r29-recovery2
+     - GDS, whole sign-off: SIGNOFF FAIL (electrical: eight macro gate clock pins over the slew limit; goals: placed cells; record)
+     - 52.3 (func SS)
+     - 0
+     - 6.6 (FF)
+     - not read
+     - 0
+     - 15638
+     - r29-recovery2.rst
+   * - r30-recovery3
+     - GDS, sign-off stopped after 21 checks had passed, 61,213 placed cells
+     - 49.1 (func SS, rounds on extracted wires)
+     - 0
+     - 8.0 (shift FF, rounds on extracted wires)
+     - not read
+     - 0
+     - 15630
+     - r30-recovery3.rst
