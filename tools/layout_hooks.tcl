@@ -30,3 +30,9 @@ proc repair_extracted {setup_margin hold_margin slew_margin top_layer} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $slew_margin] -route_args [list -top_routing_layer $top_layer]
 }
+
+# setup repair that changes only the cells of failing paths, each change timed,
+# rather than sizing every cell of the design for slack and area together
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -few_cells
+}
