@@ -16,19 +16,43 @@ foretell_extraction $kit/rcx_patterns.rules
 set_routing_layers -signal [join $signal_layers -] -clock [join $grade_clock_layers -]
 
 # The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the registers, so their clock pins leave the net until the register
-# tree stands.
+# ahead of the registers, so their clocks leave the net until the register
+# tree stands. A macro clock pin behind a clock gate takes the gate with it.
+proc macro_clock_gate {pin} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} { return "" }
+  return $gate
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [$inst getITerms] {
     if {[[$pin getMTerm] getSigType] ne "CLOCK" || [$pin getNet] eq "NULL"} continue
-    lappend macro_clocks $pin [$pin getNet]
-    $pin disconnect
+    set gate [macro_clock_gate $pin]
+    if {$gate eq ""} {
+      lappend macro_clocks $pin [$pin getNet]
+      $pin disconnect
+    } elseif {![dict exists $macro_gates [$gate getName]]} {
+      set clock_pin [$gate findITerm CLK]
+      dict set macro_gates [$gate getName] [list $gate $pin [$clock_pin getNet]]
+      $clock_pin disconnect
+    }
   }
 }
 
 build_clock_tree $clock_skew $clock_slew $leaf_sinks $leaf_span
+
+# port budgets from the tree
+set ::clock_tree_built 1
+load_modes {func shift}
+estimate_parasitics -placement
+
+balance_clock_tree $clock_skew $clock_slew
+estimate_parasitics -placement
 
 # the net that a tree buffer's branch hangs from, above every tree buffer
 proc branch_source {net} {
@@ -54,8 +78,35 @@ foreach net [$block getNets] {
   }
 }
 
-# Each macro gets a leaf buffer of its own beside its clock pins, a sibling of
-# the nearest register leaf, so it is clocked with the registers around it.
+proc nearest_leaf {leaves source x y} {
+  set nearest ""
+  foreach buffer [dict get $leaves [$source getName]] {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $buffer
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+# the tree's net so many levels above a leaf buffer: 0 is the leaf's own input
+proc tree_level_net {buffer levels} {
+  set net [[$buffer findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# The macros hang on the tree only once it is balanced, which would else even
+# out the lead that they are given below.
+# A macro clock pin without a gate gets a leaf buffer of its own beside it, a
+# sibling of the nearest register leaf, so it is clocked with the registers
+# around it.
 set pins_by_macro {}
 foreach {pin source} $macro_clocks {
   dict lappend pins_by_macro [[$pin getInst] getName] $pin $source
@@ -70,15 +121,7 @@ dict for {macro entries} $pins_by_macro {
     set x [expr {$x + $pin_x / double([llength $pins])}]
     set y [expr {$y + $pin_y / double([llength $pins])}]
   }
-  set nearest ""
-  foreach buffer [dict get $leaves [$source getName]] {
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $buffer
-      set best $distance
-    }
-  }
+  set nearest [nearest_leaf $leaves $source $x $y]
   set name clock_macro_[regsub -all {[^A-Za-z0-9]+} [string map {.u_macro ""} $macro] _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -91,18 +134,29 @@ dict for {macro entries} $pins_by_macro {
   puts "clock: $macro beside its pins, sibling of [$nearest getName]"
 }
 
-# Hold repair would shrink these buffers to delay the macros' clocks, past the
+# A macro clock gate stands beside the pin that it drives and hangs from the
+# tree $macro_clock_level levels above the nearest register leaf, so that the
+# macro is clocked ahead of the registers that launch into it and its inputs
+# need less hold delay. It is sized to drive the pin within the clock slew
+# limit.
+dict for {name entry} $macro_gates {
+  lassign $entry gate pin source
+  lassign [$pin getAvgXY] found x y
+  set nearest [nearest_leaf $leaves $source $x $y]
+  set net [tree_level_net $nearest $macro_clock_level]
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+  [$gate findITerm CLK] connect $net
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  puts "clock: gate $name beside [[$pin getInst] getName]/[[$pin getMTerm] getName], on [$net getName]"
+}
+
+# Hold repair would shrink these cells to delay the macros' clocks, past the
 # slew limit, so they keep their size and hold is mended on the data side.
-set_dont_touch [get_cells clock_macro_*]
+set_dont_touch [get_cells -quiet clock_macro_*]
+foreach name [dict keys $macro_gates] { set_dont_touch [get_cells $name] }
 global_connect
 detailed_placement
-
-# port budgets from the tree
-set ::clock_tree_built 1
-load_modes {func shift}
-estimate_parasitics -placement
-
-balance_clock_tree $clock_skew $clock_slew
 estimate_parasitics -placement
 
 # The lockup latch sits at the scan pins, far from the chain's next flop, and
@@ -117,7 +171,9 @@ source flow/scan_order.tcl
 free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
 load_modes {func shift}
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
+source flow/macro_hold.tcl
+delay_macro_inputs $block $macro_hold_cells $hold_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@ export FLOW_BUILD FLOW_THREADS
 
 RTL := rtl/l2dl_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/l2dl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := constraints/grade.tcl constraints/l2dl_func.sdc constraints/l2dl_shift.sdc
-KIT_SCRIPTS := flow/kit.tcl
+KIT_SCRIPTS := flow/kit.tcl $(LAYOUT_HOOKS)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/l2dl.v
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/l2dl.def
@@ -89,7 +89,7 @@ finish: $(FINAL_DEF)
 views: $(VIEWS)
 gds: $(FINAL_GDS)
 
-$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_order.tcl))
+$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_order.tcl flow/macro_hold.tcl))
 $(CTS_DEF): $(FLOW_BUILD)/cts/inputs.sha256
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/cts/cts.log flow/cts.tcl > /dev/null

@@ -44,7 +44,7 @@ report_scenes $build/route/global.txt
 free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
 load_modes {func shift}
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -22,6 +22,8 @@ set clock_skew 40
 set leaf_sinks 30
 set leaf_span 20
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
+set macro_clock_level 1
 
 # repair
 set setup_margin 20
@@ -31,3 +33,11 @@ set slew_margin 10
 # sign-off margins
 set eco_setup_margin 10
 set eco_hold_margin 8
+
+# delay cells for hold at the macros' inputs: early delay at FF and late
+# delay at SS with the grade's derates, ps, at a small load
+set macro_hold_cells {
+  HB4xp67_ASAP7_75t_L 27 60
+  HB3xp67_ASAP7_75t_L 20 46
+  HB2xp67_ASAP7_75t_L 14 33
+}

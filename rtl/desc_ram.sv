@@ -1,5 +1,6 @@
 module desc_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        mac_wvalid,
   output logic        mac_wready,
@@ -28,36 +29,39 @@ module desc_ram (
   end
 
   descriptor_fifo u_mac (
-    .clk    (clk),
-    .rst_q  (rst_q),
-    .wvalid (mac_wvalid),
-    .wready (mac_wready),
-    .wdata  (mac_wdata),
-    .rvalid (mac_rvalid),
-    .rready (mac_rready),
-    .rdata  (mac_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rst_q   (rst_q),
+    .wvalid  (mac_wvalid),
+    .wready  (mac_wready),
+    .wdata   (mac_wdata),
+    .rvalid  (mac_rvalid),
+    .rready  (mac_rready),
+    .rdata   (mac_rdata)
   );
 
   descriptor_fifo u_rlc (
-    .clk    (clk),
-    .rst_q  (rst_q),
-    .wvalid (rlc_wvalid),
-    .wready (rlc_wready),
-    .wdata  (rlc_wdata),
-    .rvalid (rlc_rvalid),
-    .rready (rlc_rready),
-    .rdata  (rlc_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rst_q   (rst_q),
+    .wvalid  (rlc_wvalid),
+    .wready  (rlc_wready),
+    .wdata   (rlc_wdata),
+    .rvalid  (rlc_rvalid),
+    .rready  (rlc_rready),
+    .rdata   (rlc_rdata)
   );
 
   descriptor_fifo u_pdcp (
-    .clk    (clk),
-    .rst_q  (rst_q),
-    .wvalid (pdcp_wvalid),
-    .wready (pdcp_wready),
-    .wdata  (pdcp_wdata),
-    .rvalid (pdcp_rvalid),
-    .rready (pdcp_rready),
-    .rdata  (pdcp_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rst_q   (rst_q),
+    .wvalid  (pdcp_wvalid),
+    .wready  (pdcp_wready),
+    .wdata   (pdcp_wdata),
+    .rvalid  (pdcp_rvalid),
+    .rready  (pdcp_rready),
+    .rdata   (pdcp_rdata)
   );
 
 endmodule

@@ -1,5 +1,6 @@
 module descriptor_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_q,
   input  logic        wvalid,
   output logic        wready,
@@ -68,13 +69,14 @@ module descriptor_fifo (
   end
 
   sram_2p_128x64 u_ram (
-    .clk   (clk),
-    .wen   (push),
-    .waddr (write_pointer[6:0]),
-    .wdata (wdata),
-    .ren   (fetch),
-    .raddr (read_pointer[6:0]),
-    .rdata (ram_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (push),
+    .waddr   (write_pointer[6:0]),
+    .wdata   (wdata),
+    .ren     (fetch),
+    .raddr   (read_pointer[6:0]),
+    .rdata   (ram_data)
   );
 
 endmodule

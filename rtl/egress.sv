@@ -1,5 +1,6 @@
 module egress (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         eb_valid,
   output logic         eb_ready,
@@ -135,23 +136,25 @@ module egress (
 
   // staging fifo
   sram_2p_64x64 u_stage_low (
-    .clk   (clk),
-    .wen   (stage_write),
-    .waddr (stage_wptr),
-    .wdata (eb_data[63:0]),
-    .ren   (stage_read),
-    .raddr (stage_rptr),
-    .rdata (stage_low_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (stage_write),
+    .waddr   (stage_wptr),
+    .wdata   (eb_data[63:0]),
+    .ren     (stage_read),
+    .raddr   (stage_rptr),
+    .rdata   (stage_low_rdata)
   );
 
   sram_2p_64x64 u_stage_high (
-    .clk   (clk),
-    .wen   (stage_write),
-    .waddr (stage_wptr),
-    .wdata (eb_data[127:64]),
-    .ren   (stage_read),
-    .raddr (stage_rptr),
-    .rdata (stage_high_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (stage_write),
+    .waddr   (stage_wptr),
+    .wdata   (eb_data[127:64]),
+    .ren     (stage_read),
+    .raddr   (stage_rptr),
+    .rdata   (stage_high_rdata)
   );
 
   // a slot is counted free only from the cycle after its read, so the write side never hits the address being read

@@ -237,6 +237,7 @@ module l2dl
 
   tb_buffer u_tb_buffer (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_sync_n),
     .wr_avail        (buf_wr_avail),
     .wr_valid        (buf_wr_valid),
@@ -301,6 +302,7 @@ module l2dl
 
   desc_ram u_desc_ram (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .rst_n       (core_rst_sync_n),
     .mac_wvalid  (mac_wvalid),
     .mac_wready  (mac_wready),
@@ -444,6 +446,7 @@ module l2dl
 
   egress u_egress (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .rst_n          (core_rst_sync_n),
     .eb_valid       (eb_valid),
     .eb_ready       (eb_ready),

@@ -1,5 +1,6 @@
 module tb_buffer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   output logic         wr_avail,
   input  logic         wr_valid,
@@ -173,21 +174,23 @@ module tb_buffer (
     end
 
     sram_sp_256x64 u_half0 (
-      .clk   (clk),
-      .ce    (macro_ce[0]),
-      .we    (macro_we[0]),
-      .addr  (macro_addr[0]),
-      .wdata (macro_wdata),
-      .rdata (macro_rdata[0])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce[0]),
+      .we      (macro_we[0]),
+      .addr    (macro_addr[0]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[0])
     );
 
     sram_sp_256x64 u_half1 (
-      .clk   (clk),
-      .ce    (macro_ce[1]),
-      .we    (macro_we[1]),
-      .addr  (macro_addr[1]),
-      .wdata (macro_wdata),
-      .rdata (macro_rdata[1])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce[1]),
+      .we      (macro_we[1]),
+      .addr    (macro_addr[1]),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[1])
     );
 
     // read channel register

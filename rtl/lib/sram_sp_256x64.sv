@@ -1,5 +1,6 @@
 module sram_sp_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,8 +8,19 @@ module sram_sp_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  // The macro's clock pin takes power on every edge, whether or not the
+  // macro is selected, so its clock runs only in cycles with an access.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
