@@ -102,6 +102,45 @@ proc nearest_order {entries x y} {
   return $order
 }
 
+# The leaves of a chain are visited nearest first among those clocked no
+# later than the current one, within scan_leaf_slack ps at SS, so that a link
+# between two leaves mostly runs from a later clock to an earlier one and its
+# scan input needs no hold buffer. Only where no such leaf is left does the
+# chain take the nearest of the others.
+proc leaf_order {entries arrivals x y slack} {
+  set order {}
+  set current ""
+  while {[llength $entries]} {
+    set best ""
+    set best_distance ""
+    set best_early ""
+    set best_early_distance ""
+    set index 0
+    foreach entry $entries {
+      lassign [lindex $entry 1] entry_x entry_y
+      set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      if {$current eq "" || [dict get $arrivals [lindex $entry 0]] <= $current + $slack} {
+        if {$best_early_distance eq "" || $distance < $best_early_distance} {
+          set best_early $index
+          set best_early_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best_early ne ""} { set best $best_early }
+    set entry [lindex $entries $best]
+    lappend order [lindex $entry 0]
+    set current [dict get $arrivals [lindex $entry 0]]
+    lassign [lindex $entry 2] x y
+    set entries [lreplace $entries $best $best]
+  }
+  return $order
+}
+
 # chains as they stand, from each scan_in port
 set successor {}
 foreach inst [$block getInsts] {
@@ -156,10 +195,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[leaf_of [lindex $members $index]] ne [leaf_of [lindex $members [expr {$index - 1}]]]} { incr crossings_before }
   }
 
-  # leaves nearest first from the head, and flops nearest first inside each
+  # leaves from the head as leaf_order says, and flops nearest first inside each
   set groups {}
   foreach item $items { dict lappend groups [leaf_of [lindex $item 0]] $item }
   set group_entries {}
+  set arrivals {}
   dict for {leaf group} $groups {
     set sum_x 0
     set sum_y 0
@@ -170,11 +210,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     lappend group_entries [list $leaf $centre $centre]
+    set clock_pin [get_pins [[lindex $group 0 0] getName]/CLK]
+    set arrival [get_property $clock_pin arrival_max]
+    dict set arrivals $leaf [expr {[string is double -strict $arrival] ? $arrival : 0.0}]
   }
   set head_inst [expr {$start ? [lindex $elements $lockup] : [lindex $members 0]}]
   lassign [place_of $head_inst] x y
   set order {}
-  foreach leaf [nearest_order $group_entries $x $y] {
+  foreach leaf [leaf_order $group_entries $arrivals $x $y $scan_leaf_slack] {
     set entries [lmap item [dict get $groups $leaf] {
       list $item [place_of [lindex $item 0]] [place_of [lindex $item end]]
     }]

@@ -10,6 +10,8 @@ set tap_distance 25
 
 # scan
 set chain_count 16
+# how much later, at SS, the next leaf of a chain may be clocked, ps
+set scan_leaf_slack 5
 
 # routing
 set signal_layers {M2 M7}
