@@ -172,8 +172,8 @@ free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
 load_modes {func shift}
 repair_setup $setup_margin
-source flow/macro_hold.tcl
-delay_macro_inputs $block $macro_hold_cells $hold_margin $setup_margin
+source flow/hold_delay.tcl
+delay_hold_ends $block $hold_delay_cells $hold_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -89,7 +89,7 @@ finish: $(FINAL_DEF)
 views: $(VIEWS)
 gds: $(FINAL_GDS)
 
-$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_order.tcl flow/macro_hold.tcl))
+$(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_order.tcl flow/hold_delay.tcl))
 $(CTS_DEF): $(FLOW_BUILD)/cts/inputs.sha256
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/cts/cts.log flow/cts.tcl > /dev/null

@@ -36,9 +36,9 @@ set slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 8
 
-# delay cells for hold at the macros' inputs: early delay at FF and late
-# delay at SS with the grade's derates, ps, at a small load
-set macro_hold_cells {
+# delay cells for hold where one buffer is not enough: early delay at FF and
+# late delay at SS with the grade's derates, ps, at a small load
+set hold_delay_cells {
   HB4xp67_ASAP7_75t_L 27 60
   HB3xp67_ASAP7_75t_L 20 46
   HB2xp67_ASAP7_75t_L 14 33
