@@ -37,6 +37,7 @@ if {[dict size $synthesized] < 1000} { error "buffers: $synth_netlist holds [dic
 # step is named here before it is counted.
 set patterns {
   {^hold[0-9]+$}                         hold
+  {^hold_delay[0-9]+$}                   hold
   {^load_slew[0-9]+$}                    slew
   {^(max_cap|max_length|fanout|wire)[0-9]+$} slew
   {^(rebuffer|remap)[0-9]+$}             timing
@@ -82,7 +83,8 @@ dict for {name master} $synthesized {
   if {![dict exists $final_names $name]} { incr removed }
 }
 
-proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+# buffers and the kit's delay cells, which hold repair's script places
+proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
 proc is_register {inst} {
   set master [$inst getMaster]
   expr {[$master isBlock] || [regexp {^(SDFH|DFF|DHL|DLL|ICG)} [$master getName]]}
@@ -290,6 +292,8 @@ foreach kind {synthesis scan port tree hold slew timing tie tap fill} {
 lappend lines [format "  %-10s %7d" removed -$removed]
 lappend lines [format "  %-10s %7d (synthesized %d, of which %d macros)" final $final_count [dict size $synthesized] \
   [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? 1 : [continue]} }]]]
+set delay_cells [llength [lmap {inst kind} $kind_of { expr {$kind eq "hold" && [string match HB* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+lappend lines [format "  %-10s %7d of the hold cells" "delay" $delay_cells]
 lappend lines "hold buffers by endpoint and mode"
 foreach class [lsort [dict keys $hold_classes]] {
   set parts {}

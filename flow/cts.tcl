@@ -159,6 +159,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# The gates load the tree's nets that they hang from, with wires out to the
+# macros: in run r28 two gate clock pins saw 124.7 ps of transition at SS.
+# The tree is evened out once more for slew, with the skew aim of the macros'
+# lead so that it is kept.
+balance_clock_tree $macro_clock_skew $clock_slew
+estimate_parasitics -placement
+
 # The lockup latch sits at the scan pins, far from the chain's next flop, and
 # the scan enable tree's nets miss the slew limit once extracted, so both are
 # freed for repair.

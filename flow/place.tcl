@@ -83,7 +83,7 @@ unit_region $block east [expr {$x_min - 2 * $reach}] [[$block getCoreArea] xMax]
 # Timing-driven placement keeps the buffers of its own repair passes unless
 # told not to, and r07 kept about 21,000 of them with 106 ps of setup slack
 # left at sign-off. Repair after the tree adds only what timing needs.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.65 -pad_left 1 -pad_right 1
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
 # the tree and the lockup latch are wired by hand
@@ -99,7 +99,7 @@ foreach region [$block getRegions] {
 
 # a buffer at every port
 buffer_ports -inputs -outputs
-global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density 0.65 -pad_left 1 -pad_right 1
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 repair_design
 detailed_placement

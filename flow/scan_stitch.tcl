@@ -162,8 +162,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: chains [join $lengths { }]"
 
-# scan_en buffer tree, 24 loads a buffer, by place
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+# scan_en buffer tree, 24 loads a buffer, by place. The scan inputs' enable
+# pins take about 1 fF each, so a group of 24 with its wire loads a buffer with
+# some 35 fF; BUFx4 then gave over 100 ps of transition at SS, and slew repair
+# split 509 of the 527 groups again (run r28). BUFx6f gives about 70 ps there.
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set enable [$block findNet scan_en]
 
 # buffers that placement put on the net give way to a tree by place

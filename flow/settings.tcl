@@ -8,6 +8,10 @@ set pair_gap 2.16
 set halo 1.08
 set tap_distance 25
 
+# placement density: 0.65 left 6,871 slew buffers at placement in run r28, 0.75
+# left 6,529 with the routing estimate's worst 1% at 1.12 of capacity (1.04)
+set place_density 0.75
+
 # scan
 set chain_count 16
 # how much later, at SS, the next leaf of a chain may be clocked, ps
@@ -26,6 +30,8 @@ set leaf_span 20
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_clock_level 1
+# skew aim of the tree once the macros lead it, under the 80 ps target
+set macro_clock_skew 70
 
 # repair
 set setup_margin 20
@@ -34,7 +40,7 @@ set slew_margin 10
 
 # sign-off margins
 set eco_setup_margin 10
-set eco_hold_margin 8
+set eco_hold_margin 5
 
 # delay cells for hold where one buffer is not enough: early delay at FF and
 # late delay at SS with the grade's derates, ps, at a small load
