@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--trunk", default="M6,M7", help="layers of the nets above the leaves")
     parser.add_argument("--leaf", default="M1,M2,M3,M4,M5", help="layers of the leaf nets")
     parser.add_argument("--access", type=float, default=0.5, help="um of other wire allowed at each pin")
+    parser.add_argument("--macro-gates", default="ICGx8DC_ASAP7_75t_L",
+                        help="clock gate cells that may drive a macro's clock pins without a tree buffer")
     args = parser.parse_args()
     text = open(args.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -40,6 +42,7 @@ def main():
         words = entry.split()
         masters[words[1]] = words[2]
     trunk, leaf = set(args.trunk.split(",")), set(args.leaf.split(","))
+    macro_gates = set(args.macro_gates.split(","))
     totals = {"trunk": defaultdict(float), "leaf": defaultdict(float)}
     faults = []
     nets = 0
@@ -52,8 +55,13 @@ def main():
         kind = "leaf" if any(LEAF_MASTERS.match(master) and not master.startswith("ICG") for master in loads) else "trunk"
         found = lengths(entry, units)
         nets += 1
-        gated = any(masters.get(inst, "").startswith("ICG") and pin == "GCLK" for inst, pin in pins)
-        if gated and any(not masters.get(inst, "").startswith("BUF") for inst, pin in pins if pin != "GCLK"):
+        gates = [masters.get(inst, "") for inst, pin in pins if masters.get(inst, "").startswith("ICG") and pin == "GCLK"]
+        others = [masters.get(inst, "") for inst, pin in pins if pin != "GCLK"]
+        # A register clock gate drives tree buffers alone. A macro's own gate,
+        # sized for it, may drive that macro's clock pins alone.
+        macro_gate = (gates and all(gate in macro_gates for gate in gates) and others
+                      and all(master.startswith(("fakeram", "fakeregfile")) for master in others))
+        if gates and not macro_gate and any(not master.startswith("BUF") for master in others):
             faults.append(f"gate {name}: a clock gate drives more than tree buffers")
         for layer, length in found.items():
             totals[kind][layer] += length

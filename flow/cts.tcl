@@ -161,9 +161,49 @@ estimate_parasitics -placement
 
 # The gates load the tree's nets that they hang from, with wires out to the
 # macros: in run r28 two gate clock pins saw 124.7 ps of transition at SS.
-# The tree is evened out once more for slew, with the skew aim of the macros'
-# lead so that it is kept.
-balance_clock_tree $macro_clock_skew $clock_slew
+# Where a gate's clock pin misses the tree's slew aim, the gates on that net
+# get one clock buffer of their own beside them. Evening out the whole tree
+# again instead (run r29) spent its skew aim on the registers and doubled the
+# hold buffers between register leaves.
+set tapped {}
+dict for {name entry} $macro_gates {
+  set clock_pin [[lindex $entry 0] findITerm CLK]
+  dict lappend tapped [[$clock_pin getNet] getName] $clock_pin
+}
+set tap_index 0
+dict for {net_name pins} $tapped {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property [get_pins [[$pin getInst] getName]/CLK] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  if {$worst <= $clock_slew} continue
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set name clock_macro_tap_$tap_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+  puts "clock: [llength $pins] macro gates on $net_name behind $name ([format %.1f $worst] ps before)"
+  incr tap_index
+}
+detailed_placement
 estimate_parasitics -placement
 
 # The lockup latch sits at the scan pins, far from the chain's next flop, and

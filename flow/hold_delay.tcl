@@ -41,8 +41,8 @@ proc delay_hold_ends {block cells hold_margin setup_margin} {
     if {![string is double -strict $hold] || $hold_margin - $hold < $least} continue
     if {!$macro} {
       # a register end only where its worst hold path starts at an input port
-      set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
-      if {[llength $path] != 1 || [string match */* [get_full_name [get_property $path startpoint]]]} continue
+      set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+      if {![llength $paths] || [string match */* [get_full_name [get_property [lindex $paths 0] startpoint]]]} continue
     }
     set setup [get_property $pin slack_max]
     if {![string is double -strict $setup]} continue

@@ -162,11 +162,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: chains [join $lengths { }]"
 
-# scan_en buffer tree, 24 loads a buffer, by place. The scan inputs' enable
-# pins take about 1 fF each, so a group of 24 with its wire loads a buffer with
-# some 35 fF; BUFx4 then gave over 100 ps of transition at SS, and slew repair
-# split 509 of the 527 groups again (run r28). BUFx6f gives about 70 ps there.
-set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+# scan_en buffer tree by place: 24 enable pins under each BUFx6f at the
+# leaves, six buffers under each BUFx12f above. The scan inputs' enable pins
+# take about 1 fF each, so 24 of them with their wire load a leaf buffer with
+# some 35 fF. In run r29 the levels above took 24 buffers each as well, and
+# their buffers saw up to 652 ps of transition, after which slew repair split
+# most of the leaf nets again.
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set upper_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set enable [$block findNet scan_en]
 
 # buffers that placement put on the net give way to a tree by place
@@ -196,20 +199,22 @@ foreach pin $loads {
 }
 set level 0
 set tree_cells {}
-while {[llength $loads] > 24} {
+while {[llength $loads] > ($level == 0 ? 24 : 6)} {
+  set size [expr {$level == 0 ? 24 : 6}]
+  set buffer_master [expr {$level == 0 ? $leaf_master : $upper_master}]
   set placed [lsort -integer -index 1 [lmap pin $loads {
     lassign [centre [$pin getInst]] x y
     list $pin $x $y
   }]]
-  set groups [expr {([llength $placed] + 23) / 24}]
+  set groups [expr {([llength $placed] + $size - 1) / $size}]
   set columns [expr {max(1, int(sqrt($groups / 4.0) * 4))}]
   set per_column [expr {([llength $placed] + $columns - 1) / $columns}]
   set next {}
   set index 0
   for {set column 0} {$column < $columns} {incr column} {
     set slice [lsort -integer -index 2 [lrange $placed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-    for {set start 0} {$start < [llength $slice]} {incr start 24} {
-      set group [lrange $slice $start [expr {$start + 23}]]
+    for {set start 0} {$start < [llength $slice]} {incr start $size} {
+      set group [lrange $slice $start [expr {$start + $size - 1}]]
       set name "scan_enable_buffer_${level}_$index"
       set buffer [odb::dbInst_create $block $buffer_master $name]
       set net [odb::dbNet_create $block "scan_enable_${level}_$index"]

@@ -30,10 +30,10 @@ set leaf_span 20
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_clock_level 1
-# skew aim of the tree once the macros lead it, under the 80 ps target
-set macro_clock_skew 70
 
 # repair
+# output transition, ps at SS, above which a register takes the next drive at placement
+set register_slew 100
 set setup_margin 20
 set hold_margin 8
 set slew_margin 10
