@@ -194,8 +194,11 @@ dict for {net_name pins} $tapped {
   [$buffer findITerm A] connect [$block findNet $net_name]
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
+    set gate [get_cells [[$pin getInst] getName]]
+    unset_dont_touch $gate
     $pin disconnect
     $pin connect $net
+    set_dont_touch $gate
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
