@@ -55,7 +55,7 @@ $(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/floorplan
 	$(LAYOUT) -log $(FLOW_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
-$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/size_registers.tcl flow/checks.tcl))
+$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/checks.tcl))
 $(PLACE_DEF): $(FLOW_BUILD)/place/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/place
 	rm -f $@

@@ -101,8 +101,8 @@ foreach region [$block getRegions] {
 buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
-source flow/size_registers.tcl
-size_registers $block $register_slew
+source flow/size_drivers.tcl
+size_drivers $block $driver_slew
 repair_design
 detailed_placement
 check_placement -verbose

@@ -32,10 +32,10 @@ set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_clock_level 1
 
 # repair
-# output transition, ps at SS, above which a register takes the next drive at placement
-set register_slew 100
+# output transition, ps at SS, above which a cell takes the next drive at placement
+set driver_slew 100
 set setup_margin 20
-set hold_margin 8
+set hold_margin 5
 set slew_margin 10
 
 # sign-off margins
