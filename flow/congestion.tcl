@@ -1,17 +1,6 @@
-set kit $::env(FLOW_HOME)/platforms/asap7
-set build $::env(FLOW_BUILD)
-set stage final
-if {[info exists ::env(FLOW_STAGE)]} { set stage $::env(FLOW_STAGE) }
+source flow/open_layout.tcl
 set out $build/congestion
 file mkdir $out
-
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-  read_lef $kit/lef/$macro.lef
-}
-read_def $build/$stage/l2dl.def
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count [expr {min(4, $::env(FLOW_THREADS))}] }

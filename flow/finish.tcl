@@ -21,5 +21,5 @@ read_sdc constraints/l2dl_func.sdc
 source $kit/setRC.tcl
 foretell_extraction $kit/rcx_patterns.rules
 extract_parasitics
-write_spef $build/final/l2dl.spef
+write_spef $build/final/l2dl_layout.spef
 report_design_area

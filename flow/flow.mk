@@ -1,5 +1,7 @@
 FLOW_BUILD ?= build
-FLOW_THREADS ?= 8
+# The layout stages repeat exactly only at a fixed thread count; the
+# release 1.2 runs r30 to r32 ran at 6.
+FLOW_THREADS ?= 6
 export FLOW_BUILD FLOW_THREADS
 
 RTL := rtl/l2dl_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/l2dl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -14,6 +16,7 @@ ROUTE_DEF := $(FLOW_BUILD)/route/l2dl.def
 ECO_DEF := $(FLOW_BUILD)/eco/l2dl.def
 FINAL_DEF := $(FLOW_BUILD)/final/l2dl.def
 FINAL_GDS := $(FLOW_BUILD)/final/l2dl.gds
+FINAL_SPEF := $(FLOW_BUILD)/final/l2dl.spef
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
@@ -35,7 +38,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish views view-arcs gds pictures readme-picture signoff congestion congestion-picture buffers FORCE
+  cts route eco finish spef views view-arcs gds pictures readme-picture signoff congestion congestion-picture buffers FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -65,11 +68,11 @@ $(PLACE_DEF): $(FLOW_BUILD)/place/inputs.sha256
 
 picture: $(FLOW_BUILD)/place/l2dl.png
 pictures: $(foreach stage,place cts route final,$(FLOW_BUILD)/$(stage)/l2dl.png)
-$(FLOW_BUILD)/%/l2dl.png: $(FLOW_BUILD)/%/l2dl.def flow/picture.tcl
+$(FLOW_BUILD)/%/l2dl.png: $(FLOW_BUILD)/%/l2dl.def flow/open_layout.tcl flow/picture.tcl
 	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
 
 # the README's small picture of the routed block, committed
-readme-picture: $(FLOW_BUILD)/route/l2dl.def flow/picture.tcl
+readme-picture: $(FLOW_BUILD)/route/l2dl.def flow/open_layout.tcl flow/picture.tcl
 	mkdir -p doc/images
 	FLOW_STAGE=route PICTURE_RESOLUTION=0.3 PICTURE_FILE=doc/images/l2dl_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/route/readme_picture.log 2>&1
@@ -88,6 +91,7 @@ eco: $(ECO_DEF)
 finish: $(FINAL_DEF)
 views: $(VIEWS)
 gds: $(FINAL_GDS)
+spef: $(FINAL_SPEF)
 
 $(eval $(call stamp,cts,$(PLACE_DEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_order.tcl flow/hold_delay.tcl))
 $(CTS_DEF): $(FLOW_BUILD)/cts/inputs.sha256
@@ -109,6 +113,12 @@ $(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/final/finish.log flow/finish.tcl > /dev/null
 
+# hand-off parasitics, by OpenROAD's extractor as sign-off extracts
+$(eval $(call stamp,spef,$(FINAL_DEF) flow/open_layout.tcl flow/spef.tcl))
+$(FINAL_SPEF): $(FLOW_BUILD)/spef/inputs.sha256
+	rm -f $@
+	openroad -no_splash -exit flow/spef.tcl > $(FLOW_BUILD)/spef/spef.log 2>&1 || { tail -5 $(FLOW_BUILD)/spef/spef.log; exit 1; }
+
 $(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py))
 $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 	klayout -zz -rd def_file=$(FINAL_DEF) -rd top_name=l2dl -rd out_file=$@ -r flow/gds.py > $(FLOW_BUILD)/gds/gds.log 2>&1 \
@@ -117,7 +127,7 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 # Hand-off views. The committed constraints are timed at each mode and corner
 # for the clock arrivals at their reference registers, then written out with
 # the port delays as numbers: setup side from SS, hold side from FF.
-$(eval $(call stamp,views,$(FINAL_DEF) $(CONSTRAINTS) flow/settings.tcl flow/views.tcl flow/view_corner.tcl \
+$(eval $(call stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) flow/settings.tcl flow/views.tcl flow/view_corner.tcl \
   flow/view_timing.tcl flow/export_sdc.tcl checks/scan_order.py checks/netlist.py))
 $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	rm -f $(VIEWS)
@@ -153,7 +163,7 @@ view-arcs: $(VIEWS)
 
 # the command's verdict, the own checks and the view checks, all run
 # whatever fails first
-signoff: $(FINAL_GDS) $(VIEWS)
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
 	status=0; \
 	signoff run signoff/l2dl.toml --out $(FLOW_BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks check-views ROUTED_SPEF=$(FLOW_BUILD)/final/l2dl.spef || status=1; \
@@ -167,20 +177,20 @@ clean-flow:
 # draws heat maps only with its window open (offscreen here)
 CONGESTION = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion.tcl
 
-congestion: $(FINAL_DEF) flow/congestion.tcl
+congestion: $(FINAL_DEF) flow/open_layout.tcl flow/congestion.tcl
 	mkdir -p $(FLOW_BUILD)/congestion
 	$(CONGESTION) > $(FLOW_BUILD)/congestion/congestion.log 2>&1 || { tail -5 $(FLOW_BUILD)/congestion/congestion.log; exit 1; }
 	cat $(FLOW_BUILD)/congestion/summary.txt
 
 # the run record's picture, committed
-congestion-picture: $(FINAL_DEF) flow/congestion.tcl
+congestion-picture: $(FINAL_DEF) flow/open_layout.tcl flow/congestion.tcl
 	mkdir -p $(FLOW_BUILD)/congestion
 	PICTURE_FILE=runs/r18-congestion.png $(CONGESTION) > $(FLOW_BUILD)/congestion/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/congestion/picture.log; exit 1; }
 
 # cells that the layout added, by step, with hold buffers by endpoint and
 # slew buffers by net, on the final layout and its extracted wires
-buffers: $(FINAL_DEF) $(LAYOUT_SCRIPTS) flow/buffers.tcl
+buffers: $(FINAL_DEF) $(FINAL_SPEF) $(LAYOUT_SCRIPTS) flow/buffers.tcl
 	mkdir -p $(FLOW_BUILD)/buffers
 	$(LAYOUT) -log $(FLOW_BUILD)/buffers/buffers.log flow/buffers.tcl > /dev/null \
 	  || { tail -2 $(FLOW_BUILD)/buffers/buffers.log; exit 1; }
