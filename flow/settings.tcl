@@ -8,8 +8,14 @@ set pair_gap 2.16
 set halo 1.08
 set tap_distance 25
 
+# placement density: 0.65 left 6,871 slew buffers at placement in run r28, 0.75
+# left 6,529 with the routing estimate's worst 1% at 1.12 of capacity (1.04)
+set place_density 0.75
+
 # scan
 set chain_count 16
+# how much later, at SS, the next leaf of a chain may be clocked, ps
+set scan_leaf_slack 5
 
 # routing
 set signal_layers {M2 M7}
@@ -22,12 +28,24 @@ set clock_skew 40
 set leaf_sinks 30
 set leaf_span 20
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
+set macro_clock_level 1
 
 # repair
+# output transition, ps at SS, above which a cell takes the next drive at placement
+set driver_slew 100
 set setup_margin 20
-set hold_margin 8
+set hold_margin 5
 set slew_margin 10
 
 # sign-off margins
 set eco_setup_margin 10
-set eco_hold_margin 8
+set eco_hold_margin 5
+
+# delay cells for hold where one buffer is not enough: early delay at FF and
+# late delay at SS with the grade's derates, ps, at a small load
+set hold_delay_cells {
+  HB4xp67_ASAP7_75t_L 27 60
+  HB3xp67_ASAP7_75t_L 20 46
+  HB2xp67_ASAP7_75t_L 14 33
+}
