@@ -53,7 +53,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/synth
 	$(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/l2dl_func.sdc $(FLOW_THREADS) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 
-$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(KIT_SCRIPTS) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(KIT_SCRIPTS) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_placement.tcl flow/pdn.tcl flow/scan_swap.tcl))
 $(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/floorplan
 	$(LAYOUT) -log $(FLOW_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
