@@ -1,4 +1,4 @@
-"""Writes the pin placement of a routed DEF as place_pin commands.
+"""Writes the pin shapes of a routed DEF as pin_shape commands (flow/pins.tcl).
 
 The pins of release 1.2 stay where release 1.1 had them. place_pins puts
 pins by the netlist, and the netlist of 1.2 differs, so flow/pins.tcl places
@@ -29,10 +29,9 @@ def main():
             continue
         name, layer = match.group(1), match.group(2)
         x0, y0, x1, y1, px, py = (int(value) for value in match.groups()[2:])
-        x = (px + (x0 + x1) / 2) / units
-        y = (py + (y0 + y1) / 2) / units
-        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
-                     f"-pin_size {{{(x1 - x0) / units:.3f} {(y1 - y0) / units:.3f}}}")
+        # the shape in database units, as the DEF has it: pin width and place
+        # can be odd numbers of nanometres, which a centre in microns loses
+        lines.append(f"pin_shape {{{name}}} {layer} {px + x0} {py + y0} {px + x1} {py + y1}")
         count += 1
     if count == 0:
         sys.exit("pin_table: no signal pins found")

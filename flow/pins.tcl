@@ -12,4 +12,12 @@ place_pin -pin_name hclk -layer M7 -location [list [expr {$clock_x + 0.64}] 0.25
 # south edge; scan_in and scan_en west and scan_out and scan_mode east of that
 # group; horizontal pins on M4 and M6, vertical ones on M5, none on the north
 # edge. place_pins follows the netlist, which changes with the RTL.
+proc pin_shape {name layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pins: no port $name" }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+}
 source flow/pin_placement.tcl
