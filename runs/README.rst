@@ -289,3 +289,30 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15630
      - r30-recovery3.rst
+   * - r31-recovery4
+     - GDS, whole sign-off: every weak driver sized at placement, hold margin 5 ps; SIGNOFF FAIL on the record check alone, goals met (60,369 cells, 62.35 mW)
+     - 54.8 (func SS)
+     - 0
+     - 5.2 (FF)
+     - not read
+     - 0
+     - 15641
+     - r31-recovery4.rst
+   * - r32-spef
+     - the layout of r31 with the hand-off SPEF from OpenROAD; SIGNOFF FAIL on the record check alone, every own and view check passing
+     - 54.8 (func SS)
+     - 0
+     - 5.2 (FF)
+     - not read
+     - 0
+     - 15641
+     - r32-spef.rst
+   * - r33-recovery5
+     - GDS, the layout of r32 with the pins of release 1.1; whole sign-off with --record, SIGNOFF PASS, own and view checks passing (60,286 cells, 62.38 mW)
+     - 49.1 (func SS)
+     - 0
+     - 6.2 (FF)
+     - not read
+     - 0
+     - 15649
+     - r33-recovery5.rst
