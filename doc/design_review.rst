@@ -173,3 +173,43 @@ Two points of the change's form were decided by cases worked after the review.
 - The register file now stays quiet for 32 core cycles after reset, not 8. With ``hclk`` at 166 MHz the bridge raised a request at the edge where it first saw a short core reset and withdrew it one cycle later, after the register file had left reset, armed itself and become active, so the write was performed though answered ERROR (run r22). The bridge can hold such a request for up to three ``hclk`` cycles after the fall, and the core needs it gone before it answers, so 8 cycles held only above about 360 MHz of ``hclk`` with the crossings at their bound. 32 cycles hold down to 100 MHz. The slow sweeps of ``pulse_phases`` fail with the 8-cycle count (3 writes at 166 MHz and 23 at 100 MHz performed though answered ERROR) and pass with 32. The core now answers its first transfer about 24 core cycles later after any reset, so the 1.1 bench reads ``ID`` until it ends with OKAY after the first reset, as the interface tells software to do.
 
 The review of release 1.0 found one further point. The SLVT share was read from the synthesized netlist, but the limit is on the block's cells and repair in the layout chooses cells too. ``make check-slvt`` now reads the final netlist, at both levels (1.1% in release 1.0 and in the ECO's layout).
+
+Review of the plan for release 1.2
+----------------------------------
+
+Release 1.2 folds the 1.1 change into the RTL and the bench and takes a new layout, in which the buffering and power left by the first closure are recovered. The plan was reviewed by working cases through it against the released project, the sign-off command's power check and the kit's views, and was fixed before the work began. Each finding is covered as the last column says; figures are those of the runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-1
+     - high
+     - The plan put the standard cells' power at about 60 mW. The power check adds the stated macro power (42 mW) to what the macros' typical views give, and every macro clock pin takes 1.345 pJ on each edge, every cycle, so the macros take about 85 mW and all standard cells about 17 mW; a goal of 95 mW would have needed 40% of the standard cells' power. RVT cells save only leakage, about 0.1 mW at the typical corner.
+     - The power goal is 90% of the baseline's total, written from the baseline's split by part before the first recovery run. Gating each macro's clock by its access enable is a candidate; threshold voltage is no lever.
+     - Run r27 (baseline: 101.81 mW, macros 84.86 mW, of which 41.2 mW the clock pins of the views) and the goal ``power_mw`` at most 91.63 written from it (commit 17af0d6). The macros' clocks are gated in the SRAM wrappers from run r28 on (62.19 mW in r28). The power check of run r33 and of the release run r34 against the goal: 62.38 mW.
+   * - P-2
+     - high
+     - One delay table of the Liberty model serves setup and hold at the top. With the late derate built in, the FF minimum to ``m_axi_wdata`` read 22.5 ps optimistic for hold at the top, and a top that derates the instance as well counts the derate twice.
+     - The models keep underated delay arcs with derated setup and hold arcs, and the notes keep telling the top to derate the instance.
+     - ``make view-arcs`` on the views of run r33, the release layout; its table is in the integration notes. At FF the models agree with the block within 1.2 ps; the SS model's hold arc of ``s_axis_tdata`` is 15.2 ps below the block's, which the notes state.
+   * - P-3
+     - medium
+     - Locking the 1.1 bench makes the lock check fail on every commit whose ``tb/`` is the 1.0 bench, and a rebuild of 1.0 or 1.1 fails that check against the new lock. The ECO's CI step names a target that leaves with the fold.
+     - The fold is in the first landing, with the ECO's CI step removed in the same commit; the README says how 1.0 and 1.1 are rebuilt from their commits.
+     - Commit 483f1ce (the fold, CI step removed); CI passed on 7d34bcb in 1,218 s (run r27's record). The README's release 1.2 section says how to rebuild 1.0 and 1.1 and why their lock check fails; that rebuild was not run.
+   * - P-4
+     - medium
+     - A goal missed and left pending gives SIGNOFF OPEN, which the release bars refuse, and the record check fails from a fresh clone once power and cell area move by more than 2% from the recorded figures.
+     - A goal missed after three well-founded attempts stays pending with its best figure, and 1.2 is then released as not signed off on it. The figures are recorded after the last recovery run and before the release clone.
+     - Both goals met from run r31 on, so none is pending. ``signoff run --record`` on run r33 (commit b74fe88), before the release clone; the record check of the release run r34.
+   * - P-5
+     - low
+     - An earlier clock at the macros clears only part of the memory-input hold: the room under the 80 ps skew target is 46.7 ps at SS and about 26 ps at FF, against a hold need of about 32.5 ps at FF before variation. The remainder would come back as chains of buffers, since the delay cells are on the don't-use list.
+     - The macros' clock is moved earlier with margin under the skew target, and delay cells are allowed for hold on macro-input nets, so that one cell replaces a chain. Judged from the baseline's hold report by pin.
+     - Run r27's hold report by pin (``runs/r27-hold.csv``: 727 buffers at macro inputs, two to four on most address and control pins). Run r28 hung each macro's gate one tree level above the nearest register leaf: 23 ps more lead at FF and 540 cells at the macro inputs, with 621 delay cells in all; but two gate clock pins missed the slew limit. From run r30 a gate whose net misses the tree's slew aim sits behind a clock buffer of its own, which takes most of the lead back (1,052 cells at the macro inputs in r30, 1,159 in r33, against 727 in the baseline). So the lead was not kept, and the memory-input hold costs more cells than in release 1.1; finding a tap for each gate that keeps both the slew aim and the lead is open. Skew at SS over every register and macro clock pin: 38.3 ps (own check, r33). Delay cells also serve the port registers, whose chains of up to eight buffers the same report showed.

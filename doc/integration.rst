@@ -1,56 +1,47 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Release 1.1 is the current release. It was made as an ECO on the routed layout of release 1.0, so its views are built from the ECO's layout in ``build/eco1/``, by the same rules as those of release 1.0, which stay buildable in ``build/``. It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Release 1.2 is the current release: a full layout of the RTL that holds the change of release 1.1, with each macro's clock gated by its access. Releases 1.0 and 1.1 are rebuilt from their commits (README). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
 
-Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other and to sign-off, and ``make eco1-checks`` does the same for release 1.1.
+Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other and to sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.1, under ``build/eco1/``
-     - Release 1.0, under ``build/``
+     - Under ``build/``
      - Notes
    * - GDS
-     - ``final/l2dl.gds`` (``make eco1-gds``)
      - ``final/l2dl.gds`` (``make gds``)
      - one top cell ``l2dl``, kit cells merged, pins on the pin and label purposes of M4 to M7 and M9
    * - LEF abstract
-     - ``views/l2dl.lef`` (``make eco1-views``)
      - ``views/l2dl.lef`` (``make views``)
      - pins on M4 to M7, supply pins on M9, M1 to M7 blocked over the die, M8 blocked over its straps only
    * - Liberty, SS
-     - ``views/l2dl_SS.lib`` (``make eco1-views``)
      - ``views/l2dl_SS.lib`` (``make views``)
      - func mode, with the grade's derates in its setup and hold arcs
    * - Liberty, FF
-     - ``views/l2dl_FF.lib`` (``make eco1-views``)
      - ``views/l2dl_FF.lib`` (``make views``)
      - as the SS model, written in a session of its own
    * - Netlist
-     - ``final/l2dl.v`` (``make eco1``)
      - ``final/l2dl.v`` (``make finish``)
      - scan chains stitched, clock tree and repair buffers in place
    * - Scan-chain order
-     - ``views/l2dl.scan`` (``make eco1-views``)
      - ``views/l2dl.scan`` (``make views``)
-     - traced from the final netlist, 16 chains of 741 flops, the same order in both releases
+     - traced from the final netlist, 16 chains of 742 and 741 flops
    * - SPEF
-     - ``final/l2dl.spef`` (``make eco1``)
-     - ``final/l2dl.spef`` (``make finish``)
-     - one file for every corner, since the kit has one set of extraction rules
+     - ``final/l2dl.spef`` (``make spef``)
+     - OpenROAD's extractor with the kit's rules, as sign-off extracts; one file for every corner, since the kit has one set of extraction rules. The layout tool's own extraction, about 9% heavier in wire capacitance, stays beside it as ``final/l2dl_layout.spef`` and is not a hand-off view
    * - SDC
-     - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc`` (``make eco1-views``)
      - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc`` (``make views``)
      - self-contained, port delays as numbers against the clock ports
 
-The pins, outline and placement of release 1.0 are unchanged in release 1.1 (the sign-off command's frozen check), so a top level built on the 1.0 LEF takes the 1.1 views without a change of floorplan.
+The outline and the pins are those of releases 1.0 and 1.1 (the floorplan and pin scripts are unchanged), so a top level built on the 1.1 LEF takes the 1.2 views without a change of floorplan; the placement inside is new.
 
-The three memories (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are black boxes in the GDS, since the kit has only their LEF and Liberty. Their layouts must be merged at the top.
+The three memories (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are black boxes in the GDS, since the kit has only their LEF and Liberty. Their layouts must be merged at the top. From release 1.2 each memory's clock pins are driven inside the block by its own clock gate, which runs the clock only in cycles with an access on that port; the memories' power at the top follows from the block's activity and is in the block's power figure.
 
 Clocks and resets
 -----------------
@@ -59,7 +50,7 @@ Clocks and resets
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
-The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the final parasitics (release 1.1, ``build/eco1/views/timing`` of run r25). The memories are not counted. Release 1.0 differs by at most 0.4 ps (release run r21).
+The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the hand-off parasitics (release 1.2, ``build/views/timing`` of run r33, which the release run rebuilt from the same inputs). The memories are not counted; their gates stand one tree level above the nearest register leaf, most of them behind a clock buffer of their own.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +61,14 @@ The clock insertion delay at the registers is given below for balancing at the t
      - FF mean (range), ps
    * - ``core_clk``
      - 11,768
-     - 218.6 (204.7 to 236.4)
-     - 126.7 (116.9 to 142.1)
+     - 184.2 (167.8 to 203.4)
+     - 113.6 (103.0 to 123.7)
    * - ``hclk``
      - 110
-     - 72.8 (71.7 to 74.2)
-     - 42.2 (40.3 to 43.2)
+     - 66.4 (65.9 to 67.1)
+     - 40.7 (39.7 to 42.2)
+
+Release 1.1 had 218.6 ps (204.7 to 236.4) at SS for ``core_clk``; the tree of release 1.2 is shorter by about 34 ps.
 
 Port budgets
 ------------
@@ -108,7 +101,7 @@ A bound set with ``-ignore_clock_latency`` leaves the reference arrival out of a
 Timing models
 -------------
 
-The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate the models agree with the block's own timing at the same corner, as the table shows (``make view-arcs`` on the build of release run r21). Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, and the clock port undriven.
+The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate the models agree with the block's own timing at the same corner within 1.2 ps but for one arc, as the table shows (``make view-arcs`` on the build of run r33, the release layout). Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, and the clock port undriven.
 
 .. list-table::
    :header-rows: 1
@@ -119,47 +112,47 @@ The models are written from the func mode with the clock ports undriven, so that
      - FF model
      - FF block
    * - ``s_axis_tdata`` setup to ``core_clk``
-     - 112.3
-     - 112.6
-     - 48.7
-     - 49.0
+     - 85.6
+     - 85.6
+     - 30.6
+     - 30.6
    * - ``s_axis_tdata`` hold to ``core_clk``
-     - 123.8
-     - 123.9
-     - 77.0
-     - 77.0
+     - 71.9
+     - 87.1
+     - 62.6
+     - 62.6
    * - ``core_clk`` to ``m_axi_wdata``, max
-     - 385.4
-     - 384.1
-     - 215.8
-     - 214.7
+     - 334.7
+     - 333.5
+     - 198.5
+     - 197.3
    * - ``core_clk`` to ``m_axi_wdata``, min
-     - 281.8
-     - 281.9
-     - 164.6
-     - 164.6
+     - 239.4
+     - 239.4
+     - 146.6
+     - 146.6
    * - ``ahb_hwdata`` setup to ``hclk``
-     - 73.4
-     - 73.4
-     - 33.9
-     - 33.9
+     - 71.4
+     - 71.2
+     - 31.7
+     - 31.6
    * - ``ahb_hwdata`` hold to ``hclk``
-     - 11.3
-     - 11.4
-     - 10.0
-     - 10.1
+     - 17.4
+     - 17.5
+     - 16.3
+     - 16.8
    * - ``hclk`` to ``ahb_hrdata``, max
-     - 209.6
-     - 209.3
-     - 111.4
-     - 111.2
+     - 186.1
+     - 185.8
+     - 104.6
+     - 104.4
    * - ``hclk`` to ``ahb_hrdata``, min
-     - 151.6
-     - 151.7
-     - 84.1
-     - 84.1
+     - 139.9
+     - 140.0
+     - 80.5
+     - 80.5
 
-All times are in ps. Without the derate the delay arcs of the SS model are about 7% short (353.5 ps against 380.7 ps to ``m_axi_wdata`` in run r17).
+All times are in ps. The SS model's hold arc of ``s_axis_tdata`` is 15.2 ps below the block's own, so at SS the model is optimistic for hold at the stream inputs; at FF, where hold binds, the two agree (it was within 0.1 ps in release 1.0, before the stream inputs reached their registers through delay cells; the cause was not traced). The FF hold arc of ``ahb_hwdata`` is 0.5 ps below the block's. Without the derate the delay arcs of the SS model are about 7% short (353.5 ps against 380.7 ps to ``m_axi_wdata`` in run r17).
 
 Power
 -----

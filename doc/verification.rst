@@ -287,7 +287,7 @@ The unit benches in ``tests/unit/`` check the AES engine against FIPS-197 and SN
 Release 1.1
 -----------
 
-The release 1.1 testbench is the frozen one with ``eco/bench.patch`` applied, and it runs on the RTL with ``eco/rtl.patch`` applied (``make eco1-source``, then ``signoff run signoff/l2dl_eco1.toml``). It keeps the twelve runs and adds three tests of a core reset under register traffic, each chained after an existing reset test, and the RING_FULL range check above. After a core reset it reads ``ID`` until the read ends with OKAY, since the register file now answers 32 core cycles after it leaves reset.
+The release 1.1 testbench was the frozen one with ``eco/bench.patch`` applied, and it ran on the RTL with ``eco/rtl.patch`` applied (``make eco1-source``, then ``signoff run signoff/l2dl_eco1.toml``, up to commit 50fd044). From release 1.2 both patches are in ``tb/`` and ``rtl/`` (commit 483f1ce), ``tb/`` is the locked release 1.1 bench, and ``make signoff`` runs it on the one level ``l2dl``. It keeps the twelve runs and adds three tests of a core reset under register traffic, each chained after an existing reset test, and the RING_FULL range check above. After a core reset it reads ``ID`` until the read ends with OKAY, since the register file now answers 32 core cycles after it leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +308,12 @@ The release 1.1 testbench is the frozen one with ``eco/bench.patch`` applied, an
 Every in-flight transfer is held to the bound of E-3 (``ahb_hresp`` by E3, the last response cycle sampled by E5), and every later transfer must be performed once with its own answer, or end with ERROR and not be performed. Run r22 gives the failing lines of each test on the 1.0 RTL and of the slow sweep on a 1.1 RTL with the register file quiet for 8 cycles, and the pass on the release RTL. The tests observe only the ports, so a request that the core takes and the reset then clears is not seen, and in RTL simulation the bridge always sees a reset at the first ``hclk`` edge, so the later capture that the bound allows for is not exercised.
 
 Coverage and mutants of release 1.1 come from the sign-off of ``l2dl_eco1`` in run r25 (``make signoff`` from a clean checkout of 33a8e96): 99.89% of lines (1,809 of 1,811) and 99.63% of branches (1,071 of 1,075), the same as in run r24 before the RING_FULL range check was added to the patch. Besides the three branches left in release 1.0, the error acknowledge in ACCESS (``state <= xerr ? ERROR : RESPOND`` with ``xerr`` high) is no longer reached. The core gives that answer only to a request raised before its reset, and the 1.1 bridge withdraws such a request before the register file answers again, so the answer never meets a waiting transfer. The branch stays as the defence it was in release 1.0. The mutation check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with the same two survivors as release 1.0. The gate-level runs of all twelve runs pass on the synthesized 1.1 netlist and on the ECO's final netlist. With the range check in the patch ``ringwait`` reports RING_FULL eight times against nine with the 1.0 bench, inside its range of 7 to 12. The cause of that difference was not traced; the rule above lets the count follow the timing of the testbench's service.
+
+Release 1.2
+-----------
+
+Release 1.2 runs the locked release 1.1 bench, unchanged, on the folded RTL, which adds one change of its own: each macro's clock is gated in its SRAM wrapper by the access enable (the chip enable of each ``fakeram_256x64``, and the write and read enables of each register file's write and read clock). The gate's model in ``sim/`` passes the clock only while the enable latched in the low phase is high, so a macro now sees no edge in a cycle without an access, which is when its model does nothing. All sixteen bench items pass on this RTL with the same block cycles (9,315) as on the 1.1 RTL (run r28 and every later run), and the gate-level runs of the sign-off pass on the synthesized and the final netlists.
+
+Coverage and mutants are unchanged by the gating: 99.89% of lines and 99.63% of branches, with the same uncovered branches as release 1.1, and the mutation check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with the same two survivors. These figures are those of the release run named in the README. The bench cannot tell a gated macro clock from a free one where the macro's enable is low, so a fault that left a gate open all the time, or gated a macro on the wrong enable while that enable and the macro's own were high together, would show only in power; the sign-off power check's activity, run on the bench's workload, is what shows the gating (42.86 mW of the macros' view power in the baseline run r27, 3.56 mW from run r28 on).
+
+The project's own equivalence proof (``make equiv``, in CI) proves the placed netlist of the folded RTL with the gates, as it proved that of release 1.0.
