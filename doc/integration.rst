@@ -157,7 +157,7 @@ All times are in ps. The SS model's hold arc of ``s_axis_tdata`` is 15.2 ps belo
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 1.28% on VDD and 1.30% on VSS (9.1 mV) at the workload's average power of 101.7 mW (release run r21, and the same in release 1.1, run r25, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro). The chip grid must therefore hold the drop at the block's M9 pins to 1.70% (11.9 mV) on each rail.
+The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 0.50% on each rail (3.5 mV) at the workload's average power of 62.4 mW (run r33, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro; 1.28% and 1.30% at 101.7 mW in releases 1.0 and 1.1, before the macros' clocks were gated). The chip grid must therefore hold the drop at the block's M9 pins to 2.50% (17.5 mV) on each rail.
 
 Test
 ----

@@ -188,7 +188,7 @@ The die is 4:1, sized from synthesized cell and macro area at 52% utilization. T
 
 The three descriptor macros are the exception: all three are mirrored and face east, because their supply rails start 24 nm from their signal pins and the router could not reach those pins on an unmirrored one (run r04).
 
-The long paths are cut in the RTL. The write bus has a register at the west end and one at each pair, and the read bus one in each channel and one where it leaves the buffer region. The keystream and the processed beats each cross one register stage. Stream inputs and AXI outputs are registered within about 20 um of their pins. The north edge has no pins. AHB-Lite, ``irq``, both clocks and both resets sit at the middle of the south edge, the clock ports on M7, and the scan ports on the south edge either side of that group.
+The long paths are cut in the RTL. The write bus has a register at the west end and one at each pair, and the read bus one in each channel and one where it leaves the buffer region. The keystream and the processed beats each cross one register stage. Stream inputs and AXI outputs are registered within about 20 um of their pins. The north edge has no pins. AHB-Lite, ``irq``, both clocks and both resets sit at the middle of the south edge, the clock ports on M7, and the scan ports on the south edge either side of that group. These rules placed the pins of releases 1.0 and 1.1; from release 1.2 every pin but the clocks is placed from a table of release 1.1's pin shapes (``flow/pin_placement.tcl``, written by ``flow/pin_table.py``), since the placer of pins follows the netlist and the outline and pins are to stay.
 
 Power grid and clock tree
 -------------------------
