@@ -316,3 +316,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15649
      - r33-recovery5.rst
+   * - r34-release
+     - GDS from a clean checkout of be8a9c9; release run SIGNOFF PASS; make signoff's sign-off killed out of memory beside it, then SIGNOFF PASS with every own and view check on the same build
+     - 49.1 (func SS)
+     - 0
+     - 6.2 (FF)
+     - not read
+     - 0
+     - 15649
+     - r34-release.rst

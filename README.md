@@ -2,13 +2,52 @@
 
 l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem. It takes decoded NR transport blocks from the HARQ buffer on a 128-bit AXI4-Stream, stores them in a ping-pong buffer, walks their MAC, RLC and PDCP headers, deciphers every complete PDCP data PDU with AES-CTR (NEA2) or SNOW 3G (NEA1), and writes the block and linked MAC, RLC and PDCP descriptor lists to system memory through a 128-bit AXI4 write master. Software sets it up over AHB-Lite and is told of each block by one interrupt. It is one flat level in ASAP7 at 850 MHz with 13 SRAM macros, in a 4:1 strip closed to an automotive grade's aging and transition rules.
 
-![l2dl, routed (the layout of release 1.0, to which the ECO of release 1.1 adds 33 cells)](doc/images/l2dl_routed.png)
+![l2dl, routed: the layout of release 1.2 (run r33; the release run rebuilt it from the same inputs), from `make readme-picture`](doc/images/l2dl_routed.png)
 
-## Release 1.2, under way
+## Release 1.2
 
-Release 1.2 takes a full layout again. The change of release 1.1 is now part of the RTL and the testbench (commit 483f1ce): the bridge's own view of the core reset, its settle count and the register file's 32-cycle quiet count are in `rtl/`, and `tb/` is the release 1.1 bench. The ECO's patches, its layout script, its make rules and its sign-off level have left the repository; they stay in the history with the records of runs r24 to r26. `make signoff` signs off one level again, `l2dl`, with the same locked limits, and the three functional flops that release 1.1 left outside scan go through scan insertion with the rest. The layout of release 1.2 recovers the buffering and power that the first closure left behind, against goals written from the baseline run of the folded RTL. Until that layout is signed off, the status below is that of release 1.1.
+Release 1.2 is a full layout of the RTL that holds the change of release 1.1, with the buffering and power that the first closure left behind recovered. The function, the locked limits, the outline and the pins are those of release 1.1. Release 1.2 is commit be8a9c9, tagged `v1.2`, and is **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, rebuilt every result at the flow's default of six threads (the final layout byte-equal to that of run r33), and `signoff run signoff/l2dl.toml --release` on that build ended `SIGNOFF PASS` with the release bars and every recorded figure equal to the one recorded from run r33. The first `make signoff` there lost its sign-off step to the machine's memory when the release run was started beside it; `make signoff` again on the same build, with every stage's inputs unchanged, ended `SIGNOFF PASS` with every own check and view check passing (run r34, [runs/r34-release.rst](runs/r34-release.rst)). The figures had been recorded from run r33 before the clone. CI passed on a fresh clone of 1eb6b0c, the release code, in 1,304 s; later commits change documents and records only.
 
-Releases 1.0 and 1.1 are rebuilt from their commits: `git checkout v1.0` (7f8e69f) or `git checkout v1.1` (50fd044), an empty `build/`, then `make signoff`. At v1.1 that builds the 1.0 layout and applies the ECO, with both levels signed off. The sign-off command compares every checkout with the locked limits of today, in which the testbench is now the release 1.1 bench, so at either commit its lock check fails on `tb/` (at v1.0 the whole bench, at v1.1 the bench before the patch). Such a rebuild has not been run since the fold.
+What changed:
+
+- Fold. The change of release 1.1 is part of `rtl/` and `tb/` (commit 483f1ce), and `tb/` is the locked release 1.1 bench. The ECO's patches, script, make rules, sign-off level and CI step have left the repository; they stay in the history with runs r24 to r26. `make signoff` signs off one level, `l2dl`. The three functional flops that release 1.1 left outside scan are in the chains (742 and 741 flops); the `reset_sync` flops stay out. `make equiv` proves the placed netlist of the folded RTL (in CI).
+- RTL. Each macro's clock is gated by its access enable through `clock_gate` in its SRAM wrapper (18 gates for 13 macros, `scan_en` on their test enable). In the baseline the macros' clock pins took 41.2 of the macros' 42.9 mW of view power, while the workload uses each macro in 0.3 to 10% of cycles (run r27).
+- Layout. Setup repair changes only the cells of failing paths; scan chains visit their leaves by clock arrival; delay cells (`HB2xp67` to `HB4xp67`) take the place of buffer chains for hold at macro inputs and port registers; the scan enable tree is planned with strong upper levels; cells whose output misses 100 ps at placement take the next drive of their kind before slew repair; placement density 0.75; hold margin 5 ps; the macros' gates stand beside them, one tree level above the nearest register leaf; the pins are placed from a table of release 1.1's pins. Each change came from a line of a report, as the run records say ([runs/r27-baseline.rst](runs/r27-baseline.rst) to [runs/r33-recovery5.rst](runs/r33-recovery5.rst)).
+- Hand-off. The SPEF comes from OpenROAD's extractor with the kit's rules, as sign-off extracts (`make spef`); the layout tool's extraction read about 9% more wire capacitance, and the exported constraints timed with it missed sign-off's slack by 4 to 10 ps (runs r28, r29). The timing models keep underated delay arcs and derated setup and hold arcs, and the integration notes keep telling the top to derate the block's instance.
+
+| Goal (`signoff/l2dl.toml`) | Goal | Release 1.1 (r26) | Baseline (r27) | Release 1.2 (r33, r34) |
+|---|---|---|---|---|
+| Placed cells | at most 61,000 | 66,722 | 67,078 | 60,286 |
+| Workload power | at most 91.63 mW (90% of the baseline) | 101.66 mW | 101.81 mW | 62.38 mW |
+
+The goals were written from the baseline run r27 before the first recovery run (commit 17af0d6) and not changed. Four recovery runs decided something (r28 to r31, with r32 and r33 for the views and the pins); the power goal was met from r28 and the cell goal from r31.
+
+| Figure (sign-off and `make buffers`) | Release 1.1 (r26, r19) | Baseline (r27) | Release 1.2 (r33) |
+|---|---|---|---|
+| Setup repair cells | 4,445 | 4,706 | 0 |
+| Slew and load buffers | 7,219 | 7,850 | 5,050 |
+| Hold cells (of them delay cells) | 3,309 | 2,800 | 2,658 (288) |
+| Hold cells at macro inputs | 1,146 | 727 | 1,159 |
+| Macros (stated 42 mW and views) | 84.86 mW | 84.86 mW | 45.56 mW |
+| Clock, sequential, combinational cells | 4.17, 9.68, 2.95 mW | 4.24, 9.68, 3.03 mW | 4.12, 10.19, 2.51 mW |
+| Internal, switching, leakage | 52.84, 5.06, 1.76 mW | 52.92, 5.13, 1.77 mW | 13.67, 4.94, 1.77 mW |
+| Setup slack, SS | +107.9 ps | +93.8 ps | +49.1 ps |
+| Hold slack, FF | +11.4 ps | +10.1 ps | +6.2 ps |
+| Static drop, worst rail | 1.30% | 1.30% | 0.50% |
+
+Closed in release 1.2: the fold (with the bench lock, the three flops in scan and the project's equivalence proof of the folded RTL), both recovery goals, the hand-off views of the 1.2 layout with the view checks passing and the arc table of `make view-arcs` in the integration notes, the pins of release 1.1, and the findings P-1 to P-5 of the review of the plan ([doc/design_review.rst](doc/design_review.rst)).
+
+Open or weak in release 1.2, besides the points below that all releases share:
+
+- The macros' lead over the registers was not kept. Hung one tree level above the nearest register leaf, the macro gates missed the slew limit on long nets (r28, r29); from r30 the gates of such a net sit behind a clock buffer of their own, which takes most of the lead back, and the hold cells at the macro inputs are 1,159, more than the baseline's 727 (P-5).
+- Hold slack is +6.2 ps at FF, after a hold margin of 5 ps in every stage (+10.1 ps in the baseline, at 8 ps).
+- The SS timing model's hold arc at `s_axis_tdata` is 15.2 ps below the block's own (optimistic for hold at the top at SS); at FF, where hold binds, they agree. The cause was not traced.
+- The hold cells on the bridge's write data into the register file in shift (about 420, across the asynchronous clocks timed together in shift) were not reduced.
+- The stages time with the layout tool's extraction, about 9% heavier in wire capacitance than sign-off's, so they repair somewhat more than sign-off needs.
+- The pins come from a table of release 1.1's DEF; `place_pins` and its edge rules are no longer run, and a new port would need the table written again. Nothing checks the pins against release 1.1 in `make signoff`; they were compared once, shape for shape (r33).
+- CI took 1,304 s on the release 1.2 code (run r33's record) and 1,218 s at the fold, both beside layout runs on the same machine; the mutation check on the 1.1 bench is most of it.
+- A failure of a macro's clock gate that only wastes power (a gate left open) is not seen by the bench, only by the power figure.
+- Run r30's sign-off was stopped after 21 checks, when r31 had passed the same stages.
 
 ## Release 1.1
 
@@ -45,35 +84,35 @@ Release 1.0 is commit 7f8e69f, tagged `v1.0`. A fresh clone of it with an empty 
 
 ## Status
 
-Release 1.1 is **signed off**, and so is release 1.0; both are rebuilt from their commits as said above. Unless a row says otherwise, figures are those of release 1.1 (level `l2dl_eco1`) from run r25 at commit 33a8e96 and release run r26 at 50fd044, at SS, 0.63 V, 100 C with the grade's derates. Release 1.0's figures are in [runs/r21-release.rst](runs/r21-release.rst). The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review, frozen again at f7834dc, and changed once more for the review of the landed design (no array read past its end, commits 65eaf76 and 1404f4e), all in the same die (see [doc/design_review.rst](doc/design_review.rst)).
+Release 1.2 is **signed off**. Unless a row says otherwise, figures are those of run r33 (commit 1eb6b0c) and of the release run r34 at commit be8a9c9, which rebuilt the same layout, at SS, 0.63 V, 100 C with the grade's derates. Releases 1.0 and 1.1 are signed off; their figures are in [runs/r21-release.rst](runs/r21-release.rst) and [runs/r26-release.rst](runs/r26-release.rst). The RTL was frozen at commit c6b2c6a, reopened for the fixes of a second design review, frozen again at f7834dc, changed for the review of the landed design (commits 65eaf76 and 1404f4e), and again by the fold of release 1.1 and the macros' clock gates of release 1.2, all in the same die (see [doc/design_review.rst](doc/design_review.rst)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func` and `shift` | 850 MHz (1.176 ns) | setup slack +107.9 ps at SS, +136.4 ps at FF | sign-off slack |
+| Core clock, `func` and `shift` | 850 MHz (1.176 ns) | setup slack +49.1 ps at SS, +126.2 ps at FF | sign-off slack |
 | Fabric clock `hclk` | 400 MHz, asynchronous | met in the same runs, crossings bounded by 1.176 ns | sign-off slack, crossings |
-| Hold, every mode and corner | 0 | +11.4 ps at FF | sign-off slack |
+| Hold, every mode and corner | 0 | +6.2 ps at FF | sign-off slack |
 | Aging and OCV derates in every mode | 1.08 late cells, 1.05 nets, 0.95 early, SRAMs 10% more | present in `func` and `shift` | sign-off sdc, `check-grade-sdc` |
-| Maximum transition | 60 ps clock, 120 ps data | 31.7 ps clock, 103.2 ps data (SS) | sign-off clocks, electrical |
-| Clock tree above the leaves on M6 and M7 | only M6 and M7 | 4,652 um on M6 and M7, 76 um of pin access on M2 to M5 | `check-clock-layers` |
-| Insertion delay and skew at SS | 350 ps, 80 ps | 255.3 ps, 33.3 ps over every register and macro clock pin | `check-clock-tree` |
-| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held, port registers within 13.9 ps of the mean clock arrival | sign-off sdc, slack, clocks |
-| Full scan, 16 balanced chains, clock gating | balanced within one flop | 16 chains of 741 flops, shifted through, ordered by clock leaf | `check-scan-shift`, `check-scan-order` |
-| SLVT share | 25% of cells | 1.1% of the final netlist | `check-slvt` |
-| Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 52.2% of the 1.0 netlist, 52.1% of the 1.1 netlist | `check-outline` |
+| Maximum transition | 60 ps clock, 120 ps data | 31.9 ps clock, 106.5 ps data (SS) | sign-off clocks, electrical |
+| Clock tree above the leaves on M6 and M7 | only M6 and M7 | held, macro gates driving their macro alone | `check-clock-layers` |
+| Insertion delay and skew at SS | 350 ps, 80 ps | 222.4 ps, 38.3 ps over every register and macro clock pin | `check-clock-tree` |
+| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held, port registers within 18.5 ps of the mean clock arrival | sign-off sdc, slack, clocks |
+| Full scan, 16 balanced chains, clock gating | balanced within one flop | 16 chains of 742 and 741 flops, shifted through, ordered by clock leaf and arrival | `check-scan-shift`, `check-scan-order` |
+| SLVT share | 25% of cells | 4.2% of the final netlist | `check-slvt` |
+| Outline and starting utilization | 4:1, 52% | 328.32 x 82.08 um (4.000), 52.16% | `check-outline` |
 | Signal and supply layers | signals M1 to M7, M8 and M9 for power | held | sign-off routing |
-| Static IR drop per rail | 3% | 1.28% VDD, 1.30% VSS | sign-off ir |
+| Static IR drop per rail | 3% | 0.50% VDD, 0.50% VSS | sign-off ir |
 | DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | sign-off drc, lvs |
 | Block cycles, workload | 12,000 with one AES engine | 9,315 | sign-off goals |
 | Die area, frozen outline | 26,949 um2 | 26,949 um2 (328.32 x 82.08 um) | sign-off goals |
-| Instances | about 50,000 (an estimate) | 50,558 cells at synthesis of 1.0, 66,722 placed cells (66,689 in 1.0, and 33 from the ECO) | sign-off size, placement |
+| Placed cells, power | 61,000, 91.63 mW (release 1.2 goals) | 60,286, 62.38 mW | sign-off goals |
+| Instances | about 50,000 (an estimate) | 50,545 cells at synthesis, 60,286 placed | sign-off size, placement |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.89%, 99.63%; 29 of 30 and 19 of 20 | sign-off coverage, mutants |
-| Equivalence | proved | final 1.1 netlist against the synthesized 1.1 sources and against their RTL (sign-off equiv, rtl); placed 1.0 netlist against the 1.0 RTL with x of the RTL free (CI) | sign-off equiv, rtl; `make equiv` |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | 1.1 views built by `make eco1 eco1-gds eco1-views` from the ECO's layout at 50fd044, and checked | `make eco1-checks` at 50fd044 |
-| ECO frozen items and goals | unchanged ports, pins, pin order, outline, placement, clock tree, top layers; goals above | held (5 new flops on existing leaves, listed) | sign-off frozen, goals |
+| Equivalence | proved | final netlist against the synthesized one and against the RTL (sign-off equiv, rtl; 2 of 11,883 registers left to random runs); placed netlist against the RTL with x of the RTL free (CI) | sign-off equiv, rtl; `make equiv` |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built by `make gds spef views` and checked | `make check-views` |
 
-`AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, so one engine comes nearest the planned 50,000 instances, and the requirements give 12,000 block cycles for one engine. The layout adds hold buffers (3,309, of which 774 on scan inputs in `shift`), slew and load buffers (7,219), setup repair (4,445), the clock tree, the scan enable tree and port buffers (`make buffers` on the layout of run r20, which r21 rebuilt unchanged), so the placed count is above the estimate. Ordering the scan chains by clock leaf after the tree cut the hold buffers from 6,055 ([runs/r19-buffers.rst](runs/r19-buffers.rst)).
+`AES_ENGINES` is 1. The full RTL synthesized to 58,371 cells with two engines and 48,894 with one at the first freeze, so one engine comes nearest the planned 50,000 instances, and the requirements give 12,000 block cycles for one engine. The layout of release 1.2 adds 9,741 cells: 5,050 slew and load buffers, 2,658 hold cells, 640 in the scan enable tree, 604 in the clock tree and before the macro gates, 449 port buffers and 340 tie cells (`make buffers`'s script on run r33), so the placed count is above the estimate.
 
-What is open or weak in both releases:
+What is open or weak in every release:
 
 - Two mutants survive, in `cipher_ctl` and `hdr_walker`. [doc/verification.rst](doc/verification.rst) explains why neither changes an output with one AES engine.
 - In release run r21 no run used a record ring with SIZE above 12. Case `ringclip`, added after release 1.0, covers it, and run r25 signed off both levels with it. On an RTL without the clip the case stops at the bench's ring check, so its memory image and register differences there were not seen.
@@ -118,7 +157,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 |---|---|
 | `make ci` | the test command of CI: model self-test, committed cases against the generator, the bench and mutation checks of the sign-off command, the flow through placement with its floorplan check and early sign-off, and the equivalence proof |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
-| `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
+| `make finish` | clock tree, routing, ECO, fill, final netlist and the layout tool's parasitics |
+| `make spef` | the hand-off parasitics of the final layout, by OpenROAD's extractor |
 | `make gds` | the GDS, with the kit's cells merged |
 | `make views` | LEF abstract, SS and FF Liberty, self-contained constraints of both modes and the scan-chain order |
 | `make check-views` | the hand-off views held to the GDS, the netlist and the sign-off report |
