@@ -1,5 +1,5 @@
 r30-recovery3: planned scan enable tree, port-register delay cells, clock buffers for far macro gates, registers sized at placement
-==================================================================================================================================
+===================================================================================================================================
 
 The third recovery run, at commit e537602: ``make signoff FLOW_THREADS=6``
 in a build folder of its own. The first try, at 4c767fd, stopped at the
