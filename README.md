@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Release 1.2
 
-Release 1.2 is a full layout of the RTL that holds the change of release 1.1, with the buffering and power that the first closure left behind recovered. The function, the locked limits, the outline and the pins are those of release 1.1. Release 1.2 is commit be8a9c9, tagged `v1.2`, and is **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, rebuilt every result at the flow's default of six threads (the final layout byte-equal to that of run r33), and `signoff run signoff/l2dl.toml --release` on that build ended `SIGNOFF PASS` with the release bars and every recorded figure equal to the one recorded from run r33. The first `make signoff` there lost its sign-off step to the machine's memory when the release run was started beside it; `make signoff` again on the same build, with every stage's inputs unchanged, ended `SIGNOFF PASS` with every own check and view check passing (run r34, [runs/r34-release.rst](runs/r34-release.rst)). The figures had been recorded from run r33 before the clone. CI passed on a fresh clone of 1eb6b0c, the release code, in 1,304 s; later commits change documents and records only.
+Release 1.2 is a full layout of the RTL that holds the change of release 1.1, with the buffering and power that the first closure left behind recovered. The function, the locked limits, the outline and the pins are those of release 1.1. Release 1.2 is commit be8a9c9, tagged `v1.2`, and is **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, rebuilt every result at the flow's default of six threads (the final layout byte-equal to that of run r33), and `signoff run signoff/l2dl.toml --release` on that build ended `SIGNOFF PASS` with the release bars and every recorded figure equal to the one recorded from run r33. The first `make signoff` there lost its sign-off step to the machine's memory when the release run was started beside it; `make signoff` again on the same build, with every stage's inputs unchanged, ended `SIGNOFF PASS` with every own check and view check passing (run r34, [runs/r34-release.rst](runs/r34-release.rst)). The figures had been recorded from run r33 before the clone. CI passed on a fresh clone of 1eb6b0c, the release code, in 1,304 s beside run r33, and on 902a4f8 (the records of this release) in 778 s on an otherwise idle machine; commits after be8a9c9 change documents, the picture and records only.
 
 What changed:
 
@@ -45,7 +45,6 @@ Open or weak in release 1.2, besides the points below that all releases share:
 - The hold cells on the bridge's write data into the register file in shift (about 420, across the asynchronous clocks timed together in shift) were not reduced.
 - The stages time with the layout tool's extraction, about 9% heavier in wire capacitance than sign-off's, so they repair somewhat more than sign-off needs.
 - The pins come from a table of release 1.1's DEF; `place_pins` and its edge rules are no longer run, and a new port would need the table written again. Nothing checks the pins against release 1.1 in `make signoff`; they were compared once, shape for shape (r33).
-- CI took 1,304 s on the release 1.2 code (run r33's record) and 1,218 s at the fold, both beside layout runs on the same machine; the mutation check on the 1.1 bench is most of it.
 - A failure of a macro's clock gate that only wastes power (a gate left open) is not seen by the bench, only by the power figure.
 - Run r30's sign-off was stopped after 21 checks, when r31 had passed the same stages.
 
