@@ -1,6 +1,7 @@
 {
   "top": "l2dl",
   "files": [
+    "rtl/config/l2dl_config.sv",
     "rtl/l2dl_pkg.sv",
     "rtl/lib/*.sv",
     "rtl/aes_ctr.sv",

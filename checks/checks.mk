@@ -17,7 +17,7 @@ KIT_MODELS ?= $(CHECKS_KIT)/verilog/stdcell
 MACRO_MODELS ?= sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
 
 # inputs
-RESET_X_SOURCES ?= rtl/l2dl_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/l2dl_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.v))
+RESET_X_SOURCES ?= $(RTL) $(sort $(wildcard sim/*.v))
 RESET_X_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
 SLVT_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
 OUTLINE_DEF ?= $(CHECKS_FLOW)/floorplan/l2dl.def

@@ -87,12 +87,14 @@ def main():
     parser.add_argument('--floorplan', required=True)
     parser.add_argument('--placed', required=True)
     parser.add_argument('--netlist', required=True)
-    parser.add_argument('--settings', required=True)
+    parser.add_argument('--settings', action='append', required=True)
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ['FLOW_HOME'], 'platforms/asap7/lef')
     sizes = lef_sizes([os.path.join(kit, name) for name in os.listdir(kit) if name.endswith('.lef') and 'tech' not in name])
-    wanted = settings(arguments.settings)
+    wanted = {}
+    for path in arguments.settings:
+        wanted.update(settings(path))
     floorplan = Layout(arguments.floorplan)
     placed = Layout(arguments.placed)
     faults = []

@@ -1,10 +1,32 @@
+# levels: l2dl in build, the two-engine derivative in build/l2dl_dual
+LEVEL ?= l2dl
+LEVELS := l2dl l2dl_dual
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+ifeq ($(LEVEL),l2dl)
 FLOW_BUILD ?= build
+LEVEL_DESIGN := design.json
+PIN_SCRIPTS := flow/pin_placement.tcl
+else
+FLOW_BUILD ?= build/$(LEVEL)
+LEVEL_DESIGN := designs/$(LEVEL).json
+FLOW_LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl
+PIN_SCRIPTS := flow/pin_rules.tcl
+export FLOW_LEVEL_SETTINGS
+endif
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+SETTINGS := flow/settings.tcl $(FLOW_LEVEL_SETTINGS)
+
 # The layout stages repeat exactly only at a fixed thread count; the
 # release 1.2 runs r30 to r32 ran at 6.
 FLOW_THREADS ?= 6
 export FLOW_BUILD FLOW_THREADS
 
-RTL := rtl/l2dl_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(filter-out rtl/l2dl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(shell python3 flow/design_files.py $(LEVEL_DESIGN))
+ifeq ($(RTL),)
+$(error no RTL files from $(LEVEL_DESIGN))
+endif
 CONSTRAINTS := constraints/grade.tcl constraints/l2dl_func.sdc constraints/l2dl_shift.sdc
 KIT_SCRIPTS := flow/kit.tcl $(LAYOUT_HOOKS)
 
@@ -22,7 +44,7 @@ VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEWS := $(VIEW_DIR)/l2dl.lef $(VIEW_DIR)/l2dl_SS.lib $(VIEW_DIR)/l2dl_FF.lib \
   $(VIEW_DIR)/l2dl_func.sdc $(VIEW_DIR)/l2dl_shift.sdc $(VIEW_DIR)/l2dl.scan
-LAYOUT_SCRIPTS := $(KIT_SCRIPTS) flow/settings.tcl flow/scenes.tcl
+LAYOUT_SCRIPTS := $(KIT_SCRIPTS) $(SETTINGS) flow/scenes.tcl
 
 # own checks that the sign-off target runs after the sign-off command
 
@@ -37,28 +59,31 @@ endef
 
 FORCE:
 
-.PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
+.PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow handoff signoff-level \
   cts route eco finish spef views view-arcs gds pictures readme-picture signoff congestion congestion-picture buffers FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 
 units: $(SYNTH_NETLIST)
-	$(SYNTHESIZE) $(FLOW_BUILD)/units constraints/l2dl_func.sdc $(FLOW_THREADS) units > $(FLOW_BUILD)/units.log 2>&1
+	mkdir -p $(FLOW_BUILD)/units
+	echo $(RTL) > $(FLOW_BUILD)/units/sources.f
+	$(SYNTHESIZE) $(FLOW_BUILD)/units constraints/l2dl_func.sdc $(FLOW_THREADS) $(FLOW_BUILD)/units/sources.f units > $(FLOW_BUILD)/units.log 2>&1
 	grep -E '^=== |cells$$' $(FLOW_BUILD)/units/units.txt
 place: $(PLACE_DEF)
 
 $(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl))
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/synth
-	$(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/l2dl_func.sdc $(FLOW_THREADS) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+	echo $(RTL) > $(FLOW_BUILD)/synth/sources.f
+	$(SYNTHESIZE) $(FLOW_BUILD)/synth constraints/l2dl_func.sdc $(FLOW_THREADS) $(FLOW_BUILD)/synth/sources.f > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 
-$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(KIT_SCRIPTS) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_placement.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(KIT_SCRIPTS) $(SETTINGS) flow/floorplan.tcl flow/pins.tcl $(PIN_SCRIPTS) flow/pdn.tcl flow/scan_swap.tcl))
 $(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/floorplan
 	$(LAYOUT) -log $(FLOW_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
-$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/checks.tcl))
+$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/checks.tcl))
 $(PLACE_DEF): $(FLOW_BUILD)/place/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/place
 	rm -f $@
@@ -78,10 +103,10 @@ readme-picture: $(FLOW_BUILD)/route/l2dl.def flow/open_layout.tcl flow/picture.t
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/route/readme_picture.log 2>&1
 
 check-floorplan: $(PLACE_DEF)
-	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl
+	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --netlist $(SYNTH_NETLIST) $(addprefix --settings ,$(SETTINGS))
 
 early: $(PLACE_DEF)
-	signoff run signoff/l2dl.toml --early $(PLACE_DEF)
+	signoff run $(LEVEL_CONFIG) --early $(PLACE_DEF)
 
 ci-flow: place check-floorplan early
 
@@ -108,7 +133,7 @@ $(ECO_DEF): $(FLOW_BUILD)/eco/inputs.sha256
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/eco/eco.log flow/eco.tcl > /dev/null
 
-$(eval $(call stamp,final,$(ECO_DEF) $(KIT_SCRIPTS) flow/settings.tcl flow/finish.tcl))
+$(eval $(call stamp,final,$(ECO_DEF) $(KIT_SCRIPTS) $(SETTINGS) flow/finish.tcl))
 $(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256
 	rm -f $@
 	$(LAYOUT) -log $(FLOW_BUILD)/final/finish.log flow/finish.tcl > /dev/null
@@ -127,7 +152,7 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 # Hand-off views. The committed constraints are timed at each mode and corner
 # for the clock arrivals at their reference registers, then written out with
 # the port delays as numbers: setup side from SS, hold side from FF.
-$(eval $(call stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) flow/settings.tcl flow/views.tcl flow/view_corner.tcl \
+$(eval $(call stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) $(SETTINGS) flow/views.tcl flow/view_corner.tcl \
   flow/view_timing.tcl flow/export_sdc.tcl checks/scan_order.py checks/netlist.py))
 $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	rm -f $(VIEWS)
@@ -161,12 +186,29 @@ view-arcs: $(VIEWS)
 	done; paste $(VIEW_DIR)/arcs_block_$$corner.txt $(VIEW_DIR)/arcs_model_$$corner.txt \
 	  | awk -v corner=$$corner '{ printf "%s %-20s %-13s block %7.1f model %7.1f\n", corner, $$1, $$2, $$4, $$8 }'; done
 
-# the command's verdict, the own checks and the view checks, all run
-# whatever fails first
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
+handoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
+
+# one level: the command's verdict, the own checks and the view checks, all
+# run whatever fails first
+signoff-level: handoff
 	status=0; \
-	signoff run signoff/l2dl.toml --out $(FLOW_BUILD)/signoff/full || status=1; \
+	signoff run $(LEVEL_CONFIG) --out $(FLOW_BUILD)/signoff/full || status=1; \
 	$(MAKE) -k checks check-views ROUTED_SPEF=$(FLOW_BUILD)/final/l2dl.spef || status=1; \
+	exit $$status
+
+# Every level: the layouts side by side, then one sign-off at a time, since
+# each takes up to 36 GB.
+level_build = $(if $(filter l2dl,$(1)),build,build/$(1))
+handoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=$(call level_build,$*) handoff
+
+signoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=$(call level_build,$*) signoff-level
+
+signoff:
+	$(MAKE) -k -j2 $(addprefix handoff-,$(LEVELS)); \
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	exit $$status
 
 clean-flow:

@@ -20,4 +20,4 @@ proc pin_shape {name layer x0 y0 x1 y1} {
   odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
   $pin setPlacementStatus PLACED
 }
-source flow/pin_placement.tcl
+source $pin_script

@@ -7,6 +7,7 @@ set pair_channel 8.64
 set pair_gap 2.16
 set halo 1.08
 set tap_distance 25
+set pin_script flow/pin_placement.tcl
 
 # placement density: 0.65 left 6,871 slew buffers at placement in run r28, 0.75
 # left 6,529 with the routing estimate's worst 1% at 1.12 of capacity (1.04)
@@ -48,4 +49,9 @@ set hold_delay_cells {
   HB4xp67_ASAP7_75t_L 27 60
   HB3xp67_ASAP7_75t_L 20 46
   HB2xp67_ASAP7_75t_L 14 33
+}
+
+# a derivative level's own values over these
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+  source $::env(FLOW_LEVEL_SETTINGS)
 }

@@ -1,7 +1,7 @@
 module l2dl
   import l2dl_pkg::*;
 #(
-  parameter int AES_ENGINES = 1
+  parameter int AES_ENGINES = l2dl_config::AES_ENGINES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,12 @@
+include = ["signoff/l2dl_dual.limits.toml", "signoff/common.toml"]
+design = "designs/l2dl_dual.json"
+
+[files]
+synth = "build/l2dl_dual/synth/l2dl.v"
+def = "build/l2dl_dual/final/l2dl.def"
+gds = "build/l2dl_dual/final/l2dl.gds"
+
+# outline frozen at the first layout: 345.6 x 86.4 um, 4:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29860
