@@ -1,4 +1,4 @@
-lassign $argv out_dir sdc_file threads purpose
+lassign $argv out_dir sdc_file threads source_list purpose
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -20,9 +20,10 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 # The xp33 cells cannot drive a data net within 120 ps.
 set_dont_use {DFFHQx4_* DFFLQ* SDF* DHL* DLL* HB* *xp33_*}
 
-# sources, in the order of the design description
-set sources [concat rtl/l2dl_pkg.sv [lsort [glob rtl/lib/*.sv]] \
-  [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/l2dl_pkg.sv]]]
+# sources, in the order of the level's design description
+set file [open $source_list]
+set sources [read $file]
+close $file
 read_rtl -top l2dl {*}$sources
 
 # registers as written, for the equivalence and sign-off checks
