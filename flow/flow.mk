@@ -38,7 +38,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow \
-  cts route eco finish spef views view-arcs gds pictures readme-picture signoff congestion congestion-picture buffers FORCE
+  cts route eco finish spef views view-arcs gds pictures readme-picture floorplan-picture signoff congestion congestion-picture buffers FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -71,11 +71,23 @@ pictures: $(foreach stage,place cts route final,$(FLOW_BUILD)/$(stage)/l2dl.png)
 $(FLOW_BUILD)/%/l2dl.png: $(FLOW_BUILD)/%/l2dl.def flow/open_layout.tcl flow/picture.tcl
 	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
 
-# the README's small picture of the routed block, committed
+# the routed picture of release 1.2, committed
 readme-picture: $(FLOW_BUILD)/route/l2dl.def flow/open_layout.tcl flow/picture.tcl
 	mkdir -p doc/images
 	FLOW_STAGE=route PICTURE_RESOLUTION=0.3 PICTURE_FILE=doc/images/l2dl_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/route/readme_picture.log 2>&1
+
+# The README's picture of a level's final layout, committed. FLOW_BUILD may
+# name a build that is only read, so the DEF is not remade here and the log
+# stays in this checkout's build folder.
+LEVEL ?= l2dl
+floorplan-picture: flow/open_layout.tcl flow/floorplan_picture.tcl
+	@test -f $(FINAL_DEF) || { echo "floorplan picture: $(FINAL_DEF) missing"; exit 1; }
+	mkdir -p doc/images build/pictures
+	PICTURE_FILE=doc/images/$(LEVEL)_floorplan.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -exit flow/floorplan_picture.tcl > build/pictures/$(LEVEL)_floorplan.log 2>&1 \
+	  || { tail -5 build/pictures/$(LEVEL)_floorplan.log; exit 1; }
+	grep -E '^(u|g)_[a-z0-9_]+ [0-9]+$$' build/pictures/$(LEVEL)_floorplan.log
 
 check-floorplan: $(PLACE_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --netlist $(SYNTH_NETLIST) --settings flow/settings.tcl
