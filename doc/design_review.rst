@@ -201,8 +201,8 @@ Release 1.2 folds the 1.1 change into the RTL and the bench and takes a new layo
    * - P-3
      - medium
      - Locking the 1.1 bench makes the lock check fail on every commit whose ``tb/`` is the 1.0 bench, and a rebuild of 1.0 or 1.1 fails that check against the new lock. The ECO's CI step names a target that leaves with the fold.
-     - The fold is in the first landing, with the ECO's CI step removed in the same commit; the README says how 1.0 and 1.1 are rebuilt from their commits.
-     - Commit 483f1ce (the fold, CI step removed); CI passed on 7d34bcb in 1,218 s (run r27's record). The README's release 1.2 section says how to rebuild 1.0 and 1.1 and why their lock check fails; that rebuild was not run.
+     - The fold is in the first landing, with the ECO's CI step removed in the same commit; the release history says how 1.0 and 1.1 are rebuilt from their commits.
+     - Commit 483f1ce (the fold, CI step removed); CI passed on 7d34bcb in 1,218 s (run r27's record). The release history (Rebuilding an earlier release) says how to rebuild 1.0 and 1.1 and why their lock check fails. That rebuild was not run.
    * - P-4
      - medium
      - A goal missed and left pending gives SIGNOFF OPEN, which the release bars refuse, and the record check fails from a fresh clone once power and cell area move by more than 2% from the recorded figures.

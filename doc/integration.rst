@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Release 1.2 is the current release: a full layout of the RTL that holds the change of release 1.1, with each macro's clock gated by its access. Releases 1.0 and 1.1 are rebuilt from their commits (README). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Release 1.2 is the current release: a full layout of the RTL that holds the change of release 1.1, with each macro's clock gated by its access. Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
