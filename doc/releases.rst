@@ -8,7 +8,7 @@ Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's
 Release 1.3, in progress
 ------------------------
 
-Release 1.3 adds the level ``l2dl_dual`` beside ``l2dl``. It has the same RTL, bench, ports, modes, clocks and 13 SRAM macros, with two AES-CTR engines (``AES_ENGINES`` = 2) set by a per-level configuration package. It is laid out in its own outline, sized 4:1 at 52% from its own synthesis (about 345.6 x 86.4 um), with its pins placed by the edge rules of releases 1.0 and 1.1. ``l2dl`` keeps the pin table of release 1.1.
+Release 1.3 adds the level ``l2dl_dual`` beside ``l2dl``. It has the same RTL, bench, ports, modes, clocks and 13 SRAM macros, with two AES-CTR engines (``AES_ENGINES`` = 2) set by a per-level configuration package. It is laid out in its own outline, sized 4:1 at 52% from its own synthesis (336.96 x 84.24 um), with its pins placed by the edge rules of releases 1.0 and 1.1. ``l2dl`` keeps the pin table of release 1.1.
 
 .. list-table::
    :header-rows: 1
