@@ -56,7 +56,7 @@ endef
   check-clock-tree check-scan-shift check-grade-sdc check-views check-sdc-readback check-lef check-gds check-scan-order
 
 checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
-  check-scan-shift check-reset-x-netlist
+  check-scan-shift check-reset-x-netlist check-pins
 
 check-reset-x:
 	mkdir -p $(CHECKS_BUILD)/reset_x
@@ -89,6 +89,14 @@ check-scan-shift:
 check-grade-sdc:
 	mkdir -p $(CHECKS_BUILD)
 	export GRADE_NETLIST=$(GRADE_NETLIST) GRADE_SDCS="$(GRADE_SDCS)"; $(call tcl_check,grade_sdc,GRADE_SDC)
+
+# pins of release 1.1
+PINS_DEF ?= $(CHECKS_FLOW)/final/l2dl.def
+PINS_TABLE ?= flow/pin_placement.tcl
+
+.PHONY: check-pins
+check-pins:
+	python3 checks/pins.py --def $(PINS_DEF) --table $(PINS_TABLE)
 
 # hand-off views
 check-views: check-sdc-readback check-lef check-gds check-scan-order
