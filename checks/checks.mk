@@ -55,8 +55,9 @@ endef
 .PHONY: checks check-reset-x check-reset-x-netlist check-slvt check-outline check-clock-layers \
   check-clock-tree check-scan-shift check-grade-sdc check-views check-sdc-readback check-lef check-gds check-scan-order
 
+# The derivative's pins follow the edge rules, not release 1.1's table.
 checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
-  check-scan-shift check-reset-x-netlist check-pins
+  check-scan-shift check-reset-x-netlist $(if $(filter l2dl,$(LEVEL)),check-pins)
 
 check-reset-x:
 	mkdir -p $(CHECKS_BUILD)/reset_x
