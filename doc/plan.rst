@@ -281,6 +281,48 @@ The 13 macros cover 6,929 um\ :sup:`2` (8 x 16.72 x 42.0, 3 x 8.36 x 33.6 and 2 
 
 ``hdr_walker`` is about twice the estimate, mostly because its window holds three beats so that a beat can leave in the same cycle as a walk step, and because its header pipeline keeps six records in flight. The pins fit the edges at a track pitch of 0.048 um: about 147 on the west edge, 206 on the east edge and 125 on the south edge.
 
+Derivative with two AES engines
+-------------------------------
+
+The level ``l2dl_dual`` is the same block with ``AES_ENGINES`` = 2, for the 6,000 block cycles that the second engine allows (12,000 with one). Its RTL, testbench, ports, modes, clocks and macros are those of ``l2dl``. The engine count is the only parameter that differs, and it is set by the configuration package that each level's design description lists first (``l2dl_config``, one file per level in ``rtl/config``), so that simulation, synthesis, the equivalence reference and the sign-off all elaborate the same design. Both levels are built from one checkout, ``l2dl`` in ``build`` and the derivative in ``build/l2dl_dual``, chosen by the make variable ``LEVEL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``l2dl``
+     - ``l2dl_dual``
+   * - AES engines
+     - 1
+     - 2
+   * - Block cycles, at most
+     - 12,000
+     - 6,000
+   * - Cells after synthesis (registers kept)
+     - 50,545
+     - 59,799
+   * - Cell area after synthesis
+     - 6,667 um\ :sup:`2`
+     - 7,457 um\ :sup:`2`
+   * - Outline
+     - 328.32 x 82.08 um, 26,948.5 um\ :sup:`2`
+     - 336.96 x 84.24 um, 28,385.5 um\ :sup:`2`
+   * - Starting utilization of the core
+     - 52.16%
+     - 52.35%
+   * - Scan chains
+     - 16 of 742 and 741 flops
+     - 16 of 759 and 758 flops
+   * - Pins
+     - release 1.1's table
+     - the edge rules below, by ``place_pins``
+
+The outline follows the same rule as that of ``l2dl``. At 4:1 and 52% of the cell and macro area, 14,386 um\ :sup:`2`, the core must cover about 27,665 um\ :sup:`2`. Whole rows give a die 84.24 um high (39 rows of 2.16 um with the four-row inset), where the core holds 52.35%, or 86.4 um, where it would hold only 49.7%. The outline is frozen at 84.24 um.
+
+The floorplan is that of ``l2dl`` scaled by the script. The macro row keeps its data-flow order and pairs, the buffer pairs end at 189.5 um (185.2 um in ``l2dl``), and the descriptor and staging macros spread over the east part. Both engines, ``snow3g``, ``cipher_ctl`` and ``xor_align`` are placed in the cipher region under the descriptor macros, and each engine's keystream crosses one register stage on its way to ``xor_align``, as in ``l2dl``. The pins are placed by the rules of releases 1.0 and 1.1 (stream west and AXI east in the band under the macros, AHB-Lite, ``irq``, both clocks and both resets within 20 um of the middle of the south edge, scan ports either side of that group, clocks on M7, none on the north edge), which give 147 pins on the west edge, 205 on the east edge and 125 on the south edge, the same counts as ``l2dl``.
+
+The timing budgets, the grade, the power grid and clock-tree rules, the static drop limit, and the insertion delay and skew aims are those of ``l2dl``. The recovery goals of release 1.2 (placed cells and workload power) belong to ``l2dl`` alone; the derivative's placed cells and power are reported by class and part in its run records.
+
 RTL freeze
 ----------
 

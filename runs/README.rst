@@ -11,6 +11,7 @@ markers. Area is the standard-cell area that the layout step reports.
    :header-rows: 1
 
    * - Run
+     - Level
      - Stage reached
      - Setup WNS
      - Setup TNS
@@ -20,6 +21,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - Area (um2)
      - Record
    * - r01-place
+     - l2dl
      - place
      - 27.3 (func SS)
      - 0
@@ -29,6 +31,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16603
      - r01-place.rst
    * - r02-cts
+     - l2dl
      - cts
      - 60.3
      - 0
@@ -38,6 +41,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 18007
      - r02-cts.rst
    * - r03-route
+     - l2dl
      - global route, stopped
      - 66.3
      - 0
@@ -47,6 +51,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 18260
      - r03-route.rst
    * - r04-route
+     - l2dl
      - detailed route
      - 109.8
      - 0
@@ -56,6 +61,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16248
      - r04-route.rst
    * - r05-final
+     - l2dl
      - GDS, full sign-off
      - 107.4 (func SS)
      - 0
@@ -65,6 +71,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16410
      - r05-final.rst
    * - r06-signoff
+     - l2dl
      - GDS, full sign-off
      - 106.3 (func SS)
      - 0
@@ -74,6 +81,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16446
      - r06-signoff.rst
    * - r07-final
+     - l2dl
      - GDS, timing and limits sign-off
      - 106.3 (func SS)
      - 0
@@ -83,6 +91,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16420
      - r07-final.rst
    * - r08-signoff
+     - l2dl
      - GDS, whole sign-off on r07
      - 106.3 (func SS)
      - 0
@@ -92,6 +101,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16420
      - r08-signoff.rst
    * - r09-place-buffers
+     - l2dl
      - GDS
      - 88.5 (func SS)
      - 0
@@ -101,6 +111,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15891
      - r09-place-buffers.rst
    * - r10-signoff
+     - l2dl
      - GDS, whole sign-off on r09
      - 89.8 (func SS)
      - 0
@@ -110,6 +121,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15891
      - r10-signoff.rst
    * - r11-review
+     - l2dl
      - GDS, twice (die from the rule, then the frozen die)
      - 87.6 (func SS, frozen die)
      - 0
@@ -119,6 +131,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - not kept
      - r11-review.rst
    * - r12-crossings
+     - l2dl
      - GDS, whole sign-off failed on crossings
      - 106.9 (func SS)
      - 0
@@ -128,6 +141,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - not kept
      - r12-crossings.rst
    * - r13-signoff
+     - l2dl
      - GDS, whole sign-off with --record
      - 94.0 (func SS)
      - 0
@@ -137,6 +151,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16296
      - r13-signoff.rst
    * - r14-signoff
+     - l2dl
      - GDS, whole sign-off
      - 108.3 (func SS)
      - 0
@@ -146,6 +161,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16458
      - r14-signoff.rst
    * - r15-signoff
+     - l2dl
      - whole sign-off on r14 with the final tests
      - 108.3 (func SS)
      - 0
@@ -155,6 +171,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16458
      - r15-signoff.rst
    * - r16-signoff
+     - l2dl
      - GDS from a clean checkout, whole sign-off, SIGNOFF PASS
      - 108.3 (func SS)
      - 0
@@ -164,6 +181,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16458
      - r16-signoff.rst
    * - r17-views
+     - l2dl
      - hand-off views of a clean build of e049116, whole sign-off passed
      - 108.3 (func SS)
      - 0
@@ -173,6 +191,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16458
      - r17-views.rst
    * - r18-congestion
+     - l2dl
      - global-route map of the final layout of e049116
      - 107.9 (func SS)
      - 0
@@ -182,6 +201,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16458
      - r18-congestion.rst
    * - r19-buffers
+     - l2dl
      - GDS at 3592059, scan chains in leaf order; sign-off equiv, slack and electrical
      - 107.8 (func SS)
      - 0
@@ -191,6 +211,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16115
      - r19-buffers.rst
    * - r20-record
+     - l2dl
      - GDS of the bounded RTL with the scan chains in leaf order, figures recorded
      - 107.9 (func SS)
      - 0
@@ -200,6 +221,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16186
      - r20-record.rst
    * - r21-release
+     - l2dl
      - GDS from a clean checkout of 7f8e69f, whole sign-off and release run, SIGNOFF PASS
      - 107.9 (func SS)
      - 0
@@ -209,6 +231,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16186
      - r21-release.rst
    * - r22-bench11
+     - l2dl
      - bench only, the release 1.1 reset tests on the 1.0 RTL, on an 8-cycle quiet count and on the release 1.1 RTL
      - no layout
      - no layout
@@ -218,6 +241,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - no layout
      - r22-bench11.rst
    * - r23-ringfull
+     - l2dl
      - bench only, ``test=ringfull +then=ringclip`` traced, RING_FULL count
      - no layout
      - no layout
@@ -227,6 +251,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - no layout
      - r23-ringfull.rst
    * - r24-eco1
+     - l2dl_eco1
      - release 1.1 ECO on the 1.0 layout, its trial sign-offs and the sign-off of the final ECO
      - 107.9 (func SS)
      - 0
@@ -236,6 +261,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16190
      - r24-eco1.rst
    * - r25-signoff
+     - l2dl_eco1
      - both levels from a clean checkout of 33a8e96, ``make signoff``, SIGNOFF PASS for ``l2dl`` and ``l2dl_eco1``
      - 107.9 (func SS)
      - 0
@@ -245,6 +271,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16190
      - r25-signoff.rst
    * - r26-release
+     - l2dl_eco1
      - release run of ``l2dl_eco1`` at 50fd044 on the build of r25
      - 107.9 (func SS)
      - 0
@@ -254,6 +281,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16190
      - r26-release.rst
    * - r27-baseline
+     - l2dl
      - GDS, whole sign-off: the folded RTL through the release 1.1 flow, SIGNOFF FAIL on the record check alone
      - 93.8 (func SS)
      - 0
@@ -263,6 +291,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 16169
      - r27-baseline.rst
    * - r28-recovery1
+     - l2dl
      - GDS, whole sign-off: gated macro clocks, setup repair on failing paths, delay cells; SIGNOFF FAIL (electrical, goals: placed cells 62,820, record)
      - 47.2 (func SS)
      - 0
@@ -272,6 +301,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15649
      - r28-recovery1.rst
    * - r29-recovery2
+     - l2dl
      - GDS, whole sign-off: SIGNOFF FAIL (electrical: eight macro gate clock pins over the slew limit; goals: placed cells; record)
      - 52.3 (func SS)
      - 0
@@ -281,6 +311,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15638
      - r29-recovery2.rst
    * - r30-recovery3
+     - l2dl
      - GDS, sign-off stopped after 21 checks had passed, 61,213 placed cells
      - 49.1 (func SS, rounds on extracted wires)
      - 0
@@ -290,6 +321,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15630
      - r30-recovery3.rst
    * - r31-recovery4
+     - l2dl
      - GDS, whole sign-off: every weak driver sized at placement, hold margin 5 ps; SIGNOFF FAIL on the record check alone, goals met (60,369 cells, 62.35 mW)
      - 54.8 (func SS)
      - 0
@@ -299,6 +331,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15641
      - r31-recovery4.rst
    * - r32-spef
+     - l2dl
      - the layout of r31 with the hand-off SPEF from OpenROAD; SIGNOFF FAIL on the record check alone, every own and view check passing
      - 54.8 (func SS)
      - 0
@@ -308,6 +341,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15641
      - r32-spef.rst
    * - r33-recovery5
+     - l2dl
      - GDS, the layout of r32 with the pins of release 1.1; whole sign-off with --record, SIGNOFF PASS, own and view checks passing (60,286 cells, 62.38 mW)
      - 49.1 (func SS)
      - 0
@@ -317,6 +351,7 @@ markers. Area is the standard-cell area that the layout step reports.
      - 15649
      - r33-recovery5.rst
    * - r34-release
+     - l2dl
      - GDS from a clean checkout of be8a9c9; release run SIGNOFF PASS; make signoff's sign-off killed out of memory beside it, then SIGNOFF PASS with every own and view check on the same build
      - 49.1 (func SS)
      - 0
