@@ -58,8 +58,11 @@ proc path_numbers {args} {
   foreach line [split $report \n] {
     if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> delay time]} {
       dict lappend numbers clock $delay
-    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+library (setup|hold) time} $line -> delay time]} {
-      dict set numbers check [expr {abs($delay)}]
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+library (setup|hold) time} $line -> delay time kind]} {
+      # The report adds a hold time to the required time and takes a setup
+      # time off it. Either can be negative (SDFHx1 at SS holds -7.6 ps for a
+      # sharp rising D against a slow clock edge), so the sign is kept.
+      dict set numbers check [expr {$kind eq "hold" ? $delay : -$delay}]
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^] \S+ \(in\)} $line -> delay time]} {
       dict set numbers port $time
     } elseif {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> time] && ![dict exists $numbers arrival]} {
