@@ -117,3 +117,22 @@ check-gds:
 check-scan-order:
 	python3 checks/scan_order.py --netlist $(VIEW_NETLIST) --order $(SCAN_ORDER) \
 	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl)
+
+# timing models against the routed block's own arcs
+VIEW_MODELS ?= $(VIEW_FOLDER)
+VIEW_ARCS_FOLDER ?= $(CHECKS_BUILD)/view_arcs
+VIEW_ARCS_TOLERANCE ?= 0.5
+
+.PHONY: check-view-arcs
+check-views: check-view-arcs
+
+check-view-arcs:
+	mkdir -p $(VIEW_ARCS_FOLDER)
+	rm -f $(VIEW_ARCS_FOLDER)/arcs_*.txt
+	for corner in SS FF; do for side in block model; do \
+	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=4 VIEW_CORNER=$$corner VIEW_ARCS=$$side VIEW_MODELS=$(VIEW_MODELS) \
+	  VIEW_ARCS_REPORT=$(VIEW_ARCS_FOLDER)/arcs_$${side}_$$corner.txt \
+	  $(LAYOUT_TCL) -log $(VIEW_ARCS_FOLDER)/arcs_$${side}_$$corner.log flow/view_arcs.tcl > /dev/null \
+	  || { echo "VIEW_ARCS FAIL: the $$side session at $$corner stopped"; exit 1; }; \
+	done; done
+	python3 checks/view_arcs.py --folder $(VIEW_ARCS_FOLDER) --tolerance $(VIEW_ARCS_TOLERANCE)

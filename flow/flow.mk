@@ -154,12 +154,10 @@ $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	python3 checks/scan_order.py --netlist $(FLOW_BUILD)/final/l2dl.v \
 	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl) --write $(VIEW_DIR)/l2dl.scan
 
-# arcs of each model beside the routed block's own at that corner
+# arcs of each model beside the routed block's own at SS and FF, by port
+# group, with the verdict of the view check
 view-arcs: $(VIEWS)
-	for corner in SS FF; do for side in block model; do \
-	  VIEW_CORNER=$$corner VIEW_ARCS=$$side $(LAYOUT) -log $(VIEW_DIR)/arcs_$${side}_$$corner.log flow/view_arcs.tcl > /dev/null || exit 1; \
-	done; paste $(VIEW_DIR)/arcs_block_$$corner.txt $(VIEW_DIR)/arcs_model_$$corner.txt \
-	  | awk -v corner=$$corner '{ printf "%s %-20s %-13s block %7.1f model %7.1f\n", corner, $$1, $$2, $$4, $$8 }'; done
+	$(MAKE) --no-print-directory check-view-arcs VIEW_ARCS_FOLDER=$(VIEW_DIR)/arcs
 
 # the command's verdict, the own checks and the view checks, all run
 # whatever fails first
