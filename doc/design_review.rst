@@ -197,7 +197,7 @@ Release 1.2 folds the 1.1 change into the RTL and the bench and takes a new layo
      - high
      - One delay table of the Liberty model serves setup and hold at the top. With the late derate built in, the FF minimum to ``m_axi_wdata`` read 22.5 ps optimistic for hold at the top, and a top that derates the instance as well counts the derate twice.
      - The models keep underated delay arcs with derated setup and hold arcs, and the notes keep telling the top to derate the instance.
-     - ``make view-arcs`` on the views of run r33, the release layout; its table is in the integration notes. At FF the models agree with the block within 1.2 ps; the SS model's hold arc of ``s_axis_tdata`` is 15.2 ps below the block's, which the notes state.
+     - ``make view-arcs`` on the views of run r33, the release layout, and again in run r36 on a rebuild of it; its table is in the integration notes. No setup or hold arc of either model differs from the block's by more than 0.21 ps, and the latest clock-to-output arcs are up to 2.9 ps long. The 15.2 ps by which the SS hold arc of ``s_axis_tdata`` seemed optimistic in run r33 was an error of the comparison (run r36). ``make check-view-arcs`` holds every model arc to the block's own.
    * - P-3
      - medium
      - Locking the 1.1 bench makes the lock check fail on every commit whose ``tb/`` is the 1.0 bench, and a rebuild of 1.0 or 1.1 fails that check against the new lock. The ECO's CI step names a target that leaves with the fold.

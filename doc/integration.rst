@@ -6,7 +6,7 @@ l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at 
 Hand-off views
 --------------
 
-Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other and to sign-off.
+Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other, to sign-off and, for the timing models, to the block's own arcs.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ A bound set with ``-ignore_clock_latency`` leaves the reference arrival out of a
 Timing models
 -------------
 
-The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate the models agree with the block's own timing at the same corner within 1.2 ps but for one arc, as the table shows (``make view-arcs`` on the build of run r33, the release layout). Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, and the clock port undriven.
+The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate no arc of either model is optimistic against the block's own timing at the same corner by more than 0.21 ps. The latest clock-to-output arcs read up to 2.9 ps long, because the block derates its wires by 1.05 and not 1.08. The table gives the arcs of four buses from ``make view-arcs`` in run r36, on a rebuild of release 1.2 whose model figures equal those of run r33. Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, the clock port undriven and no clock uncertainty. ``make check-view-arcs`` holds every arc of both models to the block's own, port by port.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ The models are written from the func mode with the clock ports undriven, so that
      - 30.6
    * - ``s_axis_tdata`` hold to ``core_clk``
      - 71.9
-     - 87.1
+     - 72.0
      - 62.6
      - 62.6
    * - ``core_clk`` to ``m_axi_wdata``, max
@@ -140,7 +140,7 @@ The models are written from the func mode with the clock ports undriven, so that
      - 17.4
      - 17.5
      - 16.3
-     - 16.8
+     - 16.3
    * - ``hclk`` to ``ahb_hrdata``, max
      - 186.1
      - 185.8
@@ -152,7 +152,7 @@ The models are written from the func mode with the clock ports undriven, so that
      - 80.5
      - 80.5
 
-All times are in ps. The SS model's hold arc of ``s_axis_tdata`` is 15.2 ps below the block's own, so at SS the model is optimistic for hold at the stream inputs; at FF, where hold binds, the two agree (it was within 0.1 ps in release 1.0, before the stream inputs reached their registers through delay cells; the cause was not traced). The FF hold arc of ``ahb_hwdata`` is 0.5 ps below the block's. Without the derate the delay arcs of the SS model are about 7% short (353.5 ps against 380.7 ps to ``m_axi_wdata`` in run r17).
+All times are in ps. Up to run r33 the table gave the block's own hold as 87.1 ps at SS for ``s_axis_tdata`` and 16.8 ps at FF for ``ahb_hwdata``. The comparison had read the registers' negative hold times on those paths (-7.6 and -0.2 ps) as positive ones, and the models were right. Without the derate the delay arcs of the SS model are about 7% short (353.5 ps against 380.7 ps to ``m_axi_wdata`` in run r17).
 
 Power
 -----

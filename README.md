@@ -6,7 +6,7 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Release 1.2
 
-Release 1.2 is a full layout of the RTL that holds the change of release 1.1, with the buffering and power that the first closure left behind recovered. The function, the locked limits, the outline and the pins are those of release 1.1. Release 1.2 is commit be8a9c9, tagged `v1.2`, and is **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, rebuilt every result at the flow's default of six threads (the final layout byte-equal to that of run r33), and `signoff run signoff/l2dl.toml --release` on that build ended `SIGNOFF PASS` with the release bars and every recorded figure equal to the one recorded from run r33. The first `make signoff` there lost its sign-off step to the machine's memory when the release run was started beside it; `make signoff` again on the same build, with every stage's inputs unchanged, ended `SIGNOFF PASS` with every own check and view check passing (run r34, [runs/r34-release.rst](runs/r34-release.rst)). The figures had been recorded from run r33 before the clone. CI passed on a fresh clone of 1eb6b0c, the release code, in 1,304 s beside run r33, and on 902a4f8 (the records of this release) in 778 s on an otherwise idle machine; commits after be8a9c9 change documents, the picture and records only.
+Release 1.2 is a full layout of the RTL that holds the change of release 1.1, with the buffering and power that the first closure left behind recovered. The function, the locked limits, the outline and the pins are those of release 1.1. Release 1.2 is commit be8a9c9, tagged `v1.2`, and is **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, rebuilt every result at the flow's default of six threads (the final layout byte-equal to that of run r33), and `signoff run signoff/l2dl.toml --release` on that build ended `SIGNOFF PASS` with the release bars and every recorded figure equal to the one recorded from run r33. The first `make signoff` there lost its sign-off step to the machine's memory when the release run was started beside it; `make signoff` again on the same build, with every stage's inputs unchanged, ended `SIGNOFF PASS` with every own check and view check passing (run r34, [runs/r34-release.rst](runs/r34-release.rst)). The figures had been recorded from run r33 before the clone. CI passed on a fresh clone of 1eb6b0c, the release code, in 1,304 s beside run r33, and on 902a4f8 (the records of this release) in 778 s on an otherwise idle machine; commits after be8a9c9 change documents, the picture and records, and the comparison of the model arcs with its check (run r36), which changes no view.
 
 What changed:
 
@@ -41,12 +41,13 @@ Open or weak in release 1.2, besides the points below that all releases share:
 
 - The macros' lead over the registers was not kept. Hung one tree level above the nearest register leaf, the macro gates missed the slew limit on long nets (r28, r29); from r30 the gates of such a net sit behind a clock buffer of their own, which takes most of the lead back, and the hold cells at the macro inputs are 1,159, more than the baseline's 727 (P-5).
 - Hold slack is +6.2 ps at FF, after a hold margin of 5 ps in every stage (+10.1 ps in the baseline, at 8 ps).
-- The SS timing model's hold arc at `s_axis_tdata` is 15.2 ps below the block's own (optimistic for hold at the top at SS); at FF, where hold binds, they agree. The cause was not traced.
 - The hold cells on the bridge's write data into the register file in shift (about 420, across the asynchronous clocks timed together in shift) were not reduced.
 - The stages time with the layout tool's extraction, about 9% heavier in wire capacitance than sign-off's, so they repair somewhat more than sign-off needs.
 - The pins come from a table of release 1.1's DEF; `place_pins` and its edge rules are no longer run, and a new port would need the table written again. Nothing checks the pins against release 1.1 in `make signoff`; they were compared once, shape for shape (r33).
 - A failure of a macro's clock gate that only wastes power (a gate left open) is not seen by the bench, only by the power figure.
 - Run r30's sign-off was stopped after 21 checks, when r31 had passed the same stages.
+
+At the release the SS timing model's hold arc at `s_axis_tdata` was listed here as 15.2 ps below the block's own. Run r36 traced it to the comparison, which had read the register's hold time of -7.6 ps as +7.6 ps. The models were right, and no setup or hold arc of either model differs from the block's by more than 0.21 ps. `make check-views` now holds every model arc to the block's own.
 
 ## Release 1.1
 
@@ -160,10 +161,10 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `make spef` | the hand-off parasitics of the final layout, by OpenROAD's extractor |
 | `make gds` | the GDS, with the kit's cells merged |
 | `make views` | LEF abstract, SS and FF Liberty, self-contained constraints of both modes and the scan-chain order |
-| `make check-views` | the hand-off views held to the GDS, the netlist and the sign-off report |
+| `make check-views` | the hand-off views held to the GDS, the netlist and the sign-off report, and the timing models to the block's own arcs |
 | `make signoff` | rebuilds everything and runs the whole sign-off, the project's own checks and the view checks |
 | `make checks` | the project's own checks alone |
-| `make view-arcs` | the timing models' arcs beside the block's own at SS and FF |
+| `make view-arcs` | the timing models' arcs beside the block's own at SS and FF by port group, with the verdict of `make check-view-arcs` |
 | `make buffers` | the cells that the layout added, by step, with hold buffers by endpoint and slew buffers by net |
 | `make congestion`, `make congestion-picture` | the global router's congestion of the final layout, as figures and as the picture of run r18 |
 
