@@ -325,3 +325,12 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15649
      - r34-release.rst
+   * - r36-model-arcs
+     - views of a rebuild of release 1.2 (commit be8a9c9); ``make view-arcs`` and ``make check-views``, no sign-off
+     - 48.7 (func SS, the views' timing)
+     - not read
+     - 6.2 (FF, the views' timing)
+     - not read
+     - not read
+     - 15649
+     - r36-model-arcs.rst
