@@ -244,7 +244,7 @@ These points are open or weak in release 1.2, besides those that every release s
 
 - The macros' lead over the registers was not kept. Hung one tree level above the nearest register leaf, the macro gates missed the slew limit on long nets (r28, r29). From r30 the gates of such a net sit behind a clock buffer of their own, which takes most of the lead back. The hold cells at the macro inputs are 1,159, more than the baseline's 727 (P-5).
 - Hold slack is +6.2 ps at FF, after a hold margin of 5 ps in every stage (+10.1 ps in the baseline, at 8 ps).
-- The SS timing model's hold arc at ``s_axis_tdata`` is 15.2 ps below the block's own, which is optimistic for hold at the top at SS. At FF, where hold binds, they agree. The cause was not traced.
+- The SS timing model's hold arc at ``s_axis_tdata`` read 15.2 ps below the block's own in the comparison of ``make view-arcs``. Run r36 traced this to the comparison, which took the absolute value of a negative library hold time on the block's side. The model agrees with the block within 0.1 ps there, and no view changed.
 - The hold cells on the bridge's write data into the register file in shift (about 420, across the asynchronous clocks timed together in shift) were not reduced.
 - The stages time with the layout tool's extraction, about 9% heavier in wire capacitance than sign-off's, so they repair somewhat more than sign-off needs.
 - The pins come from a table of release 1.1's DEF. ``place_pins`` and its edge rules are no longer run for ``l2dl``, so a new port would need the table written again. ``make signoff`` does not check the pins against release 1.1. They were compared once, shape for shape (r33).

@@ -42,7 +42,6 @@ These points of `l2dl` are open or weak (detail in the release history).
 
 - The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs (P-5).
 - Hold slack is +6.2 ps at FF after a 5 ps hold margin.
-- The SS model's hold arc at `s_axis_tdata` is 15.2 ps below the block's own (cause not traced).
 - About 420 hold cells on the bridge's write data in shift were not reduced.
 - The stages time with the layout tool's extraction, 9% heavier than sign-off's.
 - The pins come from a table of release 1.1's DEF, which `make signoff` does not check.
