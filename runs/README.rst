@@ -360,7 +360,18 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15649
      - r34-release.rst
+   * - r35-rebuild12
+     - l2dl
+     - GDS and views from a clean checkout of be8a9c9 on this machine; no sign-off
+     - 42.8 (func SS, ECO stage)
+     - 0
+     - 6.7 (FF, ECO stage)
+     - not read
+     - not read
+     - not read
+     - r35-rebuild12.rst
    * - r36-model-arcs
+     - l2dl
      - views of a rebuild of release 1.2 (commit be8a9c9); ``make view-arcs`` and ``make check-views``, no sign-off
      - 48.7 (func SS, the views' timing)
      - not read
