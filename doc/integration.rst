@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Release 1.2 is the current release: a full layout of the RTL that holds the change of release 1.1, with each macro's clock gated by its access. Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Two levels are built from the same RTL: ``l2dl`` with one AES-CTR engine (release 1.2's layout) and the derivative ``l2dl_dual`` with two, which takes the workload in about half the core cycles (Derivative below). Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
@@ -42,6 +42,96 @@ Every view is built from the committed sources, and none is committed. ``make ch
 The outline and the pins are those of releases 1.0 and 1.1 (the floorplan and pin scripts are unchanged), so a top level built on the 1.1 LEF takes the 1.2 views without a change of floorplan; the placement inside is new.
 
 The three memories (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are black boxes in the GDS, since the kit has only their LEF and Liberty. Their layouts must be merged at the top. From release 1.2 each memory's clock pins are driven inside the block by its own clock gate, which runs the clock only in cycles with an access on that port; the memories' power at the top follows from the block's activity and is in the block's power figure.
+
+Derivative
+----------
+
+``l2dl_dual`` has the ports, modes, clocks, port budgets, memories and test interface of ``l2dl``, and its views are built the same way under ``build/l2dl_dual`` (``make handoff LEVEL=l2dl_dual``). Its top module and cell are also named ``l2dl``, since the testbench and the equivalence proof instantiate that name, so a library or a top level takes the views of one of the two levels, never both. The two differ in outline, pin positions, clock insertion delay, drop and timing arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``l2dl``
+     - ``l2dl_dual``
+   * - AES engines, block cycles of the workload
+     - 1, 9,315
+     - 2, 4,707
+   * - Outline
+     - 328.32 x 82.08 um
+     - 336.96 x 84.24 um
+   * - Pins
+     - release 1.1's shapes
+     - the same edges and groups, placed by rule for the larger outline
+   * - ``core_clk`` insertion, SS mean (range), ps
+     - 184.2 (167.8 to 203.4)
+     - 191.2 (181.1 to 206.2)
+   * - ``core_clk`` insertion, FF mean (range), ps
+     - 113.6 (103.0 to 123.7)
+     - 117.7 (109.5 to 127.5)
+   * - ``hclk`` insertion, SS and FF mean, ps
+     - 66.4, 40.7
+     - 61.1, 38.2
+   * - Static drop of the block, worst rail
+     - 0.50% at 62.4 mW
+     - 0.82% at 65.4 mW
+   * - Drop left to the chip grid at the block's M9 pins
+     - 2.50% (17.5 mV)
+     - 2.18% (15.3 mV)
+   * - Scan chains
+     - 16 of 742 and 741 flops
+     - 16 of 759 and 758 flops
+
+The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` come from ``build/l2dl_dual/views/timing`` of run r37, on 12,040 registers. The derivative's timing models are held to its own arcs by ``make check-view-arcs LEVEL=l2dl_dual`` (at most 0.15 ps optimistic in run r37). The arcs of the four buses, in ps, from ``make view-arcs LEVEL=l2dl_dual`` on run r37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS model
+     - SS block
+     - FF model
+     - FF block
+   * - ``s_axis_tdata`` setup to ``core_clk``
+     - 31.2
+     - 31.1
+     - -8.8
+     - -8.8
+   * - ``s_axis_tdata`` hold to ``core_clk``
+     - 80.2
+     - 80.3
+     - 67.8
+     - 67.8
+   * - ``core_clk`` to ``m_axi_wdata``, max
+     - 354.0
+     - 352.6
+     - 205.9
+     - 204.6
+   * - ``core_clk`` to ``m_axi_wdata``, min
+     - 248.1
+     - 248.1
+     - 149.6
+     - 149.6
+   * - ``ahb_hwdata`` setup to ``hclk``
+     - 69.7
+     - 69.6
+     - 32.2
+     - 32.2
+   * - ``ahb_hwdata`` hold to ``hclk``
+     - 17.0
+     - 17.0
+     - 14.6
+     - 14.5
+   * - ``hclk`` to ``ahb_hrdata``, max
+     - 194.1
+     - 193.7
+     - 108.7
+     - 108.4
+   * - ``hclk`` to ``ahb_hrdata``, min
+     - 142.7
+     - 142.9
+     - 83.2
+     - 83.3
 
 Clocks and resets
 -----------------
@@ -175,4 +265,4 @@ The limits of this release that the chip team must allow for are listed below.
 - The timing models cover the func mode. The shift mode is timed by the exported ``l2dl_shift.sdc`` on the netlist and parasitics.
 - The exported constraints are exact for setup at SS and hold at FF. Port paths at other corners must be judged with the committed constraints, as described above.
 - The LEF abstract carries no antenna figures, since the kit has no antenna rules.
-- One AES-CTR engine is built (``AES_ENGINES`` = 1). A workload block takes 9,315 core cycles against the specification's 12,000 for one engine.
+- ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000.
