@@ -13,3 +13,17 @@ l2dl,setup_slack_ns,0.049081
 l2dl,synth_cells,50545
 l2dl,timed_endpoints,38086
 l2dl,wire_length_um,575857
+l2dl_dual,bench_block_cycles,4707
+l2dl_dual,cell_area_um2,9429.79
+l2dl_dual,core_area_um2,27480.4
+l2dl_dual,die_area_um2,28385.5
+l2dl_dual,excepted_endpoints,2036
+l2dl_dual,exceptions,21
+l2dl_dual,hold_slack_ns,0.007493
+l2dl_dual,max_delays_ns,1.176
+l2dl_dual,period_ns,1.176
+l2dl_dual,power_mw,65.4458
+l2dl_dual,setup_slack_ns,0.042596
+l2dl_dual,synth_cells,59799
+l2dl_dual,timed_endpoints,38904
+l2dl_dual,wire_length_um,599494
