@@ -317,3 +317,31 @@ Release 1.2 runs the locked release 1.1 bench, unchanged, on the folded RTL, whi
 Coverage and mutants are unchanged by the gating: 99.89% of lines and 99.63% of branches, with the same uncovered branches as release 1.1, and the mutation check catches 29 of 30 mutants over all modules and 19 of 20 in control logic, with the same two survivors. These figures are those of the release run named in the README. The bench cannot tell a gated macro clock from a free one where the macro's enable is low, so a fault that left a gate open all the time, or gated a macro on the wrong enable while that enable and the macro's own were high together, would show only in power; the sign-off power check's activity, run on the bench's workload, is what shows the gating (42.86 mW of the macros' view power in the baseline run r27, 3.56 mW from run r28 on).
 
 The project's own equivalence proof (``make equiv``, in CI) proves the placed netlist of the folded RTL with the gates, as it proved that of release 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 runs the locked bench of release 1.1, unchanged, at both levels. Each level's design description lists its own configuration package, so the simulator, synthesis and the sign-off elaborate the same engine count. The derivative is the first run of the two-engine paths of ``cipher_ctl`` since the first freeze, and so the first since the key staging of the second review, the change of release 1.1 and the macro clock gates. All sixteen bench items pass at both levels. A workload block takes 4,707 core cycles with two engines against 6,000 allowed, and 9,315 with one against 12,000 (runs r37 and r38).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl``
+     - ``l2dl_dual``
+   * - Lines covered
+     - 99.89% (1,809 of 1,811)
+     - 99.89% (1,809 of 1,811)
+   * - Branches covered
+     - 99.63% (1,071 of 1,075)
+     - 99.81% (1,073 of 1,075)
+   * - Mutants caught, all drawn
+     - 29 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+With two engines the round-robin arms of ``cipher_ctl`` are reached, so the derivative's only uncovered branches are the unreachable default state of ``desc_writer`` and the error acknowledge of the bridge's ACCESS state (release 1.1 notes above). Of the two survivors of ``l2dl``, the ``cipher_ctl`` one, the condition that holds an AES job back while earlier SNOW 3G jobs need keystream space stuck at 1, is caught on the derivative by the run ``mix1`` with stalls (mutant 3). The ``hdr_walker`` one survives there too and is listed in ``tb/pending``, since the bench is locked for this release. It is the second term of the walk-step condition for a block's last beat, stuck at 0. While the walk is open and that beat is in the window, the offset already lies in it, so the first term is true and the second adds nothing. No test can tell it from the RTL.
+
+Mutants and coverage run at both levels in ``make signoff``, and at ``l2dl`` alone in CI, since both levels build from the same files. The equivalence proof of CI proves ``l2dl``'s placed netlist and the derivative's synthesized netlist, each against its own level's reference.

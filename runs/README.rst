@@ -380,3 +380,23 @@ markers. Area is the standard-cell area that the layout step reports.
      - not read
      - 15649
      - r36-model-arcs.rst
+   * - r37-dual
+     - l2dl_dual
+     - GDS and views of the derivative's first layout; outline refrozen after a floorplan check failure; sign-off FAIL on the record alone, every own and view check passed
+     - 42.6 (func SS)
+     - 0
+     - 7.5 (FF)
+     - not read
+     - 0
+     - 16489
+     - r37-dual.rst
+   * - r38-record
+     - both
+     - l2dl rebuilt from synthesis (final DEF byte-equal to r35's); signoff --record at both levels, SIGNOFF PASS at each
+     - 49.1 (l2dl), 42.6 (l2dl_dual)
+     - 0
+     - 6.2 (l2dl), 7.5 (l2dl_dual)
+     - not read
+     - 0
+     - 15649, 16489
+     - r38-record.rst

@@ -10,33 +10,33 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 | Target | Limit | `l2dl` | `l2dl_dual` |
 |---|---|---|---|
-| Core clock, `func` and `shift` | 850 MHz | setup slack +49.1 ps (SS), +126.2 ps (FF) | open |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, crossings within 1.176 ns | open |
-| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | open |
-| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | open |
-| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | open |
-| Clock tree above the leaves | M6 and M7 only | held | open |
-| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | open |
-| Scan | 16 chains balanced within one flop | 742 and 741 flops | open |
-| SLVT share | 25% of cells | 4.2% | open |
-| Outline, starting utilization | 4:1, 52% | 328.32 x 82.08 um, 52.16% | open |
-| Static IR drop per rail | 3% | 0.50% | open |
-| DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | open |
-| Block cycles, workload | `l2dl` 12,000, `l2dl_dual` 6,000 | 9,315 | open |
-| Cells | `l2dl` 61,000 placed, `l2dl_dual` 120,000 | 50,545 synthesized, 60,286 placed | open |
-| Workload power | `l2dl` 91.63 mW | 62.38 mW | open |
-| Coverage, lines and branches | 90% | 99.89%, 99.63% | open |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | open |
-| Equivalence | proved | proved, 2 of 11,883 registers by random runs | open |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | open |
+| Core clock, `func` and `shift` | 850 MHz | setup slack +49.1 ps (SS), +126.2 ps (FF) | setup slack +42.6 ps (SS), +116.4 ps (FF) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | met, crossings within 1.176 ns | met, crossings within 1.176 ns |
+| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | +7.5 ps (FF) |
+| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | 40.9 ps, 105.1 ps |
+| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | 225.0 ps, 28.1 ps |
+| Clock tree above the leaves | M6 and M7 only | held | held |
+| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | held |
+| Scan | 16 chains balanced within one flop | 742 and 741 flops | 759 and 758 flops |
+| SLVT share | 25% of cells | 4.2% | 3.2% |
+| Outline, starting utilization | 4:1, 52% | 328.32 x 82.08 um, 52.16% | 336.96 x 84.24 um, 52.35% |
+| Static IR drop per rail | 3% | 0.50% | 0.82% |
+| DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | 0 markers, 0 opens and shorts |
+| Block cycles, workload | `l2dl` 12,000, `l2dl_dual` 6,000 | 9,315 | 4,707 |
+| Cells | `l2dl` 61,000 placed, `l2dl_dual` 120,000 | 50,545 synthesized, 60,286 placed | 59,799 synthesized, 69,907 placed |
+| Workload power | `l2dl` 91.63 mW | 62.38 mW | 65.45 mW (no goal) |
+| Coverage, lines and branches | 90% | 99.89%, 99.63% | 99.89%, 99.81% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked |
 
-The `l2dl` figures come from release 1.2, commit be8a9c9, runs r33 and r34, at SS, 0.63 V and 100 C with the grade's derates unless FF is named. `l2dl_dual` is not yet laid out.
+The `l2dl` figures come from release 1.2, commit be8a9c9, runs r33 and r34; release 1.3 rebuilds the same final layout (run r38). The `l2dl_dual` figures come from its first and last layout, run r37 (commit d68bde0, recorded in run r38). All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
 
 `AES_ENGINES` is 1 in `l2dl`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history, section Release 1.2, gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.2 are signed off. Release 1.2 closed the fold of release 1.1 into the RTL, both recovery goals, the hand-off views and the review findings P-1 to P-5. The layout of `l2dl_dual` is being built, and its figures are open.
+Releases 1.0 to 1.2 are signed off. Release 1.2 closed the fold of release 1.1 into the RTL, both recovery goals, the hand-off views and the review findings P-1 to P-5. `l2dl_dual` passes the whole sign-off with every own check and view check on its first layout (runs r37 and r38); release 1.3 is not yet made.
 
 These points of `l2dl` are open or weak (detail in the release history).
 
@@ -44,10 +44,9 @@ These points of `l2dl` are open or weak (detail in the release history).
 - Hold slack is +6.2 ps at FF after a 5 ps hold margin.
 - About 420 hold cells on the bridge's write data in shift were not reduced.
 - The stages time with the layout tool's extraction, 9% heavier than sign-off's.
-- The pins come from a table of release 1.1's DEF, which `make signoff` does not check.
 - A macro clock gate left open shows only in the power figure.
 - Run r30's sign-off was stopped after 21 checks, once r31 had passed the same stages.
-- Two mutants survive, in `cipher_ctl` and `hdr_walker`.
+- Two mutants survive at `l2dl`, in `cipher_ctl` and `hdr_walker`; the derivative catches the first, and its one survivor is listed in `tb/pending`.
 - The bench checks the key rules black-box, and case `ringclip` never ran past its ring check on an RTL without the clip.
 - The SRAMs have typical Liberty only and are black boxes in the GDS, DRC and LVS.
 - Equivalence holds the scan controls low and leaves glitches and crossings unchecked.
@@ -60,7 +59,7 @@ These points of `l2dl` are open or weak (detail in the release history).
 | 1.0 | 7f8e69f (`v1.0`) | first full layout | r21 |
 | 1.1 | 50fd044 (`v1.1`) | ERROR response at a core reset, an ECO on the 1.0 layout | r24 to r26 |
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
-| 1.3 | in progress | derivative level `l2dl_dual`, two AES engines in its own outline | none yet |
+| 1.3 | in progress | derivative level `l2dl_dual`, two AES engines in its own outline | r35 to r38 |
 
 ## Documents
 
@@ -97,14 +96,15 @@ The project needs the machine's `signoff` command, and only its `SIGNOFF PASS` c
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (model, cases, bench and mutants, flow through placement with its checks, equivalence) |
+| `make ci` | the CI test (model, cases, bench at both levels, coverage and mutants at `l2dl`, `l2dl`'s flow through placement with its checks, the derivative's synthesis with both levels' engine counts, equivalence at both levels) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
 | `make spef` | the hand-off parasitics, by OpenROAD's extractor |
 | `make gds` | the GDS, with the kit's cells merged |
 | `make views` | LEF abstract, SS and FF Liberty, constraints of both modes, scan-chain order |
 | `make check-views` | the views held to the GDS, the netlist and the sign-off report |
-| `make signoff` | everything rebuilt, then the whole sign-off, own checks and view checks |
+| `make signoff` | both levels rebuilt side by side, then each level's whole sign-off, own checks and view checks, one level after the other |
+| `make signoff-level` | the same for the level that `LEVEL` names |
 | `make checks` | the project's own checks alone |
 | `make view-arcs` | the timing models' arcs beside the block's own |
 | `make buffers` | the cells that the layout added, by step, endpoint and net |
