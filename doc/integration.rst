@@ -48,6 +48,10 @@ Derivative
 
 ``l2dl_dual`` has the ports, modes, clocks, port budgets, memories and test interface of ``l2dl``, and its views are built the same way under ``build/l2dl_dual`` (``make handoff LEVEL=l2dl_dual``). Its top module and cell are also named ``l2dl``, since the testbench and the equivalence proof instantiate that name, so a library or a top level takes the views of one of the two levels, never both. The two differ in outline, pin positions, clock insertion delay, drop and timing arcs.
 
+.. figure:: images/l2dl_dual_floorplan.png
+
+   Final layout of ``l2dl_dual`` (run r37, ``make floorplan-picture LEVEL=l2dl_dual``), macros and registers coloured by unit. Both AES engines (orange) sit with ``cipher_ctl``, ``snow3g`` and ``xor_align`` under the descriptor macros.
+
 .. list-table::
    :header-rows: 1
 
