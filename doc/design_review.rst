@@ -213,3 +213,63 @@ Release 1.2 folds the 1.1 change into the RTL and the bench and takes a new layo
      - An earlier clock at the macros clears only part of the memory-input hold: the room under the 80 ps skew target is 46.7 ps at SS and about 26 ps at FF, against a hold need of about 32.5 ps at FF before variation. The remainder would come back as chains of buffers, since the delay cells are on the don't-use list.
      - The macros' clock is moved earlier with margin under the skew target, and delay cells are allowed for hold on macro-input nets, so that one cell replaces a chain. Judged from the baseline's hold report by pin.
      - Run r27's hold report by pin (``runs/r27-hold.csv``: 727 buffers at macro inputs, two to four on most address and control pins). Run r28 hung each macro's gate one tree level above the nearest register leaf: 23 ps more lead at FF and 540 cells at the macro inputs, with 621 delay cells in all; but two gate clock pins missed the slew limit. From run r30 a gate whose net misses the tree's slew aim sits behind a clock buffer of its own, which takes most of the lead back (1,052 cells at the macro inputs in r30, 1,159 in r33, against 727 in the baseline). So the lead was not kept, and the memory-input hold costs more cells than in release 1.1; finding a tap for each gate that keeps both the slew aim and the lead is open. Skew at SS over every register and macro clock pin: 38.3 ps (own check, r33). Delay cells also serve the port registers, whose chains of up to eight buffers the same report showed.
+
+Review of the plan for release 1.3
+----------------------------------
+
+Release 1.3 adds the derivative ``l2dl_dual``, with two AES engines, as a level of its own beside the unchanged layout of ``l2dl``. Its plan was reviewed against the released project before the work began (D-1 to D-5), together with findings on release 1.2 itself (R-4 to R-7). Each finding is covered as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D-1
+     - high
+     - The engine count set in the derivative's design description would not reach the project's own flow. Synthesis and the equivalence reference read every file of ``rtl/`` and elaborate ``l2dl`` with one engine, which the equivalence proof and the gate-level runs would accept. A second configuration file in ``rtl/`` would also reach ``l2dl``'s synthesis.
+     - The engine count is a configuration package per level in ``rtl/config``. Each level's design description lists its own, and synthesis, the equivalence reference and the own checks take their file list from the level's description.
+     - ``checks/aes_engines.py`` in CI counts one engine in ``l2dl``'s synthesized netlist and two in the derivative's (seen to fail on ``l2dl``'s netlist against the derivative's description). The derivative's synthesized netlist is proved against its two-engine reference, and the same netlist against ``l2dl``'s one-engine reference fails (276 registers without a partner). ``l2dl``'s synthesized netlist is byte-equal to release 1.2's (run r35).
+   * - D-2
+     - medium
+     - The build folder was the only per-level handle. The settings fixed the die at 82.08 um for any netlist, and the sign-off targets named ``signoff/l2dl.toml`` for every build. Splitting the settings would rerun ``l2dl`` from the floorplan.
+     - The make variable ``LEVEL`` chooses the design description, build folder, sign-off configuration and a settings file that ``flow/settings.tcl`` reads last. ``l2dl``'s values are unchanged.
+     - The derivative's floorplan at 336.96 x 84.24 um and 52.35% (run r37; the reviewer's 345.6 x 86.4 um would have started at 49.7%). The change did reach ``l2dl``'s stages: ``flow/settings.tcl`` reads the level's file, and ``flow/pins.tcl`` sources the pin script that the settings name, so ``l2dl`` was laid out again from the floorplan. Its final DEF is byte-equal to that of release 1.2 rebuilt on this machine (runs r35 and r38), and it is signed off again in release 1.3.
+   * - D-3
+     - medium
+     - Two levels in CI would take about 2,650 s in sequence, and side by side would double the load that cost a sign-off to memory in release 1.2.
+     - CI runs mutants and coverage at ``l2dl`` only, lock, design and bench at both levels, the flow of ``l2dl`` through placement with its early sign-off, and the derivative's synthesis with its engine count, its early sign-off on the synthesized netlist and its equivalence proof. ``make signoff`` runs everything at both levels, the layouts side by side and the sign-offs one after the other.
+     - ``.ci/run`` on a fresh clone with an empty HOME: 668 s on the release commit 0d217c5 with the machine otherwise idle (function at ``l2dl`` 291 s, function at the derivative 175 s, flow 125 s, the derivative's synthesis, engine counts and early sign-off 53 s, equivalence 9 and 12 s), and 1,010 s on d68bde0 beside a whole sign-off.
+   * - D-4
+     - medium
+     - The derivative's limits were locked before the work, so the lock check fails on every commit until the project holds an equal copy.
+     - The first landing copies the locked file with the derivative's configuration and design description.
+     - Commit 6a5841a copies the locked file with ``signoff/l2dl_dual.toml`` and ``designs/l2dl_dual.json``. CI was not run on that commit itself; ``signoff lock`` passed on it, and CI passed on later commits (d68bde0 and the release commit 0d217c5). The die-area goal of the frozen outline stands in ``signoff/l2dl_dual.toml`` (28,386 um\ :sup:`2`) until the locked limits take it.
+   * - D-5
+     - medium
+     - ``signoff/l2dl.toml`` holds release 1.2's recovery goals, which the derivative (69,907 placed cells in run r37) would miss.
+     - Only the locked limits and the own targets carry over. The configurations share ``signoff/common.toml``, and the goals stay in ``signoff/l2dl.toml``.
+     - Run r37 reports the derivative's added cells by class and its power by part beside ``l2dl``'s.
+   * - R-4
+     - medium
+     - The README was about 22,000 characters and opened with three release sections before the table of targets.
+     - The README opens with the design, one layout picture and the table of targets with a column per level; the release histories moved to the release history document.
+     - README of release 1.3 (about 8,400 characters); the picture from ``make floorplan-picture``.
+   * - R-5
+     - medium
+     - The SS model's hold arc at ``s_axis_tdata`` read 15.2 ps below the block's own in run r33, with the cause not traced.
+     - Traced to the comparison, which read the register's negative library hold time as positive. The comparison takes the timer's path data, and ``make check-views`` holds each model's arcs to the block's own within 0.5 ps of optimism.
+     - Run r36: the model agrees with the block within 0.1 ps (71.9 against 72.0 ps), and no view changed. ``make check-view-arcs`` (seen to fail on a model with one hold table lowered by 1 ps) passes at both levels (at most 0.21 ps in run r36, 0.15 ps in run r37).
+   * - R-6
+     - medium
+     - Nothing in ``make signoff`` held ``l2dl``'s pins to release 1.1's table.
+     - ``make check-pins`` compares the final layout's pins with the table, shape for shape, at ``l2dl``.
+     - ``checks/pins.py``: 477 pins as in the table on the release 1.2 rebuild (run r35) and in release 1.3; seen to fail on a pin moved by one track, a pin on another layer and a pin removed.
+   * - R-7
+     - low
+     - The release run and ``make signoff`` ran side by side on one build in release 1.2, and the machine ran out of memory.
+     - In release 1.3 they run in sequence from one fresh clone.
+     - Run r39: one fresh clone of 0d217c5 ran ``make signoff`` (``SIGNOFF PASS`` at both levels, every own and view check passing, 2,218 s), then the release run of ``l2dl`` (732 s) and that of ``l2dl_dual`` (856 s), one after the other, each ``SIGNOFF PASS``.

@@ -1,14 +1,14 @@
 Release history
 ===============
 
-Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level and is in progress.
+Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines.
 
 Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's derates. Each run named here has its own record in the runs table.
 
-Release 1.3, in progress
-------------------------
+Release 1.3
+-----------
 
-Release 1.3 adds the level ``l2dl_dual`` beside ``l2dl``. It has the same RTL, bench, ports, modes, clocks and 13 SRAM macros, with two AES-CTR engines (``AES_ENGINES`` = 2) set by a per-level configuration package. It is laid out in its own outline, sized 4:1 at 52% from its own synthesis (336.96 x 84.24 um), with its pins placed by the edge rules of releases 1.0 and 1.1. ``l2dl`` keeps the pin table of release 1.1.
+Release 1.3 adds the level ``l2dl_dual`` beside ``l2dl``. It has the same RTL, bench, ports, modes, clocks and 13 SRAM macros, with two AES-CTR engines (``AES_ENGINES`` = 2) set by its own configuration package, for the 6,000 block cycles that two engines allow. It is laid out in its own outline, 336.96 x 84.24 um (4:1 at 52.35% from its own synthesis), with its pins placed by the edge rules of releases 1.0 and 1.1. ``l2dl`` keeps its layout: its final DEF in release 1.3 is byte-equal to release 1.2's. Release 1.3 is commit 0d217c5, tagged ``v1.3``, and both levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, ran ``make signoff``, which ended ``SIGNOFF PASS`` at both levels with every own check and view check passing, and then ``signoff run --release`` at ``l2dl`` and at ``l2dl_dual`` on that build, one after the other, each ``SIGNOFF PASS`` with the release bars and every recorded figure equal to the one recorded in run r38 (run r39). The final DEF of ``l2dl`` is byte-equal to release 1.2's, and that of the derivative to run r37's. CI passed on a fresh clone of 0d217c5 in 668 s with the machine otherwise idle, and on d68bde0 in 1,010 s beside a whole sign-off. Commits after 0d217c5 change documents and records only.
 
 .. list-table::
    :header-rows: 1
@@ -16,15 +16,18 @@ Release 1.3 adds the level ``l2dl_dual`` beside ``l2dl``. It has the same RTL, b
    * - Item
      - ``l2dl``
      - ``l2dl_dual``
-   * - ``AES_ENGINES``
-     - 1
-     - 2
+   * - ``AES_ENGINES``, configuration package
+     - 1, ``rtl/config/l2dl_config.sv``
+     - 2, ``rtl/config/l2dl_dual_config.sv``
    * - ``bench_block_cycles``
-     - at most 12,000
-     - at most 6,000
+     - 9,315 (at most 12,000)
+     - 4,707 (at most 6,000)
    * - Cells
-     - at most 61,000 placed (release 1.2 goal)
-     - at most 120,000
+     - 50,545 synthesized, 60,286 placed (goal at most 61,000)
+     - 59,799 synthesized, 69,907 placed (limit 120,000, no goal)
+   * - Workload power
+     - 62.38 mW (goal at most 91.63 mW)
+     - 65.45 mW (no goal)
    * - Design description
      - ``design.json``
      - ``designs/l2dl_dual.json``
@@ -35,7 +38,30 @@ Release 1.3 adds the level ``l2dl_dual`` beside ``l2dl``. It has the same RTL, b
      - ``build``
      - ``build/l2dl_dual``
 
-The layout of ``l2dl_dual`` is being built, and none of its figures is known yet.
+Changes
+~~~~~~~
+
+- Levels. The make variable ``LEVEL`` (``l2dl`` by default) chooses the design description, the file list that synthesis and the equivalence reference read, the build folder, the sign-off configuration and a settings file that ``flow/settings.tcl`` reads last. The configurations share ``signoff/common.toml``, and the recovery goals of release 1.2 stay in ``signoff/l2dl.toml``. ``make signoff`` builds both levels side by side and signs them off one after the other.
+- Derivative. Its outline was first sized at 345.6 x 86.4 um, where the floorplan check failed at 49.7%, and was frozen at 336.96 x 84.24 um with a die-area goal of 28,386 um\ :sup:`2` (run r37). Its first layout passed every sign-off check but the record, and every own and view check, and it is its last.
+- Checks. ``make check-pins`` holds ``l2dl``'s final pins to release 1.1's table. ``make check-view-arcs`` holds each timing model's arcs to the block's own within 0.5 ps of optimism, at both levels. ``checks/aes_engines.py`` counts each level's engines in CI. The 15.2 ps gap of the SS model's hold arc at ``s_axis_tdata`` in release 1.2 was the comparison's sign error, and no view changed (run r36).
+- README. The release histories moved here from the README, which now opens with the design, a picture of the placement by unit and the table of targets with a column per level.
+- CI. Lock, design and bench at both levels, coverage and mutants at ``l2dl``, ``l2dl``'s flow through placement with its early sign-off, the derivative's synthesis with both levels' engine counts and its early sign-off, and the equivalence proof at both levels.
+
+Figures
+~~~~~~~
+
+The target table of the README gives both levels' figures, from runs r37 and r38 and the release run r39.
+
+Open or weak in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's hold slack is +7.5 ps at FF after the 5 ps hold margin, and 963 hold cells stand at registers other than the macros, ports and scan inputs (487 of them for shift mode alone), against 700 in ``l2dl``; they were not traced or reduced.
+- The derivative keeps the weaknesses of the flow that ``l2dl`` shows: the macro gates behind clock buffers lose their lead (1,222 hold cells at macro inputs), and the stages time with the layout tool's extraction.
+- The change of ``flow/settings.tcl`` and ``flow/pins.tcl`` for the levels reached ``l2dl``'s stages, so ``l2dl`` was laid out again from the floorplan; its final DEF is byte-equal to release 1.2's (runs r35 and r38).
+- The ``hdr_walker`` mutant survives at both levels and is listed in ``tb/pending`` for the derivative. The ``cipher_ctl`` survivor of ``l2dl`` is caught at the derivative.
+- The derivative's pins follow the edge rules of the larger outline, and nothing compares them with a table; a top built for ``l2dl`` needs a new floorplan for the derivative. Both levels' cells are named ``l2dl``.
+- The derivative's die-area goal stands in its sign-off configuration, not yet in the locked limits.
+- Neither level's views were tried in a top-level design.
 
 Release 1.2
 -----------

@@ -400,3 +400,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15649, 16489
      - r38-record.rst
+   * - r39-release
+     - both
+     - GDS, views and sign-off of both levels from a clean checkout of 0d217c5; make signoff SIGNOFF PASS at both levels with every own and view check; release runs SIGNOFF PASS at l2dl, then at l2dl_dual
+     - 49.1 (l2dl), 42.6 (l2dl_dual)
+     - 0
+     - 6.2 (l2dl), 7.5 (l2dl_dual)
+     - not read
+     - 0
+     - 15649, 16489
+     - r39-release.rst

@@ -30,23 +30,26 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked |
 
-The `l2dl` figures come from release 1.2, commit be8a9c9, runs r33 and r34; release 1.3 rebuilds the same final layout (run r38). The `l2dl_dual` figures come from its first and last layout, run r37 (commit d68bde0, recorded in run r38). All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
+All figures come from release 1.3, commit 0d217c5, release run r39, at SS, 0.63 V and 100 C with the grade's derates unless FF is named. `l2dl`'s final layout there is byte-equal to release 1.2's (runs r33 and r34), and `l2dl_dual`'s to its first layout, run r37.
 
-`AES_ENGINES` is 1 in `l2dl`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history, section Release 1.2, gives the source of each figure.
+`AES_ENGINES` is 1 in `l2dl`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure, by release.
 
 ## Closed and open
 
-Releases 1.0 to 1.2 are signed off. Release 1.2 closed the fold of release 1.1 into the RTL, both recovery goals, the hand-off views and the review findings P-1 to P-5. `l2dl_dual` passes the whole sign-off with every own check and view check on its first layout (runs r37 and r38); release 1.3 is not yet made.
+Releases 1.0 to 1.3 are signed off. Release 1.3 signs off both levels from one fresh clone: `make signoff` ends `SIGNOFF PASS` at `l2dl` and at `l2dl_dual` with every own check and view check passing, and the release run of each level then ends `SIGNOFF PASS` (run r39). It closed the derivative with every limit of its locked file and every own target, the engine count per level, the pin check of `l2dl`, the model-arc check and the review findings D-1 to D-5 and R-4 to R-7. CI passed on a fresh clone of the release commit in 668 s with the machine otherwise idle.
 
-These points of `l2dl` are open or weak (detail in the release history).
+These points are open or weak (detail in the release history).
 
-- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs (P-5).
-- Hold slack is +6.2 ps at FF after a 5 ps hold margin.
+- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl` and 1,222 in `l2dl_dual` (P-5).
+- `l2dl`'s hold slack is +6.2 ps at FF after a 5 ps hold margin.
 - About 420 hold cells on the bridge's write data in shift were not reduced.
 - The stages time with the layout tool's extraction, 9% heavier than sign-off's.
 - A macro clock gate left open shows only in the power figure.
-- Run r30's sign-off was stopped after 21 checks, once r31 had passed the same stages.
 - Two mutants survive at `l2dl`, in `cipher_ctl` and `hdr_walker`; the derivative catches the first, and its one survivor is listed in `tb/pending`.
+- `l2dl_dual` has +7.5 ps of hold at FF and 963 hold cells at registers other than macros, ports and scan inputs (700 in `l2dl`), not traced.
+- The changes for the levels reached `l2dl`'s stages, which were redone; its final layout is byte-equal to release 1.2's.
+- The derivative's pins follow the edge rules and are checked by no table; both levels' cells are named `l2dl`, so a library takes one of them.
+- The derivative's die-area goal stands in its sign-off configuration, not yet in the locked limits.
 - The bench checks the key rules black-box, and case `ringclip` never ran past its ring check on an RTL without the clip.
 - The SRAMs have typical Liberty only and are black boxes in the GDS, DRC and LVS.
 - Equivalence holds the scan controls low and leaves glitches and crossings unchecked.
@@ -59,7 +62,7 @@ These points of `l2dl` are open or weak (detail in the release history).
 | 1.0 | 7f8e69f (`v1.0`) | first full layout | r21 |
 | 1.1 | 50fd044 (`v1.1`) | ERROR response at a core reset, an ECO on the 1.0 layout | r24 to r26 |
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
-| 1.3 | in progress | derivative level `l2dl_dual`, two AES engines in its own outline | r35 to r38 |
+| 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
 
 ## Documents
 
