@@ -36,7 +36,7 @@ set_reset_inputs {core_rst_n hresetn}
 # flat names, so that build is for the count alone.
 if {$purpose eq "units"} {
   set_keep_hierarchy {ingress tb_buffer hdr_walker desc_ram aes_ctr snow3g cipher_ctl xor_align desc_writer egress regs ahb_bridge}
-  synthesize -period 1176
+  synthesize -period $env(CORE_PERIOD_PS)
   report_cell_usage > $out_dir/units.txt
   exit 0
 }
