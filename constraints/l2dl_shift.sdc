@@ -54,11 +54,11 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # asynchronous resets
-# In test mode core_rst_n reaches the registered resets past the synchronizer, bounded by one core period.
+# In test mode core_rst_n reaches the registered resets past the synchronizer, bounded by the reset bound, one core period of l2dl (1176 ps at every level).
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 # The tester holds core_rst_n steady through shift, so it has no hold relation to the clocks.
 set_false_path -hold -from [get_ports core_rst_n]
-# In test mode hresetn reaches the registered resets past the synchronizer, bounded by one core period.
+# In test mode hresetn reaches the registered resets past the synchronizer, bounded by the reset bound, one core period of l2dl (1176 ps at every level).
 set_max_delay 1176 -ignore_clock_latency -from [get_ports hresetn]
 # The tester holds hresetn steady through shift, so it has no hold relation to the clocks.
 set_false_path -hold -from [get_ports hresetn]

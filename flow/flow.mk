@@ -1,6 +1,7 @@
-# levels: l2dl in build, the two-engine derivative in build/l2dl_dual
+# levels: l2dl in build, the two-engine derivative and the 1 GHz speed grade
+# in build/LEVEL
 LEVEL ?= l2dl
-LEVELS := l2dl l2dl_dual
+LEVELS := l2dl l2dl_dual l2dl_fast
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -12,11 +13,22 @@ else
 FLOW_BUILD ?= build/$(LEVEL)
 LEVEL_DESIGN := designs/$(LEVEL).json
 FLOW_LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl
-PIN_SCRIPTS := flow/pin_rules.tcl
+PIN_SCRIPTS := $(if $(filter l2dl_dual,$(LEVEL)),flow/pin_rules.tcl,flow/pin_placement.tcl)
 export FLOW_LEVEL_SETTINGS
 endif
 LEVEL_CONFIG := signoff/$(LEVEL).toml
 SETTINGS := flow/settings.tcl $(FLOW_LEVEL_SETTINGS)
+
+# The core period is stated once for each level, as the func mode's variable
+# CORE_PERIOD_PS in its sign-off configuration, which the constraints read.
+# Stages depend on its value through a file rewritten only when it changes.
+CORE_PERIOD_PS := $(shell python3 flow/core_period.py $(LEVEL_CONFIG))
+ifeq ($(CORE_PERIOD_PS),)
+$(error no core period in $(LEVEL_CONFIG))
+endif
+export CORE_PERIOD_PS
+PERIOD_FILE := $(FLOW_BUILD)/core_period_ps
+$(shell mkdir -p $(FLOW_BUILD) && { echo $(CORE_PERIOD_PS) | cmp -s - $(PERIOD_FILE) || echo $(CORE_PERIOD_PS) > $(PERIOD_FILE); })
 
 # The layout stages repeat exactly only at a fixed thread count; the
 # release 1.2 runs r30 to r32 ran at 6.
@@ -27,7 +39,7 @@ RTL := $(shell python3 flow/design_files.py $(LEVEL_DESIGN))
 ifeq ($(RTL),)
 $(error no RTL files from $(LEVEL_DESIGN))
 endif
-CONSTRAINTS := constraints/grade.tcl constraints/l2dl_func.sdc constraints/l2dl_shift.sdc
+CONSTRAINTS := constraints/grade.tcl constraints/l2dl_func.sdc constraints/l2dl_shift.sdc $(PERIOD_FILE)
 KIT_SCRIPTS := flow/kit.tcl $(LAYOUT_HOOKS)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/l2dl.v

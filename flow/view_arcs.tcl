@@ -39,7 +39,7 @@ if {$side eq "block"} {
   close $channel
   read_verilog $shell
   link_design l2dl_shell
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
   create_clock -name hclk -period 2500 [get_ports hclk]
   set_propagated_clock [all_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]

@@ -1,12 +1,5 @@
-# modes, macros, scan, crossings and allowances of both levels
-
-[[mode]]
-name = "func"
-sdc = ["constraints/l2dl_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/l2dl_shift.sdc"]
+# macros, scan, crossings and allowances of every level; the modes are in each
+# level's configuration, since the func mode carries the level's core period
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,6 +1,17 @@
 include = ["signoff/l2dl.limits.toml", "signoff/common.toml"]
 design = "design.json"
 
+# The func mode's CORE_PERIOD_PS is the level's core period, stated here
+# alone: the constraints and the flow read it.
+[[mode]]
+name = "func"
+sdc = ["constraints/l2dl_func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2dl_shift.sdc"]
+
 [files]
 synth = "build/synth/l2dl.v"
 def = "build/final/l2dl.def"

@@ -95,3 +95,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_block_cycles"
 max = 6000
+
+# outline frozen at the first layout: 336.96 x 84.24 um, 4:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28386

@@ -1,12 +1,20 @@
 include = ["signoff/l2dl_dual.limits.toml", "signoff/common.toml"]
 design = "designs/l2dl_dual.json"
 
+
+# The func mode's CORE_PERIOD_PS is the level's core period, stated here
+# alone: the constraints and the flow read it.
+[[mode]]
+name = "func"
+sdc = ["constraints/l2dl_func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2dl_shift.sdc"]
+
 [files]
 synth = "build/l2dl_dual/synth/l2dl.v"
 def = "build/l2dl_dual/final/l2dl.def"
 gds = "build/l2dl_dual/final/l2dl.gds"
 
-# outline frozen at the first layout: 336.96 x 84.24 um, 4:1, 52.35% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 28386
