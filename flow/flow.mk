@@ -72,7 +72,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow handoff signoff-level \
-  cts route eco finish spef views view-arcs gds pictures readme-picture floorplan-picture signoff congestion congestion-picture buffers FORCE
+  cts route eco finish spef views view-arcs gds pictures readme-picture floorplan-picture signoff congestion congestion-picture buffers paths FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -231,6 +231,15 @@ signoff:
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	exit $$status
+
+# worst setup path of each group at SS on a stage's layout, for the run records
+PATHS_STAGE ?= place
+paths:
+	mkdir -p $(FLOW_BUILD)/paths
+	FLOW_STAGE=$(PATHS_STAGE) PATHS_REPORT=$(FLOW_BUILD)/paths/$(PATHS_STAGE).txt \
+	  $(LAYOUT) -log $(FLOW_BUILD)/paths/$(PATHS_STAGE).log flow/path_groups.tcl > /dev/null \
+	  || { tail -5 $(FLOW_BUILD)/paths/$(PATHS_STAGE).log; exit 1; }
+	cat $(FLOW_BUILD)/paths/$(PATHS_STAGE).txt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/cts \
