@@ -292,36 +292,220 @@ The level ``l2dl_dual`` is the same block with ``AES_ENGINES`` = 2, for the 6,00
    * - Item
      - ``l2dl``
      - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Core period in func
+     - 1,176 ps
+     - 1,176 ps
+     - 1,000 ps
    * - AES engines
      - 1
      - 2
+     - 1
    * - Block cycles, at most
      - 12,000
      - 6,000
+     - 12,000
    * - Cells after synthesis (registers kept)
      - 50,545
      - 59,799
+     - in its run records
    * - Cell area after synthesis
      - 6,667 um\ :sup:`2`
      - 7,457 um\ :sup:`2`
+     - in its run records
    * - Outline
      - 328.32 x 82.08 um, 26,948.5 um\ :sup:`2`
      - 336.96 x 84.24 um, 28,385.5 um\ :sup:`2`
+     - that of ``l2dl``
    * - Starting utilization of the core
      - 52.16%
      - 52.35%
+     - in its run records
    * - Scan chains
      - 16 of 742 and 741 flops
      - 16 of 759 and 758 flops
+     - 16
    * - Pins
      - release 1.1's table
      - the edge rules below, by ``place_pins``
+     - release 1.1's table
 
 The outline follows the same rule as that of ``l2dl``. At 4:1 and 52% of the cell and macro area, 14,386 um\ :sup:`2`, the core must cover about 27,665 um\ :sup:`2`. Whole rows give a die 84.24 um high (39 rows of 2.16 um with the four-row inset), where the core holds 52.35%, or 86.4 um, where it would hold only 49.7%. The outline is frozen at 84.24 um.
 
 The floorplan is that of ``l2dl`` scaled by the script. The macro row keeps its data-flow order and pairs, the buffer pairs end at 189.5 um (185.2 um in ``l2dl``), and the descriptor and staging macros spread over the east part. Both engines, ``snow3g``, ``cipher_ctl`` and ``xor_align`` are placed in the cipher region under the descriptor macros, and each engine's keystream crosses one register stage on its way to ``xor_align``, as in ``l2dl``. The pins are placed by the rules of releases 1.0 and 1.1 (stream west and AXI east in the band under the macros, AHB-Lite, ``irq``, both clocks and both resets within 20 um of the middle of the south edge, scan ports either side of that group, clocks on M7, none on the north edge), which give 147 pins on the west edge, 205 on the east edge and 125 on the south edge, the same counts as ``l2dl``.
 
 The timing budgets, the grade, the power grid and clock-tree rules, the static drop limit, and the insertion delay and skew aims are those of ``l2dl``. The recovery goals of release 1.2 (placed cells and workload power) belong to ``l2dl`` alone; the derivative's placed cells and power are reported by class and part in its run records.
+
+Speed grade at 1 GHz
+--------------------
+
+The level ``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1,000 ps in the func mode. Its RTL with one AES-CTR engine, its testbench, ports, modes, macros and scan are those of ``l2dl``. It is a drop-in for ``l2dl`` at the top, with the same outline (328.32 x 82.08 um), the same pins from release 1.1's table and the same cell name (``l2dl``). Power is not part of the drop-in, because it rises with the clock. ``hclk`` stays at 2.5 ns and shift at 10 ns.
+
+The level is built in ``build/l2dl_fast`` from ``designs/l2dl_fast.json``, whose bench runs at 1.0 ns, with the configuration package ``rtl/config/l2dl_fast_config.sv`` and ``flow/settings_l2dl_fast.tcl``, which keeps the settings of ``l2dl``. Its sign-off configuration states the core period once, as the func mode's ``CORE_PERIOD_PS`` of 1000, and the constraints and the flow read it from there. The locked limits of the grade are those of ``l2dl`` except for the core period, the macro power counted in the drop and the die area, which is held to that of ``l2dl`` from both sides. The recovery goals of release 1.2 (placed cells and workload power) belong to ``l2dl`` alone.
+
+The budgets below are derived from these limits and from the released figures of ``l2dl``, each named by its run. A figure of the grade that has not been measured is given as an estimate. The measured figures of the grade are in its run records.
+
+Timing
+~~~~~~
+
+At SS, 0.63 V and 100 C, clock to output of an LVT flop (about 60 ps), setup (about 25 ps) and the 35 ps setup uncertainty leave about 880 ps of a 1,000 ps period. The late cell derate of 1.08 brings that to about 815 ps of library delay. The macros' typical Liberty gives 218 ps from clock to read data, which becomes about 257 ps with the late derate and the 10% typical-view margin (1.18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - ``l2dl``
+     - ``l2dl_fast``
+   * - Core period
+     - 1,176 ps
+     - 1,000 ps
+   * - Register to register, path
+     - 1,056 ps
+     - 880 ps
+   * - Register to register, library delay
+     - 978 ps
+     - 815 ps
+   * - LVT levels at 36 to 40 ps
+     - 24 to 27
+     - 20 to 22
+   * - Macro read, derated
+     - 257 ps
+     - 257 ps
+   * - Macro read to register, path
+     - 859 ps
+     - 683 ps
+
+A one-cycle path therefore has room for about 21 LVT levels, against about 24 at 850 MHz. The scan flops (``SDFHx1``) take about 70 to 95 ps from clock to output at SS under their usual loads, so these counts are upper figures. The two loops that cannot be pipelined stay one cycle long. The MAC subheader step is estimated at about 22 levels (byte select, LCID decode, length select and the offset sums with their carry select), and the SNOW 3G FSM is taken to be of the same order. Both take SLVT cells where they need them, within the cap of 25% of the cells (4.2% in ``l2dl``, run r39).
+
+Every path that is timed against the core period loses 176 ps. In run r39 the worst setup path of ``l2dl`` runs from ``m_axi_wready`` to the skid registers of ``egress`` with +49.1 ps at SS, so the same layout would miss 1,000 ps by about 127 ps.
+
+Ports
+~~~~~
+
+The outside delays stay in ns as the limits give them, so the inside budgets lose the whole 176 ps. They count from the mean clock arrival at the registers. An input's budget is left after the setup and the uncertainty, and an output's after the uncertainty and the register's clock to output. The figure of about 550 ps for the AXI outputs under Budgets above counts the clock to output in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside, ``l2dl``
+     - Inside, ``l2dl_fast``
+     - ``l2dl`` at 1,000 ps
+   * - Stream inputs to their register at the west edge
+     - 530 ps
+     - 586 ps
+     - 410 ps
+     - about +150 ps (estimate from the setup arc of ``s_axis_tdata``, run r36)
+   * - ``s_axis_tready`` from its register
+     - 530 ps
+     - 551 ps
+     - 375 ps
+     - not measured
+   * - AXI outputs from their registers at the east edge
+     - 590 ps
+     - 491 ps
+     - 315 ps
+     - about +225 ps (estimate from the arc to ``m_axi_wdata``, run r36)
+   * - AXI inputs
+     - 590 ps
+     - 526 ps
+     - 350 ps
+     - -126.9 ps at ``m_axi_wready`` (run r39)
+   * - AHB-Lite and ``irq``
+     - 1.0 ns of the 2.5 ns ``hclk``
+     - as in Budgets
+     - as in Budgets
+     - unchanged
+
+The named risk is ``m_axi_wready``. It enables about 440 registers in ``egress``: the write data, strobe and last of the output register and of both skid entries (3 x 145 bits), the valid and the skid count. In run r39 its path takes 433 ps from the port to the skid registers, against 350 ps at the grade. The scan ports keep 235 ps in func, a fifth of the period of ``l2dl``, and 2.0 ns in shift.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The register crossing is bounded at one core period, 1.000 ns. The resets keep the bound of ``l2dl``, 1.176 ns, which the limits give as the largest maximum delay. ``hresetn`` reaches ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` through a few gates, and a bound of one core period would leave these paths nothing after their 1.0 ns output delay. With 1.176 ns they keep 176 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Bound, ``l2dl``
+     - Bound, ``l2dl_fast``
+     - ``l2dl``, run r39
+     - ``l2dl`` at the grade's bound
+   * - Register crossing, both ways
+     - 1.176 ns
+     - 1.000 ns
+     - +223.8 ps, the bridge's held write flag to the key staging in ``regs``
+     - about +48 ps
+   * - ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``
+     - 1.176 ns
+     - 1.176 ns
+     - 73 to 87 ps of the 176 ps used
+     - unchanged
+
+Run r19 used about 68 ps of the 176 ps on the same reset paths.
+
+Static drop
+~~~~~~~~~~~
+
+The limits count the macros' stated power at 850 MHz scaled to 1 GHz and rounded up, 4.71 mW for each ``fakeram_256x64`` and 2.36 mW for each two-port macro. The workload is expected to draw about 17.6% more power at 1,000 ps than at 1,176 ps, and the drop grows in proportion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl``, run r39
+     - ``l2dl_fast``, estimate
+   * - Macro power for the drop, ``fakeram_256x64``
+     - 4.0 mW
+     - 4.71 mW
+   * - Macro power for the drop, two-port macros
+     - 2.0 mW
+     - 2.36 mW
+   * - Workload power
+     - 62.4 mW
+     - about 73 mW
+   * - Static drop, worst rail
+     - 0.50%
+     - about 0.59%
+   * - Share of the 3% left to the top
+     - 2.50% (17.5 mV)
+     - about 2.41% (16.9 mV)
+
+The estimate scales every part of the power of run r39 by 1,176/1,000. That overstates the leakage (1.77 mW) and leaves out the cells that a faster layout adds. A top that may take either grade must hold its own drop at the block's pins to the smaller share.
+
+Clock tree and test
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree, SLVT and scan limits are those of ``l2dl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - ``l2dl``, run r39
+   * - Insertion delay, SS
+     - 350 ps
+     - 222.4 ps
+   * - Skew, SS
+     - 80 ps
+     - 38.3 ps
+   * - Clock tree above the leaves
+     - M6 and M7
+     - held
+   * - SLVT share of the cells
+     - 25%
+     - 4.2%
+   * - Scan chains
+     - 16, balanced within one flop
+     - 742 and 741 flops
+
+Block cycles
+~~~~~~~~~~~~
+
+The limit stays at 12,000 core cycles for a block, as one engine allows. The cycle count of the same RTL and bench does not depend on the core period, so the workload is expected to take the 9,315 cycles of ``l2dl`` (run r39). A block then takes about 9.3 us instead of 11.0 us.
 
 RTL freeze
 ----------
