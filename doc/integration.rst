@@ -66,7 +66,7 @@ Derivative
      - 336.96 x 84.24 um
    * - Pins
      - release 1.1's shapes
-     - the same edges and groups, placed by rule for the larger outline
+     - the same edges and groups in the larger outline, placed from a table of its release 1.3 shapes
    * - ``core_clk`` insertion, SS mean (range), ps
      - 184.2 (167.8 to 203.4)
      - 191.2 (181.1 to 206.2)

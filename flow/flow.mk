@@ -13,7 +13,7 @@ else
 FLOW_BUILD ?= build/$(LEVEL)
 LEVEL_DESIGN := designs/$(LEVEL).json
 FLOW_LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl
-PIN_SCRIPTS := $(if $(filter l2dl_dual,$(LEVEL)),flow/pin_rules.tcl,flow/pin_placement.tcl)
+PIN_SCRIPTS := $(if $(filter l2dl_dual,$(LEVEL)),flow/pin_placement_l2dl_dual.tcl,flow/pin_placement.tcl)
 export FLOW_LEVEL_SETTINGS
 endif
 LEVEL_CONFIG := signoff/$(LEVEL).toml
