@@ -55,9 +55,8 @@ endef
 .PHONY: checks check-reset-x check-reset-x-netlist check-slvt check-outline check-clock-layers \
   check-clock-tree check-scan-shift check-grade-sdc check-views check-sdc-readback check-lef check-gds check-scan-order
 
-# The derivative's pins follow the edge rules, not release 1.1's table.
 checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
-  check-scan-shift check-reset-x-netlist $(if $(filter l2dl,$(LEVEL)),check-pins)
+  check-scan-shift check-reset-x-netlist check-pins
 
 check-reset-x:
 	mkdir -p $(CHECKS_BUILD)/reset_x
@@ -91,9 +90,9 @@ check-grade-sdc:
 	mkdir -p $(CHECKS_BUILD)
 	export GRADE_NETLIST=$(GRADE_NETLIST) GRADE_SDCS="$(GRADE_SDCS)"; $(call tcl_check,grade_sdc,GRADE_SDC)
 
-# pins of release 1.1
+# final pins against the table that the floorplan placed them from
 PINS_DEF ?= $(CHECKS_FLOW)/final/l2dl.def
-PINS_TABLE ?= flow/pin_placement.tcl
+PINS_TABLE ?= $(PIN_SCRIPTS)
 
 .PHONY: check-pins
 check-pins:

@@ -198,7 +198,7 @@ def differences(expected, actual, unplaced):
         if wanted == have:
             continue
         if len(wanted) == 1 and len(have) == 1:
-            found.append(f"{name} {show(have[0])} where release 1.1 has {show(wanted[0])}")
+            found.append(f"{name} {show(have[0])} where the table has {show(wanted[0])}")
             continue
         lacking = [shape for shape in wanted if shape not in have]
         extra = [shape for shape in have if shape not in wanted]
@@ -211,7 +211,7 @@ def differences(expected, actual, unplaced):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="final pins against release 1.1's pin table")
+    parser = argparse.ArgumentParser(description="final pins against the level's pin table")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -238,10 +238,10 @@ def main():
         print(f"  {line}")
     if found:
         count = f"{len(found)} difference" + ("s" if len(found) > 1 else "")
-        print(f"PINS FAIL: {count} from release 1.1's table: {'; '.join(found[:SHOWN])}"
+        print(f"PINS FAIL: {count} from {args.table}: {'; '.join(found[:SHOWN])}"
               + ("; ..." if len(found) > SHOWN else ""))
         return 1
-    print(f"PINS PASS: {len(expected)} pins as in release 1.1's table")
+    print(f"PINS PASS: {len(expected)} pins as in {args.table}")
     return 0
 
 
