@@ -284,6 +284,11 @@ The sign-off command's RTL check proves 11,858 of the 11,860 registers in releas
 
 The unit benches in ``tests/unit/`` check the AES engine against FIPS-197 and SNOW 3G against its conformance test data on their own.
 
+CI
+--
+
+``make ci`` runs the model's unit tests, regenerates the cases, and runs lock, design and bench at every level. No level shares another's simulation, because ``l2dl_dual``'s configuration package sets two engines and ``l2dl_fast`` has a package of its own and runs the bench with a 1.0 ns core clock. Coverage and mutants run at ``l2dl`` alone, because the levels share every RTL file but the configuration package, and ``make signoff`` runs them at every level. ``l2dl`` is laid out through placement with its floorplan check and early sign-off. ``l2dl_dual`` and ``l2dl_fast`` are synthesized, and each one's synthesized netlist gets an early sign-off under its own constraints. ``checks/aes_engines.py`` counts the engines of every level's synthesized netlist. The equivalence proof takes each level's last netlist in CI (``l2dl``'s placed one, the synthesized ones of the other two), each against its own level's reference.
+
 Release 1.1
 -----------
 

@@ -99,7 +99,7 @@ The project needs the machine's `signoff` command, and only its `SIGNOFF PASS` c
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (model, cases, bench at both levels, coverage and mutants at `l2dl`, `l2dl`'s flow through placement with its checks, the derivative's synthesis with both levels' engine counts, equivalence at both levels) |
+| `make ci` | the CI test (model, cases, bench at every level, coverage and mutants at `l2dl`, `l2dl`'s flow through placement with its checks, synthesis of `l2dl_dual` and `l2dl_fast` with their early sign-off, every level's engine count, equivalence at every level) |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
 | `make spef` | the hand-off parasitics, by OpenROAD's extractor |
