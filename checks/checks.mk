@@ -126,6 +126,18 @@ check-scan-order:
 	python3 checks/scan_order.py --netlist $(VIEW_NETLIST) --order $(SCAN_ORDER) \
 	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl)
 
+# the grade's LEF against l2dl's, pin for pin and shape for shape
+DROPIN_LEF ?= $(VIEW_LEF)
+DROPIN_REFERENCE ?= build/views/l2dl.lef
+
+.PHONY: check-lef-dropin
+ifeq ($(LEVEL),l2dl_fast)
+check-views: check-lef-dropin
+endif
+
+check-lef-dropin:
+	python3 checks/lef_dropin.py --lef $(DROPIN_LEF) --reference $(DROPIN_REFERENCE)
+
 # timing models against the routed block's own arcs
 VIEW_MODELS ?= $(VIEW_FOLDER)
 VIEW_ARCS_FOLDER ?= $(CHECKS_BUILD)/view_arcs
