@@ -1,7 +1,8 @@
 module l2dl
   import l2dl_pkg::*;
 #(
-  parameter int AES_ENGINES = l2dl_config::AES_ENGINES
+  parameter int AES_ENGINES = l2dl_config::AES_ENGINES,
+  parameter int QUIET_CYCLES = l2dl_config::QUIET_CYCLES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -484,7 +485,8 @@ module l2dl
   );
 
   regs #(
-    .AES_ENGINES (AES_ENGINES)
+    .AES_ENGINES  (AES_ENGINES),
+    .QUIET_CYCLES (QUIET_CYCLES)
   ) u_regs (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),

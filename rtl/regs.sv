@@ -1,7 +1,8 @@
 module regs
   import l2dl_pkg::*;
 #(
-  parameter int AES_ENGINES = 2
+  parameter int AES_ENGINES = 2,
+  parameter int QUIET_CYCLES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -47,20 +48,26 @@ module regs
     .q   (request_sync)
   );
 
-  // The crossing stays quiet for 32 cycles after reset. An answer given just
-  // before the reset may still be in the bridge's synchronizer, and the held
-  // answer words must not change until the bridge has taken it. The bridge
-  // can also raise a request in the hclk cycle in which it sees the reset and
-  // withdraw it up to three hclk cycles after the fall, and such a request
-  // must be gone before the core answers again, down to 100 MHz of hclk.
-  logic [4:0] settle_count;
+  // The crossing stays quiet for QUIET_CYCLES cycles after reset. An answer
+  // given just before the reset may still be in the bridge's synchronizer,
+  // and the held answer words must not change until the bridge has taken it.
+  // The bridge can also raise a request in the hclk cycle in which it sees
+  // the reset and withdraw it up to three hclk cycles after the fall, and
+  // such a request must be gone before the core answers again, down to
+  // 100 MHz of hclk, so a shorter core period needs more cycles. The count
+  // ends when every bit is set, and starts above zero where QUIET_CYCLES is
+  // no power of two.
+  localparam int SETTLE_BITS = $clog2(QUIET_CYCLES);
+  localparam logic [SETTLE_BITS-1:0] SETTLE_START = SETTLE_BITS'(2 ** SETTLE_BITS - QUIET_CYCLES);
+
+  logic [SETTLE_BITS-1:0] settle_count;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      settle_count <= '0;
+      settle_count <= SETTLE_START;
       core_active <= 1'b0;
     end else if (!core_active) begin
-      settle_count <= settle_count + 5'd1;
+      settle_count <= settle_count + 1'b1;
       core_active <= &settle_count;
     end
   end

@@ -1,5 +1,6 @@
 package l2dl_config;
 
   localparam int AES_ENGINES = 1;
+  localparam int QUIET_CYCLES = 32;
 
 endpackage
