@@ -509,7 +509,7 @@ Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` i
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. The register file answers no request for 32 core cycles after it leaves reset (8 in release 1.0). The bridge can raise a request in the ``hclk`` cycle in which it sees a core reset and withdraws it at most three ``hclk`` cycles after the fall, and these 32 cycles let that request fall before the core answers again for any ``hclk`` of 100 MHz or more.
+Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. After it leaves reset the register file answers no request for 32 core cycles in ``l2dl`` and ``l2dl_dual`` (8 in release 1.0) and for 40 in ``l2dl_fast``. The bridge can raise a request in the ``hclk`` cycle in which it sees a core reset and withdraws it at most three ``hclk`` cycles after the fall. The quiet cycles let that request fall before the core answers again for any ``hclk`` of 100 MHz or more, as derived under Quiet cycles below.
 
 The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. An answer to a request from before a reset therefore reaches the bridge before any later request is raised, and is never taken for the answer to a later one.
 
@@ -532,6 +532,81 @@ In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`
      - A transfer whose address phase falls in the cycles before the bridge has left reset is held with wait states and then performed.
    * - First beat after ``core_rst_n`` rises
      - ``s_axis_tready`` rises only when the stream logic is out of reset, so a beat offered in the first cycle after the release waits and is stored.
+
+Quiet cycles
+~~~~~~~~~~~~
+
+The case to cover is a short ``core_rst_n`` pulse under a transfer that the bridge starts at the edge where it first sees the reset. The register file can leave reset right after the pulse while the bridge's request is still high. If the register file arms itself before the request reaches it and then takes it, the write is performed although the bridge has ended the transfer with ERROR. The core must therefore register its first answer only after the withdrawn request has passed its synchronizer.
+
+The terms are counted from the fall, with *N* quiet cycles, core period *Tc* and ``hclk`` period *Th*. The first ``core_clk`` edge of the release can follow the fall at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Term
+     - Bound
+   * - Core, earliest answer
+     - release through the reset synchronizer
+     - 2 core edges
+   * -
+     - the register file's registered copy of its reset
+     - 1 core edge
+   * -
+     - quiet cycles
+     - *N* core edges
+   * -
+     - answer registered
+     - 1 core edge
+   * - Request, latest fall seen by the core
+     - withdrawal by the bridge
+     - 3 *Th*
+   * -
+     - crossing, bounded by the constraints
+     - 1 *Tc*
+   * -
+     - two-flop synchronizer, with one edge lost to metastability
+     - 3 *Tc*
+
+The first answer is registered at the (*N* + 4)th core edge after the fall, no earlier than (*N* + 3) *Tc* after it. The synchronized request is low no later than 3 *Th* + 4 *Tc* after the fall. The rule is therefore that 3 *Th* + 4 *Tc* must not exceed (*N* + 3) *Tc*, or 3 *Th* must not exceed (*N* - 1) *Tc*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl``, ``l2dl_dual``
+     - ``l2dl_fast`` with 32 cycles
+     - ``l2dl_fast``
+   * - Core period *Tc*
+     - 1.176 ns
+     - 1.000 ns
+     - 1.000 ns
+   * - Quiet cycles *N*
+     - 32
+     - 32
+     - 40
+   * - Earliest answer, (*N* + 3) *Tc*
+     - 41.16 ns
+     - 35.00 ns
+     - 43.00 ns
+   * - Request low at 100 MHz, 30 ns + 4 *Tc*
+     - 34.70 ns
+     - 34.00 ns
+     - 34.00 ns
+   * - Three ``hclk`` cycles at 100 MHz, against *N* - 1
+     - 25.5 against 31 core cycles
+     - 30 against 31 core cycles
+     - 30 against 39 core cycles
+   * - Margin at 100 MHz
+     - 6.46 ns
+     - 1.00 ns
+     - 9.00 ns
+   * - Slowest ``hclk``, *Th* = (*N* - 1) *Tc* / 3
+     - 82.3 MHz (12.15 ns)
+     - 96.8 MHz (10.33 ns)
+     - 76.9 MHz (13.00 ns)
+
+At 1 GHz, 32 cycles would hold only down to 96.8 MHz, with one core cycle to spare at 100 MHz, so ``l2dl_fast`` is quiet for 40 cycles. That leaves more margin than ``l2dl`` has, and its first answer after a short pulse comes 43 ns after the fall, against 41.2 ns in ``l2dl``. Software sees the quiet cycles only as ERROR responses until the bridge sees the core ready, as after any core reset.
 
 Scan
 ----
