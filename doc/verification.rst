@@ -345,3 +345,62 @@ Release 1.3 runs the locked bench of release 1.1, unchanged, at both levels. Eac
 With two engines the round-robin arms of ``cipher_ctl`` are reached, so the derivative's only uncovered branches are the unreachable default state of ``desc_writer`` and the error acknowledge of the bridge's ACCESS state (release 1.1 notes above). Of the two survivors of ``l2dl``, the ``cipher_ctl`` one, the condition that holds an AES job back while earlier SNOW 3G jobs need keystream space stuck at 1, is caught on the derivative by the run ``mix1`` with stalls (mutant 3). The ``hdr_walker`` one survives there too and is listed in ``tb/pending``, since the bench is locked for this release. It is the second term of the walk-step condition for a block's last beat, stuck at 0. While the walk is open and that beat is in the window, the offset already lies in it, so the first term is true and the second adds nothing. No test can tell it from the RTL.
 
 Mutants and coverage run at both levels in ``make signoff``, and at ``l2dl`` alone in CI, since both levels build from the same files. The equivalence proof of CI proves ``l2dl``'s placed netlist and the derivative's synthesized netlist, each against its own level's reference.
+
+Release 1.4
+-----------
+
+The speed grade ``l2dl_fast`` runs the locked bench with a core period of 1.0 ns in every run (``+period_ns=1.0``). Its pulse sweep runs at 4.1 ns of ``hclk``, then in each quarter of the core cycle at 6.1, 10.1 and 17.4 ns. At 1.0 ns a period of whole nanoseconds keeps every ``hclk`` edge at one core phase, and the grade's first bench, at 4, 6 and 10 ns, failed its own phase checks:
+
+.. code-block:: text
+
+   BENCH FAIL short_reset, case pulse phases, hclk 4.0 ns, cycle 43134: no pulse under a transfer in quarter 1 of the core cycle
+   BENCH FAIL short_reset, case pulse 2, read, hclk 6.0 ns, core quarter 1, cycle 46918: no launch edge in 200 hclk cycles puts the fall in quarter 1 of the core cycle
+
+At commit b642bbc, ``signoff run signoff/l2dl_fast.toml --only bench`` passes 16 of 16 items in 175 s, with 9,315 block cycles, and every transfer in flight at a pulse ends by E4. ``l2dl``'s bench passes 16 of 16 at the same commit.
+
+Quiet cycles at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The register file of ``l2dl_fast`` is quiet for 40 core cycles after a reset, against 32 at the other levels (Interface of l2dl, section Resets). The sweep at 17.4 ns is the grade's test of that count. The same bench run on an uncommitted copy of the grade's configuration package with 32 cycles fails through writes that end with ERROR and are still performed:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 149 s
+   BENCH FAIL short_reset, case pulse 1, write, hclk 17.4 ns, core quarter 1, cycle 733208: read back after the reset: 0x050 read 0xa5100dad, expected 0x00000000 mask 0xffffffff
+   BENCH FAIL short_reset, case pulse 1, write, hclk 17.4 ns, core quarter 2, cycle 879855: read back after the reset: 0x050 read 0xa5100f09, expected 0x00000000 mask 0xffffffff
+
+RTL simulation cannot reach the case that the interface derives. The bridge always sees the reset at the first ``hclk`` edge and withdraws the request at E2, the crossing has no delay, and the synchronizer never loses an edge. In the sweep the earliest fall comes *Th*/16 after an ``hclk`` edge, so E2 comes 1.94 *Th* after the fall, and a copy fails once that exceeds about (*N* + 1) *Tc*. No copy of 32 cycles or more fails near 100 MHz. The sweep's pulses are at most 1.1 ns wide and fall at least *Th*/16 before the next edge, so above 17.6 ns none of them spans an ``hclk`` edge and the sweep fails its own coverage check. The bench can therefore tell 32 cycles from the grade's count only between 17.3 and 17.6 ns, and it cannot reach the period at which 40 cycles fail.
+
+The margin is shown instead by the first failing period of the sweep, which follows the core side of the derivation. One shifted sweep per period, from 16.1 to 23.1 ns in steps of 0.2 ns, ran in the simulator outside sign-off on copies of the configuration package. A period fails when a pulse's transfers fail, and the sweep's own coverage and phase lines are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file
+     - First failing ``hclk`` period
+     - (*N* + 1) *Tc* / 1.94
+     - Slowest ``hclk`` of the derivation
+   * - 32 cycles at 1.176 ns (``l2dl``)
+     - 20.3 ns
+     - 20.0 ns
+     - 12.15 ns
+   * - 32 cycles at 1.000 ns
+     - 17.3 ns
+     - 17.0 ns
+     - 10.33 ns
+   * - 40 cycles at 1.000 ns (``l2dl_fast``)
+     - 21.3 ns
+     - 21.2 ns
+     - 13.00 ns
+
+The failing period moves by 4.0 ns from 32 to 40 cycles at 1.000 ns, which is the 8 added core cycles over 1.94, and by 3.0 ns from 1.000 to 1.176 ns at 32 cycles. The simulated core side therefore counts as the derivation does, and the grade's 40 cycles fail at a slower ``hclk`` than ``l2dl``'s 32 in simulation, as they do in the derivation. A harness outside the repository holds the register file and its reset synchronizer, with the request high and a 20 ps pulse 50 ps before a core edge. It registers the first answer at core edge 36 with 32 cycles (35.05 ns after the fall at 1.000 ns, 41.21 ns at 1.176 ns) and at edge 44 with 40 cycles (43.05 ns), the (*N* + 4)th edge of the derivation.
+
+The locked bench also bounds the count from above. After a core release at 400 MHz, ``clock_stop`` and ``bridge_states`` need 4 of the 12 transfers that follow to be performed. At 1.000 ns this holds up to 58 cycles and fails from 60, so 64, the next power of two, fails the bench:
+
+.. code-block:: text
+
+   BENCH FAIL core_reset, case clock stop, read, core_clk stopped with the bus quiet, cycle 15662: 3 of 12 transfers after the release were performed
+
+With 40 cycles all four transfers after the release are performed from 17 ``hclk`` cycles on (``bridge_states``), against 14 with 32 cycles at 1.000 ns and 16 in ``l2dl``.
+
+The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The grade's gate-level runs, coverage, mutants, equivalence and layout were not run, nor ``l2dl_dual``'s bench. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's.
