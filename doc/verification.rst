@@ -403,4 +403,4 @@ The locked bench also bounds the count from above. After a core release at 400 M
 
 With 40 cycles all four transfers after the release are performed from 17 ``hclk`` cycles on (``bridge_states``), against 14 with 32 cycles at 1.000 ns and 16 in ``l2dl``.
 
-The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The grade's gate-level runs, coverage, mutants, equivalence and layout were not run, nor ``l2dl_dual``'s bench. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's.
+The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's, and those of ``l2dl`` and ``l2dl_fast`` are proved equal to their RTL (``make equiv`` with ``EQUIV_SOURCE`` set to the synthesized netlist). The grade's gate-level runs, coverage, mutants and layout were not run, nor ``l2dl_dual``'s bench.
