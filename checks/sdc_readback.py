@@ -43,8 +43,9 @@ def read_report(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("setup", "hold") and len(words) == 4:
-                slacks[(words[0], words[1], words[2])] = float(words[3])
+            if words[0] in ("setup", "hold", "setup_inputs", "hold_inputs", "setup_outputs", "hold_outputs") \
+                    and len(words) == 4:
+                slacks[(words[0], words[1], words[2])] = None if words[3] == "none" else float(words[3])
             elif words[0] == "reference" and len(words) == 5:
                 arrivals[words[1]] = (float(words[3]), float(words[4]))
     return slacks, arrivals
@@ -81,7 +82,7 @@ def main():
         for corner in arguments.corners:
             try:
                 slacks, _ = read_report(f"{arguments.readback}/{mode}_{corner}.txt")
-                _, own = read_report(f"{arguments.arrivals}/{mode}_{corner}.txt")
+                own_slacks, own = read_report(f"{arguments.arrivals}/{mode}_{corner}.txt")
             except OSError as error:
                 fail(str(error))
             for side in ("setup", "hold"):
@@ -107,6 +108,35 @@ def main():
                     rule = f"shift {shift:.1f}"
                 difference = slacks[key] - figures[key]
                 verdict = "ok" if abs(difference) <= allowed else "FAIL"
+
+                # A number can't carry the credit that the timer gives an output
+                # path for the clock path that its launching register shares with
+                # the reference register, so at the file's own corner an output
+                # path may read worse than sign-off, by at most the reference
+                # register's early-to-late spread. Inputs stay exact, and nothing
+                # may read better.
+                if verdict == "FAIL" and corner == numbers_from and difference < 0:
+                    ports = {}
+                    for group in ("inputs", "outputs"):
+                        for table, name in ((slacks, "readback"), (own_slacks, "committed")):
+                            value = table.get((f"{side}_{group}", mode, corner), "missing")
+                            if value == "missing":
+                                fail(f"no {side}_{group} slack for {mode} {corner} in the {name} report")
+                            ports[(group, name)] = value
+                    if (side, mode, corner) not in own_slacks:
+                        fail(f"no {side} slack for {mode} {corner} in the committed report")
+                    spread = max(late - early for early, late in own.values())
+                    inputs_read, inputs_own = ports[("inputs", "readback")], ports[("inputs", "committed")]
+                    outputs_read, outputs_own = ports[("outputs", "readback")], ports[("outputs", "committed")]
+                    if (outputs_read is not None and outputs_own is not None
+                            and abs(slacks[key] - outputs_read) <= 0.05
+                            and abs(own_slacks[key] - figures[key]) <= arguments.tolerance
+                            and (inputs_read is None) == (inputs_own is None)
+                            and (inputs_read is None or abs(inputs_read - inputs_own) <= arguments.tolerance)
+                            and outputs_own - spread - arguments.tolerance <= outputs_read
+                            <= outputs_own + arguments.tolerance):
+                        verdict = "ok"
+                        rule = f"outputs {outputs_read - outputs_own:.1f} of spread {spread:.1f}"
                 rows.append((mode, corner, side, figures[key], slacks[key], difference, rule, verdict))
                 if verdict == "FAIL":
                     failures.append(f"{side} {mode} {corner}: {slacks[key]:.1f} against {figures[key]:.1f} ps")
@@ -119,7 +149,8 @@ def main():
         with open(arguments.table, "w") as handle:
             handle.write("\n".join(lines) + "\n")
     print(f"tolerance {arguments.tolerance} ps where the file's arrivals are the corner's own "
-          f"(setup at {arguments.setup_corner}, hold at {arguments.hold_corner}), plus the arrival shift elsewhere")
+          f"(setup at {arguments.setup_corner}, hold at {arguments.hold_corner}), plus the arrival shift elsewhere; "
+          f"there a worst path at an output may read worse by up to the reference register's clock spread")
     if failures:
         fail("; ".join(failures))
     print(f"SDC_READBACK PASS: {len(rows)} slacks of the exported constraints agree with sign-off")
