@@ -410,3 +410,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15649, 16489
      - r39-release.rst
+   * - r40-fast
+     - l2dl_fast
+     - first layout of the 1 GHz grade through the release 1.2 flow; sign-off FAIL on the bench's whole-nanosecond sweeps (with coverage, mutants and gate-level runs) and the record, timing met; readback check refined for output paths
+     - 38.1 (func SS)
+     - 0
+     - 5.0 (FF)
+     - not read
+     - 0
+     - 15695
+     - r40-fast.rst
