@@ -217,8 +217,9 @@ signoff-level: handoff
 	$(MAKE) -k checks check-views ROUTED_SPEF=$(FLOW_BUILD)/final/l2dl.spef || status=1; \
 	exit $$status
 
-# Every level: the layouts side by side, then one sign-off at a time, since
-# each takes up to 36 GB.
+# Every level: the layouts side by side, six threads each, then one sign-off
+# at a time, since each takes up to 36 GB. The grade's drop-in check reads
+# l2dl's views, which are built by then.
 level_build = $(if $(filter l2dl,$(1)),build,build/$(1))
 handoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=$(call level_build,$*) handoff
@@ -227,7 +228,7 @@ signoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* FLOW_BUILD=$(call level_build,$*) signoff-level
 
 signoff:
-	$(MAKE) -k -j2 $(addprefix handoff-,$(LEVELS)); \
+	$(MAKE) -k -j$(words $(LEVELS)) $(addprefix handoff-,$(LEVELS)); \
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	exit $$status
