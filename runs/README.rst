@@ -420,3 +420,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15695
      - r40-fast.rst
+   * - r41-fast
+     - l2dl_fast
+     - the grade laid out again with its own RTL (40 quiet cycles); sign-off PASS with the record, every own check but the model arcs (0.53 ps optimistic on the stream inputs, whose port buffers stood far from their pins)
+     - 37.0 (func SS)
+     - 0
+     - 6.6 (FF)
+     - not read
+     - 0
+     - 15673
+     - r41-fast.rst
