@@ -100,6 +100,35 @@ foreach region [$block getRegions] {
 # a buffer at every port
 buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
+
+# Where a level asks for it, each port buffer is pulled back to its pin, so
+# that the port net stays short and a model's lumped pin capacitance stands
+# for it. Legalization then packs them along the edge.
+if {[info exists port_buffer_reach]} {
+  set reach [expr {round($port_buffer_reach * $dbu)}]
+  set core [$block getCoreArea]
+  set pulled 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {abs([$box xMin] + $width / 2 - $pin_x) + abs([$box yMin] + $height / 2 - $pin_y) <= $reach} continue
+      set x [expr {max([$core xMin], min([$core xMax] - $width, $pin_x - $width / 2))}]
+      set y [expr {max([$core yMin], min([$core yMax] - $height, $pin_y - $height / 2))}]
+      $inst setLocation $x $y
+      incr pulled
+    }
+  }
+  puts "port buffers pulled to their pins: $pulled"
+}
 estimate_parasitics -placement
 source flow/size_drivers.tcl
 size_drivers $block $driver_slew
