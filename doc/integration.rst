@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Two levels are built from the same RTL: ``l2dl`` with one AES-CTR engine (release 1.2's layout) and the derivative ``l2dl_dual`` with two, which takes the workload in about half the core cycles (Derivative below). Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Three levels are built from the same RTL: ``l2dl`` with one AES-CTR engine (release 1.2's layout), the derivative ``l2dl_dual`` with two, which takes the workload in about half the core cycles (Derivative below), and the speed grade ``l2dl_fast``, a drop-in for ``l2dl`` with ``core_clk`` at 1 GHz (Speed grade below). Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
@@ -137,10 +137,54 @@ The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` c
      - 83.2
      - 83.3
 
+Speed grade
+-----------
+
+``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r41 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``. The obstructions are counted but not judged (19 shapes on each side in run r41). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan, and a library takes one of the two, as for the derivative. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``l2dl``, run r39
+     - ``l2dl_fast``, run r41
+   * - ``core_clk`` in func
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+   * - ``hclk`` in func, both clocks in shift
+     - 2.5 ns, 10 ns
+     - 2.5 ns, 10 ns
+   * - Bound of the register crossing
+     - 1.176 ns
+     - 1.000 ns
+   * - Bound of ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``
+     - 1.176 ns
+     - 1.176 ns
+   * - Worst setup slack, SS
+     - +49.1 ps
+     - +37.0 ps, ``m_axi_wready`` into the skid registers of ``egress``
+   * - Worst hold slack, FF
+     - +6.2 ps
+     - +6.6 ps
+   * - ``core_clk`` insertion, SS and FF mean, ps
+     - 184.2, 113.6
+     - 190.7, 119.0
+   * - ``hclk`` insertion, SS and FF mean, ps
+     - 66.4, 40.7
+     - 68.8, 44.1
+   * - Quiet core cycles of the register file after a core reset
+     - 32
+     - 40
+   * - Block cycles of the workload, time at the core clock
+     - 9,315, 11.0 us
+     - 9,315, 9.3 us
+
+The insertion means of both levels are those of their sign-off reports. The reset paths to the AHB-Lite outputs keep their 1.176 ns bound at the grade, because a bound of one core period would leave them nothing after the 1.0 ns output delay. They keep +66.0 ps of their 176 ps in run r41. The longer quiet count keeps the guarantee of Known limits down to 100 MHz of ``hclk`` at the grade (Interface of l2dl, section Resets).
+
 Clocks and resets
 -----------------
 
-``core_clk`` (850 MHz) and ``hclk`` (400 MHz) are asynchronous. Neither may be related to the other by a generated clock or clock group at the top level, because the block's crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core period and would lose that bound under a clock group. ``core_rst_n`` and ``hresetn`` are asynchronous active-low resets, each synchronized inside the block. ``core_rst_n`` is also ARESETn of the stream slave and the AXI master, so the HARQ buffer and the interconnect on those interfaces must be reset with it or must tolerate its valids and readies falling in mid-transfer.
+``core_clk`` (850 MHz, 1 GHz at ``l2dl_fast``) and ``hclk`` (400 MHz) are asynchronous. Neither may be related to the other by a generated clock or clock group at the top level, because the block's crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core period and would lose that bound under a clock group. ``core_rst_n`` and ``hresetn`` are asynchronous active-low resets, each synchronized inside the block. ``core_rst_n`` is also ARESETn of the stream slave and the AXI master, so the HARQ buffer and the interconnect on those interfaces must be reset with it or must tolerate its valids and readies falling in mid-transfer.
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
@@ -188,7 +232,11 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and every output to see 5 fF.
 
+The budgets outside the block are the same at every level, in ns as above. At the grade the block keeps 176 ps less of each core-clock budget inside, as Specification of l2dl derives in section Speed grade at 1 GHz.
+
 The committed constraints count each budget from a reference register near the mean arrival, which only a timed layout can find. The exported constraints give the same budgets as numbers against the clock ports. An input delay is the budget plus the clock's arrival at the reference register, and an output delay is the budget less it. Each mode has one file, so each side takes the arrival of one corner. Setup-side delays take that of SS and hold-side delays that of FF, the corners at which setup and hold bind. The file is therefore exact for setup at SS and for hold at FF. At other corners its port paths move by the difference of the arrivals, up to 89 ps on ``core_clk``. Input hold at SS and TT then reads short, and output hold at SS and TT and output setup at TT and FF read long, so port paths at those corners must be judged with the committed constraints.
+
+An output path can read worse with the exported constraints than with the committed ones, by up to the clock path that its launching register shares with the reference register. The timer credits that shared path against the committed output delay, which counts from the reference register's clock pin, but a number cannot carry it. In run r40 ``s_axis_tready``, launched from the core's reset synchronizer, had +51.2 ps with the committed constraints and +33.2 ps with the exported ones, 18.0 ps of shared-path credit, and became the exported file's worst setup path. ``make check-sdc-readback`` allows an output path this difference up to the reference register's early-to-late clock spread (35.0 ps in run r40). A top that finds a port path short by no more than that should judge it with the committed constraints. Input paths are not affected.
 
 A bound set with ``-ignore_clock_latency`` leaves the reference arrival out of an output delay, but not out of a number. Each such bound therefore has a twin to the output ports of its clock in the exported file, shortened by the arrival that their delays now hold. ``make check-sdc-readback`` times both files at every corner against the sign-off report.
 
@@ -251,7 +299,34 @@ All times are in ps. Up to run r33 the table gave the block's own hold as 87.1 p
 Power
 -----
 
-The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop, from its M9 pins to its cells, is 0.50% on each rail (3.5 mV) at the workload's average power of 62.4 mW (run r33, with the macro powers of the specification, 4 mW for each ``fakeram_256x64`` and 2 mW for each two-port macro; 1.28% and 1.30% at 101.7 mW in releases 1.0 and 1.1, before the macros' clocks were gated). The chip grid must therefore hold the drop at the block's M9 pins to 2.50% (17.5 mV) on each rail.
+The supply pins are the M9 straps of the block's mesh. Static drop is limited to 3% of the 0.7 V supply on each rail, and the limit is shared between the levels of the hierarchy, since their drops add. The block's own drop runs from its M9 pins to its cells, at the workload's average power with the macro powers that the level's limits state. The chip grid must hold the drop at the block's M9 pins to what the block leaves of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl``, run r39
+     - ``l2dl_fast``, run r41
+   * - Core clock
+     - 850 MHz
+     - 1 GHz
+   * - Workload power (TT)
+     - 62.38 mW
+     - 72.93 mW
+   * - Macro power counted in the drop, ``fakeram_256x64`` and two-port macros
+     - 4 mW and 2 mW
+     - 4.71 mW and 2.36 mW
+   * - Supply current at 0.7 V
+     - 89.1 mA
+     - 104.2 mA
+   * - Static drop of the block, worst rail
+     - 0.50% (3.5 mV)
+     - 0.59% (4.1 mV, VSS)
+   * - Drop left to the chip grid at the block's M9 pins
+     - 2.50% (17.5 mV)
+     - 2.41% (16.9 mV)
+
+The supply current is the workload power over 0.7 V, the supply against which the drop figures are given (4.1 mV is 0.59%). The grade draws 16.9% more than ``l2dl``, most of it in the macros (53.32 mW in run r41 against 45.56 mW in run r33), whose power follows the clock. Power is therefore not part of the drop-in. A top that may take either grade must hold the drop at the block's pins to the smaller share, 2.41% (16.9 mV) on each rail. The derivative leaves 2.18% (Derivative above). Releases 1.0 and 1.1 drew 101.7 mW with a drop of 1.28% and 1.30%, before the macros' clocks were gated.
 
 Test
 ----
@@ -267,6 +342,7 @@ The limits of this release that the chip team must allow for are listed below.
 - ``core_clk`` must run for the core to leave reset, since its reset is released synchronously. A transfer to a core that is out of reset with ``core_clk`` stopped waits until the clock runs again, as in release 1.0.
 - The memories have typical Liberty views only. The block's timing derates them by a further 10%, and their power and drop are estimates.
 - The timing models cover the func mode. The shift mode is timed by the exported ``l2dl_shift.sdc`` on the netlist and parasitics.
-- The exported constraints are exact for setup at SS and hold at FF. Port paths at other corners must be judged with the committed constraints, as described above.
+- The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). Port paths at other corners and such output paths must be judged with the committed constraints, as described above.
 - The LEF abstract carries no antenna figures, since the kit has no antenna rules.
-- ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000.
+- ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000. ``l2dl_fast`` builds one and takes 9,315 against 12,000, 9.3 us at 1 GHz.
+- The SS timing model of ``l2dl_fast`` in run r41 gives a setup arc at ``s_axis_tdata[118]`` of -13.57 ps against the block's own -13.04 ps, 0.53 ps optimistic, so ``make check-view-arcs`` fails at the grade against its tolerance of 0.5 ps. Every other arc of its models is within 0.5 ps of the block's own.
