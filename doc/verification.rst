@@ -289,6 +289,35 @@ CI
 
 ``make ci`` runs the model's unit tests, regenerates the cases, and runs lock, design and bench at every level. No level shares another's simulation, because ``l2dl_dual``'s configuration package sets two engines and ``l2dl_fast`` has a package of its own and runs the bench with a 1.0 ns core clock. Coverage and mutants run at ``l2dl`` alone, because the levels share every RTL file but the configuration package, and ``make signoff`` runs them at every level. ``l2dl`` is laid out through placement with its floorplan check and early sign-off. ``l2dl_dual`` and ``l2dl_fast`` are synthesized, and each one's synthesized netlist gets an early sign-off under its own constraints. ``checks/aes_engines.py`` counts the engines of every level's synthesized netlist. The equivalence proof takes each level's last netlist in CI (``l2dl``'s placed one, the synthesized ones of the other two), each against its own level's reference.
 
+CI passed in 1,044 s (17 min 24 s) on a fresh clone of df5bf4c, with a layout and a sign-off running on the machine beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Content
+     - Time
+   * - ``ci-model``, ``ci-cases``
+     - the model's unit tests, the cases regenerated and compared
+     - 1 s, 2 s
+   * - ``ci-function``
+     - lock, design, bench, coverage and mutants at ``l2dl``
+     - 308 s
+   * - ``ci-function-dual``, ``ci-function-fast``
+     - lock, design and bench at ``l2dl_dual`` and at ``l2dl_fast``
+     - 170 s, 231 s
+   * - ``ci-flow``
+     - ``l2dl`` through placement, floorplan check and early sign-off
+     - 175 s
+   * - ``ci-synth-dual``, ``ci-synth-fast``
+     - synthesis, engine count and early sign-off of the synthesized netlist
+     - 69 s, 56 s
+   * - ``ci-equiv``, ``ci-equiv-dual``, ``ci-equiv-fast``
+     - equivalence of ``l2dl``'s placed netlist and of the other two levels' synthesized ones
+     - 10 s, 12 s, 10 s
+
+CI lays out neither ``l2dl_dual`` nor ``l2dl_fast``, and it runs none of the checks that need a routed layout (pins, model arcs, the LEF drop-in check). ``make signoff`` runs those at every level.
+
 Release 1.1
 -----------
 
@@ -408,4 +437,57 @@ The locked bench also bounds the count from above. After a core release at 400 M
 
 With 40 cycles all four transfers after the release are performed from 17 ``hclk`` cycles on (``bridge_states``), against 14 with 32 cycles at 1.000 ns and 16 in ``l2dl``.
 
-The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's, and those of ``l2dl`` and ``l2dl_fast`` are proved equal to their RTL (``make equiv`` with ``EQUIV_SOURCE`` set to the synthesized netlist). The grade's gate-level runs, coverage, mutants and layout were not run, nor ``l2dl_dual``'s bench.
+The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's, and those of ``l2dl`` and ``l2dl_fast`` are proved equal to their RTL (``make equiv`` with ``EQUIV_SOURCE`` set to the synthesized netlist). At that commit the grade's gate-level runs, coverage, mutants and layout had not run, nor ``l2dl_dual``'s bench. Run r41 and CI ran them, as below.
+
+Three levels
+~~~~~~~~~~~~
+
+Run r41 laid the grade out with its 40 quiet cycles and signed it off with ``signoff run --record`` (``SIGNOFF PASS l2dl_fast: 28 passed``). All twelve bench runs pass at 1.0 ns, among them the pulse sweep at 4.1, 6.1, 10.1 and 17.4 ns of ``hclk``, and the gate-level runs of all twelve pass on the synthesized and the final netlists from three random starts and from all ones. The figures of ``l2dl`` and ``l2dl_dual`` are those of release 1.3 (run r39), since neither level's RTL, bench or final layout changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl``, run r39
+     - ``l2dl_dual``, run r39
+     - ``l2dl_fast``, run r41
+   * - Core period of the bench
+     - 1.176 ns
+     - 1.176 ns
+     - 1.0 ns
+   * - Bench items
+     - 16 of 16
+     - 16 of 16
+     - 16 of 16
+   * - Block cycles of the workload
+     - 9,315
+     - 4,707
+     - 9,315
+   * - Lines covered
+     - 99.89% (1,809 of 1,811)
+     - 99.89% (1,809 of 1,811)
+     - 99.89% (1,809 of 1,811)
+   * - Branches covered
+     - 99.63% (1,071 of 1,075)
+     - 99.81% (1,073 of 1,075)
+     - 99.63% (1,071 of 1,075)
+   * - Mutants caught, all drawn
+     - 29 of 30
+     - 30 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+   * - Gate-level runs, synthesized and final netlists
+     - pass
+     - pass
+     - 24 of 24 items
+   * - Left to random runs by the RTL check
+     - 2 of 11,883 registers
+     - 3 of 37,991 compare points
+     - 2 of 11,884 registers (2 of 37,178 compare points)
+
+The grade has the coverage of ``l2dl``: the same two lines and four branches are not reached (the error acknowledge of the bridge's ACCESS state, the two round-robin arms of ``cipher_ctl`` that need two engines and the default state of ``desc_writer``). Its survivors are those of ``l2dl``, the ``cipher_ctl`` condition (mutant 3), which matters only with more than one engine, and the ``hdr_walker`` term (mutant 90), which no test can tell from the RTL. The sign-off equivalence check proves the final netlist against the synthesized one in full, and the RTL check leaves ``u_tb_buffer.west_length[1]`` and ``[2]`` to its random runs, as at ``l2dl``. The four-state reset simulations of the RTL and of the final netlist pass in run r41's own checks.
+
+Run r41 did not show the quiet count's margin at 100 MHz, which rests on the derivation alone.
