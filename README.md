@@ -1,6 +1,6 @@
 # l2dl
 
-l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem. It takes decoded NR transport blocks on a 128-bit AXI4-Stream, walks their MAC, RLC and PDCP headers, deciphers each complete PDCP data PDU with AES-CTR (NEA2) or SNOW 3G (NEA1), and writes the block and its descriptor lists to memory through a 128-bit AXI4 master. Software sets it up over AHB-Lite and gets one interrupt per block. The block is one flat level in ASAP7 at 850 MHz with 13 SRAM macros, in a 4:1 strip closed to an automotive grade's aging and transition rules. The same RTL builds two levels, `l2dl` with one AES engine and `l2dl_dual` with two.
+l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem. It takes decoded NR transport blocks on a 128-bit AXI4-Stream, walks their MAC, RLC and PDCP headers, deciphers each complete PDCP data PDU with AES-CTR (NEA2) or SNOW 3G (NEA1), and writes the block and its descriptor lists to memory through a 128-bit AXI4 master. Software sets it up over AHB-Lite and gets one interrupt per block. The block is one flat level in ASAP7 at 850 MHz with 13 SRAM macros, in a 4:1 strip closed to an automotive grade's aging and transition rules. The same RTL builds three levels: `l2dl` with one AES engine, `l2dl_dual` with two, and `l2dl_fast`, which is `l2dl` closed at 1 GHz as a drop-in for it.
 
 ![Final layout of l2dl with cells coloured by unit](doc/images/l2dl_floorplan.png)
 
@@ -8,52 +8,46 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ## Targets and results
 
-| Target | Limit | `l2dl` | `l2dl_dual` |
-|---|---|---|---|
-| Core clock, `func` and `shift` | 850 MHz | setup slack +49.1 ps (SS), +126.2 ps (FF) | setup slack +42.6 ps (SS), +116.4 ps (FF) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, crossings within 1.176 ns | met, crossings within 1.176 ns |
-| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | +7.5 ps (FF) |
-| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | 40.9 ps, 105.1 ps |
-| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | 225.0 ps, 28.1 ps |
-| Clock tree above the leaves | M6 and M7 only | held | held |
-| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | held |
-| Scan | 16 chains balanced within one flop | 742 and 741 flops | 759 and 758 flops |
-| SLVT share | 25% of cells | 4.2% | 3.2% |
-| Outline, starting utilization | 4:1, 52% | 328.32 x 82.08 um, 52.16% | 336.96 x 84.24 um, 52.35% |
-| Static IR drop per rail | 3% | 0.50% | 0.82% |
-| DRC and LVS | no error beyond a stock block's | 0 markers, 0 opens and shorts | 0 markers, 0 opens and shorts |
-| Block cycles, workload | `l2dl` 12,000, `l2dl_dual` 6,000 | 9,315 | 4,707 |
-| Cells | `l2dl` 61,000 placed, `l2dl_dual` 120,000 | 50,545 synthesized, 60,286 placed | 59,799 synthesized, 69,907 placed |
-| Workload power | `l2dl` 91.63 mW | 62.38 mW | 65.45 mW (no goal) |
-| Coverage, lines and branches | 90% | 99.89%, 99.63% | 99.89%, 99.81% |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked |
+| Target | Limit | `l2dl` | `l2dl_dual` | `l2dl_fast` |
+|---|---|---|---|---|
+| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +49.1 ps (SS), +126.2 ps (FF) | +42.6 ps (SS), +116.4 ps (FF) | +37.0 ps (SS), +114.6 ps (FF) |
+| Fabric clock `hclk` | 400 MHz, asynchronous, crossings within one core period | met | met | met |
+| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | +7.5 ps (FF) | +6.6 ps (FF) |
+| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | 40.9 ps, 105.1 ps | 32.2 ps, 105.6 ps |
+| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | 225.0 ps, 28.1 ps | 220.4 ps, 32.8 ps |
+| Clock tree above the leaves | M6 and M7 only | held | held | held |
+| Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | held | held |
+| Scan | 16 chains balanced within one flop | 742 and 741 flops | 759 and 758 flops | 742 and 741 flops |
+| SLVT share | 25% of cells | 4.2% | 3.2% | 5.7% |
+| Outline, starting utilization | 4:1, 52%, `l2dl_fast` in `l2dl`'s die | 328.32 x 82.08 um, 52.16% | 336.96 x 84.24 um, 52.35% | 328.32 x 82.08 um, 52.18% |
+| Static IR drop per rail | 3% | 0.50% | 0.82% | 0.59% |
+| DRC markers, LVS opens and shorts | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 |
+| Block cycles, workload | 12,000, `l2dl_dual` 6,000 | 9,315 | 4,707 | 9,315 |
+| Cells, synthesized and placed | `l2dl` 61,000 placed, `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,545, 60,286 | 59,799, 69,907 | 50,387, 60,313 |
+| Workload power | `l2dl` 91.63 mW | 62.38 mW | 65.45 mW (no goal) | 72.93 mW (no goal) |
+| Coverage, lines and branches | 90% | 99.89%, 99.63% | 99.89%, 99.81% | 99.89%, 99.63% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs | proved, 2 of 11,884 registers by random runs |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked | built, LEF equal to `l2dl`'s, one model arc 0.53 ps optimistic |
 
-All figures come from release 1.3, commit 0d217c5, release run r39, at SS, 0.63 V and 100 C with the grade's derates unless FF is named. `l2dl`'s final layout there is byte-equal to release 1.2's (runs r33 and r34), and `l2dl_dual`'s to its first layout, run r37.
+The figures of `l2dl` and `l2dl_dual` come from release 1.3, commit 0d217c5, release run r39. Their final layouts, rebuilt with the inputs of release 1.4, are byte-equal to release 1.3's. Those of `l2dl_fast` come from run r41, on the design files of commit 20c9192. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
 
-`AES_ENGINES` is 1 in `l2dl`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure, by release.
+`AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.3 are signed off. Release 1.3 signs off both levels from one fresh clone: `make signoff` ends `SIGNOFF PASS` at `l2dl` and at `l2dl_dual` with every own check and view check passing, and the release run of each level then ends `SIGNOFF PASS` (run r39). It closed the derivative with every limit of its locked file and every own target, the engine count per level, the pin check of `l2dl`, the model-arc check and the review findings D-1 to D-5 and R-4 to R-7. CI passed on a fresh clone of the release commit in 668 s with the machine otherwise idle.
+Releases 1.0 to 1.3 are signed off, release 1.3 at both its levels from one fresh clone, with every own check and view check passing (run r39). Release 1.4 adds `l2dl_fast` and is not yet signed off. It fixed S-1 to S-3 of its review, with S-3's new sign-off of the derivative still to run, and closed the derivative's pin table and pin check (R-8) and its die-area goal in the locked limits. CI passed on a fresh clone of df5bf4c in 1,044 s beside a layout and a sign-off.
 
 These points are open or weak (detail in the release history).
 
-- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl` and 1,222 in `l2dl_dual` (P-5).
-- `l2dl`'s hold slack is +6.2 ps at FF after a 5 ps hold margin.
-- About 420 hold cells on the bridge's write data in shift were not reduced.
-- The stages time with the layout tool's extraction, 9% heavier than sign-off's.
-- A macro clock gate left open shows only in the power figure.
-- Two mutants survive at `l2dl`, in `cipher_ctl` and `hdr_walker`; the derivative catches the first, and its one survivor is listed in `tb/pending`.
-- `l2dl_dual` has +7.5 ps of hold at FF and 963 hold cells at registers other than macros, ports and scan inputs (700 in `l2dl`), not traced.
-- The changes for the levels reached `l2dl`'s stages, which were redone; its final layout is byte-equal to release 1.2's.
-- The derivative's pins follow the edge rules and are checked by no table; both levels' cells are named `l2dl`, so a library takes one of them.
-- The derivative's die-area goal stands in its sign-off configuration, not yet in the locked limits.
-- The bench checks the key rules black-box, and case `ringclip` never ran past its ring check on an RTL without the clip.
-- The SRAMs have typical Liberty only and are black boxes in the GDS, DRC and LVS.
-- Equivalence holds the scan controls low and leaves glitches and crossings unchecked.
-- The hand-off models cover `func` at SS and FF, with underated delay arcs.
+- `l2dl_fast`'s SS model is 0.53 ps optimistic at one setup arc (run r41), so the model-arc check fails there.
+- `l2dl_fast` has +37.0 ps of setup on `m_axi_wready`, the named risk, and +6.6 ps of hold at FF. It leaves the top 2.41% of drop against 2.50% with `l2dl`, and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
+- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl`, 1,222 in `l2dl_dual` and 1,071 in `l2dl_fast` (P-5).
+- Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`) not traced.
+- Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
+- Every level's cell is named `l2dl`, so a library takes one of them.
+- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40).
+- Every release shares the rest: stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, about 420 shift hold cells on the bridge's write data, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
 
 ## Releases
 
@@ -63,6 +57,7 @@ These points are open or weak (detail in the release history).
 | 1.1 | 50fd044 (`v1.1`) | ERROR response at a core reset, an ECO on the 1.0 layout | r24 to r26 |
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
 | 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
+| 1.4 | not yet tagged | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r42 |
 
 ## Documents
 
@@ -86,7 +81,7 @@ These points are open or weak (detail in the release history).
 | `sim/`, `model/` | simulation models of the macros and clock gate, Python reference model and case generator |
 | `tb/`, `tests/` | testbench, generated cases, unit benches and check fixtures |
 | `constraints/` | grade table and the `func` and `shift` constraints |
-| `designs/` | design descriptions of the derivative levels (`l2dl_dual.json`) |
+| `designs/` | design descriptions of `l2dl_dual` and `l2dl_fast` (`l2dl`'s is `design.json`) |
 | `flow/` | layout, view and picture scripts |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | the sign-off configuration of each level and the locked limits |
@@ -99,14 +94,14 @@ The project needs the machine's `signoff` command, and only its `SIGNOFF PASS` c
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test (model, cases, bench at every level, coverage and mutants at `l2dl`, `l2dl`'s flow through placement with its checks, synthesis of `l2dl_dual` and `l2dl_fast` with their early sign-off, every level's engine count, equivalence at every level) |
+| `make ci` | the CI test, whose steps Verification lists in section CI |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
 | `make spef` | the hand-off parasitics, by OpenROAD's extractor |
 | `make gds` | the GDS, with the kit's cells merged |
 | `make views` | LEF abstract, SS and FF Liberty, constraints of both modes, scan-chain order |
 | `make check-views` | the views held to the GDS, the netlist and the sign-off report |
-| `make signoff` | both levels rebuilt side by side, then each level's whole sign-off, own checks and view checks, one level after the other |
+| `make signoff` | the three levels rebuilt side by side, then each level's whole sign-off, own checks and view checks, one level after the other |
 | `make signoff-level` | the same for the level that `LEVEL` names |
 | `make checks` | the project's own checks alone |
 | `make view-arcs` | the timing models' arcs beside the block's own |
@@ -114,4 +109,4 @@ The project needs the machine's `signoff` command, and only its `SIGNOFF PASS` c
 | `make congestion`, `make congestion-picture` | global-route congestion of the final layout, as figures and a picture |
 | `make floorplan-picture` | the picture above from the final layout in `FLOW_BUILD`, as `doc/images/<level>_floorplan.png` |
 
-`make LEVEL=l2dl_dual <target>` builds the derivative in `build/l2dl_dual`, with its own design description and sign-off configuration. `build/` is not committed. Each stage saves a database and a DEF and is redone when the content of its inputs changes.
+`make LEVEL=l2dl_dual <target>` builds the derivative in `build/l2dl_dual`, and `LEVEL=l2dl_fast` the grade in `build/l2dl_fast`, each with its own design description and sign-off configuration. `build/` is not committed. Each stage saves a database and a DEF and is redone when the content of its inputs changes.
