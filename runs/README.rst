@@ -430,3 +430,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15673
      - r41-fast.rst
+   * - r42-fast
+     - l2dl_fast
+     - the grade's port buffers pulled to their pins; sign-off PASS with the record at the grade (and, on unchanged layouts, at l2dl and l2dl_dual), every own and view check passing
+     - 21.1 (func SS)
+     - 0
+     - 6.8 (FF)
+     - not read
+     - 0
+     - 15708
+     - r42-fast.rst

@@ -27,3 +27,17 @@ l2dl_dual,setup_slack_ns,0.042596
 l2dl_dual,synth_cells,59799
 l2dl_dual,timed_endpoints,38904
 l2dl_dual,wire_length_um,599494
+l2dl_fast,bench_block_cycles,9315
+l2dl_fast,cell_area_um2,8651.29
+l2dl_fast,core_area_um2,26066.7
+l2dl_fast,die_area_um2,26948.5
+l2dl_fast,excepted_endpoints,2034
+l2dl_fast,exceptions,21
+l2dl_fast,hold_slack_ns,0.006773
+l2dl_fast,max_delays_ns,2.176
+l2dl_fast,period_ns,1
+l2dl_fast,power_mw,72.9234
+l2dl_fast,setup_slack_ns,0.021084
+l2dl_fast,synth_cells,50387
+l2dl_fast,timed_endpoints,38089
+l2dl_fast,wire_length_um,599399
