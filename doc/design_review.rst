@@ -292,17 +292,17 @@ Release 1.4 adds the speed grade ``l2dl_fast``, which is ``l2dl`` closed with ``
      - high
      - ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` follow ``hresetn`` through logic alone (DR-7), and they are timed by the reset bound less the 1.0 ns AHB-Lite output delay, which leaves them 176 ps at 850 MHz (about 68 ps used in run r19). The draft of the grade's limits capped every maximum delay at 1.000 ns, which would have left these paths nothing in either mode, so no layout could pass them.
      - The longest bound in the limits stays 1.176 ns. The register crossings are bounded at one core period, 1.000 ns at the grade, and the reset paths keep 1.176 ns at every level.
-     - The grade's sign-off timing passes in both modes at every corner: +38.1 ps of setup at SS and +5.0 ps of hold at FF in run r40, +37.0 ps and +6.6 ps in run r41, with shift at +66.0 ps and +6.6 ps. The reset paths to the AHB-Lite outputs keep +78.3 ps of their 176 ps in run r40 and +66.0 ps in run r41 (``hresetn`` to ``irq``, ``make paths`` on the final layout, which equals sign-off's output setup slack at SS).
+     - The grade's sign-off timing passes in both modes at every corner: +38.1 ps of setup at SS and +5.0 ps of hold at FF in run r40, +37.0 ps and +6.6 ps in run r41, +21.1 ps and +6.8 ps in run r42, with shift at +63.3 ps and +6.8 ps there. The reset paths to the AHB-Lite outputs keep +78.3 ps of their 176 ps in run r40, +66.0 ps in run r41 and +63.3 ps in run r42 (``hresetn`` to ``irq``, ``make paths`` on the final layout, which equals sign-off's output setup slack at SS).
    * - S-2
      - medium
      - The integration notes gave the top 2.50% of drop at the block's supply pins, from ``l2dl``'s 0.50% at 62.4 mW. At 1 GHz the workload draws about 73 mW and the block's drop is about 0.59%, so a top built to those notes would reach about 3.09%.
      - Power is not part of the drop-in. The grade's limits count the macros' stated power scaled to 1 GHz (4.71 and 2.36 mW), and the integration notes give the grade's own power, supply current and drop and the share left to the top.
-     - Static drop of the grade: 0.59% at 72.92 mW in run r40, 0.59% at 72.93 mW in run r41 (4.10 mV on VSS). The integration notes (section Power) give 2.41% to the top with the grade and 2.50% with ``l2dl``, and ask a top that may take either grade to hold the smaller share.
+     - Static drop of the grade: 0.59% at 72.92 mW in run r40, 0.59% at 72.93 mW in run r41 and at 72.92 mW in run r42 (4.10 mV on VSS). The integration notes (section Power) give 2.41% to the top with the grade and 2.50% with ``l2dl``, and ask a top that may take either grade to hold the smaller share.
    * - S-3
      - medium
      - The lock gains ``signoff/l2dl_fast.limits.toml`` and a die-area goal in ``signoff/l2dl_dual.limits.toml``, so the lock check fails on main until both are copied, and the derivative's configuration would then state its goal twice.
      - The first landing copies both files, adds the grade's configuration and removes the derivative's own copy of the goal. ``l2dl_dual`` is signed off again on its released layout.
-     - On 8f38ba3, before the first landing, ``signoff lock`` fails with ``2 of 86 locked files are missing or changed: signoff/l2dl_dual.limits.toml, signoff/l2dl_fast.limits.toml``. On the first landing, 18a1e50, ``signoff lock`` passes, and so does ``signoff run ... --only lock`` at all three levels. CI was not run on that commit itself and passed on df5bf4c. The derivative is signed off again in release run r42, the release run of release 1.4, which has not yet run.
+     - On 8f38ba3, before the first landing, ``signoff lock`` fails with ``2 of 86 locked files are missing or changed: signoff/l2dl_dual.limits.toml, signoff/l2dl_fast.limits.toml``. On the first landing, 18a1e50, ``signoff lock`` passes, and so does ``signoff run ... --only lock`` at all three levels. CI was not run on that commit itself and passed on df5bf4c. Its configuration now states no goal, and ``signoff run --record`` on the derivative's unchanged layout ends ``SIGNOFF PASS`` with ``PASS goals 2 of 2``, the die area read from the locked limits (run r42). The release run of release 1.4, run r43, signs it off again.
    * - R-8
      - medium
      - The derivative placed its pins by the edge rules of releases 1.0 and 1.1, and nothing held them to a table, though they are its contract with a top.
@@ -311,7 +311,7 @@ Release 1.4 adds the speed grade ``l2dl_fast``, which is ``l2dl`` closed with ``
 
 The minor points of the review were fixed in the plan (Specification of l2dl, section Speed grade at 1 GHz) and are covered as follows.
 
-- The inside port budgets are about 410 ps for the stream inputs, 315 ps from the AXI output registers and 350 ps for the AXI inputs, with ``m_axi_wready`` named as the risk, since it enables about 440 registers. ``l2dl``'s released layout timed at 1,000 ps misses by 140.1 ps there (run r40). On the grade's layouts it is still sign-off's worst setup path, at +38.1 ps in run r40 and +37.0 ps in run r41.
-- The MAC subheader step, at about 22 levels, needs SLVT cells at 1 GHz. In run r41 the walker's worst path has +45.8 ps at 23 levels with 6 SLVT cells, and SLVT cells are 5.7% of the grade's cells against the cap of 25%.
-- The grade's die-area goal is held from both sides (at least 26,948 and at most 26,949 um\ :sup:`2`), since a smaller die would not be a drop-in. Run r41 meets both bounds, and ``make check-lef-dropin`` finds its LEF equal to ``l2dl``'s, 479 pins with 515 shapes.
-- The rule that 32 quiet core cycles cover a request withdrawn within three cycles of an ``hclk`` of 100 MHz keeps only about 1 ns at 1 GHz. It was derived again (Interface of l2dl, section Resets), and the grade's register file is quiet for 40 cycles. The bench's sweep at 17.4 ns of ``hclk`` fails on a copy quiet for 32 cycles at 1.0 ns and passes with 40, and it passes in run r41.
+- The inside port budgets are about 410 ps for the stream inputs, 315 ps from the AXI output registers and 350 ps for the AXI inputs, with ``m_axi_wready`` named as the risk, since it enables about 440 registers. ``l2dl``'s released layout timed at 1,000 ps misses by 140.1 ps there (run r40). On the grade's layouts it is still sign-off's worst setup path, at +38.1 ps in run r40, +37.0 ps in run r41 and +21.1 ps in run r42, where its port buffer stands at the pin.
+- The MAC subheader step, at about 22 levels, needs SLVT cells at 1 GHz. In run r42 the walker's worst path has +43.7 ps at 19 levels with 3 SLVT cells (+45.8 ps at 23 levels in run r41), and SLVT cells are 5.6% of the grade's cells against the cap of 25%.
+- The grade's die-area goal is held from both sides (at least 26,948 and at most 26,949 um\ :sup:`2`), since a smaller die would not be a drop-in. Runs r41 and r42 meet both bounds, and ``make check-lef-dropin`` finds its LEF equal to ``l2dl``'s, 479 pins with 515 shapes.
+- The rule that 32 quiet core cycles cover a request withdrawn within three cycles of an ``hclk`` of 100 MHz keeps only about 1 ns at 1 GHz. It was derived again (Interface of l2dl, section Resets), and the grade's register file is quiet for 40 cycles. The bench's sweep at 17.4 ns of ``hclk`` fails on a copy quiet for 32 cycles at 1.0 ns and passes with 40, and it passes in runs r41 and r42.

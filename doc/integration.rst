@@ -140,14 +140,18 @@ The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` c
 Speed grade
 -----------
 
-``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r41 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``. The obstructions are counted but not judged (19 shapes on each side in run r41). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan, and a library takes one of the two, as for the derivative. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
+``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r42 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``. The obstructions are counted but not judged (19 shapes on each side in runs r41 and r42). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan, and a library takes one of the two, as for the derivative. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
+
+.. figure:: images/l2dl_fast_floorplan.png
+
+   Final layout of ``l2dl_fast`` (run r42, ``make floorplan-picture LEVEL=l2dl_fast``), macros and registers coloured by unit. The macros and the units' regions are those of ``l2dl``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ``l2dl``, run r39
-     - ``l2dl_fast``, run r41
+     - ``l2dl_fast``, run r42
    * - ``core_clk`` in func
      - 1.176 ns (850 MHz)
      - 1.000 ns (1 GHz)
@@ -162,16 +166,16 @@ Speed grade
      - 1.176 ns
    * - Worst setup slack, SS
      - +49.1 ps
-     - +37.0 ps, ``m_axi_wready`` into the skid registers of ``egress``
+     - +21.1 ps, ``m_axi_wready`` into the skid registers of ``egress``
    * - Worst hold slack, FF
      - +6.2 ps
-     - +6.6 ps
+     - +6.8 ps
    * - ``core_clk`` insertion, SS and FF mean, ps
      - 184.2, 113.6
-     - 190.7, 119.0
+     - 192.8, 122.3
    * - ``hclk`` insertion, SS and FF mean, ps
      - 66.4, 40.7
-     - 68.8, 44.1
+     - 66.7, 41.1
    * - Quiet core cycles of the register file after a core reset
      - 32
      - 40
@@ -179,7 +183,7 @@ Speed grade
      - 9,315, 11.0 us
      - 9,315, 9.3 us
 
-The insertion means of both levels are those of their sign-off reports. The reset paths to the AHB-Lite outputs keep their 1.176 ns bound at the grade, because a bound of one core period would leave them nothing after the 1.0 ns output delay. They keep +66.0 ps of their 176 ps in run r41. The longer quiet count keeps the guarantee of Known limits down to 100 MHz of ``hclk`` at the grade (Interface of l2dl, section Resets).
+The insertion means of both levels are those of their sign-off reports. The reset paths to the AHB-Lite outputs keep their 1.176 ns bound at the grade, because a bound of one core period would leave them nothing after the 1.0 ns output delay. They keep +63.3 ps of their 176 ps in run r42 (+66.0 ps in run r41). The longer quiet count keeps the guarantee of Known limits down to 100 MHz of ``hclk`` at the grade (Interface of l2dl, section Resets).
 
 Clocks and resets
 -----------------
@@ -306,13 +310,13 @@ The supply pins are the M9 straps of the block's mesh. Static drop is limited to
 
    * - Figure
      - ``l2dl``, run r39
-     - ``l2dl_fast``, run r41
+     - ``l2dl_fast``, run r42
    * - Core clock
      - 850 MHz
      - 1 GHz
    * - Workload power (TT)
      - 62.38 mW
-     - 72.93 mW
+     - 72.92 mW
    * - Macro power counted in the drop, ``fakeram_256x64`` and two-port macros
      - 4 mW and 2 mW
      - 4.71 mW and 2.36 mW
@@ -326,7 +330,7 @@ The supply pins are the M9 straps of the block's mesh. Static drop is limited to
      - 2.50% (17.5 mV)
      - 2.41% (16.9 mV)
 
-The supply current is the workload power over 0.7 V, the supply against which the drop figures are given (4.1 mV is 0.59%). The grade draws 16.9% more than ``l2dl``, most of it in the macros (53.32 mW in run r41 against 45.56 mW in run r33), whose power follows the clock. Power is therefore not part of the drop-in. A top that may take either grade must hold the drop at the block's pins to the smaller share, 2.41% (16.9 mV) on each rail. The derivative leaves 2.18% (Derivative above). Releases 1.0 and 1.1 drew 101.7 mW with a drop of 1.28% and 1.30%, before the macros' clocks were gated.
+The supply current is the workload power over 0.7 V, the supply against which the drop figures are given (4.1 mV is 0.59%). The grade draws 16.9% more than ``l2dl``, most of it in the macros (53.32 mW in run r42 against 45.56 mW in run r33), whose power follows the clock. Power is therefore not part of the drop-in. A top that may take either grade must hold the drop at the block's pins to the smaller share, 2.41% (16.9 mV) on each rail. The derivative leaves 2.18% (Derivative above). Releases 1.0 and 1.1 drew 101.7 mW with a drop of 1.28% and 1.30%, before the macros' clocks were gated.
 
 Test
 ----
@@ -345,4 +349,4 @@ The limits of this release that the chip team must allow for are listed below.
 - The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). Port paths at other corners and such output paths must be judged with the committed constraints, as described above.
 - The LEF abstract carries no antenna figures, since the kit has no antenna rules.
 - ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000. ``l2dl_fast`` builds one and takes 9,315 against 12,000, 9.3 us at 1 GHz.
-- The SS timing model of ``l2dl_fast`` in run r41 gives a setup arc at ``s_axis_tdata[118]`` of -13.57 ps against the block's own -13.04 ps, 0.53 ps optimistic, so ``make check-view-arcs`` fails at the grade against its tolerance of 0.5 ps. Every other arc of its models is within 0.5 ps of the block's own.
+- A model gives each input's port net as a lumped pin capacitance. Where a port buffer stands far from its pin, the model's setup arc can read optimistic against the block's own: 0.53 ps on ``s_axis_tdata[118]`` of the grade in run r41, whose buffer stood 24 um inside. The grade's port buffers stand within 5 um of their pins from run r42 (at most 0.11 ps). ``l2dl`` and ``l2dl_dual`` keep their released placement, where their arcs pass within 0.21 and 0.15 ps.

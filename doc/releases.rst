@@ -10,7 +10,7 @@ Release 1.4
 
 Release 1.4 adds the level ``l2dl_fast``, the speed grade of ``l2dl`` with ``core_clk`` at 1,000 ps in func. It has the RTL, bench, ports, modes, macros and scan of ``l2dl`` with one AES-CTR engine, and its register file stays quiet for 40 core cycles after a core reset instead of 32. It is laid out in ``l2dl``'s outline with ``l2dl``'s pins and cell name, so it is a drop-in for ``l2dl`` at the top (Integration notes, section Speed grade). ``l2dl`` and ``l2dl_dual`` keep their layouts. Their synthesized netlists are byte-equal to release 1.3's, and so are their final DEFs when rebuilt with the inputs of release 1.4.
 
-Release 1.4 is not yet tagged or signed off. The grade's last layout, run r41, ended ``SIGNOFF PASS`` in a whole sign-off with ``--record``, and every own and view check of it passed but the model-arc check (Open or weak below). Run r42 is to be the release run of this release. CI passed on a fresh clone of df5bf4c in 1,044 s with a layout and a sign-off running beside it.
+Release 1.4 is not yet tagged or signed off. The grade's last layout, run r42, ended ``SIGNOFF PASS`` in a whole sign-off with ``--record``, and every own and view check of it passed. ``l2dl`` and ``l2dl_dual`` were recorded again on their unchanged layouts, each ``SIGNOFF PASS``, the derivative with its die-area goal from the locked limits. Run r43 is to be the release run of this release. CI passed on a fresh clone of df5bf4c in 1,044 s with a layout and a sign-off running beside it.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +59,14 @@ Changes
 - Core period. Each level's sign-off configuration states its core period once, as the func mode's ``CORE_PERIOD_PS``. The constraints read it, and the flow exports it to synthesis and the layout. The register crossings are bounded at one core period, and the reset paths to the AHB-Lite outputs keep 1,176 ps at every level (S-1).
 - Quiet count. The register file's quiet cycles after a core reset are ``QUIET_CYCLES`` of the configuration package, 40 at the grade and 32 elsewhere (Interface of l2dl, section Resets). The grade's pulse sweeps run at 4.1, 6.1 and 10.1 ns of ``hclk`` instead of whole nanoseconds, and a sweep at 17.4 ns tells 32 cycles from 40.
 - Pins. The derivative places its pins from a table of its release 1.3 shapes, and ``make check-pins`` holds every level to its own table (R-8). The pin rules script is removed.
+- Placement. A level may pull each port buffer to within ``port_buffer_reach`` of its pin before legalization. The grade sets 5 um (run r42), after its model arcs read up to 0.53 ps optimistic on the stream inputs whose buffers stood up to 48 um inside (run r41). ``l2dl`` and ``l2dl_dual`` set none.
 - Checks. ``make check-lef-dropin`` holds the grade's LEF to ``l2dl``'s, pin for pin and shape for shape, among the view checks of the grade. The readback check of the exported constraints lets an output path read worse by up to the reference register's early-to-late clock spread, with the inputs still exact (commit df5bf4c, from run r40). ``make paths`` gives the worst setup path of each group of a layout for the run records.
 - CI and sign-off. CI runs lock, design and bench at every level and the grade's synthesis, engine count, early sign-off and equivalence proof. ``make signoff`` lays out the three levels side by side, six threads each, and signs them off one at a time.
 
 Figures
 ~~~~~~~
 
-The target table of the README gives the figures of each level, those of ``l2dl`` and ``l2dl_dual`` from release 1.3 (run r39) and those of the grade from run r41. The grade's first layout, run r40, went through the flow of release 1.2 with the core period as the only change. No timing group needed a fix (Design review, S-1 and the minor points).
+The target table of the README gives the figures of each level, those of ``l2dl`` and ``l2dl_dual`` from release 1.3 (run r39) and those of the grade from run r42. The grade's first layout, run r40, went through the flow of release 1.2 with the core period as the only change. No timing group needed a fix (Design review, S-1 and the minor points).
 
 .. list-table::
    :header-rows: 1
@@ -74,53 +75,62 @@ The target table of the README gives the figures of each level, those of ``l2dl`
      - ``l2dl``, run r39
      - ``l2dl_fast``, run r40
      - ``l2dl_fast``, run r41
+     - ``l2dl_fast``, run r42
    * - Setup slack, SS
      - +49.1 ps
      - +38.1 ps
      - +37.0 ps
+     - +21.1 ps
    * - Hold slack, FF
      - +6.2 ps
      - +5.0 ps
      - +6.6 ps
+     - +6.8 ps
    * - ``m_axi_wready`` into ``egress``, ``make paths`` at SS
      - -140.1 ps timed at 1,000 ps (run r40)
      - +40.3 ps
      - +40.0 ps
+     - +19.0 ps
    * - ``hresetn`` to the AHB-Lite outputs, of 176 ps
      - +88.9 ps (run r40)
      - +78.3 ps
      - +66.0 ps
+     - +63.3 ps
    * - Cells, synthesized and placed
      - 50,545, 60,286
      - 50,585, 60,901
      - 50,387, 60,313
+     - 50,387, 60,718
    * - SLVT share
      - 4.2%
      - 5.7%
      - 5.7%
+     - 5.6%
    * - Workload power
      - 62.38 mW
      - 72.92 mW
      - 72.93 mW
+     - 72.92 mW
    * - Static drop, worst rail
      - 0.50%
      - 0.59%
      - 0.59%
+     - 0.59%
 
-Run r40 failed the sign-off on the bench, whose pulse sweeps at whole nanoseconds could not reach every quarter of the 1.0 ns core cycle, and on the record, which had no row for the level. Run r41 laid the grade out again with 40 quiet cycles and the shifted sweeps. By ``make buffers`` on run r41 the layout added 2,535 hold cells (292 of them delay cells), 1,071 at macro inputs against 1,159 in ``l2dl`` (run r33), and 5,240 slew and load buffers.
+Run r40 failed the sign-off on the bench, whose pulse sweeps at whole nanoseconds could not reach every quarter of the 1.0 ns core cycle, and on the record, which had no row for the level. Run r41 laid the grade out again with 40 quiet cycles and the shifted sweeps. By ``make buffers`` on run r41 the layout added 2,535 hold cells (292 of them delay cells), 1,071 at macro inputs against 1,159 in ``l2dl`` (run r33), and 5,240 slew and load buffers. Run r42 pulled the grade's port buffers to their pins, which passed the model-arc check (at most 0.11 ps) and cost ``m_axi_wready`` 16 ps; it added 2,915 hold cells (380 delay cells), 1,277 at macro inputs, and 5,264 slew and load buffers.
 
 Open or weak in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.4 is not signed off until its release run has passed. ``make signoff`` with three levels has not run yet, and ``l2dl`` and ``l2dl_dual`` were not signed off again in this release, though their layouts are byte-equal to release 1.3's.
-- In run r41 the grade's SS model gives a setup arc at ``s_axis_tdata[118]`` 0.53 ps optimistic against the block's own, so ``make check-view-arcs`` fails at the grade against its tolerance of 0.5 ps. The first layout's models were at most 0.15 ps optimistic (run r40). The cause was not traced.
-- The grade's worst setup path is ``m_axi_wready``, the named risk, at +37.0 ps, and its hold slack is +6.6 ps at FF after the 5 ps hold margin.
+- Release 1.4 is not signed off until its release run has passed. ``make signoff`` with three levels has not run yet.
+- In run r41 the grade's SS model gave a setup arc at ``s_axis_tdata[118]`` 0.53 ps optimistic against the block's own, and ``make check-view-arcs`` failed. Run r42 mended it for the grade by placement; ``l2dl`` and ``l2dl_dual`` keep port buffers up to 34 and 23 um from their pins and pass with 0.21 and 0.15 ps, so a later layout of theirs could meet the same case.
+- The grade's worst setup path is ``m_axi_wready``, the named risk, at +21.1 ps with its port buffer at the pin, and its hold slack is +6.8 ps at FF after the 5 ps hold margin. The 380 hold cells that run r42 added over run r41 were not traced.
 - The exported constraints may read an output path worse than sign-off by up to the shared clock-path credit (18.0 ps in run r40).
 - The quiet count's margin at 100 MHz of ``hclk`` rests on the derivation. The bench tells 32 cycles from 40 only between 17.3 and 17.6 ns of ``hclk``, and it cannot reach the case that the derivation bounds.
 - The grade leaves the top 2.41% of drop against 2.50% with ``l2dl``, and its power and drop rest on the macros' stated power scaled to 1 GHz.
 - Three levels have a cell named ``l2dl``, so a library takes one of them.
 - The hold cells at macro inputs of release 1.2 carry over to the grade (P-5).
-- The runs did not check these: the release bars on the grade (run r41 ran without them), a record of the grade's figures compared by the record check, CI on the commits after df5bf4c, the grade's or ``l2dl``'s views in a top-level design, the grade's power at a top's own activity, and DRC beyond the 60 of 297 windows that the command samples.
+- The runs did not check these: the release bars on the grade (runs r41 and r42 ran without them), a record of the grade's figures compared by the record check, CI on the commits after df5bf4c, the grade's or ``l2dl``'s views in a top-level design, the grade's power at a top's own activity, and DRC beyond the 60 of 297 windows that the command samples.
 
 Release 1.3
 -----------

@@ -437,12 +437,12 @@ The locked bench also bounds the count from above. After a core release at 400 M
 
 With 40 cycles all four transfers after the release are performed from 17 ``hclk`` cycles on (``bridge_states``), against 14 with 32 cycles at 1.000 ns and 16 in ``l2dl``.
 
-The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's, and those of ``l2dl`` and ``l2dl_fast`` are proved equal to their RTL (``make equiv`` with ``EQUIV_SOURCE`` set to the synthesized netlist). At that commit the grade's gate-level runs, coverage, mutants and layout had not run, nor ``l2dl_dual``'s bench. Run r41 and CI ran them, as below.
+The withdrawal at E3, the crossing delay and the lost synchronizer edge are covered by the derivation alone, so the margin at 100 MHz is not simulated. The synthesized netlists of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's, and those of ``l2dl`` and ``l2dl_fast`` are proved equal to their RTL (``make equiv`` with ``EQUIV_SOURCE`` set to the synthesized netlist). At that commit the grade's gate-level runs, coverage, mutants and layout had not run, nor ``l2dl_dual``'s bench. Runs r41 and r42 and CI ran them, as below.
 
 Three levels
 ~~~~~~~~~~~~
 
-Run r41 laid the grade out with its 40 quiet cycles and signed it off with ``signoff run --record`` (``SIGNOFF PASS l2dl_fast: 28 passed``). All twelve bench runs pass at 1.0 ns, among them the pulse sweep at 4.1, 6.1, 10.1 and 17.4 ns of ``hclk``, and the gate-level runs of all twelve pass on the synthesized and the final netlists from three random starts and from all ones. The figures of ``l2dl`` and ``l2dl_dual`` are those of release 1.3 (run r39), since neither level's RTL, bench or final layout changed.
+Run r41 laid the grade out with its 40 quiet cycles and run r42 again with its port buffers at their pins, and each was signed off with ``signoff run --record`` (``SIGNOFF PASS l2dl_fast: 28 passed``); the figures below are run r42's and equal run r41's. All twelve bench runs pass at 1.0 ns, among them the pulse sweep at 4.1, 6.1, 10.1 and 17.4 ns of ``hclk``, and the gate-level runs of all twelve pass on the synthesized and the final netlists from three random starts and from all ones. The figures of ``l2dl`` and ``l2dl_dual`` are those of release 1.3 (run r39), since neither level's RTL, bench or final layout changed.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +450,7 @@ Run r41 laid the grade out with its 40 quiet cycles and signed it off with ``sig
    * - Figure
      - ``l2dl``, run r39
      - ``l2dl_dual``, run r39
-     - ``l2dl_fast``, run r41
+     - ``l2dl_fast``, run r42
    * - Core period of the bench
      - 1.176 ns
      - 1.176 ns
@@ -488,6 +488,6 @@ Run r41 laid the grade out with its 40 quiet cycles and signed it off with ``sig
      - 3 of 37,991 compare points
      - 2 of 11,884 registers (2 of 37,178 compare points)
 
-The grade has the coverage of ``l2dl``: the same two lines and four branches are not reached (the error acknowledge of the bridge's ACCESS state, the two round-robin arms of ``cipher_ctl`` that need two engines and the default state of ``desc_writer``). Its survivors are those of ``l2dl``, the ``cipher_ctl`` condition (mutant 3), which matters only with more than one engine, and the ``hdr_walker`` term (mutant 90), which no test can tell from the RTL. The sign-off equivalence check proves the final netlist against the synthesized one in full, and the RTL check leaves ``u_tb_buffer.west_length[1]`` and ``[2]`` to its random runs, as at ``l2dl``. The four-state reset simulations of the RTL and of the final netlist pass in run r41's own checks.
+The grade has the coverage of ``l2dl``: the same two lines and four branches are not reached (the error acknowledge of the bridge's ACCESS state, the two round-robin arms of ``cipher_ctl`` that need two engines and the default state of ``desc_writer``). Its survivors are those of ``l2dl``, the ``cipher_ctl`` condition (mutant 3), which matters only with more than one engine, and the ``hdr_walker`` term (mutant 90), which no test can tell from the RTL. The sign-off equivalence check proves the final netlist against the synthesized one in full, and the RTL check leaves ``u_tb_buffer.west_length[1]`` and ``[2]`` to its random runs, as at ``l2dl``. The four-state reset simulations of the RTL and of the final netlist pass in the own checks of runs r41 and r42.
 
-Run r41 did not show the quiet count's margin at 100 MHz, which rests on the derivation alone.
+Neither run showed the quiet count's margin at 100 MHz, which rests on the derivation alone.

@@ -117,4 +117,9 @@ Hold needed 380 more cells than in run r41, most of them at the SRAMs and
 at the port and scan-input registers. They were not traced to their cause. Workload power is
 72.92 mW (72.93 in r41) and the static drop 0.59% (4.10 mV).
 
-This layout is the grade's last: the record was written from it.
+This layout is the grade's last: the record was written from it. The
+figures of ``l2dl`` and ``l2dl_dual`` were recorded again too, on their
+unchanged layouts, before the placement change: ``signoff run --record`` at
+each ended ``SIGNOFF PASS`` with 28 checks passed, the derivative's die-area
+goal now read from its locked limits (``PASS goals``), and neither level's
+figures changed in ``runs/signoff.csv``.

@@ -10,39 +10,38 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 | Target | Limit | `l2dl` | `l2dl_dual` | `l2dl_fast` |
 |---|---|---|---|---|
-| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +49.1 ps (SS), +126.2 ps (FF) | +42.6 ps (SS), +116.4 ps (FF) | +37.0 ps (SS), +114.6 ps (FF) |
+| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +49.1 ps (SS), +126.2 ps (FF) | +42.6 ps (SS), +116.4 ps (FF) | +21.1 ps (SS), +112.8 ps (FF) |
 | Fabric clock `hclk` | 400 MHz, asynchronous, crossings within one core period | met | met | met |
-| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | +7.5 ps (FF) | +6.6 ps (FF) |
-| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | 40.9 ps, 105.1 ps | 32.2 ps, 105.6 ps |
-| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | 225.0 ps, 28.1 ps | 220.4 ps, 32.8 ps |
+| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | +7.5 ps (FF) | +6.8 ps (FF) |
+| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | 40.9 ps, 105.1 ps | 31.1 ps, 109.9 ps |
+| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | 225.0 ps, 28.1 ps | 227.3 ps, 29.8 ps |
 | Clock tree above the leaves | M6 and M7 only | held | held | held |
 | Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | held | held |
 | Scan | 16 chains balanced within one flop | 742 and 741 flops | 759 and 758 flops | 742 and 741 flops |
-| SLVT share | 25% of cells | 4.2% | 3.2% | 5.7% |
+| SLVT share | 25% of cells | 4.2% | 3.2% | 5.6% |
 | Outline, starting utilization | 4:1, 52%, `l2dl_fast` in `l2dl`'s die | 328.32 x 82.08 um, 52.16% | 336.96 x 84.24 um, 52.35% | 328.32 x 82.08 um, 52.18% |
 | Static IR drop per rail | 3% | 0.50% | 0.82% | 0.59% |
 | DRC markers, LVS opens and shorts | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 |
 | Block cycles, workload | 12,000, `l2dl_dual` 6,000 | 9,315 | 4,707 | 9,315 |
-| Cells, synthesized and placed | `l2dl` 61,000 placed, `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,545, 60,286 | 59,799, 69,907 | 50,387, 60,313 |
-| Workload power | `l2dl` 91.63 mW | 62.38 mW | 65.45 mW (no goal) | 72.93 mW (no goal) |
+| Cells, synthesized and placed | `l2dl` 61,000 placed, `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,545, 60,286 | 59,799, 69,907 | 50,387, 60,718 |
+| Workload power | `l2dl` 91.63 mW | 62.38 mW | 65.45 mW (no goal) | 72.92 mW (no goal) |
 | Coverage, lines and branches | 90% | 99.89%, 99.63% | 99.89%, 99.81% | 99.89%, 99.63% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs | proved, 2 of 11,884 registers by random runs |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked | built, LEF equal to `l2dl`'s, one model arc 0.53 ps optimistic |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked | built and checked, LEF equal to `l2dl`'s |
 
-The figures of `l2dl` and `l2dl_dual` come from release 1.3, commit 0d217c5, release run r39. Their final layouts, rebuilt with the inputs of release 1.4, are byte-equal to release 1.3's. Those of `l2dl_fast` come from run r41, on the design files of commit 20c9192. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
+The figures of `l2dl` and `l2dl_dual` come from release 1.3, commit 0d217c5, release run r39. Their final layouts, rebuilt with the inputs of release 1.4, are byte-equal to release 1.3's. Those of `l2dl_fast` come from run r42, its last layout (commit b4cb6f8, recorded in 9a660f3). All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.3 are signed off, release 1.3 at both its levels from one fresh clone, with every own check and view check passing (run r39). Release 1.4 adds `l2dl_fast` and is not yet signed off. It fixed S-1 to S-3 of its review, with S-3's new sign-off of the derivative still to run, and closed the derivative's pin table and pin check (R-8) and its die-area goal in the locked limits. CI passed on a fresh clone of df5bf4c in 1,044 s beside a layout and a sign-off.
+Releases 1.0 to 1.3 are signed off, release 1.3 at both its levels from one fresh clone, with every own check and view check passing (run r39). Release 1.4 adds `l2dl_fast`. Its last layout passed a whole sign-off with every own check and view check (run r42), and the release runs of all three levels from a fresh clone come next (run r43). It fixed S-1 to S-3 of its review, the derivative passing its sign-off again with the die-area goal from its locked limits (run r42), and closed the derivative's pin table and pin check (R-8). CI passed on a fresh clone of df5bf4c in 1,044 s beside a layout and a sign-off.
 
 These points are open or weak (detail in the release history).
 
-- `l2dl_fast`'s SS model is 0.53 ps optimistic at one setup arc (run r41), so the model-arc check fails there.
-- `l2dl_fast` has +37.0 ps of setup on `m_axi_wready`, the named risk, and +6.6 ps of hold at FF. It leaves the top 2.41% of drop against 2.50% with `l2dl`, and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
-- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl`, 1,222 in `l2dl_dual` and 1,071 in `l2dl_fast` (P-5).
+- `l2dl_fast` has +21.1 ps of setup on `m_axi_wready`, the named risk, since its port buffers stand at their pins (run r42), and +6.8 ps of hold at FF, with 380 more hold cells than in run r41 not traced. It leaves the top 2.41% of drop against 2.50% with `l2dl`, and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
+- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl`, 1,222 in `l2dl_dual` and 1,277 in `l2dl_fast` (P-5).
 - Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`) not traced.
 - Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
 - Every level's cell is named `l2dl`, so a library takes one of them.
@@ -57,7 +56,7 @@ These points are open or weak (detail in the release history).
 | 1.1 | 50fd044 (`v1.1`) | ERROR response at a core reset, an ECO on the 1.0 layout | r24 to r26 |
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
 | 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
-| 1.4 | not yet tagged | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r42 |
+| 1.4 | not yet tagged | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
 
 ## Documents
 
