@@ -297,12 +297,12 @@ Release 1.4 adds the speed grade ``l2dl_fast``, which is ``l2dl`` closed with ``
      - medium
      - The integration notes gave the top 2.50% of drop at the block's supply pins, from ``l2dl``'s 0.50% at 62.4 mW. At 1 GHz the workload draws about 73 mW and the block's drop is about 0.59%, so a top built to those notes would reach about 3.09%.
      - Power is not part of the drop-in. The grade's limits count the macros' stated power scaled to 1 GHz (4.71 and 2.36 mW), and the integration notes give the grade's own power, supply current and drop and the share left to the top.
-     - Static drop of the grade: 0.59% at 72.92 mW in run r40, 0.59% at 72.93 mW in run r41 and at 72.92 mW in run r42 (4.10 mV on VSS). The integration notes (section Power) give 2.41% to the top with the grade and 2.50% with ``l2dl``, and ask a top that may take either grade to hold the smaller share.
+     - Static drop of the grade: 0.59% at 72.92 mW in run r40, 0.59% at 72.93 mW in run r41 and at 72.92 mW in run r42 and its release run r43 (4.10 mV on VSS). The integration notes (section Power) give 2.41% to the top with the grade and 2.50% with ``l2dl``, and ask a top that may take either grade to hold the smaller share.
    * - S-3
      - medium
      - The lock gains ``signoff/l2dl_fast.limits.toml`` and a die-area goal in ``signoff/l2dl_dual.limits.toml``, so the lock check fails on main until both are copied, and the derivative's configuration would then state its goal twice.
      - The first landing copies both files, adds the grade's configuration and removes the derivative's own copy of the goal. ``l2dl_dual`` is signed off again on its released layout.
-     - On 8f38ba3, before the first landing, ``signoff lock`` fails with ``2 of 86 locked files are missing or changed: signoff/l2dl_dual.limits.toml, signoff/l2dl_fast.limits.toml``. On the first landing, 18a1e50, ``signoff lock`` passes, and so does ``signoff run ... --only lock`` at all three levels. CI was not run on that commit itself and passed on df5bf4c. Its configuration now states no goal, and ``signoff run --record`` on the derivative's unchanged layout ends ``SIGNOFF PASS`` with ``PASS goals 2 of 2``, the die area read from the locked limits (run r42). The release run of release 1.4, run r43, signs it off again.
+     - On 8f38ba3, before the first landing, ``signoff lock`` fails with ``2 of 86 locked files are missing or changed: signoff/l2dl_dual.limits.toml, signoff/l2dl_fast.limits.toml``. On the first landing, 18a1e50, ``signoff lock`` passes, and so does ``signoff run ... --only lock`` at all three levels. CI was not run on that commit itself and passed on df5bf4c. Its configuration now states no goal, and ``signoff run --record`` on the derivative's unchanged layout ends ``SIGNOFF PASS`` with ``PASS goals 2 of 2``, the die area read from the locked limits (run r42). The release run of release 1.4 signs it off again, ``SIGNOFF PASS l2dl_dual: 29 passed`` with goals 2 of 2 and its final DEF byte-equal to release 1.3's (run r43).
    * - R-8
      - medium
      - The derivative placed its pins by the edge rules of releases 1.0 and 1.1, and nothing held them to a table, though they are its contract with a top.

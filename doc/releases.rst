@@ -10,7 +10,7 @@ Release 1.4
 
 Release 1.4 adds the level ``l2dl_fast``, the speed grade of ``l2dl`` with ``core_clk`` at 1,000 ps in func. It has the RTL, bench, ports, modes, macros and scan of ``l2dl`` with one AES-CTR engine, and its register file stays quiet for 40 core cycles after a core reset instead of 32. It is laid out in ``l2dl``'s outline with ``l2dl``'s pins and cell name, so it is a drop-in for ``l2dl`` at the top (Integration notes, section Speed grade). ``l2dl`` and ``l2dl_dual`` keep their layouts. Their synthesized netlists are byte-equal to release 1.3's, and so are their final DEFs when rebuilt with the inputs of release 1.4.
 
-Release 1.4 is not yet tagged or signed off. The grade's last layout, run r42, ended ``SIGNOFF PASS`` in a whole sign-off with ``--record``, and every own and view check of it passed. ``l2dl`` and ``l2dl_dual`` were recorded again on their unchanged layouts, each ``SIGNOFF PASS``, the derivative with its die-area goal from the locked limits. Run r43 is to be the release run of this release. CI passed on a fresh clone of df5bf4c in 1,044 s with a layout and a sign-off running beside it.
+Release 1.4 is commit 8f798f2, tagged ``v1.4``, and all three levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, ran ``make signoff``, which ended ``SIGNOFF PASS`` at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` with every own check and view check passing, and then ``signoff run --release`` at each level on that build, one after the other, each ``SIGNOFF PASS`` with the release bars and every recorded figure equal to the one recorded in run r42 (run r43). The final DEFs of ``l2dl`` and ``l2dl_dual`` are byte-equal to release 1.3's, and the grade's to run r42's. The grade's last layout is run r42, and ``l2dl`` and ``l2dl_dual`` were recorded again on their unchanged layouts, the derivative with its die-area goal from the locked limits. Commits after 8f798f2 change documents and records only. CI passed on a fresh clone of the release commit 8f798f2 in 1,035 s with the machine otherwise idle (function 320 s, function-dual 211, function-fast 221, flow 137, synth-dual 57, synth-fast 54, the three equivalence proofs 10 to 12 each), and on df5bf4c in 1,044 s beside a layout and a sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Changes
 Figures
 ~~~~~~~
 
-The target table of the README gives the figures of each level, those of ``l2dl`` and ``l2dl_dual`` from release 1.3 (run r39) and those of the grade from run r42. The grade's first layout, run r40, went through the flow of release 1.2 with the core period as the only change. No timing group needed a fix (Design review, S-1 and the minor points).
+The target table of the README gives the figures of each level, all from the release run r43, where ``l2dl`` and ``l2dl_dual`` equal release 1.3 (run r39) and the grade equals run r42. The grade's first layout, run r40, went through the flow of release 1.2 with the core period as the only change. No timing group needed a fix (Design review, S-1 and the minor points).
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,6 @@ Run r40 failed the sign-off on the bench, whose pulse sweeps at whole nanosecond
 Open or weak in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.4 is not signed off until its release run has passed. ``make signoff`` with three levels has not run yet.
 - In run r41 the grade's SS model gave a setup arc at ``s_axis_tdata[118]`` 0.53 ps optimistic against the block's own, and ``make check-view-arcs`` failed. Run r42 mended it for the grade by placement; ``l2dl`` and ``l2dl_dual`` keep port buffers up to 34 and 23 um from their pins and pass with 0.21 and 0.15 ps, so a later layout of theirs could meet the same case.
 - The grade's worst setup path is ``m_axi_wready``, the named risk, at +21.1 ps with its port buffer at the pin, and its hold slack is +6.8 ps at FF after the 5 ps hold margin. The 380 hold cells that run r42 added over run r41 were not traced.
 - The exported constraints may read an output path worse than sign-off by up to the shared clock-path credit (18.0 ps in run r40).
@@ -130,7 +129,7 @@ Open or weak in release 1.4
 - The grade leaves the top 2.41% of drop against 2.50% with ``l2dl``, and its power and drop rest on the macros' stated power scaled to 1 GHz.
 - Three levels have a cell named ``l2dl``, so a library takes one of them.
 - The hold cells at macro inputs of release 1.2 carry over to the grade (P-5).
-- The runs did not check these: the release bars on the grade (runs r41 and r42 ran without them), a record of the grade's figures compared by the record check, CI on the commits after df5bf4c, the grade's or ``l2dl``'s views in a top-level design, the grade's power at a top's own activity, and DRC beyond the 60 of 297 windows that the command samples.
+- The runs did not check these: the grade's or ``l2dl``'s views in a top-level design, the grade's power at a top's own activity, and DRC beyond the 60 of 297 windows that the command samples.
 
 Release 1.3
 -----------

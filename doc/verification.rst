@@ -289,7 +289,7 @@ CI
 
 ``make ci`` runs the model's unit tests, regenerates the cases, and runs lock, design and bench at every level. No level shares another's simulation, because ``l2dl_dual``'s configuration package sets two engines and ``l2dl_fast`` has a package of its own and runs the bench with a 1.0 ns core clock. Coverage and mutants run at ``l2dl`` alone, because the levels share every RTL file but the configuration package, and ``make signoff`` runs them at every level. ``l2dl`` is laid out through placement with its floorplan check and early sign-off. ``l2dl_dual`` and ``l2dl_fast`` are synthesized, and each one's synthesized netlist gets an early sign-off under its own constraints. ``checks/aes_engines.py`` counts the engines of every level's synthesized netlist. The equivalence proof takes each level's last netlist in CI (``l2dl``'s placed one, the synthesized ones of the other two), each against its own level's reference.
 
-CI passed in 1,044 s (17 min 24 s) on a fresh clone of df5bf4c, with a layout and a sign-off running on the machine beside it.
+CI passed in 1,044 s (17 min 24 s) on a fresh clone of df5bf4c, with a layout and a sign-off running on the machine beside it, and in 1,035 s (17 min 15 s) on a fresh clone of the release commit 8f798f2 with the machine otherwise idle.
 
 .. list-table::
    :header-rows: 1

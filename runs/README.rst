@@ -440,3 +440,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15708
      - r42-fast.rst
+   * - r43-release
+     - all three
+     - GDS, views and sign-off of the three levels from a clean checkout of 8f798f2; make signoff SIGNOFF PASS at each level with every own and view check; release runs SIGNOFF PASS at l2dl, l2dl_dual and l2dl_fast in turn
+     - 49.1 (l2dl), 42.6 (l2dl_dual), 21.1 (l2dl_fast)
+     - 0
+     - 6.2 (l2dl), 7.5 (l2dl_dual), 6.8 (l2dl_fast)
+     - not read
+     - 0
+     - 15649, 16489, 15708
+     - r43-release.rst

@@ -86,32 +86,82 @@ Cells and power
    :header-rows: 1
 
    * - Class
-     - r41
-     - r42
+     - ``l2dl`` (r33)
+     - ``l2dl_fast`` (r41)
+     - ``l2dl_fast`` (r42)
+   * - Setup repair
+     - 0
+     - 0
+     - 0
    * - Slew and load
+     - 5,050
      - 5,240
      - 5,264
    * - Hold, of which delay cells
+     - 2,658, 288
      - 2,535, 292
      - 2,915, 380
    * - Hold at SRAM address, control and data
+     - 1,159
      - 1,071
      - 1,277
    * - Hold at port registers
+     - 373
      - 323
      - 416
    * - Hold at scan inputs
+     - 426
      - 436
      - 529
    * - Hold at other registers
+     - 700
      - 705
      - 693
-   * - Clock tree
+   * - Clock tree (with the macro gates' clock buffers)
+     - 604
      - 723
      - 724
+   * - Scan enable tree and lockup latch
+     - 640
+     - 640
+     - 640
    * - Placed cells (sign-off)
+     - 60,286
      - 60,313
      - 60,718
+
+Power by part on the workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part or kind
+     - ``l2dl`` (r39)
+     - ``l2dl_fast`` (r42)
+   * - Macros (stated figures scaled and views)
+     - 45.56
+     - 53.32
+   * - Clock tree and clock gates
+     - 4.12
+     - 4.83
+   * - Sequential cells
+     - 10.19
+     - 11.89
+   * - Combinational cells
+     - 2.51
+     - 2.89
+   * - Internal
+     - 13.67
+     - 15.93
+   * - Switching
+     - 4.94
+     - 5.74
+   * - Leakage
+     - 1.77
+     - 1.78
+   * - Total
+     - 62.38
+     - 72.92
 
 Hold needed 380 more cells than in run r41, most of them at the SRAMs and
 at the port and scan-input registers. They were not traced to their cause. Workload power is

@@ -30,13 +30,13 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs | proved, 2 of 11,884 registers by random runs |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked | built and checked, LEF equal to `l2dl`'s |
 
-The figures of `l2dl` and `l2dl_dual` come from release 1.3, commit 0d217c5, release run r39. Their final layouts, rebuilt with the inputs of release 1.4, are byte-equal to release 1.3's. Those of `l2dl_fast` come from run r42, its last layout (commit b4cb6f8, recorded in 9a660f3). All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
+All figures come from release 1.4, commit 8f798f2, release run r43. The final layouts of `l2dl` and `l2dl_dual` there are byte-equal to release 1.3's (run r39), and that of `l2dl_fast` to its last layout, run r42. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.3 are signed off, release 1.3 at both its levels from one fresh clone, with every own check and view check passing (run r39). Release 1.4 adds `l2dl_fast`. Its last layout passed a whole sign-off with every own check and view check (run r42), and the release runs of all three levels from a fresh clone come next (run r43). It fixed S-1 to S-3 of its review, the derivative passing its sign-off again with the die-area goal from its locked limits (run r42), and closed the derivative's pin table and pin check (R-8). CI passed on a fresh clone of df5bf4c in 1,044 s beside a layout and a sign-off.
+Releases 1.0 to 1.4 are signed off. Release 1.4 signs off all three levels from one fresh clone: `make signoff` ends `SIGNOFF PASS` at `l2dl`, `l2dl_dual` and `l2dl_fast` with every own check and view check passing, and the release run of each level then ends `SIGNOFF PASS` (run r43). It closed the grade with every limit of its locked file and every own target at 1 GHz, S-1 to S-3 of its review (the derivative signed off again with its die-area goal from the locked limits), and the derivative's pin table and pin check (R-8). CI passed on a fresh clone of the release commit in 1,035 s with the machine otherwise idle.
 
 These points are open or weak (detail in the release history).
 
@@ -56,7 +56,7 @@ These points are open or weak (detail in the release history).
 | 1.1 | 50fd044 (`v1.1`) | ERROR response at a core reset, an ECO on the 1.0 layout | r24 to r26 |
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
 | 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
-| 1.4 | not yet tagged | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
+| 1.4 | 8f798f2 (`v1.4`) | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
 
 ## Documents
 
