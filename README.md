@@ -45,7 +45,7 @@ These points are open or weak (detail in the release history).
 - Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`) not traced.
 - Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
 - Every level's cell is named `l2dl`, so a library takes one of them.
-- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40).
+- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run. `l2dl` and `l2dl_dual` keep port buffers up to 34 um from their pins, where a later layout could fail the model-arc check as the grade's run r41 did.
 - Every release shares the rest: stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, about 420 shift hold cells on the bridge's write data, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
 
 ## Releases
