@@ -105,7 +105,7 @@ check-sdc-readback:
 	rm -rf $(CHECKS_BUILD)/readback
 	mkdir -p $(CHECKS_BUILD)/readback
 	for mode in func shift; do for corner in SS TT FF; do \
-	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=4 VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(READBACK_SDCS)/l2dl_$$mode.sdc \
+	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(FLOW_THREADS) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(READBACK_SDCS)/l2dl_$$mode.sdc \
 	  VIEW_REPORT=$(CHECKS_BUILD)/readback/$${mode}_$$corner.txt \
 	  $(LAYOUT_TCL) -log $(CHECKS_BUILD)/readback/$${mode}_$$corner.log flow/view_timing.tcl > /dev/null \
 	  || { echo "SDC_READBACK FAIL: $$mode $$corner did not time"; exit 1; }; \
@@ -150,7 +150,7 @@ check-view-arcs:
 	mkdir -p $(VIEW_ARCS_FOLDER)
 	rm -f $(VIEW_ARCS_FOLDER)/arcs_*.txt
 	for corner in SS FF; do for side in block model; do \
-	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=4 VIEW_CORNER=$$corner VIEW_ARCS=$$side VIEW_MODELS=$(VIEW_MODELS) \
+	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(FLOW_THREADS) VIEW_CORNER=$$corner VIEW_ARCS=$$side VIEW_MODELS=$(VIEW_MODELS) \
 	  VIEW_ARCS_REPORT=$(VIEW_ARCS_FOLDER)/arcs_$${side}_$$corner.txt \
 	  $(LAYOUT_TCL) -log $(VIEW_ARCS_FOLDER)/arcs_$${side}_$$corner.log flow/view_arcs.tcl > /dev/null \
 	  || { echo "VIEW_ARCS FAIL: the $$side session at $$corner stopped"; exit 1; }; \

@@ -30,17 +30,20 @@ export CORE_PERIOD_PS
 PERIOD_FILE := $(FLOW_BUILD)/core_period_ps
 $(shell mkdir -p $(FLOW_BUILD) && { echo $(CORE_PERIOD_PS) | cmp -s - $(PERIOD_FILE) || echo $(CORE_PERIOD_PS) > $(PERIOD_FILE); })
 
-# The layout stages repeat exactly only at a fixed thread count; the
-# release 1.2 runs r30 to r32 ran at 6.
-FLOW_THREADS ?= 6
+# The layout repeats exactly only at one thread count, so every level and
+# target runs the layout tool at five, three layouts fill the 15 cores, and
+# the count is an input of every stage.
+override FLOW_THREADS := 5
 export FLOW_BUILD FLOW_THREADS
+THREADS_FILE := $(FLOW_BUILD)/flow_threads
+$(shell echo $(FLOW_THREADS) | cmp -s - $(THREADS_FILE) || echo $(FLOW_THREADS) > $(THREADS_FILE))
 
 RTL := $(shell python3 flow/design_files.py $(LEVEL_DESIGN))
 ifeq ($(RTL),)
 $(error no RTL files from $(LEVEL_DESIGN))
 endif
 CONSTRAINTS := constraints/grade.tcl constraints/l2dl_func.sdc constraints/l2dl_shift.sdc $(PERIOD_FILE)
-KIT_SCRIPTS := flow/kit.tcl $(LAYOUT_HOOKS)
+KIT_SCRIPTS := flow/kit.tcl $(LAYOUT_HOOKS) $(THREADS_FILE)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/l2dl.v
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan/l2dl.def
@@ -84,7 +87,7 @@ units: $(SYNTH_NETLIST)
 	grep -E '^=== |cells$$' $(FLOW_BUILD)/units/units.txt
 place: $(PLACE_DEF)
 
-$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl))
+$(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl $(THREADS_FILE)))
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/synth
 	echo $(RTL) > $(FLOW_BUILD)/synth/sources.f
@@ -162,12 +165,12 @@ $(FINAL_DEF): $(FLOW_BUILD)/final/inputs.sha256
 	$(LAYOUT) -log $(FLOW_BUILD)/final/finish.log flow/finish.tcl > /dev/null
 
 # hand-off parasitics, by OpenROAD's extractor as sign-off extracts
-$(eval $(call stamp,spef,$(FINAL_DEF) flow/open_layout.tcl flow/spef.tcl))
+$(eval $(call stamp,spef,$(FINAL_DEF) flow/open_layout.tcl flow/spef.tcl $(THREADS_FILE)))
 $(FINAL_SPEF): $(FLOW_BUILD)/spef/inputs.sha256
 	rm -f $@
 	openroad -no_splash -exit flow/spef.tcl > $(FLOW_BUILD)/spef/spef.log 2>&1 || { tail -5 $(FLOW_BUILD)/spef/spef.log; exit 1; }
 
-$(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py))
+$(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py $(THREADS_FILE)))
 $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 	klayout -zz -rd def_file=$(FINAL_DEF) -rd top_name=l2dl -rd out_file=$@ -r flow/gds.py > $(FLOW_BUILD)/gds/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/gds/gds.log; exit 1; }
@@ -175,7 +178,7 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 # Hand-off views. The committed constraints are timed at each mode and corner
 # for the clock arrivals at their reference registers, then written out with
 # the port delays as numbers: setup side from SS, hold side from FF.
-$(eval $(call stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) $(SETTINGS) flow/views.tcl flow/view_corner.tcl \
+$(eval $(call stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) $(SETTINGS) $(THREADS_FILE) flow/views.tcl flow/view_corner.tcl \
   flow/view_timing.tcl flow/export_sdc.tcl checks/scan_order.py checks/netlist.py))
 $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	rm -f $(VIEWS)
@@ -217,8 +220,8 @@ signoff-level: handoff
 	$(MAKE) -k checks check-views ROUTED_SPEF=$(FLOW_BUILD)/final/l2dl.spef || status=1; \
 	exit $$status
 
-# Every level: the layouts side by side, six threads each, then one sign-off
-# at a time, since each takes up to 36 GB. The grade's drop-in check reads
+# Every level: the three layouts side by side at five threads each, then one
+# sign-off at a time, since each takes up to 36 GB. The grade's drop-in check reads
 # l2dl's views, which are built by then.
 level_build = $(if $(filter l2dl,$(1)),build,build/$(1))
 handoff-%:
