@@ -9,6 +9,12 @@ set halo 1.08
 set tap_distance 25
 set pin_script flow/pin_placement.tcl
 
+# Port buffers within 5 um of their pins, so that the hand-off model's lumped
+# pin load stands for the port net. In run r41 the grade's stream inputs had
+# their buffers up to 48 um inside, and their model arcs read up to 0.53 ps
+# optimistic against the block's own.
+set port_buffer_reach 5
+
 # placement density: 0.65 left 6,871 slew buffers at placement in run r28, 0.75
 # left 6,529 with the routing estimate's worst 1% at 1.12 of capacity (1.04)
 set place_density 0.75
