@@ -249,6 +249,206 @@ dict for {inst kind} $kind_of {
 }
 close $channel
 
+# location of a pin or a port
+proc pin_place {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+  }
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port ne "NULL"} {
+    lassign [$port getFirstPinLocation] found x y
+    if {$found} { return [list $x $y] }
+  }
+  return ""
+}
+
+# One path of a full_clock_expanded report, split into the launch and capture
+# clock arrivals, the check between the capture clock and the required time,
+# and the data delay with and without the hold cells on the path.
+proc read_hold_path {text cell} {
+  if {![regexp {Startpoint: (\S+)\s+\(([^)]*)\)} $text -> start start_kind]} { return "" }
+  if {![regexp {Endpoint: (\S+)\s+\(([^)]*)\)} $text -> end end_kind]} { return "" }
+  if {![regexp {Corner: \S+_(SS|TT|FF)\s} $text -> corner]} { return "" }
+  if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} { return "" }
+  set section arrival
+  set previous {"" 0.0}
+  set launch ""
+  set launch_leaf ""
+  set launch_master ""
+  set launch_output ""
+  set capture ""
+  set capture_leaf ""
+  set pessimism 0.0
+  set hold 0.0
+  set own 0.0
+  set endpoint ""
+  set master ""
+  set arrival ""
+  set required ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+data arrival time} $line -> arrival]} {
+      set section required
+      set previous {"" 0.0}
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+data required time} $line -> required]} break
+    regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $line -> pessimism
+    if {[regexp {external delay} $line]} {
+      if {$section eq "arrival" && $launch eq ""} {
+        lassign $previous launch_leaf launch
+      } elseif {$section eq "required" && $capture eq ""} {
+        lassign $previous capture_leaf capture
+      }
+      continue
+    }
+    if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time name line_master]} continue
+    if {$section eq "arrival"} {
+      if {$launch eq "" && [string first $start/ $name] == 0} {
+        set launch $time
+        set launch_leaf [lindex $previous 0]
+        set launch_master $line_master
+      } elseif {$launch ne "" && $launch_output eq ""} {
+        set launch_output $name
+      }
+      if {[regexp {^hold(_delay)?[0-9]+/} $name]} { set hold [expr {$hold + $delay}] }
+      if {$name eq "$cell/Y"} { set own $delay }
+      set endpoint $name
+      set master $line_master
+    } elseif {$capture eq "" && [string first $end/ $name] == 0} {
+      set capture $time
+      set capture_leaf [lindex $previous 0]
+    }
+    set previous [list $name $time]
+  }
+  if {$arrival eq "" || $required eq "" || $launch eq "" || $capture eq ""} { return "" }
+
+  set pin [lindex [split $endpoint /] end]
+  if {$master eq "out"} {
+    set class "output ports"
+  } elseif {$master in $::macro_masters} {
+    set class "macro inputs"
+  } elseif {$pin eq "SI"} {
+    set class "scan inputs"
+  } elseif {$pin eq "D" && [regexp {^(SDFH|DFF|DHL|DLL)} $master]} {
+    set class "register D"
+  } else {
+    set class other
+  }
+
+  regexp {clocked by (\S+)} $start_kind -> start_clock
+  regexp {clocked by (\S+)} $end_kind -> end_clock
+  if {[string match "input port*" $start_kind]} {
+    set launch_kind "input port"
+    set launch_output $start
+  } elseif {[info exists start_clock] && [info exists end_clock] && $start_clock ne $end_clock} {
+    set launch_kind "other clock"
+  } elseif {$launch_master in $::macro_masters} {
+    set launch_kind macro
+  } elseif {$launch_leaf ne "" && $launch_leaf eq $capture_leaf} {
+    set launch_kind "same leaf"
+  } else {
+    set launch_kind "other leaf"
+  }
+
+  set distance ""
+  set from [pin_place $launch_output]
+  set to [pin_place [expr {$master eq "out" ? $end : $endpoint}]]
+  if {$from ne "" && $to ne ""} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set distance [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
+  }
+
+  dict create slack $slack corner $corner class $class launch $launch_kind start $start endpoint $endpoint \
+    skew [expr {$capture + $pessimism - $launch}] pessimism $pessimism check [expr {$required - $capture - $pessimism}] \
+    data [expr {$arrival - $launch - $hold}] hold $hold own $own distance $distance
+}
+
+# the worst hold path through a cell's output in one mode, over its three corners
+proc hold_through {cell mode} {
+  with_output_to_variable text {
+    report_checks -path_delay min -through [get_pins $cell/Y] -scenes [list ${mode}_SS ${mode}_TT ${mode}_FF] \
+      -format full_clock_expanded -digits 2 -no_line_splits
+  }
+  set worst ""
+  foreach part [lrange [split [string map [list Startpoint: \x01Startpoint:] $text] \x01] 1 end] {
+    set path [read_hold_path $part $cell]
+    if {$path eq ""} { error "buffers: no hold path read through $cell/Y in $mode" }
+    if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} { set worst $path }
+  }
+  return $worst
+}
+
+# hold cells by the endpoint of the worst hold path through each of them
+set end_classes {"macro inputs" "scan inputs" "register D" "output ports" other}
+set launch_kinds {"same leaf" "other leaf" "other clock" "input port" macro untimed}
+set end_stats {}
+set end_pins {}
+set end_cells {}
+set channel [open $out/hold_paths.csv w]
+puts $channel "cell,master,class,mode,corner,launch,func_slack,shift_slack,skew,pessimism,check,data,hold,own,distance,endpoint,startpoint"
+dict for {inst kind} $kind_of {
+  if {$kind ne "hold"} continue
+  set cell [plain [$inst getName]]
+  set func [hold_through $cell func]
+  set shift [hold_through $cell shift]
+  set func_slack [expr {$func eq "" ? "" : [dict get $func slack]}]
+  set shift_slack [expr {$shift eq "" ? "" : [dict get $shift slack]}]
+  if {$func eq "" && $shift eq ""} {
+    set mode untimed
+  } elseif {$func eq ""} {
+    set mode shift
+  } elseif {$shift eq ""} {
+    set mode func
+  } elseif {abs($func_slack - $shift_slack) < 1.0} {
+    set mode both
+  } else {
+    set mode [expr {$func_slack < $shift_slack ? "func" : "shift"}]
+  }
+  set path [expr {$mode eq "shift" ? $shift : $func}]
+  set master [[$inst getMaster] getName]
+
+  if {$path eq ""} {
+    set class other
+    dict lappend end_stats $class,count 1
+    dict lappend end_stats $class,launch,untimed 1
+    if {[string match HB* $master]} { dict lappend end_stats $class,delay 1 }
+    puts $channel [join [list $cell $master $class $mode "" untimed "" "" "" "" "" "" "" "" "" "" ""] ,]
+    continue
+  }
+  set class [dict get $path class]
+  dict lappend end_stats $class,count 1
+  if {[string match HB* $master]} { dict lappend end_stats $class,delay 1 }
+  dict lappend end_stats $class,mode,$mode 1
+  dict lappend end_stats $class,corner,[dict get $path corner] 1
+  dict lappend end_stats $class,launch,[dict get $path launch] 1
+  foreach key {skew check data hold slack} { dict lappend end_stats $class,$key [dict get $path $key] }
+  dict lappend end_stats $class,need [expr {[dict get $path skew] + [dict get $path check] + $hold_margin - [dict get $path data]}]
+  if {[dict get $path distance] ne ""} { dict lappend end_stats $class,distance [dict get $path distance] }
+  dict lappend end_cells [dict get $path endpoint] [list [dict get $path own] [dict get $path slack] $class]
+  dict set end_pins $class [dict get $path endpoint] 1
+  set figures [lmap key {skew pessimism check data hold own distance} {
+    expr {[dict get $path $key] eq "" ? "" : [format %.2f [dict get $path $key]]}
+  }]
+  puts $channel [join [list $cell $master $class $mode [dict get $path corner] [dict get $path launch] $func_slack $shift_slack \
+    {*}$figures [dict get $path endpoint] [dict get $path start]] ,]
+}
+close $channel
+
+# Cells that the hold margin does not need, estimated by endpoint: its cells
+# in order of delay, largest first, for as long as the path's slack less the
+# margin covers them.
+dict for {endpoint cells} $end_cells {
+  set room [expr {[tcl::mathfunc::min {*}[lmap cell $cells { lindex $cell 1 }]] - $hold_margin}]
+  foreach cell [lsort -real -decreasing -index 0 $cells] {
+    lassign $cell own slack class
+    if {$own > $room} continue
+    set room [expr {$room - $own}]
+    dict lappend end_stats $class,excess 1
+  }
+}
+
 # slew buffers by the net they were put on
 set slew_classes {}
 set slew_roots {}
@@ -304,6 +504,38 @@ foreach class [lsort [dict keys $hold_classes]] {
 }
 dict for {pair count} $leaf_pairs {
   lappend lines [format "  scan input, launch on %-10s %6d" $pair $count]
+}
+proc mean {values} {
+  if {![llength $values]} { return "" }
+  format %.1f [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc tally {key} {
+  expr {[dict exists $::end_stats $key] ? [llength [dict get $::end_stats $key]] : 0}
+}
+lappend lines "hold cells by endpoint class of the worst path through them"
+lappend lines [format "  %-16s %6s %6s %6s %6s %6s %6s %6s %6s %6s" class cells delay ends func shift both SS TT FF]
+foreach class $end_classes {
+  set row [list [tally $class,count] [tally $class,delay] [expr {[dict exists $end_pins $class] ? [dict size [dict get $end_pins $class]] : 0}]]
+  foreach mode {func shift both} { lappend row [tally $class,mode,$mode] }
+  foreach corner {SS TT FF} { lappend row [tally $class,corner,$corner] }
+  lappend lines [format "  %-16s %6d %6d %6d %6d %6d %6d %6d %6d %6d" $class {*}$row]
+}
+lappend lines "hold cells by endpoint class and launch"
+lappend lines [format "  %-16s %10s %10s %11s %10s %6s %8s" class "same leaf" "other leaf" "other clock" "input port" macro untimed]
+foreach class $end_classes {
+  lappend lines [format "  %-16s %10d %10d %11d %10d %6d %8d" $class {*}[lmap kind $launch_kinds { tally $class,launch,$kind }]]
+}
+# Skew is the capture clock less the launch clock after the pessimism
+# removal, check the uncertainty and library hold, data the path without its
+# hold cells and need what the path lacks for the hold margin without them.
+lappend lines "hold paths by endpoint class, mean per cell at the binding corner (ps, distance um)"
+lappend lines [format "  %-16s %7s %7s %7s %7s %7s %7s %9s %7s" class skew check data need hold slack distance excess]
+foreach class $end_classes {
+  if {![tally $class,skew]} continue
+  set row [lmap key {skew check data need hold slack distance} {
+    expr {[dict exists $end_stats $class,$key] ? [mean [dict get $end_stats $class,$key]] : ""}
+  }]
+  lappend lines [format "  %-16s %7s %7s %7s %7s %7s %7s %9s %7d" $class {*}$row [tally $class,excess]]
 }
 lappend lines "slew buffers by net"
 foreach class [lsort [dict keys $slew_classes]] {
