@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/settings.tcl
 source flow/scenes.tcl
+source flow/spares.tcl
 
 read_db $build/place/l2dl.odb
 set block [ord::get_db_block]
@@ -217,6 +218,7 @@ unset_dont_touch [get_cells scan_enable_buffer_*]
 
 # scan order by leaf, now that the leaves stand
 source flow/scan_order.tcl
+keep_spare_flops 1
 
 free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
@@ -229,6 +231,7 @@ detailed_placement
 check_placement -verbose
 
 file mkdir $build/cts
+keep_spare_flops 0
 write_db $build/cts/l2dl.odb
 write_def $build/cts/l2dl.def
 write_verilog $build/cts/l2dl.v

@@ -1,10 +1,12 @@
 source flow/kit.tcl
 source flow/settings.tcl
 source flow/scenes.tcl
+source flow/spares.tcl
 
 read_db $build/route/l2dl.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+keep_spare_flops 1
 load_modes {func shift}
 source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -24,6 +26,7 @@ load_modes {func shift}
 check_placement -verbose
 check_routes
 
+keep_spare_flops 0
 write_db $build/eco/l2dl.odb
 write_def $build/eco/l2dl.def
 

@@ -59,7 +59,7 @@ VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEWS := $(VIEW_DIR)/l2dl.lef $(VIEW_DIR)/l2dl_SS.lib $(VIEW_DIR)/l2dl_FF.lib \
   $(VIEW_DIR)/l2dl_func.sdc $(VIEW_DIR)/l2dl_shift.sdc $(VIEW_DIR)/l2dl.scan
-LAYOUT_SCRIPTS := $(KIT_SCRIPTS) $(SETTINGS) flow/scenes.tcl
+LAYOUT_SCRIPTS := $(KIT_SCRIPTS) $(SETTINGS) flow/scenes.tcl flow/spares.tcl
 
 # own checks that the sign-off target runs after the sign-off command
 
@@ -98,7 +98,7 @@ $(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/floorplan
 	$(LAYOUT) -log $(FLOW_BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
-$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/checks.tcl))
+$(eval $(call stamp,place,$(FLOORPLAN_DEF) $(CONSTRAINTS) $(KIT_SCRIPTS) $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/size_drivers.tcl flow/checks.tcl))
 $(PLACE_DEF): $(FLOW_BUILD)/place/inputs.sha256
 	mkdir -p $(FLOW_BUILD)/place
 	rm -f $@

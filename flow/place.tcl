@@ -79,12 +79,17 @@ unit_region $block cipher [expr {$x_min - 4 * $reach}] [expr {$x_max + 2 * $reac
 lassign [span $block {^u_egress\.}] x_min x_max
 unit_region $block east [expr {$x_min - 2 * $reach}] [[$block getCoreArea] xMax] north {u_desc_writer.* u_egress.*}
 
+# spare islands, fixed before the cells spread around them
+source flow/spares.tcl
+insert_spares
+
 # first placement for the scan order
 # Timing-driven placement keeps the buffers of its own repair passes unless
 # told not to, and r07 kept about 21,000 of them with 106 ps of setup slack
 # left at sign-off. Repair after the tree adds only what timing needs.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
+keep_spare_flops 1
 
 # the tree and the lockup latch are wired by hand
 set_dont_touch [get_cells {scan_lockup scan_enable_buffer_*}]
@@ -137,6 +142,7 @@ detailed_placement
 check_placement -verbose
 
 file mkdir $build/place
+keep_spare_flops 0
 write_db $build/place/l2dl.odb
 
 source flow/checks.tcl

@@ -1,10 +1,12 @@
 source flow/kit.tcl
 source flow/settings.tcl
 source flow/scenes.tcl
+source flow/spares.tcl
 
 read_db $build/cts/l2dl.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+keep_spare_flops 1
 load_modes {func shift}
 source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -57,6 +59,7 @@ detailed_route -top_routing_layer [lindex $signal_layers 1] -output_drc $build/r
 check_antennas
 check_routes
 
+keep_spare_flops 0
 write_db $build/route/l2dl.odb
 write_def $build/route/l2dl.def
 

@@ -15,6 +15,30 @@ set pin_script flow/pin_placement.tcl
 # optimistic against the block's own.
 set port_buffer_reach 5
 
+# spare cells: islands of LVT cells whose drives take about 20 um of wire
+# within the data transition limit, two hold-delay cells each for a fix's own
+# hold repair, and a scan flop on an ungated leaf. About 14.5 um between the
+# islands of each strip row gives 22 a row at l2dl, and the column islands
+# stand below the macros' top so that they reach the registers there.
+set spare_strip_island {
+  inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L inv2 INVx2_ASAP7_75t_L inv3 INVx2_ASAP7_75t_L
+  nand0 NAND2x1_ASAP7_75t_L nand1 NAND2x1_ASAP7_75t_L nor0 NOR2x1_ASAP7_75t_L nor1 NOR2x1_ASAP7_75t_L
+  aoi AOI22x1_ASAP7_75t_L oai OAI22x1_ASAP7_75t_L xor XOR2x1_ASAP7_75t_L buf BUFx4_ASAP7_75t_L
+  delay0 HB2xp67_ASAP7_75t_L delay1 HB4xp67_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+}
+set spare_column_island {
+  inv0 INVx2_ASAP7_75t_L inv1 INVx2_ASAP7_75t_L nand0 NAND2x1_ASAP7_75t_L nor0 NOR2x1_ASAP7_75t_L
+  buf BUFx4_ASAP7_75t_L delay0 HB4xp67_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+}
+set spare_island_rows 4
+set spare_strip_rows 2
+set spare_pitch 14.5
+set spare_column_depth 16
+set spare_clock_keepout 10
+set spare_hclk_islands 2
+set spare_reach 20
+
 # placement density: 0.65 left 6,871 slew buffers at placement in run r28, 0.75
 # left 6,529 with the routing estimate's worst 1% at 1.12 of capacity (1.04)
 set place_density 0.75
