@@ -226,7 +226,7 @@ load_modes {func shift}
 repair_setup $setup_margin
 source flow/hold_delay.tcl
 delay_hold_ends $block $hold_delay_cells $hold_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -47,7 +47,7 @@ free_scan_enable {func shift}
 repair_design -case_ports -slew_margin $slew_margin
 load_modes {func shift}
 repair_setup $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/route/congestion.rpt
