@@ -33,10 +33,11 @@ VIEW_FOLDER ?= $(CHECKS_FLOW)/views
 READBACK_SDCS ?= $(VIEW_FOLDER)
 SIGNOFF_REPORT ?= $(CHECKS_FLOW)/signoff/full/report.json
 READBACK_TOLERANCE ?= 3
-VIEW_LEF ?= $(VIEW_FOLDER)/l2dl.lef
-VIEW_GDS ?= $(CHECKS_FLOW)/final/l2dl.gds
-VIEW_NETLIST ?= $(CHECKS_FLOW)/final/l2dl.v
-SCAN_ORDER ?= $(VIEW_FOLDER)/l2dl.scan
+VIEW_LEF ?= $(VIEW_FOLDER)/$(HANDOFF_CELL).lef
+VIEW_GDS ?= $(VIEW_FOLDER)/$(HANDOFF_CELL).gds
+VIEW_NETLIST ?= $(VIEW_FOLDER)/$(HANDOFF_CELL).v
+VIEW_SPEF ?= $(VIEW_FOLDER)/$(HANDOFF_CELL).spef
+SCAN_ORDER ?= $(VIEW_FOLDER)/$(HANDOFF_CELL).scan
 KIT_LAYERS ?= $(CHECKS_KIT)/KLayout/asap7.lyt
 
 export KIT_LEFS KIT_LIBS KIT_MODELS
@@ -98,14 +99,16 @@ PINS_TABLE ?= $(PIN_SCRIPTS)
 check-pins:
 	python3 checks/pins.py --def $(PINS_DEF) --table $(PINS_TABLE)
 
-# hand-off views
+# hand-off views, each named for the level's cell
 check-views: check-sdc-readback check-lef check-gds check-scan-order
 
+# The exported constraints are timed on the hand-off netlist and parasitics.
 check-sdc-readback:
 	rm -rf $(CHECKS_BUILD)/readback
 	mkdir -p $(CHECKS_BUILD)/readback
 	for mode in func shift; do for corner in SS TT FF; do \
-	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(FLOW_THREADS) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(READBACK_SDCS)/l2dl_$$mode.sdc \
+	  FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(FLOW_THREADS) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	  VIEW_SDC=$(READBACK_SDCS)/$(HANDOFF_CELL)_$$mode.sdc TIMED_NETLIST=$(VIEW_NETLIST) TIMED_SPEF=$(VIEW_SPEF) \
 	  VIEW_REPORT=$(CHECKS_BUILD)/readback/$${mode}_$$corner.txt \
 	  $(LAYOUT_TCL) -log $(CHECKS_BUILD)/readback/$${mode}_$$corner.log flow/view_timing.tcl > /dev/null \
 	  || { echo "SDC_READBACK FAIL: $$mode $$corner did not time"; exit 1; }; \
@@ -116,10 +119,10 @@ check-sdc-readback:
 	  --arrivals $(VIEW_FOLDER)/timing --tolerance $(READBACK_TOLERANCE) --table $(CHECKS_BUILD)/readback/table.txt
 
 check-lef:
-	$(PYTHON_EXE) checks/lef_abstract.py --lef $(VIEW_LEF) --gds $(VIEW_GDS) --technology $(KIT_LAYERS)
+	$(PYTHON_EXE) checks/lef_abstract.py --lef $(VIEW_LEF) --gds $(VIEW_GDS) --technology $(KIT_LAYERS) --top $(HANDOFF_CELL)
 
 check-gds:
-	$(PYTHON_EXE) checks/gds_view.py --gds $(VIEW_GDS) --technology $(KIT_LAYERS) --netlist $(VIEW_NETLIST) \
+	$(PYTHON_EXE) checks/gds_view.py --gds $(VIEW_GDS) --technology $(KIT_LAYERS) --netlist $(VIEW_NETLIST) --top $(HANDOFF_CELL) \
 	  --black-box fakeram_256x64 --black-box fakeregfile_128x64 --black-box fakeregfile_64x64
 
 check-scan-order:

@@ -14,7 +14,7 @@ def fail(message):
 
 
 def netlist_ports(path):
-    """Bit names of the top module's ports, from its input and output declarations."""
+    """Name of the top module and the bit names of its ports, from its input and output declarations."""
     ports = []
     text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
     module = re.search(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
@@ -29,7 +29,7 @@ def netlist_ports(path):
                 ports.append(name)
     if not ports:
         raise ValueError(f"{path}: no ports declared")
-    return ports
+    return module.group(1), ports
 
 
 def main():
@@ -37,13 +37,13 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--technology", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", default="l2dl")
+    parser.add_argument("--top", required=True, help="the hand-off cell's name")
     parser.add_argument("--black-box", action="append", default=[],
                         help="master that the kit has no layout for, kept as an empty cell")
     arguments = parser.parse_args()
 
     try:
-        ports = netlist_ports(arguments.netlist)
+        module, ports = netlist_ports(arguments.netlist)
         technology = open(arguments.technology).read()
     except (OSError, ValueError) as error:
         fail(str(error))
@@ -59,10 +59,12 @@ def main():
         fail(f"cannot read {arguments.gds}: {error}")
     failures = []
 
-    # one top, named for the block
+    # one top, named for the block, as the netlist's module
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [arguments.top]:
         failures.append(f"top cells {tops}, not [{arguments.top}]")
+    if module != arguments.top:
+        failures.append(f"the netlist's module is {module}, not {arguments.top}")
     top = layout.cell(arguments.top)
     if top is None:
         fail(f"no cell {arguments.top}")
@@ -124,7 +126,7 @@ def main():
     print(f"gds: {arguments.gds}, top {', '.join(tops)}, {layout.cells()} cells, {len(referenced)} referenced")
     print(f"black boxes, empty as the kit has no layout for them: {' '.join(black) or 'none'}")
     print("pin shapes: " + ", ".join(f"{layer} {count}" for layer, count in sorted(pin_shapes.items())))
-    print(f"ports: {len(ports)} in {arguments.netlist}, {sum(port in labels for port in ports)} labelled")
+    print(f"ports: {len(ports)} of module {module} in {arguments.netlist}, {sum(port in labels for port in ports)} labelled")
     if failures:
         for failure in failures[:20]:
             print(f"  {failure}")

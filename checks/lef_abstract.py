@@ -103,7 +103,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--technology", required=True, help="KLayout technology file with the layer map")
-    parser.add_argument("--top", default="l2dl")
+    parser.add_argument("--top", required=True, help="the hand-off cell's name")
     parser.add_argument("--tolerance", type=float, default=0.001, help="um")
     arguments = parser.parse_args()
     tolerance = arguments.tolerance

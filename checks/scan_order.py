@@ -22,13 +22,16 @@ def net_name(items):
 
 
 def read_netlist(path):
-    """Instances as {name: (cell, {pin: net})}, and aliases from assign statements."""
+    """Module name, instances as {name: (cell, {pin: net})}, and aliases from assign statements."""
     with open(path, errors="replace") as handle:
         text = handle.read()
+    module = None
     instances = {}
     aliases = []
     for statement in statements(text):
         kind, head, line = statement[0]
+        if head == "module" and module is None and len(statement) > 1:
+            module = statement[1][1]
         if head == "assign":
             at = [value for _, value, _ in statement].index("=")
             aliases.append((net_name(statement[1:at]), net_name(statement[at + 1:-1])))
@@ -57,7 +60,9 @@ def read_netlist(path):
             else:
                 position += 1
         instances[name] = (head, pins)
-    return instances, aliases
+    if module is None:
+        raise NetlistError(f"{path}: no module")
+    return module, instances, aliases
 
 
 class Chains:
@@ -135,8 +140,8 @@ class Chains:
             inverted ^= flips
 
 
-def write_order(path, chains, netlist):
-    lines = [f"# scan chains of l2dl, traced from {netlist}",
+def write_order(path, chains, netlist, module):
+    lines = [f"# scan chains of {module}, traced from {netlist}",
              "# chain, scan input, scan output, flops; then each element from scan input to scan output,",
              "# with 'inverted' where it takes the complement of the scan input's value"]
     for index, (items, port) in enumerate(chains):
@@ -177,7 +182,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        instances, aliases = read_netlist(arguments.netlist)
+        module, instances, aliases = read_netlist(arguments.netlist)
         graph = Chains(instances, aliases)
         traced = [graph.trace(index) for index in range(arguments.chains)]
     except (OSError, NetlistError, ValueError, IndexError) as error:
@@ -210,7 +215,7 @@ def main():
         failures.append(f"chain lengths {min(lengths)} to {max(lengths)}")
 
     if arguments.write:
-        write_order(arguments.write, traced, arguments.netlist)
+        write_order(arguments.write, traced, arguments.netlist, module)
     if arguments.order:
         try:
             listed = read_order(arguments.order)

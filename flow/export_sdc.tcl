@@ -204,6 +204,13 @@ dict for {clock entry} $min_arrivals {
   lappend head [format "# %s at %s: %s, early %.2f, late %.2f" $clock $min_corner {*}$entry]
 }
 lappend head ""
+
+# The hand-off file is bound to the cell's name. The model's file is read
+# with the layout, whose top keeps the RTL's name, so it names no design.
+if {$variant ne "model"} {
+  if {![info exists ::env(HANDOFF_CELL)]} { fail "HANDOFF_CELL is not set" }
+  lappend head "current_design $::env(HANDOFF_CELL)" ""
+}
 if {[lindex $text end] ne ""} { lappend text "" }
 lappend text "# clocks through the built tree" "set_propagated_clock \[all_clocks\]"
 

@@ -19,6 +19,12 @@ endif
 LEVEL_CONFIG := signoff/$(LEVEL).toml
 SETTINGS := flow/settings.tcl $(FLOW_LEVEL_SETTINGS)
 
+# Name of the hand-off cell. The derivative has its own, so that a library
+# can hold it beside l2dl. The grade is a drop-in for l2dl and keeps its name.
+# The RTL top, the testbench and the layout databases stay l2dl at every level.
+HANDOFF_CELL := $(if $(filter l2dl_dual,$(LEVEL)),l2dl_dual,l2dl)
+export HANDOFF_CELL
+
 # The core period is stated once for each level, as the func mode's variable
 # CORE_PERIOD_PS in its sign-off configuration, which the constraints read.
 # Stages depend on its value through a file rewritten only when it changes.
@@ -57,8 +63,10 @@ FINAL_SPEF := $(FLOW_BUILD)/final/l2dl.spef
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
-VIEWS := $(VIEW_DIR)/l2dl.lef $(VIEW_DIR)/l2dl_SS.lib $(VIEW_DIR)/l2dl_FF.lib \
-  $(VIEW_DIR)/l2dl_func.sdc $(VIEW_DIR)/l2dl_shift.sdc $(VIEW_DIR)/l2dl.scan
+VIEW_NAME := $(VIEW_DIR)/$(HANDOFF_CELL)
+VIEWS := $(VIEW_NAME).lef $(VIEW_NAME)_SS.lib $(VIEW_NAME)_FF.lib $(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc \
+  $(VIEW_NAME).v $(VIEW_NAME).spef $(VIEW_NAME).scan
+HANDOFF_GDS := $(VIEW_NAME).gds
 LAYOUT_SCRIPTS := $(KIT_SCRIPTS) $(SETTINGS) flow/scenes.tcl
 
 # own checks that the sign-off target runs after the sign-off command
@@ -170,16 +178,20 @@ $(FINAL_SPEF): $(FLOW_BUILD)/spef/inputs.sha256
 	rm -f $@
 	openroad -no_splash -exit flow/spef.tcl > $(FLOW_BUILD)/spef/spef.log 2>&1 || { tail -5 $(FLOW_BUILD)/spef/spef.log; exit 1; }
 
+# The sign-off command holds the GDS to the layout, whose top is the RTL's, so
+# the hand-off copy under the cell's name is written beside it.
 $(eval $(call stamp,gds,$(FINAL_DEF) flow/gds.py $(THREADS_FILE)))
-$(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
-	klayout -zz -rd def_file=$(FINAL_DEF) -rd top_name=l2dl -rd out_file=$@ -r flow/gds.py > $(FLOW_BUILD)/gds/gds.log 2>&1 \
+$(FINAL_GDS) $(HANDOFF_GDS) &: $(FLOW_BUILD)/gds/inputs.sha256
+	mkdir -p $(VIEW_DIR)
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd top_name=l2dl -rd out_file=$(FINAL_GDS) \
+	  -rd cell_name=$(HANDOFF_CELL) -rd cell_file=$(HANDOFF_GDS) -r flow/gds.py > $(FLOW_BUILD)/gds/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/gds/gds.log; exit 1; }
 
 # Hand-off views. The committed constraints are timed at each mode and corner
 # for the clock arrivals at their reference registers, then written out with
 # the port delays as numbers: setup side from SS, hold side from FF.
 $(eval $(call stamp,views,$(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) $(SETTINGS) $(THREADS_FILE) flow/views.tcl flow/view_corner.tcl \
-  flow/view_timing.tcl flow/export_sdc.tcl checks/scan_order.py checks/netlist.py))
+  flow/view_timing.tcl flow/export_sdc.tcl flow/handoff_name.py checks/scan_order.py checks/netlist.py))
 $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	rm -f $(VIEWS)
 	mkdir -p $(VIEW_DIR)/timing
@@ -190,7 +202,7 @@ $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	done; done
 	for mode in $(VIEW_MODES); do \
 	  tclsh flow/export_sdc.tcl constraints/l2dl_$$mode.sdc $(VIEW_DIR)/timing/$${mode}_SS.txt \
-	    $(VIEW_DIR)/timing/$${mode}_FF.txt $(VIEW_DIR)/l2dl_$$mode.sdc || exit 1; \
+	    $(VIEW_DIR)/timing/$${mode}_FF.txt $(VIEW_NAME)_$$mode.sdc || exit 1; \
 	done
 
 # models from the func mode with undriven clock ports, one corner a session
@@ -202,15 +214,18 @@ $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha256
 	  VIEW_CORNER=$$corner $(LAYOUT) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-	python3 checks/scan_order.py --netlist $(FLOW_BUILD)/final/l2dl.v \
-	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl) --write $(VIEW_DIR)/l2dl.scan
+# netlist and parasitics under the cell's name, and the chains traced in that netlist
+	python3 flow/handoff_name.py netlist $(FLOW_BUILD)/final/l2dl.v $(VIEW_NAME).v $(HANDOFF_CELL)
+	python3 flow/handoff_name.py spef $(FINAL_SPEF) $(VIEW_NAME).spef $(HANDOFF_CELL)
+	python3 checks/scan_order.py --netlist $(VIEW_NAME).v \
+	  --chains $$(awk '$$2 == "chain_count" {print $$3}' flow/settings.tcl) --write $(VIEW_NAME).scan
 
 # arcs of each model beside the routed block's own at SS and FF, by port
 # group, with the verdict of the view check
 view-arcs: $(VIEWS)
 	$(MAKE) --no-print-directory check-view-arcs VIEW_ARCS_FOLDER=$(VIEW_DIR)/arcs
 
-handoff: $(FINAL_GDS) $(FINAL_SPEF) $(VIEWS)
+handoff: $(FINAL_GDS) $(HANDOFF_GDS) $(FINAL_SPEF) $(VIEWS)
 
 # one level: the command's verdict, the own checks and the view checks, all
 # run whatever fails first

@@ -57,3 +57,8 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 layout.write(out_file)
 print(f"gds: {out_file}, {copied} pin shapes copied from datatype {pin_datatype} to {wire_datatype}")
+
+# hand-off copy, whose top cell takes the cell's name
+top.name = cell_name
+layout.write(cell_file)
+print(f"gds: {cell_file}, top cell {cell_name}")

@@ -1,6 +1,7 @@
 set build $::env(FLOW_BUILD)
 set corner $::env(VIEW_CORNER)
 set side $::env(VIEW_ARCS)
+set cell $::env(HANDOFF_CELL)
 set models [expr {[info exists ::env(VIEW_MODELS)] ? $::env(VIEW_MODELS) : "$build/views"}]
 set report [expr {[info exists ::env(VIEW_ARCS_REPORT)] ? $::env(VIEW_ARCS_REPORT) : "$build/views/arcs_${side}_$corner.txt"}]
 set model_sdc $build/views/l2dl_func_model.sdc
@@ -25,20 +26,20 @@ if {$side eq "block"} {
   # cell as a top derates every cell.
   set_thread_count $::env(FLOW_THREADS)
   read_liberty [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_2*.lib*]
-  read_liberty $models/l2dl_$corner.lib
+  read_liberty $models/${cell}_$corner.lib
   set declarations [exec grep -E {^\s*(input|output)\s} $build/final/l2dl.v]
   set ports [regsub -all {\[[0-9]+:[0-9]+\]} [regsub -all {\s*(input|output)\s+} $declarations { }] {}]
   set ports [lmap word [split [string map {; { } , { }} $ports]] { if {$word eq ""} continue; set word }]
   set shell [file rootname $report]_shell.v
   file mkdir [file dirname $shell]
   set channel [open $shell w]
-  puts $channel "module l2dl_shell ([join $ports {, }]);"
+  puts $channel "module ${cell}_shell ([join $ports {, }]);"
   puts $channel $declarations
-  puts $channel "  l2dl block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
+  puts $channel "  $cell block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $shell
-  link_design l2dl_shell
+  link_design ${cell}_shell
   create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
   create_clock -name hclk -period 2500 [get_ports hclk]
   set_propagated_clock [all_clocks]

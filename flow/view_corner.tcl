@@ -1,13 +1,26 @@
 set build $::env(FLOW_BUILD)
 set corner $::env(VIEW_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell $::env(HANDOFF_CELL)
+set kit $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit/lib/NLDM
 set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
 set_thread_count $::env(FLOW_THREADS)
 
+# the layout, or the hand-off netlist where TIMED_NETLIST names one
+if {[info exists ::env(TIMED_NETLIST)]} {
+  foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a} {
+    read_lef $kit/lef/$lef.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $kit/lef/$macro.lef
+  }
+} else {
+  read_db $build/final/l2dl.odb
+}
+
 # One corner's libraries alone. With several loaded, the timer mixes their
 # delays in a model and in the clock arrivals.
-read_db $build/final/l2dl.odb
 foreach group {AO INVBUF OA SIMPLE} {
   read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_2*.lib*]
 }
@@ -34,4 +47,9 @@ foreach group {AO INVBUF OA SIMPLE} {
 # the macros have a typical view alone, which the grade derates
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
+}
+
+if {[info exists ::env(TIMED_NETLIST)]} {
+  read_verilog $::env(TIMED_NETLIST)
+  link_design $cell
 }

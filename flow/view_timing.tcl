@@ -3,15 +3,16 @@ source flow/view_corner.tcl
 set mode $::env(VIEW_MODE)
 set sdc $::env(VIEW_SDC)
 set report $::env(VIEW_REPORT)
+set spef [expr {[info exists ::env(TIMED_SPEF)] ? $::env(TIMED_SPEF) : "$build/final/l2dl.spef"}]
 
 # The loads that the SDC sets are timed right only once the SPEF is read
 # after them, so it is read on both sides of the SDC.
 set ::clock_tree_built 1
-read_spef $build/final/l2dl.spef
+read_spef $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
-read_spef $build/final/l2dl.spef
+read_spef $spef
 
 set lines {}
 lappend lines [format "setup %s %s %.3f" $mode $corner [worst_slack -max]]

@@ -29,6 +29,8 @@ if {$corner eq "SS"} {
   set kept {}
   set inside 0
   set layer ""
+  set renamed 0
+  set block [[ord::get_db_block] getName]
   foreach line $lines {
     set words [string trim $line]
     if {$words eq "OBS"} { set inside 1 }
@@ -38,9 +40,16 @@ if {$corner eq "SS"} {
     }
     if {$inside && [regexp {^LAYER (\S+) ;} $words -> layer]} {}
     if {$inside && $layer ni {"" M1 M2 M3 M4 M5 M6 M7}} continue
+
+    # the macro takes the cell's name
+    if {[regexp "^(MACRO|END|FOREIGN) ${block}( |\$)" $words -> head]} {
+      set line [regsub "$head $block" $line "$head $cell"]
+      incr renamed
+    }
     lappend kept $line
   }
-  set channel [open $build/views/l2dl.lef w]
+  if {$renamed != 3} { error "$renamed of MACRO, FOREIGN and END $block found in the abstract" }
+  set channel [open $build/views/$cell.lef w]
   puts -nonewline $channel [join $kept \n]
   close $channel
 }
@@ -51,4 +60,4 @@ set ::clock_tree_built 1
 read_spef $build/final/l2dl.spef
 read_sdc $build/views/l2dl_func_model.sdc
 read_spef $build/final/l2dl.spef
-write_timing_model -library_name l2dl_[string tolower $corner] -cell_name l2dl $build/views/l2dl_$corner.lib
+write_timing_model -library_name ${cell}_[string tolower $corner] -cell_name $cell $build/views/${cell}_$corner.lib
