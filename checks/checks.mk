@@ -54,7 +54,8 @@ esac
 endef
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-slvt check-outline check-clock-layers \
-  check-clock-tree check-scan-shift check-grade-sdc check-views check-sdc-readback check-lef check-gds check-scan-order
+  check-clock-tree check-scan-shift check-grade-sdc check-views check-view-names check-sdc-readback check-lef check-gds \
+  check-scan-order
 
 checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
   check-scan-shift check-reset-x-netlist check-pins
@@ -100,7 +101,12 @@ check-pins:
 	python3 checks/pins.py --def $(PINS_DEF) --table $(PINS_TABLE)
 
 # hand-off views, each named for the level's cell
-check-views: check-sdc-readback check-lef check-gds check-scan-order
+check-views: check-view-names check-sdc-readback check-lef check-gds check-scan-order
+
+check-view-names:
+	$(PYTHON_EXE) checks/view_names.py --cell $(HANDOFF_CELL) --lef $(VIEW_LEF) \
+	  $(foreach corner,SS FF,--liberty $(VIEW_MODELS)/$(HANDOFF_CELL)_$(corner).lib) --netlist $(VIEW_NETLIST) \
+	  --spef $(VIEW_SPEF) $(foreach mode,func shift,--sdc $(READBACK_SDCS)/$(HANDOFF_CELL)_$(mode).sdc) --gds $(VIEW_GDS)
 
 # The exported constraints are timed on the hand-off netlist and parasitics.
 check-sdc-readback:
