@@ -6,7 +6,7 @@ l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at 
 Hand-off views
 --------------
 
-Every view is built from the committed sources, and none is committed. ``make check-views`` holds them to each other, to sign-off and, for the timing models, to the block's own arcs.
+Every view is built from the committed sources, and none is committed. The views are named for the level's cell, ``l2dl`` here and ``l2dl_dual`` at the derivative, in their file names and in the cell, module or design that each file names. The layout files in ``final/`` keep the RTL's name ``l2dl`` at every level, because the sign-off command holds the GDS and the netlist to the RTL's top. ``make check-views`` holds the views to each other, to sign-off and, for the timing models, to the block's own arcs.
 
 .. list-table::
    :header-rows: 1
@@ -15,29 +15,29 @@ Every view is built from the committed sources, and none is committed. ``make ch
      - Under ``build/``
      - Notes
    * - GDS
-     - ``final/l2dl.gds`` (``make gds``)
-     - one top cell ``l2dl``, kit cells merged, pins on the pin and label purposes of M4 to M7 and M9
+     - ``views/l2dl.gds`` (``make gds``)
+     - one top cell ``l2dl``, kit cells merged, pins on the pin and label purposes of M4 to M7 and M9. It is written with ``final/l2dl.gds``, which sign-off reads, and differs from it only in the top cell's name and the time stamps
    * - LEF abstract
      - ``views/l2dl.lef`` (``make views``)
-     - pins on M4 to M7, supply pins on M9, M1 to M7 blocked over the die, M8 blocked over its straps only
+     - MACRO ``l2dl``, pins on M4 to M7, supply pins on M9, M1 to M7 blocked over the die, M8 blocked over its straps only
    * - Liberty, SS
      - ``views/l2dl_SS.lib`` (``make views``)
-     - func mode, with the grade's derates in its setup and hold arcs
+     - library ``l2dl_ss``, cell ``l2dl``, func mode, with the grade's derates in its setup and hold arcs
    * - Liberty, FF
      - ``views/l2dl_FF.lib`` (``make views``)
-     - as the SS model, written in a session of its own
+     - library ``l2dl_ff``, as the SS model, written in a session of its own
    * - Netlist
-     - ``final/l2dl.v`` (``make finish``)
-     - scan chains stitched, clock tree and repair buffers in place
+     - ``views/l2dl.v`` (``make views``)
+     - the final netlist ``final/l2dl.v`` with its module named for the cell, scan chains stitched, clock tree and repair buffers in place
    * - Scan-chain order
      - ``views/l2dl.scan`` (``make views``)
-     - traced from the final netlist, 16 chains of 742 and 741 flops
+     - traced from the netlist view, 16 chains of 742 and 741 flops
    * - SPEF
-     - ``final/l2dl.spef`` (``make spef``)
-     - OpenROAD's extractor with the kit's rules, as sign-off extracts; one file for every corner, since the kit has one set of extraction rules. The layout tool's own extraction, about 9% heavier in wire capacitance, stays beside it as ``final/l2dl_layout.spef`` and is not a hand-off view
+     - ``views/l2dl.spef`` (``make views``)
+     - ``final/l2dl.spef`` (``make spef``) with its design named for the cell. OpenROAD's extractor with the kit's rules, as sign-off extracts; one file for every corner, since the kit has one set of extraction rules. The layout tool's own extraction, about 9% heavier in wire capacitance, stays beside it as ``final/l2dl_layout.spef`` and is not a hand-off view
    * - SDC
      - ``views/l2dl_func.sdc``, ``views/l2dl_shift.sdc`` (``make views``)
-     - self-contained, port delays as numbers against the clock ports
+     - self-contained, ``current_design`` naming the cell, port delays as numbers against the clock ports
 
 The outline and the pins are those of releases 1.0 and 1.1 (the floorplan and pin scripts are unchanged), so a top level built on the 1.1 LEF takes the 1.2 views without a change of floorplan; the placement inside is new.
 
@@ -46,7 +46,9 @@ The three memories (``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64
 Derivative
 ----------
 
-``l2dl_dual`` has the ports, modes, clocks, port budgets, memories and test interface of ``l2dl``, and its views are built the same way under ``build/l2dl_dual`` (``make handoff LEVEL=l2dl_dual``). Its top module and cell are also named ``l2dl``, since the testbench and the equivalence proof instantiate that name, so a library or a top level takes the views of one of the two levels, never both. The two differ in outline, pin positions, clock insertion delay, drop and timing arcs.
+``l2dl_dual`` has the ports, modes, clocks, port budgets, memories and test interface of ``l2dl``, and its views are built the same way under ``build/l2dl_dual`` (``make handoff LEVEL=l2dl_dual``). The two differ in outline, pin positions, clock insertion delay, drop and timing arcs.
+
+The derivative's cell is named ``l2dl_dual``, so that a library can hold it beside ``l2dl``. Its views are ``views/l2dl_dual.gds``, ``.lef``, ``.v``, ``.spef`` and ``.scan``, ``views/l2dl_dual_SS.lib`` and ``_FF.lib`` (libraries ``l2dl_dual_ss`` and ``l2dl_dual_ff``) and ``views/l2dl_dual_func.sdc`` and ``_shift.sdc``. The GDS top cell, LEF macro, Liberty cell, netlist module, SPEF design and the SDC's ``current_design`` are all ``l2dl_dual``, and ``make check-view-names LEVEL=l2dl_dual`` holds every view to that name. Its RTL top module is still ``l2dl``, since the testbench and the equivalence proof instantiate that name, and so are its layout files in ``final/``, which the sign-off command reads.
 
 .. figure:: images/l2dl_dual_floorplan.png
 
@@ -140,7 +142,7 @@ The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` c
 Speed grade
 -----------
 
-``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r42 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``. The obstructions are counted but not judged (19 shapes on each side in runs r41 and r42). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan, and a library takes one of the two, as for the derivative. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
+``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r42 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``. The obstructions are counted but not judged (19 shapes on each side in runs r41 and r42). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan. Because the grade keeps the name, a library takes ``l2dl`` or the grade, never both. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
 
 .. figure:: images/l2dl_fast_floorplan.png
 
@@ -335,7 +337,7 @@ The supply current is the workload power over 0.7 V, the supply against which th
 Test
 ----
 
-The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` must be high for the whole test, which bypasses both reset synchronizers so that the tester controls the resets directly. ``scan_en`` selects shift. Chain 0 starts with the ``hclk`` flops, followed by a lockup latch ahead of its ``core_clk`` flops. In shift both clock ports are driven by the tester at 10 ns, in phase. The order of the flops in each chain is listed in ``l2dl.scan``, from ``scan_in[k]`` to ``scan_out[k]``, with the elements that take the complement of the scan input marked, since ``SDFHx1_ASAP7_75t_L`` has only an inverting output.
+The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` must be high for the whole test, which bypasses both reset synchronizers so that the tester controls the resets directly. ``scan_en`` selects shift. Chain 0 starts with the ``hclk`` flops, followed by a lockup latch ahead of its ``core_clk`` flops. In shift both clock ports are driven by the tester at 10 ns, in phase. The order of the flops in each chain is listed in the scan-chain view (``l2dl.scan``, or ``l2dl_dual.scan`` at the derivative), from ``scan_in[k]`` to ``scan_out[k]``, with the elements that take the complement of the scan input marked, since ``SDFHx1_ASAP7_75t_L`` has only an inverting output.
 
 Known limits
 ------------

@@ -44,7 +44,7 @@ These points are open or weak (detail in the release history).
 - The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl`, 1,222 in `l2dl_dual` and 1,277 in `l2dl_fast` (P-5).
 - Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`) not traced.
 - Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
-- Every level's cell is named `l2dl`, so a library takes one of them.
+- Every level's cell is named `l2dl` in release 1.4, so a library takes one of them. The flow now names the derivative's hand-off views `l2dl_dual` (Integration notes, section Derivative), and no signed-off layout has them yet.
 - The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run. `l2dl` and `l2dl_dual` keep port buffers up to 34 um from their pins, where a later layout could fail the model-arc check as the grade's run r41 did.
 - Every release shares the rest: stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, about 420 shift hold cells on the bridge's write data, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
 
@@ -96,9 +96,9 @@ The project needs the machine's `signoff` command, and only its `SIGNOFF PASS` c
 | `make ci` | the CI test, whose steps Verification lists in section CI |
 | `make place` | synthesis, floorplan, grid, scan swap, placement and scan stitching |
 | `make finish` | clock tree, routing, ECO, fill, final netlist and parasitics |
-| `make spef` | the hand-off parasitics, by OpenROAD's extractor |
-| `make gds` | the GDS, with the kit's cells merged |
-| `make views` | LEF abstract, SS and FF Liberty, constraints of both modes, scan-chain order |
+| `make spef` | the parasitics, by OpenROAD's extractor, as sign-off extracts them |
+| `make gds` | the GDS, with the kit's cells merged, and its hand-off copy |
+| `make views` | LEF abstract, SS and FF Liberty, constraints of both modes, netlist, parasitics and scan-chain order, named for the level's cell |
 | `make check-views` | the views held to the GDS, the netlist and the sign-off report |
 | `make signoff` | the three levels rebuilt side by side, then each level's whole sign-off, own checks and view checks, one level after the other |
 | `make signoff-level` | the same for the level that `LEVEL` names |
