@@ -1,7 +1,11 @@
 import argparse
+import math
 import os
 import re
 import sys
+
+# sequential masters of the kit, but for the clock gates
+REGISTERS = ('SDF', 'DFF', 'DHL', 'DLL', 'ASYNC_DFF')
 
 
 def settings(path):
@@ -222,6 +226,44 @@ def main():
     if sum(lengths) != flops:
         faults.append(f'{flops - sum(lengths)} scan flops are in no chain')
 
+    # reach of the spare islands from every register of the function
+    islands = {}
+    for name, (master, location) in placed.cells.items():
+        match = re.match(r'(spare_[sc]\d+)_', name)
+        if match and location:
+            box = box_of(placed, sizes, name)
+            islands.setdefault(match.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    bounds = {island: (min(x for x, _ in centres), min(y for _, y in centres),
+                       max(x for x, _ in centres), max(y for _, y in centres))
+              for island, centres in islands.items()}
+    # The scan lockup latch carries only shift data and no state of the
+    # function, so it needs no spare within reach.
+    registers = [name for name, (master, location) in placed.cells.items()
+                 if master.startswith(REGISTERS) and not name.startswith('spare_') and name != 'scan_lockup']
+    worst = (0.0, None, None)
+    for name in registers:
+        if not placed.cells[name][1]:
+            faults.append(f'register {name} is not placed')
+            continue
+        box = box_of(placed, sizes, name)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        best = (float('inf'), None)
+        for gap, island in sorted((math.hypot(max(low_x - x, 0, x - high_x), max(low_y - y, 0, y - high_y)), island)
+                                  for island, (low_x, low_y, high_x, high_y) in bounds.items()):
+            if gap >= best[0]:
+                break
+            distance = min(math.hypot(x - cell_x, y - cell_y) for cell_x, cell_y in islands[island])
+            best = min(best, (distance, island))
+        if best[1] and best[0] > worst[0]:
+            worst = (best[0], name, best[1])
+    reach = wanted.get('spare_reach')
+    if not isinstance(reach, float) or reach <= 0:
+        faults.append(f'spare_reach is {reach}, not a distance in um')
+    elif not islands or not registers:
+        faults.append(f'{len(islands)} spare islands and {len(registers)} registers')
+    elif worst[0] > reach:
+        faults.append(f'{worst[1]} is {worst[0]:.2f} um from the nearest spare island, {worst[2]}, beyond {reach:g} um')
+
     # routing layers: signals up to M7, M8 and M9 for power alone
     low, high = wanted['signal_layers']
     if int(high[1:]) > 7 or int(low[1:]) < 1:
@@ -234,6 +276,8 @@ def main():
 
     print(f'outline {width:.2f} x {height:.2f} um, floorplan utilization {utilization:.3f}, '
           f'{len(macros)} macros, chains {min(lengths)} to {max(lengths)} flops')
+    print(f'spare reach: {len(registers)} registers, {len(islands)} islands' +
+          (f', worst {worst[0]:.2f} um from {worst[1]} to {worst[2]}' if worst[1] else ''))
     for fault in faults[:40]:
         print(f'FAIL {fault}')
     if len(faults) > 40:
