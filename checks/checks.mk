@@ -56,7 +56,7 @@ endef
   check-clock-tree check-scan-shift check-grade-sdc check-views check-sdc-readback check-lef check-gds check-scan-order
 
 checks: check-reset-x check-slvt check-outline check-grade-sdc check-clock-layers check-clock-tree \
-  check-scan-shift check-reset-x-netlist check-pins
+  check-scan-shift check-reset-x-netlist check-pins check-spares
 
 check-reset-x:
 	mkdir -p $(CHECKS_BUILD)/reset_x
@@ -97,6 +97,18 @@ PINS_TABLE ?= $(PIN_SCRIPTS)
 .PHONY: check-pins
 check-pins:
 	python3 checks/pins.py --def $(PINS_DEF) --table $(PINS_TABLE)
+
+# spare cells of the final layout, from its database, since DEF keeps no dont_touch
+SPARES_DB ?= $(CHECKS_FLOW)/final/l2dl.odb
+SPARES_DUMP ?= $(CHECKS_BUILD)/spares/dump.txt
+
+.PHONY: check-spares
+check-spares:
+	mkdir -p $(dir $(SPARES_DUMP))
+	rm -f $(SPARES_DUMP)
+	SPARES_DB=$(SPARES_DB) SPARES_DUMP=$(SPARES_DUMP) $(LAYOUT) -log $(SPARES_DUMP:.txt=.log) checks/spares.tcl > /dev/null \
+	  || { echo "SPARES FAIL: no dump of $(SPARES_DB)"; exit 1; }
+	python3 checks/spares.py --dump $(SPARES_DUMP) $(addprefix --settings ,$(SETTINGS)) --level $(LEVEL)
 
 # hand-off views
 check-views: check-sdc-readback check-lef check-gds check-scan-order
