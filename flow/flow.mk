@@ -83,7 +83,7 @@ endef
 FORCE:
 
 .PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow handoff signoff-level \
-  cts route eco finish spef views view-arcs gds pictures readme-picture floorplan-picture signoff congestion congestion-picture buffers paths FORCE
+  cts route eco finish spef views view-arcs gds pictures readme-picture floorplan-picture signoff congestion congestion-picture buffers paths spare-drives FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -250,6 +250,12 @@ signoff:
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	exit $$status
+
+# output transition of each spare cell at SS on a net of SPARE_NET_UM (20 um)
+spare-drives: flow/spare_drives.tcl flow/settings.tcl
+	mkdir -p build/spare_drives
+	SPARE_DRIVES_DIR=build/spare_drives sta -no_splash -exit flow/spare_drives.tcl > build/spare_drives/spare_drives.log 2>&1; \
+	  status=$$?; grep -E ' ps|Error' build/spare_drives/spare_drives.log; exit $$status
 
 # worst setup path of each group at SS on a stage's layout, for the run records
 PATHS_STAGE ?= place
