@@ -160,7 +160,7 @@ From release 1.1 the bridge also sees ``core_rst_n`` through a ``reset_sync`` of
 Test
 ----
 
-Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the ``reset_sync`` flops stay out (four in release 1.0, six from release 1.1). Release 1.1, an ECO, also left three functional flops out (the bridge's registered copy of the core reset and two bits of the register file's quiet count); from release 1.2 they are in the chains, which hold 742 and 741 flops. The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks, and from release 1.2 on each macro's clock inside its SRAM wrapper. The scan enable reaches the flops through a tree built by place at stitching: 24 enable pins under each ``BUFx6f`` at the leaves and six buffers under each ``BUFx12f`` above.
+Scan is full, in 16 chains balanced within one flop, shifted at 100 MHz. Only the ``reset_sync`` flops stay out (four in release 1.0, six from release 1.1). Release 1.1, an ECO, also left three functional flops out (the bridge's registered copy of the core reset and two bits of the register file's quiet count); from release 1.2 they are in the chains. At ``l2dl`` the chains hold 742 and 741 flops up to release 1.4, and 744 and 743 from release 1.5, whose 44 spare flops join them (section Spare cells for metal-only ECOs below). The hclk flops form the head of chain 0, followed by a lockup latch (``DLLx1_ASAP7_75t_L``). The flop ahead of the lockup latch counts as a chain end, and no chain ends on a synchronizer's first stage. Flops are swapped for ``SDFHx*`` after the floorplan and stitched by location after the first global placement. Clock gates sit on each AES engine, SNOW 3G, ``desc_writer`` and the register banks, and from release 1.2 on each macro's clock inside its SRAM wrapper. The scan enable reaches the flops through a tree built by place at stitching: 24 enable pins under each ``BUFx6f`` at the leaves and six buffers under each ``BUFx12f`` above.
 
 Floorplan
 ---------
@@ -321,10 +321,14 @@ The level ``l2dl_dual`` is the same block with ``AES_ENGINES`` = 2, for the 6,00
      - 52.16%
      - 52.35%
      - in its run records
-   * - Scan chains
+   * - Scan chains, up to release 1.4
      - 16 of 742 and 741 flops
      - 16 of 759 and 758 flops
-     - 16
+     - 16 of 742 and 741 flops
+   * - Scan chains from release 1.5, with the spare flops
+     - 16 of 744 and 743 flops
+     - 16 of 761 and 760 flops
+     - 16 of 744 flops
    * - Pins
      - release 1.1's table
      - the edge rules below, by ``place_pins``
@@ -511,3 +515,223 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit c6b2c6a with ``AES_ENGINES`` = 1, and the whole sign-off runs r08 and r10 were run on it. The second review then found that a key rewritten while a job waited gave that job the new key with the old COUNT (RC-3 in the design review). Its fix adds a staging register and a second loaded key to each slot, a key index through the walker and the job queue, and ``KEY_STATUS``, about 540 flops across four units (11,850 registers against 11,308). No placement or metal ECO can carry a change of that size, so the freeze was reopened for it and for the COUNT of a PDCP PDU shorter than its header. Two more changes followed while it was open: the reset synchronizer's scan bypass is built from cells, because synthesis had given it a path that the crossings check rejected (run r12), and a beat held in the walker's window keeps its release count, which removed a hang that the new tests found. The RTL is frozen again at commit f7834dc. The die stays at the frozen outline, 328.32 by 82.08 um (26,948.5 um\ :sup:`2`), in which the new netlist starts at 52.1% utilization. From here on a change is made as an ECO: the frozen RTL and scripts stay as they are, and the change is a patch in ``eco/`` with a sign-off configuration of its own. Release 1.1 was made so. Release 1.2 folds that change into the RTL and takes a full layout again, with one more RTL change: the macros' clock gates.
+
+Spare cells for metal-only ECOs (release 1.5)
+---------------------------------------------
+
+From release 1.5 every level carries spare cells, so that a fault found after the base layers are made can be fixed by a change of the metal and via masks alone. The spares stand in small islands of LVT cells, which are fixed before the function's cells are placed. Each island ties its own inputs and holds a few logic gates, a buffer and hold-delay cells, and each strip island also holds a scan flop. The islands are the same in number and content at all three levels.
+
+Content
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``_ASAP7_75t_L``)
+     - Strip island
+     - Column island
+     - Each level
+     - Use in a fix
+   * - ``INVx2``
+     - 4
+     - 2
+     - 210
+     - inversion
+   * - ``NAND2x1``
+     - 2
+     - 1
+     - 105
+     - two-input logic
+   * - ``NOR2x1``
+     - 2
+     - 1
+     - 105
+     - two-input logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     -
+     - 44 each
+     - a select between two terms, or four-input logic
+   * - ``XOR2x1``
+     - 1
+     -
+     - 44
+     - a compare or parity term
+   * - ``BUFx4``
+     - 1
+     - 1
+     - 61
+     - a longer net
+   * - ``HB2xp67``
+     - 1
+     -
+     - 44
+     - hold delay for the fix's own paths
+   * - ``HB4xp67``
+     - 1
+     - 1
+     - 61
+     - hold delay for the fix's own paths
+   * - ``SDFHx1``
+     - 1
+     -
+     - 44
+     - a register or a pipeline stage
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+     - 61 each
+     - the island's tie nets
+   * - All
+     - 17
+     - 8
+     - 884
+     -
+
+There are 44 strip islands (``spare_s00`` to ``spare_s43``) and 17 column islands (``spare_c00`` to ``spare_c16``) at each level. A cell is named by its island and role, for example ``spare_s05_nand1``. The roles are ``inv0`` to ``inv3``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``xor``, ``buf``, ``delay0`` (``HB2xp67``), ``delay1`` (``HB4xp67``), ``flop``, ``tielo`` and ``tiehi`` on the strip, and ``inv0``, ``inv1``, ``nand0``, ``nor0``, ``buf``, ``delay0`` (``HB4xp67``), ``tielo`` and ``tiehi`` in the columns. The tie nets are ``spare_sNN_low`` and ``spare_sNN_high``, and ``spare_cNN_low`` and ``spare_cNN_high``. The recipes are ``spare_strip_island`` and ``spare_column_island`` in ``flow/settings.tcl``, and ``flow/spares.tcl`` builds the islands.
+
+An island is four rows high (1.08 um). On the placed DEF of run r44 a strip island is 2.43 um wide and a column island 0.59 um, and the 884 cells cover 88.2 um\ :sup:`2`, 1.3% of the cell area of ``l2dl`` after synthesis.
+
+Drive and reach
+~~~~~~~~~~~~~~~
+
+A spare must drive the net of a fix within the 120 ps data transition limit at SS. ``make spare-drives`` times each spare on the kit's SS LVT Liberty with a 60 ps input transition and a load of ``SPARE_NET_UM`` of the placement estimate's signal wire (0.173 fF/um) and two input pins. At the default of 20 um the load is 4.97 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Output transition at 20 um, SS
+   * - ``INVx2``
+     - 43.4 ps
+   * - ``NAND2x1``
+     - 75.3 ps
+   * - ``NOR2x1``
+     - 70.9 ps
+   * - ``AOI22x1``
+     - 77.5 ps
+   * - ``OAI22x1``
+     - 79.9 ps
+   * - ``XOR2x1``
+     - 72.3 ps
+   * - ``BUFx4``
+     - 25.0 ps
+   * - ``HB2xp67``
+     - 92.8 ps
+   * - ``HB4xp67``
+     - 98.5 ps
+   * - ``SDFHx1``
+     - 70.6 ps
+
+The worst, 98.5 ps on ``HB4xp67``, leaves 21.5 ps to the limit. At 35 um (7.57 fF, ``make spare-drives SPARE_NET_UM=35``) the two delay cells reach 136.8 and 142.0 ps and fail, while the other spares stay within 107 ps. The delay cells are therefore meant for short nets, and a longer net takes the island's ``BUFx4``.
+
+The reach of the islands follows from these drives and is set to 20 um (``spare_reach``). Every register of the function must have an island within 20 um, measured from the register's centre to the nearest cell centre of the island, so that the net from a spare to the register it serves stays within the drive above. ``make check-floorplan`` measures the reach over every placed register except the spares and the scan lockup latch. On the placed DEFs of run r44 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Worst distance
+     - Register
+     - Island
+   * - ``l2dl``
+     - 11,865
+     - 18.72 um
+     - ``u_desc_writer.cur_desc[43]``
+     - ``spare_c14``
+   * - ``l2dl_dual``
+     - 12,137
+     - 18.09 um
+     - ``g_aes[0].u_aes_ctr.state[97]``
+     - ``spare_s31``
+   * - ``l2dl_fast``
+     - 11,866
+     - 19.05 um
+     - ``u_egress.m_axi_wdata[122]``
+     - ``spare_s43``
+
+An earlier placement with one island in each column and the strip rows at its quarters (55 islands, 836 cells) missed the reach at 21.10, 21.45 and 20.15 um. The registers beyond it stood at the west and east edges and at the top of the columns.
+
+Placement and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands are inserted by ``flow/spares.tcl`` in the placement stage, after the unit regions are made and before the first global placement, and are fixed (FIXED in the DEF). The stage is chosen for four reasons.
+
+- The function's cells must spread around fixed islands.
+- The control region, where the registers of ``ahb_bridge`` go, exists only in this stage, and it chooses the islands whose flops take ``hclk``.
+- The spare flops must exist before the chains are stitched and the ``scan_en`` tree is built.
+- The ties and ``dont_touch`` must be set before any repair.
+
+Under the macro row the islands stand in two staggered rows at 30% and 80% of the strip's height. A ``spare_pitch`` of 14.5 um gives 22 islands a row over the width between the side bands, and the second row is offset by half a pitch. Above the strip, each free column between macro halos takes an island 16 um below the core's top (``spare_column_depth``). A column taller than 2.2 x 16 um takes a second island halfway between that one and the column's foot. The free columns are the channels of the six macro pairs, the three gaps east of the buffer pairs and the two ends of the macro row. The six columns beside the 42 um ``fakeram_256x64`` macros are the tall ones, so each level has 17 islands in 11 columns.
+
+An island is placed at the nearest free site to its aim, in whole rows and clear of these areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Extent
+   * - Macro halos
+     - the floorplan's placement blockages (``halo``, 1.08 um)
+   * - Tap cells
+     - the box of each tap
+   * - Edges with pins
+     - a band of ``port_buffer_reach`` (5 um) plus four rows, 6.08 um, along the west, east and south core edges, left to the port buffers
+   * - Clock roots
+     - 10 um around each clock port (``spare_clock_keepout``), left to the clock tree's root
+
+Tie-off
+~~~~~~~
+
+Each island has a ``TIELOx1`` and a ``TIEHIx1``, which drive its own low and high nets. These nets load only that island's cells, so a fix takes its constants within the island. The inputs of ``NAND2x1`` and ``OAI22x1`` spares are on the high net, and those of the other combinational spares on the low net. A NAND2 or NOR2 with one input moved to a function net is then an inverter of that net. The outputs of the combinational spares have no net. The combinational spares, the ties and both tie nets are ``dont_touch``, so that no repair changes them.
+
+Scan
+~~~~
+
+The ``SDFHx1`` of each strip island is a scan flop of the chains, 44 at each level. Its D is on the island's low net. SE is connected to ``scan_en`` before the enable tree is built, so the tree reaches it through its buffers. CLK is connected to the net of the ``core_clk`` port before the clock tree is built, so the tree builder puts it on an ungated leaf. The flops of the two strip islands nearest the control region (``spare_hclk_islands``) take ``hclk`` instead. These are ``spare_s20`` and ``spare_s22`` at all three levels in run r44, and they head chain 0 with the bridge's flops, ahead of the lockup latch. The stitching takes the spare flops by location with the rest and connects their SI and QN.
+
+The spare flops are not ``dont_touch`` in any saved database, because the tree builder and the stitching connect them through the database. Each stage sets ``dont_touch`` on them by name (``keep_spare_flops``) while it repairs and clears it before it saves, so they are never sized. Hold repair may buffer their scan outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains up to release 1.4
+     - Chains from release 1.5, run r44
+   * - ``l2dl``
+     - 742 and 741 flops (11,859)
+     - 744 and 743 flops (11,903)
+   * - ``l2dl_dual``
+     - 759 and 758 flops (12,131)
+     - 761 and 760 flops (12,175)
+   * - ``l2dl_fast``
+     - 742 and 741 flops (11,860)
+     - 744 flops (11,904)
+
+The lengths of run r44 are those that the placement stage reports (``scan: chains`` in its log).
+
+Power
+~~~~~
+
+The combinational spares and the ties do not switch, since their inputs are tied and their outputs open, and draw leakage alone. The spare flops take every edge of their clock on ungated leaves with a constant D, so they add clock-pin and leaf-wire power. The spares' share of each level's power is given in the run records.
+
+The placed-cell goal of ``l2dl`` from release 1.2 was set for the function's cells, so it rises by the 884 spares to 61,884 in the level's sign-off configuration. Its power goal of 91.63 mW is kept.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A metal-only fix changes metal and via layers only. No cell is added, removed, moved or resized, and the fill stays as it is. The fix moves spare inputs from their island's tie nets to function nets and connects spare outputs to loads. A spare flop keeps its SI, SE and CLK and takes a new D, so the chains and the clock tree stay as released.
+
+Where a fix makes a short path, its hold is repaired with the islands' delay cells. At a small load ``HB2xp67`` and ``HB4xp67`` delay an edge by about 14 and 27 ps at FF (``hold_delay_cells`` in the settings), so the two cells of a strip island give about 41 ps. The release 1.4 layouts kept 6.2 to 7.5 ps of hold slack at FF, which a rerouted clock trunk or a fix between a gated leaf and a spare can use up.
+
+The sign-off's frozen check, with the released layout as its start and the base layers kept, judges the fix.
+
+Related changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes go with the new layouts.
+
+- Thread count. The layout repeats exactly only at one thread count. ``FLOW_THREADS`` is one constant, five, for every level and target, and make does not take another value. It is written to ``build/flow_threads`` (``build/LEVEL/flow_threads``), which is an input of every stage from synthesis to the views, and the own checks' timing runs use it too. ``make signoff`` runs the three layouts side by side on 15 threads. In run r44 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's.
+- Port buffers. ``port_buffer_reach`` is 5 um for every level, as the grade's has been since run r42, so that the lumped pin load of each level's hand-off model stands for its port nets. In run r44 placement pulled 161, 191 and 149 port buffers to their pins at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast``.
+- Cell name. The derivative's hand-off views carry the cell name ``l2dl_dual``, and those of ``l2dl`` and the grade keep ``l2dl`` (``HANDOFF_CELL``). The RTL top, the bench and the layout databases stay ``l2dl`` at every level. Integration notes, section Derivative, lists the files.
