@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Three levels are built from the same RTL: ``l2dl`` with one AES-CTR engine (release 1.2's layout), the derivative ``l2dl_dual`` with two, which takes the workload in about half the core cycles (Derivative below), and the speed grade ``l2dl_fast``, a drop-in for ``l2dl`` with ``core_clk`` at 1 GHz (Speed grade below). Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
+l2dl is delivered as a hard macro with its GDS, LEF abstract, Liberty models at SS and FF, the final netlist with its scan-chain order, parasitics and the constraints of both modes. Three levels are built from the same RTL: ``l2dl`` with one AES-CTR engine (release 1.2's layout up to release 1.4), the derivative ``l2dl_dual`` with two, which takes the workload in about half the core cycles (Derivative below), and the speed grade ``l2dl_fast``, a drop-in for ``l2dl`` with ``core_clk`` at 1 GHz (Speed grade below). From release 1.5 every level is laid out again with spare cells for metal-only fixes (Spare cells below). Releases 1.0 and 1.1 are rebuilt from their commits (Release history, section Rebuilding an earlier release). It sits in the strip between the LDPC decoder (north) and the L2 processor cluster (south), with the stream on the west edge, the AXI master on the east edge and everything else in the middle of the south edge. The north edge has no pins.
 
 Hand-off views
 --------------
@@ -31,7 +31,7 @@ Every view is built from the committed sources, and none is committed. The views
      - the final netlist ``final/l2dl.v`` with its module named for the cell, scan chains stitched, clock tree and repair buffers in place
    * - Scan-chain order
      - ``views/l2dl.scan`` (``make views``)
-     - traced from the netlist view, 16 chains of 742 and 741 flops
+     - traced from the netlist view, 16 chains, whose lengths Test below gives
    * - SPEF
      - ``views/l2dl.spef`` (``make views``)
      - ``final/l2dl.spef`` (``make spef``) with its design named for the cell. OpenROAD's extractor with the kit's rules, as sign-off extracts; one file for every corner, since the kit has one set of extraction rules. The layout tool's own extraction, about 9% heavier in wire capacitance, stays beside it as ``final/l2dl_layout.spef`` and is not a hand-off view
@@ -85,8 +85,8 @@ The derivative's cell is named ``l2dl_dual``, so that a library can hold it besi
      - 2.50% (17.5 mV)
      - 2.18% (15.3 mV)
    * - Scan chains
-     - 16 of 742 and 741 flops
-     - 16 of 759 and 758 flops
+     - 16 of 742 and 741 flops, 744 and 743 from release 1.5
+     - 16 of 759 and 758 flops, 761 and 760 from release 1.5
 
 The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` come from ``build/l2dl_dual/views/timing`` of run r37, on 12,040 registers. The derivative's timing models are held to its own arcs by ``make check-view-arcs LEVEL=l2dl_dual`` (at most 0.15 ps optimistic in run r37). The arcs of the four buses, in ps, from ``make view-arcs LEVEL=l2dl_dual`` on run r37:
 
@@ -339,6 +339,35 @@ Test
 
 The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` must be high for the whole test, which bypasses both reset synchronizers so that the tester controls the resets directly. ``scan_en`` selects shift. Chain 0 starts with the ``hclk`` flops, followed by a lockup latch ahead of its ``core_clk`` flops. In shift both clock ports are driven by the tester at 10 ns, in phase. The order of the flops in each chain is listed in the scan-chain view (``l2dl.scan``, or ``l2dl_dual.scan`` at the derivative), from ``scan_in[k]`` to ``scan_out[k]``, with the elements that take the complement of the scan input marked, since ``SDFHx1_ASAP7_75t_L`` has only an inverting output.
 
+From release 1.5 the chains also hold the 44 spare flops of each level (Spare cells below), and each chain takes two or three more flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains up to release 1.4
+     - Chains from release 1.5, run r44
+   * - ``l2dl``
+     - 742 and 741 flops
+     - 744 and 743 flops
+   * - ``l2dl_dual``
+     - 759 and 758 flops
+     - 761 and 760 flops
+   * - ``l2dl_fast``
+     - 742 and 741 flops
+     - 744 flops
+
+Spare cells
+-----------
+
+From release 1.5 every level holds 884 spare cells for metal-only fixes, in 61 islands of LVT cells (Specification of l2dl, section Spare cells for metal-only ECOs (release 1.5)). Forty-four islands of 17 cells stand in two staggered rows under the macro row, and 17 islands of 8 cells stand in the free columns between the macros, one 16 um below the core's top and, beside the 42 um macros, a second one further down. Each island is named ``spare_sNN`` or ``spare_cNN``, and its cells carry that prefix (``spare_s05_nand1``). Every spare is fixed (FIXED in the DEF), and all are part of the netlist view and the GDS. They must stay where and as they are.
+
+The inputs of the combinational spares are on tie cells of their own island, and their outputs are open. A check at the top that reads the netlist view will find these cells, and their open outputs and tied inputs are intended.
+
+The 44 spare flops (``spare_sNN_flop``, ``SDFHx1_ASAP7_75t_L``) are scan flops of the chains. They hang on ungated leaves of ``core_clk``, except ``spare_s20_flop`` and ``spare_s22_flop``, which take ``hclk`` and stand in the ``hclk`` segment at the head of chain 0. Their D is tied low, so they load 0 in a capture cycle. The scan-chain view (``l2dl.scan``, or ``l2dl_dual.scan`` at the derivative) lists them in their places like every other flop.
+
+A later metal-only fix of the block changes metal and via layers only, so the block's base layers stay as released. Its outline and pins stay too, and a top keeps its floorplan. The netlist, parasitics, timing models and GDS change with the fix and are handed off again. The floorplan DEF of each level in run r44 is byte-equal to release 1.4's, so the spares do not move the outline or the pins of release 1.4.
+
 Known limits
 ------------
 
@@ -351,4 +380,4 @@ The limits of this release that the chip team must allow for are listed below.
 - The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). Port paths at other corners and such output paths must be judged with the committed constraints, as described above.
 - The LEF abstract carries no antenna figures, since the kit has no antenna rules.
 - ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000. ``l2dl_fast`` builds one and takes 9,315 against 12,000, 9.3 us at 1 GHz.
-- A model gives each input's port net as a lumped pin capacitance. Where a port buffer stands far from its pin, the model's setup arc can read optimistic against the block's own: 0.53 ps on ``s_axis_tdata[118]`` of the grade in run r41, whose buffer stood 24 um inside. The grade's port buffers stand within 5 um of their pins from run r42 (at most 0.11 ps). ``l2dl`` and ``l2dl_dual`` keep their released placement, where their arcs pass within 0.21 and 0.15 ps.
+- A model gives each input's port net as a lumped pin capacitance. Where a port buffer stands far from its pin, the model's setup arc can read optimistic against the block's own: 0.53 ps on ``s_axis_tdata[118]`` of the grade in run r41, whose buffer stood 24 um inside. The grade's port buffers stand within 5 um of their pins from run r42 (at most 0.11 ps). In release 1.4 ``l2dl`` and ``l2dl_dual`` keep their released placement, where their arcs pass within 0.21 and 0.15 ps. From release 1.5 placement pulls the port buffers of every level to within 5 um of their pins.
