@@ -36,16 +36,16 @@ All figures come from release 1.4, commit 8f798f2, release run r43. The final la
 
 ## Closed and open
 
-Releases 1.0 to 1.4 are signed off. Release 1.4 signs off all three levels from one fresh clone: `make signoff` ends `SIGNOFF PASS` at `l2dl`, `l2dl_dual` and `l2dl_fast` with every own check and view check passing, and the release run of each level then ends `SIGNOFF PASS` (run r43). It closed the grade with every limit of its locked file and every own target at 1 GHz, S-1 to S-3 of its review (the derivative signed off again with its die-area goal from the locked limits), and the derivative's pin table and pin check (R-8). CI passed on a fresh clone of the release commit in 1,035 s with the machine otherwise idle.
+Releases 1.0 to 1.4 are signed off. Release 1.4 signs off all three levels from one fresh clone: `make signoff` ends `SIGNOFF PASS` at `l2dl`, `l2dl_dual` and `l2dl_fast` with every own check and view check passing, and the release run of each level then ends `SIGNOFF PASS` (run r43). It closed the grade with every limit of its locked file and every own target at 1 GHz, S-1 to S-3 of its review (the derivative signed off again with its die-area goal from the locked limits), and the derivative's pin table and pin check (R-8). CI passed on a fresh clone of the release commit in 1,035 s with the machine otherwise idle. Release 1.5, not yet signed off, lays out every level again with spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)).
 
 These points are open or weak (detail in the release history).
 
-- `l2dl_fast` has +21.1 ps of setup on `m_axi_wready`, the named risk, since its port buffers stand at their pins (run r42), and +6.8 ps of hold at FF, with 380 more hold cells than in run r41 not traced. It leaves the top 2.41% of drop against 2.50% with `l2dl`, and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
+- `l2dl_fast` has +21.1 ps of setup on `m_axi_wready`, the named risk, since its port buffers stand at their pins (run r42), and +6.8 ps of hold at FF, with 380 more hold cells than in run r41, which R-12 of the design review finds to be mostly padding. It leaves the top 2.41% of drop against 2.50% with `l2dl`, and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
 - The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl`, 1,222 in `l2dl_dual` and 1,277 in `l2dl_fast` (P-5).
-- Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`) not traced.
+- Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`). R-12 of the design review traces these and finds about half of each level's hold cells to be padding at ends that met the margin. The flow now adds hold cells only at ends that miss it, and no signed-off layout has that yet.
 - Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
 - Every level's cell is named `l2dl` in release 1.4, so a library takes one of them. The flow now names the derivative's hand-off views `l2dl_dual` (Integration notes, section Derivative), and no signed-off layout has them yet.
-- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run. `l2dl` and `l2dl_dual` keep port buffers up to 34 um from their pins, where a later layout could fail the model-arc check as the grade's run r41 did.
+- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run. `l2dl` and `l2dl_dual` keep port buffers up to 34 um from their pins, where a later layout could fail the model-arc check as the grade's run r41 did. The flow now pulls them to within 5 um of their pins at every level (R-11), and no signed-off layout has that yet.
 - Every release shares the rest: stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, about 420 shift hold cells on the bridge's write data, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
 
 ## Releases
@@ -104,7 +104,8 @@ The project needs the machine's `signoff` command, and only its `SIGNOFF PASS` c
 | `make signoff-level` | the same for the level that `LEVEL` names |
 | `make checks` | the project's own checks alone |
 | `make view-arcs` | the timing models' arcs beside the block's own |
-| `make buffers` | the cells that the layout added, by step, endpoint and net |
+| `make buffers` | the cells that the layout added, by step, endpoint and net, with the hold cells by endpoint class |
+| `make spare-drives` | each spare cell's output transition at SS on a 20 um net, against the 120 ps limit |
 | `make congestion`, `make congestion-picture` | global-route congestion of the final layout, as figures and a picture |
 | `make floorplan-picture` | the picture above from the final layout in `FLOW_BUILD`, as `doc/images/<level>_floorplan.png` |
 
