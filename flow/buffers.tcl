@@ -46,6 +46,7 @@ set patterns {
   {^(input|output)[0-9]+$}               port
   {^scan_enable_buffer_[0-9]+_[0-9]+$}   scan
   {^scan_lockup$}                        scan
+  {^spare_[sc][0-9]+_}                    spare
   {^TAP_TAPCELL_ROW_}                    tap
   {^PHY_EDGE_ROW_}                       tap
   {^FILLER_}                             fill
@@ -486,7 +487,7 @@ dict for {inst kind} $kind_of {
 set lines {}
 lappend lines "cells by origin"
 set final_count [llength [$block getInsts]]
-foreach kind {synthesis scan port tree hold slew timing tie tap fill} {
+foreach kind {synthesis scan port tree hold slew timing tie spare tap fill} {
   lappend lines [format "  %-10s %7d" $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
 lappend lines [format "  %-10s %7d" removed -$removed]
