@@ -66,12 +66,18 @@ set macro_clock_level 1
 # output transition, ps at SS, above which a cell takes the next drive at placement
 set driver_slew 100
 set setup_margin 20
-set hold_margin 5
 set slew_margin 10
+
+# Hold repair adds cells only where an end misses its margin, which is 10 ps,
+# because sign-off read the macro inputs' hold 5 ps worse than the layout's
+# own extracted timing in run r44: +0.5 ps at FF where the ECO stage had left
+# +5.5 ps (capture clock through the macro's gate 3.5 ps later, data 1.5 ps
+# earlier). The padding of releases 1.0 to 1.4 had hidden that difference.
+set hold_margin 10
 
 # sign-off margins
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # delay cells for hold where one buffer is not enough: early delay at FF and
 # late delay at SS with the grade's derates, ps, at a small load
