@@ -450,3 +450,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15649, 16489, 15708
      - r43-release.rst
+   * - r44-spares
+     - all three
+     - spare islands (61, 884 cells) at every level, port buffers at their pins, five threads, hold repair only at ends under the 5 ps margin; sign-off PASS at l2dl with hold +0.5 ps at a macro input, 5 ps under the layout's own reading; l2dl_dual and l2dl_fast not signed off
+     - 56.1 (l2dl), 36.0 and 31.0 (layout's own, l2dl_dual, l2dl_fast)
+     - 0
+     - 0.5 (l2dl, FF), 5.1 and 4.7 (layout's own)
+     - not read
+     - 0
+     - 15643, 16509, 15664
+     - r44-spares.rst
