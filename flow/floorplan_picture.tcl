@@ -19,6 +19,7 @@ set units {
   u_desc_ram    3  #ff00ff
   u_desc_writer 15 #40e0d0
   u_egress      13 #8b4513
+  spare         11 #008080
 }
 
 # unit colours
@@ -42,7 +43,7 @@ set height [expr {[$die yMax] / double($dbu)}]
 set line [expr {$height / ([llength $units] / 3 + 0.5)}]
 set y [expr {$height - $line / 2}]
 foreach {unit group color} $units {
-  add_label -position [list [expr {$width + 3}] $y] -anchor "left center" -color $color -size 10 [string range $unit 2 end]
+  add_label -position [list [expr {$width + 3}] $y] -anchor "left center" -color $color -size 10 [regsub {^[ug]_} $unit {}]
   set y [expr {$y - $line}]
 }
 

@@ -134,7 +134,7 @@ floorplan-picture: flow/open_layout.tcl flow/floorplan_picture.tcl
 	PICTURE_FILE=doc/images/$(LEVEL)_floorplan.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit flow/floorplan_picture.tcl > build/pictures/$(LEVEL)_floorplan.log 2>&1 \
 	  || { tail -5 build/pictures/$(LEVEL)_floorplan.log; exit 1; }
-	grep -E '^(u|g)_[a-z0-9_]+ [0-9]+$$' build/pictures/$(LEVEL)_floorplan.log
+	grep -E '^((u|g)_[a-z0-9_]+|spare) [0-9]+$$' build/pictures/$(LEVEL)_floorplan.log
 
 check-floorplan: $(PLACE_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --netlist $(SYNTH_NETLIST) $(addprefix --settings ,$(SETTINGS))
