@@ -460,3 +460,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15643, 16509, 15664
      - r44-spares.rst
+   * - r45-spares
+     - all three
+     - hold repaired to a 10 ps margin at ends that miss it, the layouts of release 1.5; signoff --record SIGNOFF PASS at every level, every own and view check passing (the readback run against the record's report)
+     - 62.7 (l2dl), 40.1 (l2dl_dual), 32.1 (l2dl_fast)
+     - 0
+     - 5.7 (l2dl), 7.6 (l2dl_dual), 7.6 (l2dl_fast)
+     - not read
+     - 0
+     - 15664, 16553, 15673
+     - r45-spares.rst
