@@ -4,49 +4,50 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ![Final layout of l2dl with cells coloured by unit](doc/images/l2dl_floorplan.png)
 
-*Release 1.2 layout of `l2dl`, commit be8a9c9, rebuilt on this machine (`make floorplan-picture`). The macro row runs along the north edge. Macros and registers are coloured by unit (ingress green, tb_buffer yellow, hdr_walker cyan, regs pink, ahb_bridge red, cipher_ctl blue, aes orange, snow3g yellow-green, xor_align purple, desc_ram magenta, desc_writer turquoise, egress brown). Combinational cells, renamed by synthesis, stay uncoloured, and wires are not drawn.*
+*Release 1.5 layout of `l2dl`, run r45 (`make floorplan-picture`). The macro row runs along the north edge. Macros and registers are coloured by unit (ingress green, tb_buffer yellow, hdr_walker cyan, regs pink, ahb_bridge red, cipher_ctl blue, aes orange, snow3g yellow-green, xor_align purple, desc_ram magenta, desc_writer turquoise, egress brown), and the 61 spare islands are the small teal blocks along the strip and between the macros. Combinational cells, renamed by synthesis, stay uncoloured, and wires are not drawn.*
 
 ## Targets and results
 
 | Target | Limit | `l2dl` | `l2dl_dual` | `l2dl_fast` |
 |---|---|---|---|---|
-| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +49.1 ps (SS), +126.2 ps (FF) | +42.6 ps (SS), +116.4 ps (FF) | +21.1 ps (SS), +112.8 ps (FF) |
+| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +62.7 ps (SS), +123.1 ps (FF) | +40.1 ps (SS), +117.3 ps (FF) | +32.1 ps (SS), +123.1 ps (FF) |
 | Fabric clock `hclk` | 400 MHz, asynchronous, crossings within one core period | met | met | met |
-| Hold, every mode and corner | 0 ps | +6.2 ps (FF) | +7.5 ps (FF) | +6.8 ps (FF) |
-| Maximum transition, clock and data | 60 ps, 120 ps | 31.9 ps, 106.5 ps | 40.9 ps, 105.1 ps | 31.1 ps, 109.9 ps |
-| Insertion delay and skew (SS) | 350 ps, 80 ps | 222.4 ps, 38.3 ps | 225.0 ps, 28.1 ps | 227.3 ps, 29.8 ps |
+| Hold, every mode and corner | 0 ps | +5.7 ps (FF) | +7.6 ps (FF) | +7.6 ps (FF) |
+| Maximum transition, clock and data | 60 ps, 120 ps | 35.4 ps, 106.9 ps | 31.8 ps, 107.1 ps | 32.2 ps, 105.8 ps |
+| Insertion delay and skew (SS) | 350 ps, 80 ps | 223.5 ps, 34.8 ps | 235.2 ps, 46.5 ps | 224.6 ps, 34.2 ps |
 | Clock tree above the leaves | M6 and M7 only | held | held | held |
 | Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | held | held |
-| Scan | 16 chains balanced within one flop | 742 and 741 flops | 759 and 758 flops | 742 and 741 flops |
-| SLVT share | 25% of cells | 4.2% | 3.2% | 5.6% |
+| Scan | 16 chains balanced within one flop | 744 and 743 flops | 761 and 760 flops | 744 flops |
+| SLVT share | 25% of cells | 4.3% | 3.3% | 5.7% |
 | Outline, starting utilization | 4:1, 52%, `l2dl_fast` in `l2dl`'s die | 328.32 x 82.08 um, 52.16% | 336.96 x 84.24 um, 52.35% | 328.32 x 82.08 um, 52.18% |
-| Static IR drop per rail | 3% | 0.50% | 0.82% | 0.59% |
+| Static IR drop per rail | 3% | 0.50% | 0.81% | 0.58% |
 | DRC markers, LVS opens and shorts | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 |
 | Block cycles, workload | 12,000, `l2dl_dual` 6,000 | 9,315 | 4,707 | 9,315 |
-| Cells, synthesized and placed | `l2dl` 61,000 placed, `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,545, 60,286 | 59,799, 69,907 | 50,387, 60,718 |
-| Workload power | `l2dl` 91.63 mW | 62.38 mW | 65.45 mW (no goal) | 72.92 mW (no goal) |
+| Cells, synthesized and placed (without the 884 spares) | `l2dl` 61,884 placed (61,000 and the spares), `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,545, 60,535 (59,651) | 59,799, 70,392 (69,508) | 50,387, 60,191 (59,307) |
+| Workload power | `l2dl` 91.63 mW | 62.35 mW | 65.53 mW (no goal) | 72.98 mW (no goal) |
 | Coverage, lines and branches | 90% | 99.89%, 99.63% | 99.89%, 99.81% | 99.89%, 99.63% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Equivalence | proved | proved, 2 of 11,883 registers by random runs | proved, 3 of 37,991 compare points by random runs | proved, 2 of 11,884 registers by random runs |
-| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked | built and checked | built and checked, LEF equal to `l2dl`'s |
+| Equivalence | proved | proved, 2 of 37,218 compare points by random runs | proved, 3 of 38,033 compare points by random runs | proved, 3 of 37,220 compare points by random runs |
+| Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 18.72 um | 884 in 61 islands; 18.09 um | 884 in 61 islands; 19.05 um |
+| Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual` | built and checked, cell `l2dl`, LEF equal to `l2dl`'s |
 
-All figures come from release 1.4, commit 8f798f2, release run r43. The final layouts of `l2dl` and `l2dl_dual` there are byte-equal to release 1.3's (run r39), and that of `l2dl_fast` to its last layout, run r42. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
+All figures come from release 1.5's layouts, run r45, recorded with `signoff run --record` at every level and committed in 5ce6648. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.4 are signed off. Release 1.4 signs off all three levels from one fresh clone: `make signoff` ends `SIGNOFF PASS` at `l2dl`, `l2dl_dual` and `l2dl_fast` with every own check and view check passing, and the release run of each level then ends `SIGNOFF PASS` (run r43). It closed the grade with every limit of its locked file and every own target at 1 GHz, S-1 to S-3 of its review (the derivative signed off again with its die-area goal from the locked limits), and the derivative's pin table and pin check (R-8). CI passed on a fresh clone of the release commit in 1,035 s with the machine otherwise idle. Release 1.5, not yet signed off, lays out every level again with spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)).
+Releases 1.0 to 1.4 are signed off. Release 1.5 lays out every level again with 884 spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)), fixes the layout thread count at five, pulls every level's port buffers to its pins, names the derivative's views `l2dl_dual`, and repairs hold only at the ends that miss a 10 ps margin. Its layouts (run r45) pass the sign-off at all three levels with the record and every own and view check. Its release run from a fresh clone of 5ce6648 is under way, and until it ends release 1.5 is not signed off. CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs.
 
 These points are open or weak (detail in the release history).
 
-- `l2dl_fast` has +21.1 ps of setup on `m_axi_wready`, the named risk, since its port buffers stand at their pins (run r42), and +6.8 ps of hold at FF, with 380 more hold cells than in run r41, which R-12 of the design review finds to be mostly padding. It leaves the top 2.41% of drop against 2.50% with `l2dl`, and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
-- The macro clock gates lost their lead over the registers, leaving 1,159 hold cells at macro inputs in `l2dl`, 1,222 in `l2dl_dual` and 1,277 in `l2dl_fast` (P-5).
-- Hold slack is +6.2 ps at FF in `l2dl` after a 5 ps margin, and +7.5 ps in `l2dl_dual`, with 963 hold cells at other registers (700 in `l2dl`). R-12 of the design review traces these and finds about half of each level's hold cells to be padding at ends that met the margin. The flow now adds hold cells only at ends that miss it, and no signed-off layout has that yet.
+- Sign-off reads macro-input hold about 5 ps worse than the layout's own extracted timing (run r44). The flow repairs hold to 10 ps to leave sign-off about 5 ps, which rests on that difference staying put; it was not traced to its cause.
+- The macro clocks arrive after the registers that launch into them, leaving 694, 779 and 670 hold cells at macro inputs (P-5, R-12). The shift crossing from `hclk` takes 410, 884 and 585 (its cause is traced, and its growth at the derivative and the grade is not).
+- `l2dl_fast` has +32.1 ps of setup on `m_axi_wready`, the named risk, and `l2dl_dual` +40.1 ps on the same path. The grade leaves the top 2.41% of drop against 2.50% with `l2dl` (release 1.4), and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
+- The spare check keeps spares 5 um from each signal pin and out of the box from a clock port to its root buffers, which is looser than the flow's keep-outs (5 um and four rows from every edge with pins, 10 um round each clock port). The spares are shown usable only by the next release's metal-only fix.
 - Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
-- Every level's cell is named `l2dl` in release 1.4, so a library takes one of them. The flow now names the derivative's hand-off views `l2dl_dual` (Integration notes, section Derivative), and no signed-off layout has them yet.
-- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run. `l2dl` and `l2dl_dual` keep port buffers up to 34 um from their pins, where a later layout could fail the model-arc check as the grade's run r41 did. The flow now pulls them to within 5 um of their pins at every level (R-11), and no signed-off layout has that yet.
-- Every release shares the rest: stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, about 420 shift hold cells on the bridge's write data, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
+- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run.
+- Every release shares the rest: stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
 
 ## Releases
 
@@ -57,6 +58,7 @@ These points are open or weak (detail in the release history).
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
 | 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
 | 1.4 | 8f798f2 (`v1.4`) | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
+| 1.5 | 5ce6648 (release run under way) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual` | r44 to r45 |
 
 ## Documents
 
