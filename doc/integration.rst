@@ -52,7 +52,7 @@ The derivative's cell is named ``l2dl_dual``, so that a library can hold it besi
 
 .. figure:: images/l2dl_dual_floorplan.png
 
-   Final layout of ``l2dl_dual`` (run r37, ``make floorplan-picture LEVEL=l2dl_dual``), macros and registers coloured by unit. Both AES engines (orange) sit with ``cipher_ctl``, ``snow3g`` and ``xor_align`` under the descriptor macros.
+   Final layout of ``l2dl_dual`` (run r45, ``make floorplan-picture LEVEL=l2dl_dual``), macros and registers coloured by unit and the spare islands in teal. Both AES engines (orange) sit with ``cipher_ctl``, ``snow3g`` and ``xor_align`` under the descriptor macros.
 
 .. list-table::
    :header-rows: 1
@@ -70,25 +70,25 @@ The derivative's cell is named ``l2dl_dual``, so that a library can hold it besi
      - release 1.1's shapes
      - the same edges and groups in the larger outline, placed from a table of its release 1.3 shapes
    * - ``core_clk`` insertion, SS mean (range), ps
-     - 184.2 (167.8 to 203.4)
-     - 191.2 (181.1 to 206.2)
+     - 188.8 (172.3 to 205.8)
+     - 189.4 (172.4 to 212.7)
    * - ``core_clk`` insertion, FF mean (range), ps
-     - 113.6 (103.0 to 123.7)
-     - 117.7 (109.5 to 127.5)
+     - 117.6 (107.2 to 131.6)
+     - 119.4 (107.0 to 135.3)
    * - ``hclk`` insertion, SS and FF mean, ps
-     - 66.4, 40.7
-     - 61.1, 38.2
+     - 64.8, 39.6
+     - 60.3, 38.1
    * - Static drop of the block, worst rail
      - 0.50% at 62.4 mW
-     - 0.82% at 65.4 mW
+     - 0.81% at 65.5 mW
    * - Drop left to the chip grid at the block's M9 pins
      - 2.50% (17.5 mV)
-     - 2.18% (15.3 mV)
+     - 2.19% (15.3 mV)
    * - Scan chains
      - 16 of 742 and 741 flops, 744 and 743 from release 1.5
      - 16 of 759 and 758 flops, 761 and 760 from release 1.5
 
-The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` come from ``build/l2dl_dual/views/timing`` of run r37, on 12,040 registers. The derivative's timing models are held to its own arcs by ``make check-view-arcs LEVEL=l2dl_dual`` (at most 0.15 ps optimistic in run r37). The arcs of the four buses, in ps, from ``make view-arcs LEVEL=l2dl_dual`` on run r37:
+The figures are those of run r45, the insertion figures from ``views/timing`` of each level, on 11,810 ``core_clk`` registers at ``l2dl`` and 12,082 at the derivative. The derivative's timing models are held to its own arcs by ``make check-view-arcs LEVEL=l2dl_dual``, at most 0.11 ps optimistic in run r45 (0.15 ps in run r37). The arcs of the four buses, in ps, from that check in run r45:
 
 .. list-table::
    :header-rows: 1
@@ -99,61 +99,61 @@ The insertion figures of ``l2dl`` are those of run r33; those of ``l2dl_dual`` c
      - FF model
      - FF block
    * - ``s_axis_tdata`` setup to ``core_clk``
-     - 31.2
-     - 31.1
-     - -8.8
-     - -8.8
+     - 2.9
+     - 2.8
+     - -23.0
+     - -23.1
    * - ``s_axis_tdata`` hold to ``core_clk``
-     - 80.2
-     - 80.3
-     - 67.8
-     - 67.8
+     - 104.3
+     - 104.4
+     - 80.1
+     - 80.1
    * - ``core_clk`` to ``m_axi_wdata``, max
-     - 354.0
-     - 352.6
-     - 205.9
-     - 204.6
+     - 346.8
+     - 345.3
+     - 203.4
+     - 202.1
    * - ``core_clk`` to ``m_axi_wdata``, min
-     - 248.1
-     - 248.1
-     - 149.6
-     - 149.6
+     - 244.2
+     - 244.2
+     - 148.8
+     - 148.8
    * - ``ahb_hwdata`` setup to ``hclk``
-     - 69.7
-     - 69.6
-     - 32.2
-     - 32.2
+     - 70.2
+     - 70.1
+     - 32.3
+     - 32.3
    * - ``ahb_hwdata`` hold to ``hclk``
-     - 17.0
-     - 17.0
-     - 14.6
-     - 14.5
+     - 4.8
+     - 4.9
+     - 10.5
+     - 10.5
    * - ``hclk`` to ``ahb_hrdata``, max
-     - 194.1
-     - 193.7
-     - 108.7
-     - 108.4
+     - 225.0
+     - 224.6
+     - 122.1
+     - 121.8
    * - ``hclk`` to ``ahb_hrdata``, min
-     - 142.7
-     - 142.9
-     - 83.2
-     - 83.3
+     - 152.3
+     - 152.3
+     - 88.0
+     - 88.0
 
 Speed grade
 -----------
 
-``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r42 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``. The obstructions are counted but not judged (19 shapes on each side in runs r41 and r42). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan. Because the grade keeps the name, a library takes ``l2dl`` or the grade, never both. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
+``l2dl_fast`` is ``l2dl`` closed with ``core_clk`` at 1 GHz in func, with one AES-CTR engine and the ports, modes, memories and test interface of ``l2dl``. Its views are built under ``build/l2dl_fast`` (``make handoff LEVEL=l2dl_fast``). It is a drop-in for ``l2dl``: the cell is named ``l2dl``, the outline is 328.32 x 82.08 um, and the pins are placed from release 1.1's table. ``make check-lef-dropin`` holds its hand-off LEF to ``l2dl``'s shape for shape, supply pins included, and in run r45 it gives ``LEF DROP-IN PASS: MACRO l2dl, SIZE 328.32 BY 82.08, 479 pins with 515 shapes``, as in run r42. The obstructions are counted but not judged (19 shapes on each side in runs r41, r42 and r45). A top level built on ``l2dl``'s LEF therefore takes the grade without a change of floorplan. Because the grade keeps the name, a library takes ``l2dl`` or the grade, never both. The timing models, parasitics and power differ. Power is not part of the drop-in, because the grade draws more and leaves the top a smaller share of the drop (Power below).
 
 .. figure:: images/l2dl_fast_floorplan.png
 
-   Final layout of ``l2dl_fast`` (run r42, ``make floorplan-picture LEVEL=l2dl_fast``), macros and registers coloured by unit. The macros and the units' regions are those of ``l2dl``.
+   Final layout of ``l2dl_fast`` (run r45, ``make floorplan-picture LEVEL=l2dl_fast``), macros and registers coloured by unit and the spare islands in teal. The macros, the islands and the units' regions are those of ``l2dl``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``l2dl``, run r39
-     - ``l2dl_fast``, run r42
+     - ``l2dl``, run r45
+     - ``l2dl_fast``, run r45
    * - ``core_clk`` in func
      - 1.176 ns (850 MHz)
      - 1.000 ns (1 GHz)
@@ -167,17 +167,17 @@ Speed grade
      - 1.176 ns
      - 1.176 ns
    * - Worst setup slack, SS
-     - +49.1 ps
-     - +21.1 ps, ``m_axi_wready`` into the skid registers of ``egress``
+     - +62.7 ps
+     - +32.1 ps, ``m_axi_wready`` into the skid registers of ``egress``
    * - Worst hold slack, FF
-     - +6.2 ps
-     - +6.8 ps
+     - +5.7 ps
+     - +7.6 ps
    * - ``core_clk`` insertion, SS and FF mean, ps
-     - 184.2, 113.6
-     - 192.8, 122.3
+     - 188.8, 117.6
+     - 186.4, 114.4
    * - ``hclk`` insertion, SS and FF mean, ps
-     - 66.4, 40.7
-     - 66.7, 41.1
+     - 64.8, 39.6
+     - 68.6, 42.6
    * - Quiet core cycles of the register file after a core reset
      - 32
      - 40
@@ -185,7 +185,7 @@ Speed grade
      - 9,315, 11.0 us
      - 9,315, 9.3 us
 
-The insertion means of both levels are those of their sign-off reports. The reset paths to the AHB-Lite outputs keep their 1.176 ns bound at the grade, because a bound of one core period would leave them nothing after the 1.0 ns output delay. They keep +63.3 ps of their 176 ps in run r42 (+66.0 ps in run r41). The longer quiet count keeps the guarantee of Known limits down to 100 MHz of ``hclk`` at the grade (Interface of l2dl, section Resets).
+The insertion means of both levels are those of their sign-off reports. The reset paths to the AHB-Lite outputs keep their 1.176 ns bound at the grade, because a bound of one core period would leave them nothing after the 1.0 ns output delay. They keep +83.5 ps of their 176 ps in run r45 (``make paths``), and kept +63.3 ps in run r42. The longer quiet count keeps the guarantee of Known limits down to 100 MHz of ``hclk`` at the grade (Interface of l2dl, section Resets).
 
 Clocks and resets
 -----------------
@@ -194,7 +194,7 @@ Clocks and resets
 
 The register crossing costs about 8 to 12 ``hclk`` cycles for each AHB-Lite transfer. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
-The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the hand-off parasitics (release 1.2, ``build/views/timing`` of run r33, which the release run rebuilt from the same inputs). The memories are not counted; their gates stand one tree level above the nearest register leaf, most of them behind a clock buffer of their own.
+The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the hand-off parasitics (release 1.5, ``build/views/timing`` of run r45). The memories are not counted; their gates stand one tree level above the nearest register leaf, most of them behind a clock buffer of their own.
 
 .. list-table::
    :header-rows: 1
@@ -204,15 +204,15 @@ The clock insertion delay at the registers is given below for balancing at the t
      - SS mean (range), ps
      - FF mean (range), ps
    * - ``core_clk``
-     - 11,768
-     - 184.2 (167.8 to 203.4)
-     - 113.6 (103.0 to 123.7)
+     - 11,810
+     - 188.8 (172.3 to 205.8)
+     - 117.6 (107.2 to 131.6)
    * - ``hclk``
-     - 110
-     - 66.4 (65.9 to 67.1)
-     - 40.7 (39.7 to 42.2)
+     - 112
+     - 64.8 (63.9 to 65.8)
+     - 39.6 (38.7 to 40.7)
 
-Release 1.1 had 218.6 ps (204.7 to 236.4) at SS for ``core_clk``; the tree of release 1.2 is shorter by about 34 ps.
+Releases 1.2 to 1.4 had 184.2 ps (167.8 to 203.4) at SS for ``core_clk`` (run r33), and release 1.1 had 218.6 ps (204.7 to 236.4). The tree of release 1.2 was shorter than release 1.1's by about 34 ps, and the mean of release 1.5 is 4.6 ps above that of release 1.4.
 
 Port budgets
 ------------
@@ -249,7 +249,7 @@ A bound set with ``-ignore_clock_latency`` leaves the reference arrival out of a
 Timing models
 -------------
 
-The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate no arc of either model is optimistic against the block's own timing at the same corner by more than 0.21 ps. The latest clock-to-output arcs read up to 2.9 ps long, because the block derates its wires by 1.05 and not 1.08. The table gives the arcs of four buses from ``make view-arcs`` in run r36, on a rebuild of release 1.2 whose model figures equal those of run r33. Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, the clock port undriven and no clock uncertainty. ``make check-view-arcs`` holds every arc of both models to the block's own, port by port.
+The models are written from the func mode with the clock ports undriven, so that the top's own clock driver sets the edge. The setup and hold arcs include the grade's derates. The delay arcs (clock tree paths, clock to output and the reset feedthroughs) are written without them, and the top must derate the model's cell as it derates every other cell (1.08 late, 0.95 early). With that derate no arc of any level's models is optimistic against the block's own timing at the same corner by more than 0.11 ps in run r45 (0.21 ps in release 1.4). The latest clock-to-output arcs read up to 2.8 ps long, because the block derates its wires by 1.05 and not 1.08. The table gives the arcs of four buses of ``l2dl`` from ``make check-view-arcs`` in run r45. Each figure is the worst bit of the bus, with the inputs driven and the outputs loaded as in the constraints, the clock port undriven and no clock uncertainty. ``make check-view-arcs`` holds every arc of both models to the block's own, port by port.
 
 .. list-table::
    :header-rows: 1
@@ -260,45 +260,45 @@ The models are written from the func mode with the clock ports undriven, so that
      - FF model
      - FF block
    * - ``s_axis_tdata`` setup to ``core_clk``
-     - 85.6
-     - 85.6
-     - 30.6
-     - 30.6
+     - 116.5
+     - 116.4
+     - 37.0
+     - 36.9
    * - ``s_axis_tdata`` hold to ``core_clk``
-     - 71.9
-     - 72.0
-     - 62.6
-     - 62.6
+     - 108.7
+     - 108.8
+     - 80.2
+     - 80.3
    * - ``core_clk`` to ``m_axi_wdata``, max
-     - 334.7
-     - 333.5
-     - 198.5
-     - 197.3
+     - 335.5
+     - 334.0
+     - 196.1
+     - 194.9
    * - ``core_clk`` to ``m_axi_wdata``, min
-     - 239.4
-     - 239.4
-     - 146.6
-     - 146.6
+     - 246.6
+     - 246.6
+     - 150.0
+     - 150.0
    * - ``ahb_hwdata`` setup to ``hclk``
-     - 71.4
-     - 71.2
-     - 31.7
-     - 31.6
+     - 70.7
+     - 70.6
+     - 32.8
+     - 32.7
    * - ``ahb_hwdata`` hold to ``hclk``
-     - 17.4
-     - 17.5
-     - 16.3
-     - 16.3
+     - 6.4
+     - 6.4
+     - 10.0
+     - 10.0
    * - ``hclk`` to ``ahb_hrdata``, max
-     - 186.1
-     - 185.8
-     - 104.6
-     - 104.4
+     - 187.6
+     - 187.1
+     - 105.2
+     - 104.9
    * - ``hclk`` to ``ahb_hrdata``, min
-     - 139.9
-     - 140.0
-     - 80.5
-     - 80.5
+     - 139.4
+     - 139.5
+     - 79.3
+     - 79.3
 
 All times are in ps. Up to run r33 the table gave the block's own hold as 87.1 ps at SS for ``s_axis_tdata`` and 16.8 ps at FF for ``ahb_hwdata``. The comparison had read the registers' negative hold times on those paths (-7.6 and -0.2 ps) as positive ones, and the models were right. Without the derate the delay arcs of the SS model are about 7% short (353.5 ps against 380.7 ps to ``m_axi_wdata`` in run r17).
 
@@ -311,28 +311,28 @@ The supply pins are the M9 straps of the block's mesh. Static drop is limited to
    :header-rows: 1
 
    * - Figure
-     - ``l2dl``, run r39
-     - ``l2dl_fast``, run r42
+     - ``l2dl``, run r45
+     - ``l2dl_fast``, run r45
    * - Core clock
      - 850 MHz
      - 1 GHz
    * - Workload power (TT)
-     - 62.38 mW
-     - 72.92 mW
+     - 62.35 mW
+     - 72.98 mW
    * - Macro power counted in the drop, ``fakeram_256x64`` and two-port macros
      - 4 mW and 2 mW
      - 4.71 mW and 2.36 mW
    * - Supply current at 0.7 V
      - 89.1 mA
-     - 104.2 mA
+     - 104.3 mA
    * - Static drop of the block, worst rail
-     - 0.50% (3.5 mV)
-     - 0.59% (4.1 mV, VSS)
+     - 0.50% (3.5 mV, VSS)
+     - 0.58% (4.1 mV, VSS)
    * - Drop left to the chip grid at the block's M9 pins
      - 2.50% (17.5 mV)
-     - 2.41% (16.9 mV)
+     - 2.42% (16.9 mV)
 
-The supply current is the workload power over 0.7 V, the supply against which the drop figures are given (4.1 mV is 0.59%). The grade draws 16.9% more than ``l2dl``, most of it in the macros (53.32 mW in run r42 against 45.56 mW in run r33), whose power follows the clock. Power is therefore not part of the drop-in. A top that may take either grade must hold the drop at the block's pins to the smaller share, 2.41% (16.9 mV) on each rail. The derivative leaves 2.18% (Derivative above). Releases 1.0 and 1.1 drew 101.7 mW with a drop of 1.28% and 1.30%, before the macros' clocks were gated.
+The supply current is the workload power over 0.7 V, the supply against which the drop figures are given (4.08 mV is 0.58%). The grade draws 17.0% more than ``l2dl``, most of it in the macros (53.32 mW against 45.56 mW), whose power follows the clock. Power is therefore not part of the drop-in. A top that may take either grade must hold the drop at the block's pins to the smaller share, 2.42% (16.9 mV) on each rail. In release 1.4 the grade left 2.41% (run r42). The derivative leaves 2.19% (Derivative above). Releases 1.0 and 1.1 drew 101.7 mW with a drop of 1.28% and 1.30%, before the macros' clocks were gated.
 
 Test
 ----
@@ -346,7 +346,7 @@ From release 1.5 the chains also hold the 44 spare flops of each level (Spare ce
 
    * - Level
      - Chains up to release 1.4
-     - Chains from release 1.5, run r44
+     - Chains from release 1.5, run r45
    * - ``l2dl``
      - 742 and 741 flops
      - 744 and 743 flops
@@ -366,7 +366,7 @@ The inputs of the combinational spares are on tie cells of their own island, and
 
 The 44 spare flops (``spare_sNN_flop``, ``SDFHx1_ASAP7_75t_L``) are scan flops of the chains. They hang on ungated leaves of ``core_clk``, except ``spare_s20_flop`` and ``spare_s22_flop``, which take ``hclk`` and stand in the ``hclk`` segment at the head of chain 0. Their D is tied low, so they load 0 in a capture cycle. The scan-chain view (``l2dl.scan``, or ``l2dl_dual.scan`` at the derivative) lists them in their places like every other flop.
 
-A later metal-only fix of the block changes metal and via layers only, so the block's base layers stay as released. Its outline and pins stay too, and a top keeps its floorplan. The netlist, parasitics, timing models and GDS change with the fix and are handed off again. The floorplan DEF of each level in run r44 is byte-equal to release 1.4's, so the spares do not move the outline or the pins of release 1.4.
+A later metal-only fix of the block changes metal and via layers only, so the block's base layers stay as released. Its outline and pins stay too, and a top keeps its floorplan. The netlist, parasitics, timing models and GDS change with the fix and are handed off again. The floorplan DEF of each level in runs r44 and r45 is byte-equal to release 1.4's, so the spares do not move the outline or the pins of release 1.4.
 
 Known limits
 ------------
@@ -380,4 +380,4 @@ The limits of this release that the chip team must allow for are listed below.
 - The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). Port paths at other corners and such output paths must be judged with the committed constraints, as described above.
 - The LEF abstract carries no antenna figures, since the kit has no antenna rules.
 - ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000. ``l2dl_fast`` builds one and takes 9,315 against 12,000, 9.3 us at 1 GHz.
-- A model gives each input's port net as a lumped pin capacitance. Where a port buffer stands far from its pin, the model's setup arc can read optimistic against the block's own: 0.53 ps on ``s_axis_tdata[118]`` of the grade in run r41, whose buffer stood 24 um inside. The grade's port buffers stand within 5 um of their pins from run r42 (at most 0.11 ps). In release 1.4 ``l2dl`` and ``l2dl_dual`` keep their released placement, where their arcs pass within 0.21 and 0.15 ps. From release 1.5 placement pulls the port buffers of every level to within 5 um of their pins.
+- A model gives each input's port net as a lumped pin capacitance. Where a port buffer stands far from its pin, the model's setup arc can read optimistic against the block's own: 0.53 ps on ``s_axis_tdata[118]`` of the grade in run r41, whose buffer stood 24 um inside. The grade's port buffers stand within 5 um of their pins from run r42 (at most 0.11 ps). In release 1.4 ``l2dl`` and ``l2dl_dual`` keep their released placement, where their arcs pass within 0.21 and 0.15 ps. From release 1.5 placement pulls the port buffers of every level to within 5 um of their pins, and the models of all three levels pass within 0.11 ps (run r45).
