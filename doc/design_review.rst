@@ -334,27 +334,27 @@ Release 1.5 lays out every level again with spare cells for metal-only ECOs, and
      - high
      - A draft tied every spare input and set ``dont_touch`` on every spare. A ``dont_touch`` flop stops the tree builder, and the stitching connects scan pins through the database, so neither could have connected the spare flops. With SE tied low each spare flop reloads its tied D during shift, and with two or three spares on a chain the shift check would have failed on all 16 chains.
      - Only D and the inputs of the combinational spares are tied. CLK is on an ungated leaf, SE on ``scan_en`` before the enable tree is built, and SI and QN are stitched. The flops are not ``dont_touch`` and are kept out of sizing by name while each stage repairs.
-     - Commit aa1ae97. The placement stage of run r44 reports chains of 744 and 743, 761 and 760, and 744 flops, with the 44 spare flops of each level among them. ``make check-spares`` holds each spare flop's D, SE, CLK, SI and QN and its lack of ``dont_touch``. It failed on a spare flop clocked from a clock gate and on one with ``dont_touch`` (commit 9dca511) and passes on the final databases of run r44 (commit edea0b4). The scan-shift check on each level's chains and the clock-tree check with the spare flops among the sinks are judged in the release run of release 1.5.
+     - Commit aa1ae97. The placement stages of runs r44 and r45 report chains of 744 and 743, 761 and 760, and 744 flops, with the 44 spare flops of each level among them. ``make check-spares`` holds each spare flop's D, SE, CLK, SI and QN and its lack of ``dont_touch``. It failed on a spare flop clocked from a clock gate and on one with ``dont_touch`` (commit 9dca511) and passes on the final databases of runs r44 and r45 (commit edea0b4). In run r45 the scan-shift check shifts every chain of each level through (``SCAN_SHIFT PASS: 16 chains of 743 to 744 flops`` at ``l2dl``), and the clock-tree check passes with the spare flops among the sinks (113 on ``hclk`` at every level).
    * - T-2
      - high
      - Layouts repeat exactly only at one thread count, which defaulted to six and was in no stage's inputs. Pinning five only for the side-by-side layouts of ``make signoff`` would have left the other targets at six, so a rebuild would give another placement, and the next release's metal-only change would start from a layout that is not the released base.
      - One constant, five, for every level and target, part of every stage's inputs. ``make signoff`` runs at most three layouts at once.
-     - Commit 1223b61. In run r44 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's. A rebuild of each level whose final DEF must be byte-equal to the released one is judged in the release run of release 1.5.
+     - Commit 1223b61. In runs r44 and r45 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's. A rebuild of each level whose final DEF must be byte-equal to the released one is judged in the release run of release 1.5.
    * - T-3
      - medium
      - Islands barred from the macro-pair channels and the halos would have left the registers at the top of a channel, beside 42 um macros, about 40 um from the nearest island, twice the planned reach.
      - A small island stands in the free rows of each pair channel and of each gap between the east macros, outside the halos. The floorplan check measures the reach over every placed register.
-     - Commits aa1ae97 and 04d0724. ``make check-floorplan`` gives 18.72, 18.09 and 19.05 um against 20 um on the placed DEFs of run r44. It failed on an earlier placement with 55 islands (21.10 um at ``l2dl``), on a copy of it without island ``spare_c03`` (45.21 um, commit 04d0724) and on a copy of run r44's placed DEF of ``l2dl`` without ``spare_c14`` (26.68 um, commit edea0b4).
+     - Commits aa1ae97 and 04d0724. ``make check-floorplan`` gives 18.72, 18.09 and 19.05 um against 20 um on the placed DEFs of runs r44 and r45. It failed on an earlier placement with 55 islands (21.10 um at ``l2dl``), on a copy of it without island ``spare_c03`` (45.21 um, commit 04d0724) and on a copy of run r44's placed DEF of ``l2dl`` without ``spare_c14`` (26.68 um, commit edea0b4).
    * - T-4
      - medium
      - The view scripts wrote the cell ``l2dl`` and the libraries ``l2dl_ss`` and ``l2dl_ff``, and the view checks read files and top cells named ``l2dl``. Renaming only the written files would have failed those checks or handed off unchecked files, and would have left two libraries of one name.
      - The hand-off name is a level variable (``HANDOFF_CELL``), which the view scripts use and every view check reads.
-     - Commits ec6f595 and 0b1e511. On views built from the release 1.4 layouts every view check passes at ``l2dl``, and at ``l2dl_dual`` under its new name. ``make check-view-names`` failed at ``l2dl_dual`` on a copy of the LEF with its macro named ``l2dl``, on the layout's netlist, SPEF and GDS in ``final/`` and on the Liberty and SDC files of release 1.4. The view checks of ``l2dl_dual`` on the views of release 1.5 are judged in its release run.
+     - Commits ec6f595 and 0b1e511. On views built from the release 1.4 layouts every view check passes at ``l2dl``, and at ``l2dl_dual`` under its new name. ``make check-view-names`` failed at ``l2dl_dual`` on a copy of the LEF with its macro named ``l2dl``, on the layout's netlist, SPEF and GDS in ``final/`` and on the Liberty and SDC files of release 1.4. On the renamed views of run r45 every view check of ``l2dl_dual`` passes, among them ``VIEW_NAMES PASS: 8 hand-off files carry the cell name l2dl_dual``, ``GDS_VIEW PASS: one top cell l2dl_dual`` and ``VIEW_ARCS PASS`` at most 0.11 ps. The readback of the exported constraints passes there against the record's sign-off report (run r45).
    * - T-5
      - medium
      - A metal-only change can add or resize no cell, and the islands of the draft had no delay cell. A fix that made a short path between a gated leaf and a spare, or a rerouted trunk that moved a leaf by more than the base's 6 to 8 ps of hold slack, could then have been repaired only with chains of inverters.
      - Every strip island holds two hold-delay cells of the kinds that hold repair uses (``HB2xp67`` and ``HB4xp67``), and every column island one (``HB4xp67``).
-     - Commit aa1ae97. ``make check-spares`` prints the spares by island and fails on an island that lacks a cell of its recipe, as seen on a column island without its buffer (commit edea0b4). It passes on the final databases of run r44, with 44 ``HB2xp67`` and 61 ``HB4xp67`` at each level. ``make spare-drives`` gives the two delay cells 92.8 and 98.5 ps of output transition on 20 um at SS (commit 1bfe9bf).
+     - Commit aa1ae97. ``make check-spares`` prints the spares by island and fails on an island that lacks a cell of its recipe, as seen on a column island without its buffer (commit edea0b4). It passes on the final databases of runs r44 and r45, with 44 ``HB2xp67`` and 61 ``HB4xp67`` at each level. ``make spare-drives`` gives the two delay cells 92.8 and 98.5 ps of output transition on 20 um at SS (commit 1bfe9bf).
    * - R-9
      - medium
      - ``make signoff`` ran its three layouts at six threads each, 18 threads on 15 cores, and the thread count was in no stage's inputs, so a change of count redid nothing.
@@ -369,56 +369,83 @@ Release 1.5 lays out every level again with spare cells for metal-only ECOs, and
      - medium
      - ``l2dl`` and ``l2dl_dual`` kept port buffers up to 34 and 23 um from their pins. The grade's model-arc check had failed in run r41 with its buffers up to 48 um inside.
      - ``port_buffer_reach`` of 5 um in ``flow/settings.tcl`` for every level.
-     - Commit 4aa5d0e. In run r44 placement pulled 161, 191 and 149 port buffers to their pins at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast``. ``make check-view-arcs`` on each level's models is judged in the release run of release 1.5.
+     - Commit 4aa5d0e. In run r44 placement pulled 161, 191 and 149 port buffers to their pins at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast``. On the models of run r45 ``make check-view-arcs`` passes at every level, at most 0.11 ps optimistic at all three (0.21 and 0.15 ps at ``l2dl`` and ``l2dl_dual`` in release 1.4).
    * - R-12
      - low
      - Hold cells were untraced in three places: 1,159 to 1,277 at the macro inputs (P-5), 700 at other registers in ``l2dl`` and 963 in ``l2dl_dual``, and the 380 that the grade's run r42 added over run r41.
-     - ``make buffers`` classes each hold cell by the endpoint of the worst hold path through it, which traced all three (commit 98bf3db, table below). Hold repair now adds cells only at ends that miss the 5 ps margin, after the tree, after global routing and in the ECO rounds (commits 1d317c0 and 4c9a86d). Two other fixes were not made, as below.
-     - ``make buffers`` on the release 1.4 layouts, which stops without a table on a report that it cannot read. The hold cells by class after the fix are given in the run records of release 1.5, and the sign-off's hold check at every mode and corner judges the margin in its release run.
+     - ``make buffers`` classes each hold cell by the endpoint of the worst hold path through it, which traced all three (commit 98bf3db, table below). Hold repair adds cells only at ends that miss its margin, after the tree, after global routing and in the ECO rounds (commits 1d317c0 and 4c9a86d), and the margin is 10 ps at every stage (commit 1210250). Two other fixes were not made, as below.
+     - ``make buffers`` on the release 1.4 layouts, which stops without a table on a report that it cannot read. At the first margin of 5 ps, run r44 signed off ``l2dl`` with +0.5 ps of hold at FF at a macro input, where the ECO stage's own extracted timing read +5.5 ps. The padding of earlier releases had hidden that difference, so the margin was raised to 10 ps. Run r45 signs off every level with hold met in every mode and corner, worst +5.7, +7.6 and +7.6 ps at FF, with 1,773, 2,481 and 1,934 hold cells (table below).
 
-The hold cells of the release 1.4 layouts by class, from ``make buffers`` at commit 98bf3db on each level's final layout, are given below. Each cell is classed by the endpoint of the worst hold path through it, and every class binds at FF.
+The hold cells by class are given below, from ``make buffers`` on each level's final layout, for release 1.4 (commit 98bf3db) and run r45. Each cell is classed by the endpoint of the worst hold path through it, and every class binds at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - ``l2dl``
-     - ``l2dl_dual``
-     - ``l2dl_fast``
+     - ``l2dl`` 1.4
+     - ``l2dl`` r45
+     - ``l2dl_dual`` 1.4
+     - ``l2dl_dual`` r45
+     - ``l2dl_fast`` 1.4
+     - ``l2dl_fast`` r45
    * - Macro inputs
      - 1,159
+     - 694
      - 1,222
+     - 779
      - 1,277
+     - 670
    * - Scan inputs, shift
      - 406
+     - 302
      - 336
+     - 223
      - 512
+     - 311
    * - Register D from ``hclk``, shift
      - 437
+     - 410
      - 501
+     - 884
      - 470
+     - 585
    * - Register D from input ports
      - 373
+     - 255
      - 409
+     - 318
      - 416
+     - 213
    * - Register D, same leaf
      - 151
+     - 86
      - 328
+     - 188
      - 93
+     - 128
    * - Register D, other leaf
      - 132
+     - 26
      - 148
+     - 89
      - 147
+     - 27
    * - All
      - 2,658
+     - 1,773
      - 2,944
+     - 2,481
      - 2,915
-   * - Not needed for the 5 ps margin, estimated by endpoint
+     - 1,934
+   * - Not needed for the margin (5 ps in 1.4, 10 ps in r45), estimated by endpoint
      - 1,375
+     - 312
      - 1,716
+     - 501
      - 1,617
+     - 353
 
-About half of the cells were padding, added by the layout tool's hold repair at ends that already met the 5 ps margin. The causes by class are these.
+In release 1.4 about half of the cells were padding, added by the layout tool's hold repair at ends that already met the 5 ps margin. The causes by class are these.
 
 - Macro inputs. The memory models ask a flat 50 ps of hold at every input, and the macro clocks arrive 12.5 to 14.4 ps after the launching registers, so the lead that P-5 sought is absent.
 - Scan inputs. They sit on links between two leaves, where the capture leaf is clocked 11 to 13 ps later.
@@ -428,3 +455,5 @@ About half of the cells were padding, added by the layout tool's hold repair at 
 - The grade's 380 cells over run r41 could not be compared cell by cell, since that layout was not at hand. Against ``l2dl`` the pull of the grade's port buffers explains a few tens of cells, and the rest of the difference falls in classes where the padding moves by hundreds of cells from one layout to the next.
 
 Two other fixes were not made. Ending the leaves of ``hclk`` with those of ``core_clk`` would remove most of the shift crossing's cells, but it changes the ``hclk`` insertion of the top's view. A lead of the macro clocks would clear most of the macro inputs' need, but it costs setup on the macro writes and brings the skew near its limit.
+
+In run r45, with cells only at ends under the 10 ps margin, the hold cells are a third fewer than in release 1.4 at ``l2dl`` and the grade and 16% fewer at the derivative. The macro inputs and the shift crossing from ``hclk`` keep the causes above. The shift crossing's class grew at the derivative (501 to 884) and at the grade (470 to 585), because the 10 ps margin asks more of the bridge's held words in shift than the padding left them, and it was not traced further. The estimate still finds 312, 501 and 353 cells beyond the margin, which were not traced either. The worst hold end of ``l2dl`` is again a macro input, so the 10 ps margin leaves sign-off about 5 ps only as long as the difference that run r44 found stays put.
