@@ -625,7 +625,7 @@ A spare must drive the net of a fix within the 120 ps data transition limit at S
 
 The worst, 98.5 ps on ``HB4xp67``, leaves 21.5 ps to the limit. At 35 um (7.57 fF, ``make spare-drives SPARE_NET_UM=35``) the two delay cells reach 136.8 and 142.0 ps and fail, while the other spares stay within 107 ps. The delay cells are therefore meant for short nets, and a longer net takes the island's ``BUFx4``.
 
-The reach of the islands follows from these drives and is set to 20 um (``spare_reach``). Every register of the function must have an island within 20 um, measured from the register's centre to the nearest cell centre of the island, so that the net from a spare to the register it serves stays within the drive above. ``make check-floorplan`` measures the reach over every placed register except the spares and the scan lockup latch. On the placed DEFs of run r44 it gives:
+The reach of the islands follows from these drives and is set to 20 um (``spare_reach``). Every register of the function must have an island within 20 um, measured from the register's centre to the nearest cell centre of the island, so that the net from a spare to the register it serves stays within the drive above. ``make check-floorplan`` measures the reach over every placed register except the spares and the scan lockup latch. On the placed DEFs of runs r44 and r45 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +689,7 @@ Each island has a ``TIELOx1`` and a ``TIEHIx1``, which drive its own low and hig
 Scan
 ~~~~
 
-The ``SDFHx1`` of each strip island is a scan flop of the chains, 44 at each level. Its D is on the island's low net. SE is connected to ``scan_en`` before the enable tree is built, so the tree reaches it through its buffers. CLK is connected to the net of the ``core_clk`` port before the clock tree is built, so the tree builder puts it on an ungated leaf. The flops of the two strip islands nearest the control region (``spare_hclk_islands``) take ``hclk`` instead. These are ``spare_s20`` and ``spare_s22`` at all three levels in run r44, and they head chain 0 with the bridge's flops, ahead of the lockup latch. The stitching takes the spare flops by location with the rest and connects their SI and QN.
+The ``SDFHx1`` of each strip island is a scan flop of the chains, 44 at each level. Its D is on the island's low net. SE is connected to ``scan_en`` before the enable tree is built, so the tree reaches it through its buffers. CLK is connected to the net of the ``core_clk`` port before the clock tree is built, so the tree builder puts it on an ungated leaf. The flops of the two strip islands nearest the control region (``spare_hclk_islands``) take ``hclk`` instead. These are ``spare_s20`` and ``spare_s22`` at all three levels in runs r44 and r45, and they head chain 0 with the bridge's flops, ahead of the lockup latch. The stitching takes the spare flops by location with the rest and connects their SI and QN.
 
 The spare flops are not ``dont_touch`` in any saved database, because the tree builder and the stitching connect them through the database. Each stage sets ``dont_touch`` on them by name (``keep_spare_flops``) while it repairs and clears it before it saves, so they are never sized. Hold repair may buffer their scan outputs.
 
@@ -698,7 +698,7 @@ The spare flops are not ``dont_touch`` in any saved database, because the tree b
 
    * - Level
      - Chains up to release 1.4
-     - Chains from release 1.5, run r44
+     - Chains from release 1.5, run r45
    * - ``l2dl``
      - 742 and 741 flops (11,859)
      - 744 and 743 flops (11,903)
@@ -709,7 +709,7 @@ The spare flops are not ``dont_touch`` in any saved database, because the tree b
      - 742 and 741 flops (11,860)
      - 744 flops (11,904)
 
-The lengths of run r44 are those that the placement stage reports (``scan: chains`` in its log).
+The lengths are those that the placement stage reports (``scan: chains`` in its log), the same in runs r44 and r45, and the scan-shift check of run r45 shifts every chain through.
 
 Power
 ~~~~~
@@ -723,15 +723,16 @@ Metal-only fixes
 
 A metal-only fix changes metal and via layers only. No cell is added, removed, moved or resized, and the fill stays as it is. The fix moves spare inputs from their island's tie nets to function nets and connects spare outputs to loads. A spare flop keeps its SI, SE and CLK and takes a new D, so the chains and the clock tree stay as released.
 
-Where a fix makes a short path, its hold is repaired with the islands' delay cells. At a small load ``HB2xp67`` and ``HB4xp67`` delay an edge by about 14 and 27 ps at FF (``hold_delay_cells`` in the settings), so the two cells of a strip island give about 41 ps. The release 1.4 layouts kept 6.2 to 7.5 ps of hold slack at FF, which a rerouted clock trunk or a fix between a gated leaf and a spare can use up.
+Where a fix makes a short path, its hold is repaired with the islands' delay cells. At a small load ``HB2xp67`` and ``HB4xp67`` delay an edge by about 14 and 27 ps at FF (``hold_delay_cells`` in the settings), so the two cells of a strip island give about 41 ps. The release 1.4 layouts kept 6.2 to 7.5 ps of hold slack at FF and those of release 1.5 keep 5.7 to 7.6 ps (run r45), which a rerouted clock trunk or a fix between a gated leaf and a spare can use up.
 
 The sign-off's frozen check, with the released layout as its start and the base layers kept, judges the fix.
 
 Related changes in release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three changes go with the new layouts.
+Four changes go with the new layouts.
 
-- Thread count. The layout repeats exactly only at one thread count. ``FLOW_THREADS`` is one constant, five, for every level and target, and make does not take another value. It is written to ``build/flow_threads`` (``build/LEVEL/flow_threads``), which is an input of every stage from synthesis to the views, and the own checks' timing runs use it too. ``make signoff`` runs the three layouts side by side on 15 threads. In run r44 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's.
+- Thread count. The layout repeats exactly only at one thread count. ``FLOW_THREADS`` is one constant, five, for every level and target, and make does not take another value. It is written to ``build/flow_threads`` (``build/LEVEL/flow_threads``), which is an input of every stage from synthesis to the views, and the own checks' timing runs use it too. ``make signoff`` runs the three layouts side by side on 15 threads. In runs r44 and r45 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's.
 - Port buffers. ``port_buffer_reach`` is 5 um for every level, as the grade's has been since run r42, so that the lumped pin load of each level's hand-off model stands for its port nets. In run r44 placement pulled 161, 191 and 149 port buffers to their pins at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast``.
 - Cell name. The derivative's hand-off views carry the cell name ``l2dl_dual``, and those of ``l2dl`` and the grade keep ``l2dl`` (``HANDOFF_CELL``). The RTL top, the bench and the layout databases stay ``l2dl`` at every level. Integration notes, section Derivative, lists the files.
+- Hold repair. Hold cells are added only at ends that miss the margin, after the tree, after global routing and in the ECO rounds, because about half of the hold cells of release 1.4 padded ends that already met it. The margin is 10 ps at every stage (``hold_margin`` and ``eco_hold_margin``), not the 5 ps of earlier releases. Without the padding, sign-off read the worst macro-input hold of ``l2dl`` at +0.5 ps in run r44, where the ECO stage's own extracted timing read +5.5 ps, so a margin of 10 ps leaves sign-off about 5 ps. Run r45 signs off +5.7, +7.6 and +7.6 ps at FF.
