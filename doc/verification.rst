@@ -495,7 +495,7 @@ Neither run showed the quiet count's margin at 100 MHz, which rests on the deriv
 Release 1.5
 -----------
 
-Release 1.5 changes neither the RTL nor the bench. Against release 1.4 (commit 8f798f2), ``rtl/``, ``tb/``, ``sim/``, ``model/``, ``tests/``, the design descriptions and the constraints are unchanged, so the testbench runs, coverage and mutants of release 1.4 stand for the function. In run r44 the synthesized netlist of each level is byte-equal to release 1.4's, so release 1.4's proofs of those netlists hold too. What is new is the layout with its spare cells, and four checks cover it. Each was seen to fail on a bad input, as its commit message records.
+Release 1.5 changes neither the RTL nor the bench. Against release 1.4 (commit 8f798f2), ``rtl/``, ``tb/``, ``sim/``, ``model/``, ``tests/``, the design descriptions and the constraints are unchanged, so the testbench runs, coverage and mutants of release 1.4 stand for the function. In runs r44 and r45 the synthesized netlist of each level is byte-equal to release 1.4's, so release 1.4's proofs of those netlists hold too. What is new is the layout with its spare cells, and four checks cover it. Each was seen to fail on a bad input, as its commit message records.
 
 .. list-table::
    :header-rows: 1
@@ -506,11 +506,11 @@ Release 1.5 changes neither the RTL nor the bench. Against release 1.4 (commit 8
      - Seen to fail on
    * - Spare cells
      - ``make check-spares``
-     - the final databases of run r44 at all three levels, ``SPARES PASS: 884 spare cells in 61 islands`` (commit edea0b4)
+     - the final databases of runs r44 and r45 at all three levels, ``SPARES PASS: 884 spare cells in 61 islands`` (commit edea0b4)
      - copies of ``l2dl``'s final dump with ``spare_s05_nor0/A`` on a function net and without ``spare_c03_buf`` (commit edea0b4), and copies of a placed dump with a spare flop clocked from a clock gate, a tie net without and a flop with ``dont_touch``, a register's D on a tie net and ``spare_hclk_islands`` at 3. It also fails on a dump cut short, one with a line that cannot be read, an empty one and a missing one (commit 9dca511)
    * - Reach of the islands
      - ``make check-floorplan``
-     - the placed DEFs of run r44, worst 18.72, 18.09 and 19.05 um at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` against 20 um
+     - the placed DEFs of runs r44 and r45, worst 18.72, 18.09 and 19.05 um at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` against 20 um
      - an earlier placement of ``l2dl`` with 55 islands (21.10 um), a copy of it without island ``spare_c03`` (45.21 um) and release 1.4's placed DEF, which has no islands (commit 04d0724), and a copy of run r44's placed DEF of ``l2dl`` without ``spare_c14`` (26.68 um, commit edea0b4)
    * - Spare drives
      - ``make spare-drives``
@@ -518,11 +518,41 @@ Release 1.5 changes neither the RTL nor the bench. Against release 1.4 (commit 8
      - a 35 um net (``SPARE_NET_UM=35``), 142.0 ps on ``HB4xp67`` (commit 1bfe9bf)
    * - Hand-off cell name
      - ``make check-view-names``
-     - the views built from the release 1.4 layouts at ``l2dl`` and at ``l2dl_dual`` under its new name, 8 files each (commit 0b1e511)
+     - the views built from the release 1.4 layouts at ``l2dl`` and at ``l2dl_dual`` under its new name, 8 files each (commit 0b1e511), and the views of run r45 at all three levels
      - at ``l2dl_dual``, a copy of the LEF with its macro named ``l2dl``, the layout's netlist, SPEF and GDS in ``final/``, and the release 1.4 Liberty and SDC files under the new file names, and at ``l2dl``, the derivative's views folder (commit 0b1e511)
 
 The spare check reads a dump of the final database, because DEF keeps no ``dont_touch``, and its rules are given in Design checks, section Spare cells. The reach is part of the floorplan check, which CI runs on ``l2dl``'s placed layout. The table of hold cells by class that ``make buffers`` now prints stops without a table on a report line that it cannot read, as seen with the corner line taken out of every report (commit 98bf3db).
 
 Equivalence with the scan controls held low cannot see the spares, because their outputs reach only scan inputs or nothing, so the spare check is what holds their connections. The sign-off's size, structure, equivalence, crossings and RTL checks passed on ``l2dl``'s placed netlist with the spares (``signoff run --only logic`` on a copy of the level's configuration that reads the placed DEF). The RTL check left 3 of 37,219 compare points, ``u_tb_buffer.west_length[1]`` to ``[3]``, to its random runs, as in run r16 (Other checks above).
 
-The bench and gate-level runs, coverage and mutants, the scan-shift and clock-tree checks, the project's own equivalence proof (``make equiv``) and the rest of the sign-off have not been run on the layouts of release 1.5. The whole sign-off of each level and the release run of release 1.5 run them.
+Run r45 signed off the final layouts of every level with ``signoff run --record``. The bench items pass, and so do the gate-level runs on the synthesized and final netlists from three random starts and from all ones. Coverage and mutants equal those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r45
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Lines covered
+     - 99.89% (1,809 of 1,811)
+     - 99.89% (1,809 of 1,811)
+     - 99.89% (1,809 of 1,811)
+   * - Branches covered
+     - 99.63% (1,071 of 1,075)
+     - 99.81% (1,073 of 1,075)
+     - 99.63% (1,071 of 1,075)
+   * - Mutants caught, all drawn and control logic
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Left to random runs by the RTL check
+     - 2 of 37,218 compare points
+     - 3 of 38,033 compare points
+     - 3 of 37,220 compare points
+   * - Scan-shift check
+     - 16 chains of 743 and 744 flops
+     - 16 chains of 760 and 761 flops
+     - 16 chains of 744 flops
+
+The sign-off equivalence check proves each final netlist against its synthesized one in full. The clock-tree check counts the spare flops among its sinks and passes at every level. CI passed on 3210c8b, whose build inputs are those of the release commit 5ce6648, in 1,078 s beside the record runs. Its equivalence step proves ``l2dl``'s placed netlist, spares included, against the RTL, and at the other two levels the synthesized netlists, which hold no spares. The release run of release 1.5 repeats the whole sign-off on a fresh clone.
