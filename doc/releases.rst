@@ -1,9 +1,195 @@
 Release history
 ===============
 
-Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``.
+Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes.
 
 Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's derates. Each run named here has its own record in the runs table.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with 884 spare cells at each level, in 61 fixed islands of LVT cells, so that a fault found after the base layers are made can be fixed in the metal and via masks alone (Specification of l2dl, section Spare cells for metal-only ECOs (release 1.5)). The RTL, bench, constraints, outlines and pins are those of release 1.4, and the synthesized netlists and floorplan DEFs of all three levels are byte-equal to release 1.4's. The release also takes up the four findings on release 1.4, R-9 to R-12 (Design review, section Review of the plan for release 1.5). The layout thread count is one constant, every level pulls its port buffers to its pins, the derivative's views carry the cell name ``l2dl_dual``, and hold repair adds cells only at ends that miss its margin. The margin rose from 5 to 10 ps after run r44, whose sign-off read the worst macro-input hold of ``l2dl`` at +0.5 ps where the layout's own extracted timing had +5.5 ps. The layouts of release 1.5 are those of run r45.
+
+Run r45 signed off each level with ``signoff run --record`` (``SIGNOFF PASS`` with 28 checks passed at each level). Every own check and view check passed, the readback of the exported constraints on a second run against the record's sign-off report, since the first read the plain sign-off's folder, which held older reports (run r45). CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs. Release 1.5 is commit 5ce6648, whose release run from a fresh clone is in progress, and it is not signed off until that run ends.
+
+Changes
+~~~~~~~
+
+- Spare cells. ``flow/spares.tcl`` inserts 44 strip islands of 17 cells and 17 column islands of 8 cells at every level in the placement stage, after the unit regions are made and before the first global placement, and fixes them (commit aa1ae97). The combinational spares and the ties are ``dont_touch``, with their inputs on their island's tie nets and their outputs open. The 44 spare flops are scan flops on ungated leaves, two of them on ``hclk``, and are stitched into the chains, which hold two or three more flops each.
+- Reach. The floorplan check measures the distance from every register of the function to the nearest island against ``spare_reach``, 20 um (commit 04d0724).
+- Spare check. ``make check-spares`` holds the names, recipes, ties, open outputs, ``dont_touch``, flops, placement and keep-outs of the spares on a dump of each level's final database, and runs in ``make checks`` at every level (commit 9dca511).
+- Spare drives. ``make spare-drives`` gives each spare's output transition at SS on a net of ``SPARE_NET_UM``, 20 um by default, against the 120 ps limit (commit 1bfe9bf).
+- Thread count. ``FLOW_THREADS`` is one constant, five, for every level and target, and is an input of every stage, so a rebuild through any target repeats the released layout. ``make signoff`` runs its three layouts on the 15 cores (R-9, commit 1223b61).
+- Port buffers. ``port_buffer_reach`` is 5 um at every level, as at the grade since run r42 (R-11, commit 4aa5d0e).
+- Cell name. The derivative's hand-off views carry the cell name ``l2dl_dual``, and ``make check-view-names`` holds every view to the level's name (R-10, commits ec6f595 and 0b1e511). The grade keeps ``l2dl`` as a drop-in.
+- Hold repair. After the tree, after global routing and in the ECO rounds, hold repair adds cells only at ends that miss the margin (R-12, commits 1d317c0 and 4c9a86d), because about half of the hold cells of release 1.4 padded ends that already met it. The margin is 10 ps at every stage (commit 1210250). At 5 ps, sign-off read ``l2dl``'s worst macro-input hold at +0.5 ps in run r44, where the ECO stage's own extracted timing had +5.5 ps. The padding of earlier releases had hidden that difference.
+- Hold classes. ``make buffers`` classes each hold cell by the endpoint of the worst hold path through it, and counts the spare cells as a kind of their own (commits 98bf3db and c0e6e1b).
+- Goal. The placed-cell goal of ``l2dl`` rises by exactly the 884 spares to 61,884, since release 1.2's goal of 61,000 was set for the function's cells (commit 95445ea). The power goal is kept.
+- Pictures. The floorplan pictures mark the spare islands in teal (commit 3210c8b).
+
+Figures
+~~~~~~~
+
+The target table of the README gives each level's figures from run r45, recorded in commit 5ce6648. Against release 1.4 (release run r43, whose figures equal runs r39 and r42) they compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl`` 1.4
+     - ``l2dl`` r45
+     - ``l2dl_dual`` 1.4
+     - ``l2dl_dual`` r45
+     - ``l2dl_fast`` 1.4
+     - ``l2dl_fast`` r45
+   * - Setup slack, SS, ps
+     - +49.1
+     - +62.7
+     - +42.6
+     - +40.1
+     - +21.1
+     - +32.1
+   * - Hold slack, FF, ps
+     - +6.2
+     - +5.7
+     - +7.5
+     - +7.6
+     - +6.8
+     - +7.6
+   * - Insertion delay and skew, SS, ps
+     - 222.4, 38.3
+     - 223.5, 34.8
+     - 225.0, 28.1
+     - 235.2, 46.5
+     - 227.3, 29.8
+     - 224.6, 34.2
+   * - Placed cells (without the spares)
+     - 60,286
+     - 60,535 (59,651)
+     - 69,907
+     - 70,392 (69,508)
+     - 60,718
+     - 60,191 (59,307)
+   * - Hold cells
+     - 2,658
+     - 1,773
+     - 2,944
+     - 2,481
+     - 2,915
+     - 1,934
+   * - Cell area, um\ :sup:`2`
+     - 8,592
+     - 8,607
+     - 9,430
+     - 9,494
+     - 8,651
+     - 8,616
+   * - SLVT share
+     - 4.2%
+     - 4.3%
+     - 3.2%
+     - 3.3%
+     - 5.6%
+     - 5.7%
+   * - Workload power, mW
+     - 62.38
+     - 62.35
+     - 65.45
+     - 65.53
+     - 72.92
+     - 72.98
+   * - Static drop, worst rail
+     - 0.50%
+     - 0.50%
+     - 0.82%
+     - 0.81%
+     - 0.59%
+     - 0.58%
+   * - Scan chains, flops
+     - 742 and 741
+     - 744 and 743
+     - 759 and 758
+     - 761 and 760
+     - 742 and 741
+     - 744
+
+Insertion delay and skew are those of the clock-tree check, over every register and macro clock pin. ``l2dl`` places 60,535 cells against its goal of 61,884, and without the spares it stays under release 1.2's 61,000.
+
+Every level holds the same spares, 44 flops among them, two on ``hclk`` (``spare_s20`` and ``spare_s22``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``_ASAP7_75t_L``)
+     - Each level
+   * - ``INVx2``
+     - 210
+   * - ``NAND2x1``, ``NOR2x1``
+     - 105 each
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 44 each
+   * - ``BUFx4``
+     - 61
+   * - ``HB2xp67``, ``HB4xp67``
+     - 44, 61
+   * - ``SDFHx1``
+     - 44
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 61 each
+   * - All
+     - 884
+
+The floorplan check finds every register within 18.72, 18.09 and 19.05 um of an island at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast``, against 20 um, on the placed DEFs of runs r44 and r45. The 44 spare flops draw 46.2 uW on the workload at ``l2dl`` and ``l2dl_dual`` and 54.0 uW at the grade, nearly all of it internal power on their clock pins. The other 840 spares leak 0.76 uW and the flops 0.11 uW, so the spares take under 0.1% of each level's power. The clock tree's extra branches to the spare flops are not separated from the tree's own power.
+
+The hold cells by class, from ``make buffers`` on the final layouts of release 1.4 and of run r45, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Macro inputs
+     - 1,159 to 694
+     - 1,222 to 779
+     - 1,277 to 670
+   * - Scan inputs, shift
+     - 406 to 302
+     - 336 to 223
+     - 512 to 311
+   * - Register D from ``hclk``, shift
+     - 437 to 410
+     - 501 to 884
+     - 470 to 585
+   * - Register D from input ports
+     - 373 to 255
+     - 409 to 318
+     - 416 to 213
+   * - Register D, same and other leaf
+     - 283 to 112
+     - 476 to 277
+     - 240 to 155
+   * - All
+     - 2,658 to 1,773
+     - 2,944 to 2,481
+     - 2,915 to 1,934
+
+Without the padding the macro inputs take 36 to 48% fewer cells. The shift crossing from ``hclk`` grew at the derivative and the grade, because the 10 ps margin asks more of the bridge's held words in shift than the padding left them. Design review, section Review of the plan for release 1.5, gives the causes by class.
+
+The worst setup path of each timing group at SS, for release 1.4's final layouts and run r45's, is listed in run record r45 (``make paths PATHS_STAGE=final``). No group has a failing path, and the groups move by up to some tens of ps either way, as between earlier layouts. Sign-off's worst setup path is a register-file word into ``u_desc_writer.cur_addr`` at ``l2dl`` and ``m_axi_wready`` into the skid registers of ``egress`` at the other two levels.
+
+Open or weak in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off reads the macro-input hold about 5 ps worse than the layout's own extracted timing (run r44). The 10 ps margin leaves sign-off about 5 ps only as long as that difference stays put, and it was not traced to its cause. The two were compared only at ``l2dl``'s worst hold end.
+- The macro clocks arrive after the registers that launch into them, which leaves 694, 779 and 670 hold cells at the macro inputs (P-5, R-12). The shift crossing from ``hclk`` takes 410, 884 and 585. Its cause is traced, and its growth at the derivative and the grade is not.
+- ``l2dl_fast`` has +32.1 ps of setup on ``m_axi_wready``, the named risk, and ``l2dl_dual`` +40.1 ps on the same path. The grade leaves the top 2.42% of drop against 2.50% with ``l2dl`` (2.41% in release 1.4), and its quiet count's margin at 100 MHz of ``hclk`` rests on the derivation alone.
+- The spare check keeps spares 5 um from each signal pin and out of the box from a clock port to its root buffers, which is looser than the flow's keep-outs (5 um and four rows from every edge with pins, 10 um round each clock port). Only the next release's metal-only fix can show the spares usable.
+- Two mutants survive at ``l2dl`` and ``l2dl_fast``. One survives at ``l2dl_dual`` and is listed in ``tb/pending``.
+- The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run.
+- The byte-equal rebuild of each level's final DEF (T-2) and the whole sign-off from a fresh clone are left to the release run.
+- The rest is shared with earlier releases (Open in every release below): stages timed with the layout tool's heavier extraction, a macro gate left open seen only in power, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
 
 Release 1.4
 -----------
