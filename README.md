@@ -37,13 +37,13 @@ All figures come from release 1.5's layouts, run r45, recorded with `signoff run
 
 ## Closed and open
 
-Releases 1.0 to 1.4 are signed off. Release 1.5 lays out every level again with 884 spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)), fixes the layout thread count at five, pulls every level's port buffers to its pins, names the derivative's views `l2dl_dual`, and repairs hold only at the ends that miss a 10 ps margin. Its layouts (run r45) pass the sign-off at all three levels with the record and every own and view check. Its release run from a fresh clone of 5ce6648 is under way, and until it ends release 1.5 is not signed off. CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs.
+Releases 1.0 to 1.4 are signed off. Release 1.5 lays out every level again with 884 spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)), fixes the layout thread count at five, pulls every level's port buffers to its pins, names the derivative's views `l2dl_dual`, and repairs hold only at the ends that miss a 10 ps margin. Its layouts (run r45) pass the sign-off at all three levels with the record and every own and view check, the readback of the exported constraints once pointed at the record's report (it first read an older report in the folder of the plain sign-off). Its release run from a fresh clone of 5ce6648 is under way, and until it ends release 1.5 is not signed off. CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs.
 
 These points are open or weak (detail in the release history).
 
 - Sign-off reads macro-input hold about 5 ps worse than the layout's own extracted timing (run r44). The flow repairs hold to 10 ps to leave sign-off about 5 ps, which rests on that difference staying put; it was not traced to its cause.
 - The macro clocks arrive after the registers that launch into them, leaving 694, 779 and 670 hold cells at macro inputs (P-5, R-12). The shift crossing from `hclk` takes 410, 884 and 585 (its cause is traced, and its growth at the derivative and the grade is not).
-- `l2dl_fast` has +32.1 ps of setup on `m_axi_wready`, the named risk, and `l2dl_dual` +40.1 ps on the same path. The grade leaves the top 2.41% of drop against 2.50% with `l2dl` (release 1.4), and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
+- `l2dl_fast` has +32.1 ps of setup on `m_axi_wready`, the named risk, and `l2dl_dual` +40.1 ps on the same path. The grade leaves the top 2.42% of drop against 2.50% with `l2dl` (run r45), and its quiet-count margin at 100 MHz of `hclk` rests on the derivation alone.
 - The spare check keeps spares 5 um from each signal pin and out of the box from a clock port to its root buffers, which is looser than the flow's keep-outs (5 um and four rows from every edge with pins, 10 um round each clock port). The spares are shown usable only by the next release's metal-only fix.
 - Two mutants survive at `l2dl` and `l2dl_fast`. One survives at `l2dl_dual` and is listed in `tb/pending`.
 - The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run.
