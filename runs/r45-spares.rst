@@ -228,7 +228,60 @@ Spares, cells and power
 -----------------------
 
 Every level has the 884 spares of run r44 in the same islands, 44 flops
-among them, and ``make check-spares`` passes on each final database. The
+among them, and ``make check-spares`` passes on each final database
+(``SPARES PASS: 884 spare cells in 61 islands``). By type, equal at the
+three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Strip islands (44)
+     - Column islands (17)
+     - All
+   * - ``INVx2_ASAP7_75t_L``
+     - 176
+     - 34
+     - 210
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 88
+     - 17
+     - 105
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 88
+     - 17
+     - 105
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 44 each
+     - none
+     - 44 each
+   * - ``BUFx4_ASAP7_75t_L``
+     - 44
+     - 17
+     - 61
+   * - ``HB2xp67_ASAP7_75t_L``
+     - 44
+     - none
+     - 44
+   * - ``HB4xp67_ASAP7_75t_L``
+     - 44
+     - 17
+     - 61
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 44
+     - none
+     - 44
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 44 each
+     - 17 each
+     - 61 each
+
+The reach is that of run r44 (``make check-floorplan``: 18.72, 18.09 and
+19.05 um). Sign-off's ``equiv`` and ``rtl`` checks prove each final netlist
+with its spares, and the equivalence checker proves the placed netlists of
+``l2dl_dual`` and ``l2dl_fast`` with the spares equal to their RTL (``make
+equiv LEVEL=... EQUIV_NAME=placed``, each ``EQUIVALENT``), as CI does for
+``l2dl``'s. The
 chains hold 743 and 744 flops at ``l2dl``, 760 and 761 at ``l2dl_dual`` and
 744 at ``l2dl_fast``, and the scan-shift check shifts them all through.
 The clock-tree check counts the spare flops as sinks: ``hclk`` has 113 at
