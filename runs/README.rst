@@ -470,3 +470,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15664, 16553, 15673
      - r45-spares.rst
+   * - r46-release
+     - all three
+     - GDS, views and sign-off of the three levels from a clean checkout of 5ce6648; make signoff SIGNOFF PASS at each level with every own and view check; release runs SIGNOFF PASS at l2dl, l2dl_dual and l2dl_fast in turn; final DEFs byte-equal to run r45's
+     - 62.7 (l2dl), 40.1 (l2dl_dual), 32.1 (l2dl_fast)
+     - 0
+     - 5.7 (l2dl), 7.6 (l2dl_dual), 7.6 (l2dl_fast)
+     - not read
+     - 0
+     - 15664, 16553, 15673
+     - r46-release.rst
