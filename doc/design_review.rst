@@ -339,7 +339,7 @@ Release 1.5 lays out every level again with spare cells for metal-only ECOs, and
      - high
      - Layouts repeat exactly only at one thread count, which defaulted to six and was in no stage's inputs. Pinning five only for the side-by-side layouts of ``make signoff`` would have left the other targets at six, so a rebuild would give another placement, and the next release's metal-only change would start from a layout that is not the released base.
      - One constant, five, for every level and target, part of every stage's inputs. ``make signoff`` runs at most three layouts at once.
-     - Commit 1223b61. In runs r44 and r45 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's. A rebuild of each level whose final DEF must be byte-equal to the released one is judged in the release run of release 1.5.
+     - Commit 1223b61. In runs r44 and r45 the synthesized netlist and the floorplan DEF of each level are byte-equal to release 1.4's. In the release run r46, a fresh clone of 5ce6648 rebuilt each level through ``make signoff`` to a final DEF byte-equal to run r45's, the recorded layout (sha256 f0a742dd…, 76a5c360… and d24bb176…).
    * - T-3
      - medium
      - Islands barred from the macro-pair channels and the halos would have left the registers at the top of a channel, beside 42 um macros, about 40 um from the nearest island, twice the planned reach.

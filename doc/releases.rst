@@ -10,7 +10,9 @@ Release 1.5
 
 Release 1.5 lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with 884 spare cells at each level, in 61 fixed islands of LVT cells, so that a fault found after the base layers are made can be fixed in the metal and via masks alone (Specification of l2dl, section Spare cells for metal-only ECOs (release 1.5)). The RTL, bench, constraints, outlines and pins are those of release 1.4, and the synthesized netlists and floorplan DEFs of all three levels are byte-equal to release 1.4's. The release also takes up the four findings on release 1.4, R-9 to R-12 (Design review, section Review of the plan for release 1.5). The layout thread count is one constant, every level pulls its port buffers to its pins, the derivative's views carry the cell name ``l2dl_dual``, and hold repair adds cells only at ends that miss its margin. The margin rose from 5 to 10 ps after run r44, whose sign-off read the worst macro-input hold of ``l2dl`` at +0.5 ps where the layout's own extracted timing had +5.5 ps. The layouts of release 1.5 are those of run r45.
 
-Run r45 signed off each level with ``signoff run --record`` (``SIGNOFF PASS`` with 28 checks passed at each level). Every own check and view check passed, the readback of the exported constraints on a second run against the record's sign-off report, since the first read the plain sign-off's folder, which held older reports (run r45). CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs. Release 1.5 is commit 5ce6648, whose release run from a fresh clone is in progress, and it is not signed off until that run ends.
+Run r45 signed off each level with ``signoff run --record`` (``SIGNOFF PASS`` with 28 checks passed at each level). Every own check and view check passed, the readback of the exported constraints on a second run against the record's sign-off report, since the first read the plain sign-off's folder, which held older reports (run r45). CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs.
+
+Release 1.5 is commit 5ce6648, tagged ``v1.5``, and all three levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, ran ``make signoff``, which ended ``SIGNOFF PASS`` at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` with every own check and view check passing (3,377 s), and then ``signoff run --release`` at each level on that build, one after the other, each ``SIGNOFF PASS`` with the release bars and every recorded figure equal to run r45's (942, 1,149 and 1,136 s, run r46). Each level's final DEF is byte-equal to run r45's (sha256 f0a742dd…, 76a5c360… and d24bb176…). Commits after 5ce6648 change documents and records only. CI passed on a fresh clone of 5ce6648 in 1,243 s with the machine otherwise idle (function 356 s, function-dual 297, function-fast 247, flow 157 with the spares in the placement and the reach figure in the floorplan check, synth-dual 74, synth-fast 66, the three equivalence proofs 13 to 15 each, the first on the placed netlist with its spares).
 
 Changes
 ~~~~~~~

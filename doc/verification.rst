@@ -555,4 +555,4 @@ Run r45 signed off the final layouts of every level with ``signoff run --record`
      - 16 chains of 760 and 761 flops
      - 16 chains of 744 flops
 
-The sign-off equivalence check proves each final netlist against its synthesized one in full. The clock-tree check counts the spare flops among its sinks and passes at every level. CI passed on 3210c8b, whose build inputs are those of the release commit 5ce6648, in 1,078 s beside the record runs. Its equivalence step proves ``l2dl``'s placed netlist, spares included, against the RTL, and at the other two levels the synthesized netlists, which hold no spares. The release run of release 1.5 repeats the whole sign-off on a fresh clone.
+The sign-off equivalence check proves each final netlist against its synthesized one in full. The clock-tree check counts the spare flops among its sinks and passes at every level. CI passed on 3210c8b, whose build inputs are those of the release commit 5ce6648, in 1,078 s beside the record runs. Its equivalence step proves ``l2dl``'s placed netlist, spares included, against the RTL, and at the other two levels the synthesized netlists, which hold no spares. The release run r46 repeated the whole sign-off on a fresh clone of 5ce6648, with every check passing at every level and the same figures. The equivalence checker also proved the placed netlists of ``l2dl_dual`` and ``l2dl_fast`` with their spares against their RTL (run r45).

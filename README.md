@@ -31,13 +31,13 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 18.72 um | 884 in 61 islands; 18.09 um | 884 in 61 islands; 19.05 um |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual` | built and checked, cell `l2dl`, LEF equal to `l2dl`'s |
 
-All figures come from release 1.5's layouts, run r45, recorded with `signoff run --record` at every level and committed in 5ce6648. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
+All figures come from release 1.5, commit 5ce6648: its layouts are run r45, recorded with `signoff run --record` at every level, and the release run r46 from a fresh clone repeats them byte for byte. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.4 are signed off. Release 1.5 lays out every level again with 884 spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)), fixes the layout thread count at five, pulls every level's port buffers to its pins, names the derivative's views `l2dl_dual`, and repairs hold only at the ends that miss a 10 ps margin. Its layouts (run r45) pass the sign-off at all three levels with the record and every own and view check, the readback of the exported constraints once pointed at the record's report (it first read an older report in the folder of the plain sign-off). Its release run from a fresh clone of 5ce6648 is under way, and until it ends release 1.5 is not signed off. CI passed on 3210c8b, whose build inputs are those of 5ce6648, in 1,078 s beside the record runs.
+Releases 1.0 to 1.5 are signed off. Release 1.5 lays out every level again with 884 spare cells for metal-only fixes ([Specification of l2dl](doc/plan.rst), section Spare cells for metal-only ECOs (release 1.5)), fixes the layout thread count at five, pulls every level's port buffers to its pins, names the derivative's views `l2dl_dual`, and repairs hold only at the ends that miss a 10 ps margin. It signs off all three levels from one fresh clone of 5ce6648 (run r46): `make signoff` ends `SIGNOFF PASS` at `l2dl`, `l2dl_dual` and `l2dl_fast` with every own check and view check passing, the release run of each level then ends `SIGNOFF PASS` with every recorded figure equal to run r45's, and each final DEF is byte-equal to run r45's. It closed T-1 to T-5 of its review and R-9 to R-12 (Design review, section Review of the plan for release 1.5). CI passed on a fresh clone of the release commit in 1,243 s with the machine otherwise idle.
 
 These points are open or weak (detail in the release history).
 
@@ -58,7 +58,7 @@ These points are open or weak (detail in the release history).
 | 1.2 | be8a9c9 (`v1.2`) | 1.1 folded into the RTL, gated macro clocks, less buffering and power | r27 to r34 |
 | 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
 | 1.4 | 8f798f2 (`v1.4`) | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
-| 1.5 | 5ce6648 (release run under way) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual` | r44 to r45 |
+| 1.5 | 5ce6648 (`v1.5`) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual`, hold repair without padding | r44 to r46 |
 
 ## Documents
 
