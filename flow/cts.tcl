@@ -165,7 +165,17 @@ estimate_parasitics -placement
 # Where a gate's clock pin misses the tree's slew aim, the gates on that net
 # get one clock buffer of their own beside them. Evening out the whole tree
 # again instead (run r29) spent its skew aim on the registers and doubled the
-# hold buffers between register leaves.
+# hold buffers between register leaves. That buffer hangs one tree level
+# above the gates' net, since it would else take back the level that the
+# gates are given (run r45: every macro 12.5 to 14.4 ps after its launching
+# registers at FF).
+proc parent_net {block net_name} {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
 set tapped {}
 dict for {name entry} $macro_gates {
   set clock_pin [[lindex $entry 0] findITerm CLK]
@@ -192,7 +202,8 @@ dict for {net_name pins} $tapped {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $net_name]
+  set source [parent_net $block $net_name]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     set gate [get_cells [[$pin getInst] getName]]
@@ -204,7 +215,7 @@ dict for {net_name pins} $tapped {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
-  puts "clock: [llength $pins] macro gates on $net_name behind $name ([format %.1f $worst] ps before)"
+  puts "clock: [llength $pins] macro gates from $net_name behind $name on [$source getName] ([format %.1f $worst] ps before)"
   incr tap_index
 }
 detailed_placement
