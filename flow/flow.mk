@@ -82,7 +82,7 @@ endef
 
 FORCE:
 
-.PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow handoff signoff-level \
+.PHONY: synth units floorplan place picture check-floorplan early ci-flow clean-flow handoff signoff-level clock-lead hold-correlation \
   cts route eco finish spef views view-arcs gds pictures readme-picture floorplan-picture signoff congestion congestion-picture buffers paths spare-drives FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -284,6 +284,24 @@ congestion-picture: $(FINAL_DEF) flow/open_layout.tcl flow/congestion.tcl
 	mkdir -p $(FLOW_BUILD)/congestion
 	PICTURE_FILE=runs/r18-congestion.png $(CONGESTION) > $(FLOW_BUILD)/congestion/picture.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/congestion/picture.log; exit 1; }
+
+# macro clocks against the registers that launch into them, and each clock's
+# spread over its register and macro clock pins, on the final layout at SS and FF
+clock-lead: $(FINAL_DEF) $(FINAL_SPEF) $(CONSTRAINTS) flow/open_layout.tcl flow/clock_lead.tcl
+	mkdir -p $(FLOW_BUILD)/clock_lead
+	for corner in SS FF; do \
+	  LEAD_CORNER=$$corner LEAD_REPORT=$(FLOW_BUILD)/clock_lead/$$corner.txt openroad -threads $(FLOW_THREADS) -no_splash -exit \
+	    flow/clock_lead.tcl > $(FLOW_BUILD)/clock_lead/$$corner.log 2>&1 || { tail -3 $(FLOW_BUILD)/clock_lead/$$corner.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/clock_lead/$$corner.txt; \
+	done
+
+# hold at FF by end class, the layout's own extraction against the hand-off
+# parasitics, on the final layout
+hold-correlation: $(FINAL_DEF) $(FINAL_SPEF) $(LAYOUT_SCRIPTS) flow/hold_correlation.tcl flow/hold_correlation.py
+	mkdir -p $(FLOW_BUILD)/correlation
+	CORRELATION_DIR=$(FLOW_BUILD)/correlation $(LAYOUT) -log $(FLOW_BUILD)/correlation/correlation.log \
+	  flow/hold_correlation.tcl > /dev/null || { tail -3 $(FLOW_BUILD)/correlation/correlation.log; exit 1; }
+	python3 flow/hold_correlation.py $(FLOW_BUILD)/correlation
 
 # cells that the layout added, by step, with hold buffers by endpoint and
 # slew buffers by net, on the final layout and its extracted wires

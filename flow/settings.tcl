@@ -68,11 +68,11 @@ set driver_slew 100
 set setup_margin 20
 set slew_margin 10
 
-# Hold repair adds cells only where an end misses its margin, which is 10 ps,
-# because sign-off read the macro inputs' hold 5 ps worse than the layout's
-# own extracted timing in run r44: +0.5 ps at FF where the ECO stage had left
-# +5.5 ps (capture clock through the macro's gate 3.5 ps later, data 1.5 ps
-# earlier). The padding of releases 1.0 to 1.4 had hidden that difference.
+# Hold repair adds cells only where an end misses its margin. With sign-off's
+# parasitics, hold at FF reads worse than with the layout's own extraction at
+# every end class (run r45, at most 8.4 ps at macro inputs, 4.4 at D pins,
+# 4.3 at SI and 3.2 at ports over the three levels), and sign-off's timer
+# reads the macro gates' stage 0.6 ps slower, so the margin is 10 ps.
 set hold_margin 10
 
 # sign-off margins
