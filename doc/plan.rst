@@ -736,3 +736,92 @@ Four changes go with the new layouts.
 - Port buffers. ``port_buffer_reach`` is 5 um for every level, as the grade's has been since run r42, so that the lumped pin load of each level's hand-off model stands for its port nets. In run r44 placement pulled 161, 191 and 149 port buffers to their pins at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast``.
 - Cell name. The derivative's hand-off views carry the cell name ``l2dl_dual``, and those of ``l2dl`` and the grade keep ``l2dl`` (``HANDOFF_CELL``). The RTL top, the bench and the layout databases stay ``l2dl`` at every level. Integration notes, section Derivative, lists the files.
 - Hold repair. Hold cells are added only at ends that miss the margin, after the tree, after global routing and in the ECO rounds, because about half of the hold cells of release 1.4 padded ends that already met it. The margin is 10 ps at every stage (``hold_margin`` and ``eco_hold_margin``), not the 5 ps of earlier releases. Without the padding, sign-off read the worst macro-input hold of ``l2dl`` at +0.5 ps in run r44, where the ECO stage's own extracted timing read +5.5 ps, so a margin of 10 ps leaves sign-off about 5 ps. Run r45 signs off +5.7, +7.6 and +7.6 ps at FF.
+
+Hold recovery at its causes (release 1.6)
+-----------------------------------------
+
+The release 1.5 layouts hold 1,773, 2,481 and 1,934 hold cells at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` (run r45). Two of the classes that ``make buffers`` counts come from the clock structure and the constraints rather than from short data paths, and release 1.6 removes them at their causes. RTL, bench, locked limits, outlines, pins, ``hclk``'s tree and its insertion at the hand-off, the spare islands and the thread count stay as in release 1.5.
+
+Shift
+~~~~~
+
+In shift both clock ports take one tester clock, so a word that the bridge launches on ``hclk`` is timed for hold into the core register behind it. ``hclk``'s leaves arrive about 124 ps before ``core_clk``'s at SS, and the layouts of release 1.5 padded 410, 884 and 585 such ends. With ``scan_en`` held high every scan flop loads SI, and the library gives the hold arcs of the D pin of ``SDFHx1`` to ``SDFHx4`` only under ``!SE``. The timer does not apply that condition to a check, so the shift constraints state it: no hold check in shift from ``hclk`` to the D pin of a ``core_clk`` scan flop. The exception is one command with its reason, in shift only and for hold only. SI, SE, the lockup latch, the reset synchronizers (``DFFASRHQNx1``, not scan flops) and the macro pins keep their checks, and ``hclk``'s tree is not lengthened, since that would move the AHB arcs of every hand-off model. The scan-shift check shows ``scan_en`` at 1 on every SE pin at every shift edge.
+
+Capture cycles are not a mode of this block. A capture pulse with ``scan_en`` low that clocked ``hclk`` and ``core_clk`` on one tester edge would time these paths again, so the test program pulses the two clocks in separate capture cycles, as for any pair of domains whose trees are not balanced to each other.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Every SRAM's clock passes a clock gate in its wrapper (18 gates for the 13 macros), which the tree stage hangs from the tree one level above the nearest register leaf. In release 1.5 each of those nets missed the slew aim with the gates' wires, so every gate got a clock buffer of its own, and that buffer took back the level that the gate was given. At FF, with the grade's derates and the reconvergence credit, the worst hold path into each macro has its launching register clocked 28.2 ps earlier to 2.1 ps later than the macro (mean 11.9 ps earlier, ``make clock-lead`` on run r45's ``l2dl``).
+
+The gates' own buffer now hangs one tree level higher, from the net above the gates' net, so that the macro path loses one tree buffer against the register path. That level is 33 to 34 ps of late delay at FF in run r45 (``clkbuf_2_*`` into ``clock_macro_tap_*``), less the longer wire to the buffer and less the reconvergence credit of the shorter common path, so about 20 to 25 ps of lead is expected in hold terms, about 12 ps on the mean after today's lag. At SS the level is about 50 ps, which the skew aim of the clock-tree check (80 ps at SS over every register and macro clock pin, 34.8 ps in run r45) takes. The write paths into the macros pay about that at SS, against +127.6 to +138.3 ps of slack in run r45, and keep at least +30 ps. Delay cells cover the rest.
+
+Correlation and margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs on the layout tool's own extraction, and sign-off extracts the same wires with OpenROAD's extractor and the kit's rules, as the hand-off parasitics are made. On run r45's final layouts, ``make hold-correlation`` times hold at FF with both in one session. The hand-off parasitics read every class worse, at most by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End class
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Macro inputs
+     - 6.6 ps
+     - 7.1 ps
+     - 8.4 ps
+   * - Register D pins
+     - 4.4 ps
+     - 4.3 ps
+     - 4.4 ps
+   * - Scan inputs (shift)
+     - 3.9 ps
+     - 4.3 ps
+     - 2.5 ps
+   * - Input ports
+     - 2.2 ps
+     - 2.9 ps
+     - 3.2 ps
+
+The nets' totals agree within about 2% (``clknet_2_1_0_core_clk``: 13.55 against 13.44 fF and 1,735 against 1,757 ohm), so the difference lies in how each extractor distributes the same resistance and capacitance, and it is largest on the clock nets into the macro gates. On the same parasitics sign-off's timer reads the gate stage of the worst macro path 0.6 ps slower than the layout tool's (22.3 against 21.7 ps). Both causes lie in the tools, and the layout tool's repair rounds extract the wires themselves, so the flow cannot repair on sign-off's parasitics without a stage of its own, which this release does not add. The hold margin is the worst difference over every class and level, 8.4 + 0.6 = 9.0 ps, rounded up to 10 ps, so it stays at 10 ps in the tree, route and ECO stages.
+
+Aims
+~~~~
+
+Each class's aim follows from its cause, written before the first layout of this release. The ``hclk`` shift class loses its checks and aims at none. The macro-input class aims at half of run r45's, since the lead takes about 12 ps off a need of about 25 to 40 ps a pin. The other classes keep their causes and the margin, so they aim at run r45's counts. A class that misses its aim stays in the run records with its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells (run r45 -> aim)
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Macro inputs
+     - 694 -> 347
+     - 779 -> 390
+     - 670 -> 335
+   * - Register D from ``hclk`` in shift
+     - 410 -> 0
+     - 884 -> 0
+     - 585 -> 0
+   * - Scan inputs
+     - 302 -> 302
+     - 223 -> 223
+     - 311 -> 311
+   * - From input ports
+     - 255 -> 255
+     - 318 -> 318
+     - 213 -> 213
+   * - Same and other leaf
+     - 112 -> 112
+     - 277 -> 277
+     - 155 -> 155
+   * - All
+     - 1,773 -> 1,016
+     - 2,481 -> 1,208
+     - 1,934 -> 1,014
+
+The placed-cell goal of each level is run r45's placed cells less its hold cells, plus the aim, plus 1% for the spread of the other cells between layouts (up to 430 cells between releases 1.4 and 1.5 at the grade): 60,383 at ``l2dl`` (61,884 before), 69,823 at ``l2dl_dual`` and 59,873 at ``l2dl_fast``. The goals stand in the levels' sign-off configurations and are not loosened afterwards. Power is not expected to fall by much, since most of the removed cells sit on words that change only on register writes, and the records give it at each level.

@@ -19,13 +19,14 @@ gds = "build/final/l2dl.gds"
 
 # Release 1.2 recovery goals, written from the baseline run r27 (the folded
 # RTL through the release 1.1 flow unchanged: 67,078 placed cells, 101.81 mW)
-# before the first recovery run, and not to be loosened. A third fewer cells
-# added by the layout than in release 1.1 (66,722 placed, 50,558 synthesized).
-# The cell goal was set for the function's cells, so it rises by exactly the
-# 884 spare cells that release 1.5 places (flow/spares.tcl): 61,000 + 884.
+# before the first recovery run, and not to be loosened. The cell goal rose
+# by the 884 spare cells of release 1.5 to 61,884. Release 1.6 writes it from
+# its hold-cell aims before its first layout: run r45's 60,535 placed cells
+# less its 1,773 hold cells, plus the aim of 1,016, plus 1% for the spread of
+# the other cells between layouts.
 [[goal]]
 figure = "placed_cells"
-max = 61884
+max = 60383
 
 # 90% of the baseline's workload power, on the same workload
 [[goal]]

@@ -13,6 +13,14 @@ vars = { CORE_PERIOD_PS = "1176" }
 name = "shift"
 sdc = ["constraints/l2dl_shift.sdc"]
 
+# Release 1.6 writes the placed-cell goal from its hold-cell aims before its
+# first layout: run r45's 70,392 placed cells less its 2,481 hold cells,
+# plus the aim of 1,208, plus 1% for the spread of the other cells between
+# layouts. Not to be loosened.
+[[goal]]
+figure = "placed_cells"
+max = 69823
+
 [files]
 synth = "build/l2dl_dual/synth/l2dl.v"
 def = "build/l2dl_dual/final/l2dl.def"

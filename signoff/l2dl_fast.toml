@@ -12,6 +12,14 @@ vars = { CORE_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/l2dl_shift.sdc"]
 
+# Release 1.6 writes the placed-cell goal from its hold-cell aims before its
+# first layout: run r45's 60,191 placed cells less its 1,934 hold cells,
+# plus the aim of 1,014, plus 1% for the spread of the other cells between
+# layouts. Not to be loosened.
+[[goal]]
+figure = "placed_cells"
+max = 59873
+
 [files]
 synth = "build/l2dl_fast/synth/l2dl.v"
 def = "build/l2dl_fast/final/l2dl.def"
