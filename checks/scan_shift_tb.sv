@@ -57,6 +57,51 @@ module scan_shift_tb;
 
   always #5 shift_clk = ~shift_clk;
 
+  // SE of every scan flop and clock gate
+  localparam int FLOPS = scan_enable_pins::FLOPS;
+  localparam int GATES = scan_enable_pins::GATES;
+
+  wire [FLOPS-1:0]                   flop_se;
+  wire [(GATES > 0 ? GATES : 1)-1:0] gate_se;
+  logic                              shifting = 1'b0;
+  int                                edges = 0;
+  bit                                flop_failed [FLOPS];
+  bit                                gate_low [GATES > 0 ? GATES : 1];
+  bit                                gate_unknown [GATES > 0 ? GATES : 1];
+  int                                flops_failed = 0;
+  int                                gates_low = 0;
+  int                                gates_unknown = 0;
+
+  scan_enable_taps taps (.flop_se, .gate_se);
+
+  always @(posedge shift_clk) begin
+    if (shifting) begin
+      edges++;
+      if (flop_se !== '1) begin
+        for (int k = 0; k < FLOPS; k++) begin
+          if (flop_se[k] !== 1'b1 && !flop_failed[k]) begin
+            flop_failed[k] = 1'b1;
+            flops_failed++;
+            $display("scan flop %s: SE is %b at shift edge %0d", scan_enable_pins::flop_names[k], flop_se[k], edges);
+          end
+        end
+      end
+      if (gate_se !== '1) begin
+        for (int k = 0; k < GATES; k++) begin
+          if (gate_se[k] === 1'b0 && !gate_low[k]) begin
+            gate_low[k] = 1'b1;
+            gates_low++;
+            $display("clock gate %s: SE is 0 at shift edge %0d", scan_enable_pins::gate_names[k], edges);
+          end else if (gate_se[k] !== 1'b0 && gate_se[k] !== 1'b1 && !gate_unknown[k]) begin
+            gate_unknown[k] = 1'b1;
+            gates_unknown++;
+            $display("clock gate %s: SE is %b at shift edge %0d", scan_enable_pins::gate_names[k], gate_se[k], edges);
+          end
+        end
+      end
+    end
+  end
+
   // chain state
   int          length [CHAINS];
   logic        parity [CHAINS];
@@ -78,10 +123,19 @@ module scan_shift_tb;
     int shortest;
     int longest;
     int failed;
+    int netlist_flops;
+    int netlist_gates;
+    string first_failed;
+    string first_unknown;
+    string problems [$];
+    string verdict;
 
     void'($value$plusargs("max_length=%d", max_length));
     void'($value$plusargs("pattern_bits=%d", pattern_bits));
     void'($value$plusargs("max_imbalance=%d", max_imbalance));
+    if (!$value$plusargs("netlist_flops=%d", netlist_flops)) netlist_flops = -1;
+    if (!$value$plusargs("netlist_gates=%d", netlist_gates)) netlist_gates = -1;
+    shifting = 1'b1;
 
     // flush with zeros
     for (cycle = 0; cycle < max_length + 2; cycle++) shift('0, seen);
@@ -124,6 +178,10 @@ module scan_shift_tb;
       end
     end
 
+    // one more rising edge takes the last bits in
+    @(negedge shift_clk);
+    shifting = 1'b0;
+
     // report
     failed = 0;
     shortest = max_length + 1;
@@ -140,11 +198,41 @@ module scan_shift_tb;
     end
     $display("parity is measured after the flush, and every pattern bit is compared with the inversion it implies");
     if (failed > 0) begin
-      $display("SCAN_SHIFT FAIL: %0d of %0d chains lost or corrupted", failed, CHAINS);
+      problems.push_back($sformatf("%0d of %0d chains lost or corrupted", failed, CHAINS));
     end else if (longest - shortest > max_imbalance) begin
-      $display("SCAN_SHIFT FAIL: chains from %0d to %0d flops, more than %0d apart", shortest, longest, max_imbalance);
+      problems.push_back($sformatf("chains from %0d to %0d flops, more than %0d apart", shortest, longest, max_imbalance));
+    end
+
+    // SE pins
+    $display("scan flops:  %0d SE pins seen (%0d spare), %0d SDFH instances in the netlist, %0d not 1 at some of %0d edges",
+             FLOPS, scan_enable_pins::SPARES, netlist_flops, flops_failed, edges);
+    $display("clock gates: %0d SE pins seen, %0d ICG instances in the netlist, %0d at 0 and %0d at X or Z at some edge",
+             GATES, netlist_gates, gates_low, gates_unknown);
+    if (netlist_flops < 0 || netlist_gates < 0) begin
+      problems.push_back("no instance counts of the netlist (+netlist_flops, +netlist_gates)");
+    end else if (FLOPS != netlist_flops || GATES != netlist_gates) begin
+      problems.push_back($sformatf("SE taps on %0d scan flops and %0d clock gates, the netlist has %0d and %0d",
+                                   FLOPS, GATES, netlist_flops, netlist_gates));
+    end
+    if (edges == 0) problems.push_back("no shift edge checked");
+    if (flops_failed > 0) begin
+      for (int k = FLOPS - 1; k >= 0; k--) if (flop_failed[k]) first_failed = scan_enable_pins::flop_names[k];
+      problems.push_back($sformatf("SE not 1 at %0d of %0d scan flops (%s%s)", flops_failed, FLOPS, first_failed,
+                                   flops_failed > 1 ? " and others" : ""));
+    end
+    if (gates_unknown > 0) begin
+      for (int k = GATES - 1; k >= 0; k--) if (gate_unknown[k]) first_unknown = scan_enable_pins::gate_names[k];
+      problems.push_back($sformatf("SE at X or Z at %0d of %0d clock gates (%s%s)", gates_unknown, GATES, first_unknown,
+                                   gates_unknown > 1 ? " and others" : ""));
+    end
+
+    if (problems.size() > 0) begin
+      verdict = problems[0];
+      for (int k = 1; k < problems.size(); k++) verdict = {verdict, ", and ", problems[k]};
+      $display("SCAN_SHIFT FAIL: %s", verdict);
     end else begin
-      $display("SCAN_SHIFT PASS: %0d chains of %0d to %0d flops shifted %0d bits each", CHAINS, shortest, longest, longest + pattern_bits);
+      $display("SCAN_SHIFT PASS: %0d chains of %0d to %0d flops shifted %0d bits each, SE at 1 on %0d scan flops at %0d edges",
+               CHAINS, shortest, longest, longest + pattern_bits, FLOPS, edges);
     end
     $finish;
   end
