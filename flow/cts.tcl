@@ -198,28 +198,11 @@ dict for {net_name pins} $tapped {
   }
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
-  set source [parent_net $block $net_name]
-
-  # The buffer stands beside the sink of that net nearest to the gates, where
-  # the net's wire already runs, and drives the wire out to them itself. Set
-  # beside the gates, its input wire loaded the upper net and made every
-  # register below it later (run r47, insertion 223.5 to 249.7 ps at SS).
-  set nearest ""
-  foreach sink [$source getITerms] {
-    if {![$sink isInputSignal]} continue
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest [$sink getInst]
-      set best $distance
-    }
-  }
-  if {$nearest ne ""} { lassign [$nearest getLocation] x y }
-
   set name clock_macro_tap_$tap_index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
+  set source [parent_net $block $net_name]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
@@ -232,7 +215,7 @@ dict for {net_name pins} $tapped {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
-  puts "clock: [llength $pins] macro gates from $net_name behind $name on [$source getName] beside [expr {$nearest eq "" ? "them" : [$nearest getName]}] ([format %.1f $worst] ps before)"
+  puts "clock: [llength $pins] macro gates from $net_name behind $name on [$source getName] ([format %.1f $worst] ps before)"
   incr tap_index
 }
 detailed_placement
