@@ -27,11 +27,12 @@ set min_arrivals [read_arrivals $min_file]
 set max_corner [lindex [split [file rootname [file tail $max_file]] _] end]
 set min_corner [lindex [split [file rootname [file tail $min_file]] _] end]
 
-# objects stay as the source wrote them
+# objects stay as the source wrote them, with a nested query left bare so
+# that it is run where the file is read
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks all_registers current_design} {
   proc $command {args} [format {
     if {[llength $args] == 0} { return {[%1$s]} }
-    return "\[%1$s [join [lmap word $args { list $word }]]\]"
+    return "\[%1$s [join [lmap word $args { expr {[string match {\[*\]} $word] ? $word : [list $word]} }]]\]"
   } $command]
 }
 
