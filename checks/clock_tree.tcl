@@ -1,6 +1,7 @@
 set clock_ports [expr {[info exists ::env(CLOCK_PORTS)] ? $::env(CLOCK_PORTS) : {core_clk hclk}}]
 set max_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 350}]
 set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 80}]
+set max_slew [expr {[info exists ::env(CLOCK_MAX_SLEW)] ? $::env(CLOCK_MAX_SLEW) : 60}]
 set driver [expr {[info exists ::env(CLOCK_DRIVER)] ? $::env(CLOCK_DRIVER) : "BUFx2_ASAP7_75t_L"}]
 set late_cell 1.08
 set late_net 1.05
@@ -111,6 +112,36 @@ foreach port $clock_ports {
     lappend failures [format "%s skew %.1f ps over %g" $port $skew $max_skew]
   }
 }
+# transition on every pin of the clock nets, the tree's inner pins and its
+# branches to the macro gates included
+set slews {}
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} { fail "no timing pin for $name" }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} { fail "no transition at $name" }
+    lappend slews [list $slew $name]
+  }
+}
+if {$clock_nets == 0 || [llength $slews] == 0} { fail "no clock net in the layout" }
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews { if {[lindex $entry 0] > $max_slew} { incr over } }
+lassign [lindex $slews 0] worst_slew worst_pin
+puts [format "transition on %d pins of %d clock nets: worst %.1f ps at %s, %d over %g ps" \
+  [llength $slews] $clock_nets $worst_slew $worst_pin $over $max_slew]
+foreach entry [lrange $slews 0 [expr {min($over, 10) - 1}]] {
+  puts [format "  %.1f ps at %s" {*}$entry]
+}
+if {$over > 0} {
+  lappend failures [format "%d clock pins over %g ps of transition, worst %.1f ps at %s" $over $max_slew $worst_slew $worst_pin]
+}
+
 if {[llength $unclocked] > 0} {
   foreach pin [lrange $unclocked 0 19] { puts "  no clock arrival at $pin" }
   lappend failures "[llength $unclocked] sinks without a clock arrival"
@@ -118,4 +149,4 @@ if {[llength $unclocked] > 0} {
 
 puts ""
 if {[llength $failures] > 0} { fail [join $failures ", "] }
-puts "CLOCK_TREE PASS: insertion at most $max_insertion ps and skew at most $max_skew ps on every clock"
+puts "CLOCK_TREE PASS: insertion at most $max_insertion ps and skew at most $max_skew ps on every clock, transition at most $max_slew ps on every clock net"
