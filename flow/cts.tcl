@@ -182,6 +182,7 @@ dict for {name entry} $macro_gates {
   dict lappend tapped [[$clock_pin getNet] getName] $clock_pin
 }
 set tap_index 0
+set taps {}
 dict for {net_name pins} $tapped {
   set worst 0.0
   foreach pin $pins {
@@ -198,11 +199,12 @@ dict for {net_name pins} $tapped {
   }
   set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
+  set source [parent_net $block $net_name]
+
   set name clock_macro_tap_$tap_index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set source [parent_net $block $net_name]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
@@ -215,11 +217,151 @@ dict for {net_name pins} $tapped {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
+  lappend taps [list $buffer $name $x $y $source [$block findNet $net_name]]
   puts "clock: [llength $pins] macro gates from $net_name behind $name on [$source getName] ([format %.1f $worst] ps before)"
   incr tap_index
 }
+
+# Beside the gates, a buffer's input wire from the upper net is long, and
+# its input transition reached 104 ps at SS in run r47, against the grade's
+# 60 ps on clock nets. Each buffer is tried at sixths of the way from the
+# net's sink nearest to the gates up to the gates, and stands nearest the
+# gates where its input and the gates' clock pins meet the aim. A buffer
+# that meets it nowhere on the upper net goes back to the gates' own net,
+# as in release 1.5, since a second buffer would take the level back.
+proc tap_slew {name} {
+  set worst 0.0
+  foreach pin [concat [get_pins $name/A] [get_pins -of_objects [get_nets ${name}_net] -filter "direction == input"]] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+
+proc nearest_sink {net x y skip} {
+  set found [list $x $y]
+  set best ""
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || [[$sink getInst] getName] eq $skip} continue
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set found [list $sink_x $sink_y]
+      set best $distance
+    }
+  }
+  return $found
+}
+
+proc place_taps {taps level aim} {
+  set spots {}
+  foreach tap $taps {
+    lassign $tap buffer name x y upper own
+    set net [expr {$level eq "upper" ? $upper : $own}]
+    set pin [$buffer findITerm A]
+    unset_dont_touch [get_cells $name]
+    $pin disconnect
+    $pin connect $net
+    set_dont_touch [get_cells $name]
+    dict set spots $name [list {*}[nearest_sink $net $x $y $name] $x $y]
+  }
+  set chosen {}
+  for {set step 5} {$step >= 0} {incr step -1} {
+    set fraction [expr {$step / 5.0}]
+    foreach tap $taps {
+      lassign $tap buffer name
+      lassign [dict get $spots $name] sink_x sink_y gates_x gates_y
+      $buffer setLocation [expr {round($sink_x + $fraction * ($gates_x - $sink_x))}] \
+        [expr {round($sink_y + $fraction * ($gates_y - $sink_y))}]
+    }
+    estimate_parasitics -placement
+    foreach tap $taps {
+      set name [lindex $tap 1]
+      set slew [tap_slew $name]
+      if {![dict exists $chosen $name] || ([lindex [dict get $chosen $name] 1] > $aim && $slew < [lindex [dict get $chosen $name] 1])} {
+        dict set chosen $name [list $step $slew]
+      }
+    }
+  }
+  foreach tap $taps {
+    lassign $tap buffer name
+    lassign [dict get $spots $name] sink_x sink_y gates_x gates_y
+    lassign [dict get $chosen $name] step slew
+    set fraction [expr {$step / 5.0}]
+    $buffer setLocation [expr {round($sink_x + $fraction * ($gates_x - $sink_x))}] \
+      [expr {round($sink_y + $fraction * ($gates_y - $sink_y))}]
+    puts "clock: $name on the $level net at [expr {$step * 20}]% of the way to its gates, [format %.1f $slew] ps"
+  }
+  return $chosen
+}
+
+set chosen [place_taps $taps upper $clock_inner_slew]
+set fallback {}
+foreach tap $taps {
+  if {[lindex [dict get $chosen [lindex $tap 1]] 1] > $clock_inner_slew} { lappend fallback $tap }
+}
+if {[llength $fallback]} { place_taps $fallback own $clock_inner_slew }
+
+# The tree builder aims its slew at the register clock pins only, and the
+# timer holds the tree's inner pins to the data limit, so inner pins of
+# releases 1.5 and earlier reached 62 to 81 ps at SS. A clock net whose pins
+# miss the aim has its driver taken one size up, as often as that helps.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+
+proc next_size {master} {
+  if {![regexp {^(BUF|ICG)[^_]*(_ASAP7_75t_\w+)$} [$master getName] -> kind flavour]} { return "" }
+  set next ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![string match "${kind}*$flavour" $name] || [string match *xp33* $name]} continue
+      if {$kind eq "ICG" && ![string match *DC* $name] && [string match *DC* [$master getName]]} continue
+      if {[$candidate getWidth] <= [$master getWidth]} continue
+      if {$next eq "" || [$candidate getWidth] < [$next getWidth]} { set next $candidate }
+    }
+  }
+  return $next
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slew [clock_net_slew $net]
+    if {$slew <= $clock_inner_slew} continue
+    set inst [$driver getInst]
+    set next [next_size [$inst getMaster]]
+    if {$next eq ""} continue
+    set cell [get_cells [$inst getName]]
+    set held [expr {[string match clock_macro_* [$inst getName]] || [dict exists $macro_gates [$inst getName]]}]
+    if {$held} { unset_dont_touch $cell }
+    puts "clock: [$net getName] at [format %.1f $slew] ps, [$inst getName] [[$inst getMaster] getName] to [$next getName]"
+    $inst swapMaster $next
+    if {$held} { set_dont_touch $cell }
+    incr resized
+  }
+  if {$resized == 0} break
+}
 detailed_placement
 estimate_parasitics -placement
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set slew [clock_net_slew $net]
+  if {$slew > $clock_inner_slew} { puts "clock: [$net getName] still at [format %.1f $slew] ps" }
+}
 
 # The lockup latch sits at the scan pins, far from the chain's next flop, and
 # the scan enable tree's nets miss the slew limit once extracted, so both are

@@ -61,6 +61,10 @@ set leaf_span 20
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set macro_clock_level 1
+# slew aim at SS on placement estimates for the tree's inner pins and the
+# macro gates, under the grade's 60 ps on clock nets: routed pins came within
+# 5 ps of their estimate at the tree stage in run r47
+set clock_inner_slew 50
 
 # repair
 # output transition, ps at SS, above which a cell takes the next drive at placement
