@@ -183,6 +183,28 @@ dict for {name entry} $macro_gates {
 }
 set tap_index 0
 set taps {}
+# Gates on one net that lie apart get a buffer for each group within
+# macro_tap_span of the group's first gate, since one buffer could not drive
+# ten gates across the derivative's east end within the aim (run r49,
+# 73.4 ps at BUFx24).
+proc gate_groups {pins span} {
+  set sorted [lsort -integer -index 1 [lmap pin $pins { list $pin {*}[[$pin getInst] getLocation] }]]
+  set groups {}
+  set group {}
+  foreach entry $sorted {
+    lassign $entry pin x y
+    if {[llength $group] && abs($x - $first_x) + abs($y - $first_y) > $span} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} { lassign [list $x $y] first_x first_y }
+    lappend group $pin
+  }
+  if {[llength $group]} { lappend groups $group }
+  return $groups
+}
+
+set split {}
 dict for {net_name pins} $tapped {
   set worst 0.0
   foreach pin $pins {
@@ -190,6 +212,12 @@ dict for {net_name pins} $tapped {
     if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
   }
   if {$worst <= $clock_slew} continue
+  foreach group [gate_groups $pins [expr {round($macro_tap_span * $dbu)}]] {
+    lappend split [list $net_name $group $worst]
+  }
+}
+foreach entry $split {
+  lassign $entry net_name pins worst
   set x 0
   set y 0
   foreach pin $pins {

@@ -65,6 +65,8 @@ set macro_clock_level 1
 # macro gates, under the grade's 60 ps on clock nets: routed pins came within
 # 5 ps of their estimate at the tree stage in run r47
 set clock_inner_slew 50
+# gates within this many um of each other share one clock buffer
+set macro_tap_span 40
 
 # repair
 # output transition, ps at SS, above which a cell takes the next drive at placement
