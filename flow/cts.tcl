@@ -252,8 +252,8 @@ foreach entry $split {
 
 # Beside the gates, a buffer's input wire from the upper net is long, and
 # its input transition reached 104 ps at SS in run r47, against the grade's
-# 60 ps on clock nets. Each buffer is tried at sixths of the way from the
-# net's sink nearest to the gates up to the gates, and stands nearest the
+# 60 ps on clock nets. Each buffer is tried at six places, in fifths of the
+# way from the net's sink nearest to the gates up to them, and stands nearest the
 # gates where its input and the gates' clock pins meet the aim. A buffer
 # that meets it nowhere on the upper net goes back to the gates' own net,
 # as in release 1.5, since a second buffer would take the level back.
