@@ -54,12 +54,15 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # register crossing, hclk to core
+# the synthesized netlist has no scan flops yet
 set core_scan_flops [get_cells -filter "ref_name =~ SDFHx*" [all_registers -clock core_clk -edge_triggered]]
-# With scan_en held high every scan flop loads SI. The library gives the hold
-# arcs of an SDFHx D pin only under SE low (when "!SE"), which the timer does not
-# apply, so hold from hclk to those D pins is not checked in shift. SI, SE, the
-# lockup latch and the macro pins keep their hold checks.
-set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects $core_scan_flops -filter "lib_pin_name == D"]
+if {[llength $core_scan_flops] > 0} {
+  # With scan_en held high every scan flop loads SI. The library gives the hold
+  # arcs of an SDFHx D pin only under SE low (when "!SE"), which the timer does
+  # not apply, so hold from hclk to those D pins is not checked in shift. SI,
+  # SE, the lockup latch and the macro pins keep their hold checks.
+  set_false_path -hold -from [get_clocks hclk] -to [get_pins -of_objects $core_scan_flops -filter "lib_pin_name == D"]
+}
 
 # asynchronous resets
 # In test mode core_rst_n reaches the registered resets past the synchronizer, bounded by the reset bound, one core period of l2dl (1176 ps at every level).
