@@ -480,3 +480,43 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - 15664, 16553, 15673
      - r46-release.rst
+   * - r47-hold
+     - all three
+     - GDS, views and sign-off; the shift exception and the macro gates' buffers one tree level up, beside their gates; SIGNOFF PASS at each level, but the clock-tree check, extended afterwards, fails on 27 clock pins over 60 ps at l2dl
+     - 62.7 (l2dl), 50.7 (l2dl_dual), 33.7 (l2dl_fast)
+     - 0
+     - 8.9 (l2dl), 6.4 (l2dl_dual), 6.6 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r47-hold.rst
+   * - r48-tap
+     - all three
+     - GDS; the gates' buffers beside the upper net's sink; macros clocked later, taken back; no sign-off
+     - 45.3 (l2dl), 36.6 (l2dl_dual), 30.1 (l2dl_fast), flow's
+     - 0
+     - 10.1, 9.8, 10.1, flow's
+     - not read
+     - not read
+     - not read
+     - r48-tap.rst
+   * - r49-slew
+     - all three
+     - GDS; the gates' buffers placed and the tree's drivers sized for 50 ps on every clock-net pin; clock-tree check passes at l2dl and l2dl_fast, fails at l2dl_dual (72.3 ps); no sign-off
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - r49-slew.rst
+   * - r50-hold
+     - all three
+     - GDS, views and sign-off, the layouts of release 1.6; gates more than 40 um apart get a buffer each; SIGNOFF PASS at each level with every own and view check
+     - 61.3 (l2dl), 52.3 (l2dl_dual), 30.9 (l2dl_fast)
+     - 0
+     - 6.9 (l2dl), 7.8 (l2dl_dual), 7.4 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r50-hold.rst
