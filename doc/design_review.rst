@@ -457,3 +457,43 @@ In release 1.4 about half of the cells were padding, added by the layout tool's 
 Two other fixes were not made. Ending the leaves of ``hclk`` with those of ``core_clk`` would remove most of the shift crossing's cells, but it changes the ``hclk`` insertion of the top's view. A lead of the macro clocks would clear most of the macro inputs' need, but it costs setup on the macro writes and brings the skew near its limit.
 
 In run r45, with cells only at ends under the 10 ps margin, the hold cells are a third fewer than in release 1.4 at ``l2dl`` and the grade and 16% fewer at the derivative. The macro inputs and the shift crossing from ``hclk`` keep the causes above. The shift crossing's class grew at the derivative (501 to 884) and at the grade (470 to 585), because the 10 ps margin asks more of the bridge's held words in shift than the padding left them, and it was not traced further. The estimate still finds 312, 501 and 353 cells beyond the margin, which were not traced either. The worst hold end of ``l2dl`` is again a macro input, so the 10 ps margin leaves sign-off about 5 ps only as long as the difference that run r44 found stays put.
+
+Review of the plan for release 1.6
+----------------------------------
+
+Release 1.6 removes hold cells at their causes in the layouts of every level. Its plan was reviewed against the release 1.5 layouts before the work began (U-1 to U-4), and one finding on release 1.5 came up during the work (R-13). Each is covered as the last column says. The figures are those of run r50, the layouts of release 1.6, unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U-1
+     - high
+     - A draft aimed at half of run r45's hold cells with the macro-input and ``hclk`` shift classes at a third, but the classes' own aims did not add up to that total (1,037, 1,373 and 1,097 against 886, 1,240 and 967). Balancing ``hclk`` to ``core_clk`` would also have turned about 36 core-to-``hclk`` ends in shift from about 58 ps of spare hold at FF into ends that need about 45 ps.
+     - Each class gets an aim derived from its cause before the first layout, and the total is their sum. ``hclk``'s tree is not lengthened (U-3). The placed-cell goal of each level is written from the aims and not loosened (Specification of l2dl, section Hold recovery at its causes (release 1.6)).
+     - Commit 3b01b4c, before run r47. ``make buffers`` on run r50 gives 1,060, 1,341 and 1,218 hold cells against aims of 1,016, 1,208 and 1,014, and run r45's 1,773, 2,481 and 1,934. The ``hclk`` shift class is gone at every level. The macro-input class misses its aim at every level and the input-port class at ``l2dl_dual`` and ``l2dl_fast``, with causes in run r50's record. Sign-off counts 59,760, 69,240 and 59,429 placed cells against goals of 60,383, 69,823 and 59,873.
+   * - U-2
+     - high
+     - About 45 ps of skew room at SS is about 25 ps at FF. The macros lagged their launching registers at FF and hold takes the early derate on an added tree level, so about 10 ps of lead would remain against about 42 ps needed a pin, and a gate on a buffer of its own takes the lead back (run r30).
+     - The gates' own clock buffer hangs from the tree one level higher where the clock transition allows it, else on the gates' own net (commits 46972cf, b41f2b0 and fa63e02). ``make clock-lead`` measures the lead per level in hold terms, and delay cells cover the rest.
+     - Run r47, with every buffer one level up and beside its gates, moved the mean lead at FF from -11.9, -17.8 and -11.8 ps to -2.2, -10.5 and +1.1 ps, but broke the grade's 60 ps on its buffers' inputs (R-13). In run r50, held to the transition, the mean lead is -9.0, -10.4 and -1.1 ps, and the macro-input class falls from 694, 779 and 670 to 576, 687 and 533 cells, not by half. The clock-tree check's skew at SS is 39.4, 53.0 and 42.6 ps against 80 ps, and the macro writes keep +135.2, +149.2 and +127.1 ps of setup at SS.
+   * - U-3
+     - medium
+     - Raising ``hclk``'s insertion from 64.8 to about 189 ps at SS to end its leaves with ``core_clk``'s would have moved every hand-off model's AHB arcs by about 120 ps, so a top balanced to the 1.5 views would fail hold at its AHB inputs.
+     - ``hclk`` keeps its tree. The shift constraints state the library's condition by one exception, no hold check in shift from ``hclk`` to the D pins of ``core_clk`` scan flops (commit 8a3de3c), and the scan-shift check shows ``scan_en`` at 1 on every SE pin while the chains shift (commit ad2dad7).
+     - The ``hclk`` shift class falls from 410, 884 and 585 cells to none. Sign-off holds shift at FF with +6.9, +7.8 and +7.4 ps and records 22 exceptions where run r45 had 21, with 928 more excepted ends at ``l2dl`` (2,034 to 2,962). The scan-shift check passes with ``SE at 1 on 11903 scan flops at 3796 edges`` at ``l2dl``, and failed on a copy of the release 1.5 netlist with one SE pin tied low while its chain still shifted. ``hclk``'s latest sink at SS moves with the placement from 71.6, 67.4 and 76.3 ps to 75.8, 65.4 and 65.9 ps, and the model-arc check passes at every level.
+   * - U-4
+     - low
+     - The draft said power falls. The shift-class cells sit on the bridge's held words, which change only on register writes, and draw about 0.4 uW of leakage in all, while root buffers at 400 MHz would add about 10 uW.
+     - The claim is dropped, and the records give the power at each level.
+     - Workload power is 62.37, 65.52 and 72.90 mW against run r45's 62.35, 65.53 and 72.98 mW (run r50).
+   * - R-13
+     - high
+     - The grade asks 60 ps of transition on clock nets. Sign-off holds the tree's inner pins, the macro gates' buffers and the gates' clock pins to the data limit of 120 ps, and the clock-tree check read arrivals only, so release 1.5 left 9, 11 and 13 clock pins over 60 ps at SS (worst 64.2 ps at ``l2dl``, 81.4 ps at a ``desc_ram`` gate of ``l2dl_dual`` and 62.5 ps at ``l2dl_fast``), and run r47 left 27 at ``l2dl`` (103.9 ps), all passed by sign-off.
+     - The clock-tree check reads the transition on every pin of the clock nets at SS against 60 ps (commit df44db5). The tree stage holds the inner pins, the gates' buffers and the gates' clock pins to 50 ps on its estimate, by the buffers' places and by sizing the nets' drivers (commits b41f2b0 and fa63e02).
+     - The check failed on the three release 1.5 layouts and on run r47's ``l2dl``, and on run r49's ``l2dl_dual`` (8 pins, 72.3 ps). On run r50 it passes at every level: worst 59.8, 53.4 and 56.0 ps.

@@ -341,6 +341,8 @@ The 16 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` mus
 
 From release 1.5 the chains also hold the 44 spare flops of each level (Spare cells below), and each chain takes two or three more flops.
 
+In shift ``scan_en`` must stay high at every edge, since the shift constraints do not check hold from ``hclk`` into the D pins of ``core_clk`` scan flops (from release 1.6). ``hclk``'s leaves arrive well before ``core_clk``'s, so in a capture cycle, with ``scan_en`` low, the two clocks must not be pulsed on one tester edge. The test program captures each clock domain in a cycle of its own, as for any two domains whose trees are not balanced to each other.
+
 .. list-table::
    :header-rows: 1
 

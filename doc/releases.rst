@@ -5,6 +5,129 @@ Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh c
 
 Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's derates. Each run named here has its own record in the runs table.
 
+Release 1.6
+-----------
+
+Release 1.6 lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the causes of release 1.5's two largest hold classes taken up (Specification of l2dl, section Hold recovery at its causes (release 1.6)), and holds the grade's 60 ps of transition on every clock net, which release 1.5 broke on a few inner clock pins that sign-off holds to the data limit (R-13). RTL, bench, outlines, pins, spares, margins and the thread count are those of release 1.5. The plan's review findings U-1 to U-4 and R-13 are in the Design review, section Review of the plan for release 1.6. The layouts of release 1.6 are those of run r50.
+
+Run r50 signed off each level with ``signoff run --record`` (``SIGNOFF PASS`` with 28 checks passed at each level), and every own check and view check passed. The release run from a fresh clone of the tagged commit (run r51) is in progress; release 1.6 is not signed off until it passes.
+
+Changes
+~~~~~~~
+
+- Shift exception. The shift constraints do not check hold from ``hclk`` to the D pins of ``core_clk`` scan flops, since ``scan_en`` is held high there and the library gives those hold arcs only under SE low (commits 8a3de3c and a207303). The ``hclk`` shift class of 410, 884 and 585 hold cells is gone. The scan-shift check reads SE at every scan flop at every shift edge (commit ad2dad7).
+- Macro gates' buffers. Each is tried from the upper tree net, at six places from that net's sink nearest to its gates up to the gates, and stays there only where its input and the gates' clock pins meet 50 ps at SS on the placement estimate; else it hangs on the gates' own net. Gates more than 40 um apart get a buffer each group (commits 46972cf, b41f2b0 and fa63e02). At ``l2dl`` every buffer stays on its own net, at ``l2dl_dual`` one of six and at the grade five of six hang on the upper net.
+- Inner clock nets. A clock net whose pins miss 50 ps on the estimate has its driver taken one size up, up to four rounds (commit b41f2b0).
+- Clock-tree check. It reads the transition at SS on every pin of the clock nets against 60 ps (commit df44db5), and failed on all three release 1.5 layouts.
+- Reports. ``make clock-lead`` gives each clock's spread and each macro's lead in hold terms at SS and FF, and ``make hold-correlation`` hold at FF by end class with the layout's extraction against the hand-off parasitics (commit 72fac97).
+- Margin. The hold margin stays 10 ps, now derived: the hand-off parasitics read hold at most 8.4 ps worse than the layout's extraction over every class and level of run r45, and sign-off's timer 0.6 ps worse on the macro gates' stage (commit 72fac97).
+- Goals. Each level's placed-cell goal is written from the hold-cell aims, before the first layout: 60,383 at ``l2dl`` (61,884 before), 69,823 at ``l2dl_dual`` and 59,873 at ``l2dl_fast`` (commit 3b01b4c).
+- Exported constraints. A nested query is written bare, so that the shift exception's cells are found where the file is read (commit 56eab8d).
+
+Figures
+~~~~~~~
+
+The target table of the README gives each level's figures from run r50. Against release 1.5 (run r45, whose figures the release run r46 repeated) they compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``l2dl`` 1.5
+     - ``l2dl`` 1.6
+     - ``l2dl_dual`` 1.5
+     - ``l2dl_dual`` 1.6
+     - ``l2dl_fast`` 1.5
+     - ``l2dl_fast`` 1.6
+   * - Setup slack, SS, ps
+     - +62.7
+     - +61.3
+     - +40.1
+     - +52.3
+     - +32.1
+     - +30.9
+   * - Hold slack, FF, ps
+     - +5.7
+     - +6.9
+     - +7.6
+     - +7.8
+     - +7.6
+     - +7.4
+   * - Insertion delay and skew, SS, ps
+     - 223.5, 34.8
+     - 228.4, 39.4
+     - 235.2, 46.5
+     - 226.6, 53.0
+     - 224.6, 34.2
+     - 220.6, 42.6
+   * - Worst clock-net transition, SS, ps
+     - 64.2
+     - 59.8
+     - 81.4
+     - 53.4
+     - 62.5
+     - 56.0
+   * - Mean macro lead at FF, ps
+     - -11.9
+     - -9.0
+     - -17.8
+     - -10.4
+     - -11.8
+     - -1.1
+   * - Placed cells (without the spares)
+     - 60,535 (59,651)
+     - 59,760 (58,876)
+     - 70,392 (69,508)
+     - 69,240 (68,356)
+     - 60,191 (59,307)
+     - 59,429 (58,545)
+   * - Hold cells
+     - 1,773
+     - 1,060
+     - 2,481
+     - 1,341
+     - 1,934
+     - 1,218
+   * - Cell area, um\ :sup:`2`
+     - 8,607
+     - 8,543
+     - 9,494
+     - 9,393
+     - 8,616
+     - 8,554
+   * - SLVT share
+     - 4.3%
+     - 4.4%
+     - 3.3%
+     - 3.3%
+     - 5.7%
+     - 5.8%
+   * - Workload power, mW
+     - 62.35
+     - 62.37
+     - 65.53
+     - 65.52
+     - 72.98
+     - 72.90
+   * - Static drop, worst rail
+     - 0.50%
+     - 0.51%
+     - 0.81%
+     - 0.81%
+     - 0.58%
+     - 0.58%
+
+The clock-net transition is the clock-tree check's over every pin of the clock nets, which release 1.5's layouts were read with afterwards. The hold cells by class, the worst path of each group, each clock's spread at SS and FF, the macros' leads and the correlation are in run r50's record.
+
+Open points
+~~~~~~~~~~~
+
+- Every level misses its total hold-cell aim (1,060, 1,341 and 1,218 cells against 1,016, 1,208 and 1,014), the macro-input class by most: the grade's clock transition leaves the macros a mean lead at FF of -9.0, -10.4 and -1.1 ps (run r45: -11.9, -17.8 and -11.8 ps), where the plan expected a gain of about 20 to 25 ps. Where the gates' buffers hang on the upper net, the input-port class grows (340 and 350 against 318 and 213). The placed-cell goals are met through their 1% allowance.
+- ``l2dl``'s worst clock-net transition is 59.8 ps against 60 ps.
+- The flow repairs on the layout tool's own extraction, and the 10 ps margin covers the difference to sign-off's parasitics. The difference's cause is traced to the two extractors and the two timers, not removed.
+- Capture cycles are timed in no mode, and the shift exception assumes that ``hclk`` and ``core_clk`` are captured in separate cycles.
+- ``hclk``'s latest sink moves with each placement (the grade's from 76.3 to 65.9 ps at SS), though its tree is unchanged; the model-arc check holds.
+
 Release 1.5
 -----------
 

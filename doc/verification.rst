@@ -556,3 +556,26 @@ Run r45 signed off the final layouts of every level with ``signoff run --record`
      - 16 chains of 744 flops
 
 The sign-off equivalence check proves each final netlist against its synthesized one in full. The clock-tree check counts the spare flops among its sinks and passes at every level. CI passed on 3210c8b, whose build inputs are those of the release commit 5ce6648, in 1,078 s beside the record runs. Its equivalence step proves ``l2dl``'s placed netlist, spares included, against the RTL, and at the other two levels the synthesized netlists, which hold no spares. The release run r46 repeated the whole sign-off on a fresh clone of 5ce6648, with every check passing at every level and the same figures. The equivalence checker also proved the placed netlists of ``l2dl_dual`` and ``l2dl_fast`` with their spares against their RTL (run r45).
+
+Release 1.6
+-----------
+
+The bench is unchanged in release 1.6, and two checks are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Passes on
+     - Seen to fail on
+   * - ``scan_en`` at every SE pin in shift
+     - ``make check-scan-shift``
+     - the final netlists of release 1.5 and of run r50 at every level, ``SE at 1 on 11903 scan flops at 3796 edges`` at ``l2dl`` (12,175 pins at ``l2dl_dual``, 11,904 at ``l2dl_fast``), the clock gates' SE pins reported apart
+     - a copy of release 1.5's final netlist of ``l2dl`` with the SE pin of ``u_hdr_walker.u_sdu_decode.count_mac[15]`` tied low, whose chain still shifts (``SCAN_SHIFT FAIL: SE not 1 at 1 of 11903 scan flops``), a copy with the SE of ``g_aes[0].u_aes_ctr.done`` tied low, a clock gate's SE left open, a wrong instance count and missing counts (commit ad2dad7)
+   * - Transition on every clock net
+     - ``make check-clock-tree``
+     - the final layouts of run r50, worst 59.8, 53.4 and 56.0 ps at SS against 60 ps
+     - run r47's layout of ``l2dl`` (27 pins, 103.9 ps), release 1.5's three layouts (9, 11 and 13 pins, worst 64.2, 81.4 and 62.5 ps) and run r49's ``l2dl_dual`` (8 pins, 72.3 ps) (commit df44db5)
+
+The SE taps are generated from the netlist and counted apart from it, so a netlist whose scan flops the monitor does not reach fails on the count. The shift exception of release 1.6 rests on this check: with ``scan_en`` high at every SE pin, no D pin of a scan flop is sampled while the chains shift. ``make hold-correlation`` and ``make clock-lead`` are reports, not checks. The first stops on a missing or empty report, as seen on a layout report emptied by hand.
