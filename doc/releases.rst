@@ -10,7 +10,7 @@ Release 1.6
 
 Release 1.6 lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the causes of release 1.5's two largest hold classes taken up (Specification of l2dl, section Hold recovery at its causes (release 1.6)), and holds the grade's 60 ps of transition on every clock net, which release 1.5 broke on a few inner clock pins that sign-off holds to the data limit (R-13). RTL, bench, outlines, pins, spares, margins and the thread count are those of release 1.5. The plan's review findings U-1 to U-4 and R-13 are in the Design review, section Review of the plan for release 1.6. The layouts of release 1.6 are those of run r50.
 
-Run r50 signed off each level with ``signoff run --record`` (``SIGNOFF PASS`` with 28 checks passed at each level), and every own check and view check passed. The release run from a fresh clone of the tagged commit (run r51) is in progress; release 1.6 is not signed off until it passes.
+Run r50 signed off each level with ``signoff run --record`` (``SIGNOFF PASS`` with 28 checks passed at each level), and every own check and view check passed. Release 1.6 is commit 6054901, tagged ``v1.6``, and all three levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, laid out the three levels side by side (420 s) to final DEFs byte-equal to run r50's (sha256 96d0b05d…, bd755dc2… and 70381513…) and synthesized netlists byte-equal to releases 1.4 and 1.5's. ``signoff run --release`` then ended ``SIGNOFF PASS`` at each level in turn, with the release bars and every recorded figure equal to run r50's (754, 767 and 706 s), and the own checks and view checks passed at each level after it (run r51). The release runs took the place of ``make signoff``, which would have signed each level off once more before them. CI passed on a fresh clone of 6054901 in 1,008 s beside the release runs (function 319 s, function-dual 198, function-fast 194, flow 138, synth-dual 56, synth-fast 49, equivalence 16 to 18 s each). Commits after 6054901 change documents and records only.
 
 Changes
 ~~~~~~~

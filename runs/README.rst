@@ -520,3 +520,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r50-hold.rst
+   * - r51-release
+     - all three
+     - GDS, views and sign-off of the three levels from a clean checkout of 6054901 (``v1.6``); release runs SIGNOFF PASS at l2dl, l2dl_dual and l2dl_fast in turn, every own and view check passing; final DEFs byte-equal to run r50's
+     - 61.3 (l2dl), 52.3 (l2dl_dual), 30.9 (l2dl_fast)
+     - 0
+     - 6.9 (l2dl), 7.8 (l2dl_dual), 7.4 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r51-release.rst

@@ -32,13 +32,13 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 18.72 um | 884 in 61 islands; 18.09 um | 884 in 61 islands; 19.05 um |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual` | built and checked, cell `l2dl`, LEF equal to `l2dl`'s |
 
-All figures come from release 1.6 (tag `v1.6`): its layouts are run r50, recorded with `signoff run --record` at every level. The release run r51 from a fresh clone of the tagged commit is in progress. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (35.5, 34.3 and 32.4 ps at TT) and holds the tree's inner pins to the data limit.
+All figures come from release 1.6, commit 6054901 (tag `v1.6`): its layouts are run r50, recorded with `signoff run --record` at every level, and the release run r51 from a fresh clone repeats them byte for byte. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (35.5, 34.3 and 32.4 ps at TT) and holds the tree's inner pins to the data limit.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.5 are signed off. Release 1.6 is signed off at every level in the record runs of run r50, and its release run from a fresh clone (run r51) is in progress, so it is not yet released. Release 1.6 lays out every level again with the causes of two hold classes taken up ([Specification of l2dl](doc/plan.rst), section Hold recovery at its causes (release 1.6)): the shift constraints no longer check hold from `hclk` into the D pins of core scan flops, which `scan_en` holds off, and the macro gates' clock buffers hang one tree level up where the clock transition allows. It also holds the grade's 60 ps on every clock net, which release 1.5 broke on 9 to 13 inner clock pins (worst 81.4 ps) that sign-off holds to the data limit (R-13). The hold cells fall from 1,773, 2,481 and 1,934 to 1,060, 1,341 and 1,218. The plan's review findings U-1 to U-4 and R-13 are covered in the [Design review](doc/design_review.rst), section Review of the plan for release 1.6.
+Releases 1.0 to 1.6 are signed off. Release 1.6 is commit 6054901: a fresh clone of it laid out all three levels to final DEFs byte-equal to run r50's, and the release run of each level then ended `SIGNOFF PASS` with every recorded figure equal, every own check and view check passing (run r51). CI passed on a fresh clone of the release commit in 1,008 s, beside the release runs. Release 1.6 lays out every level again with the causes of two hold classes taken up ([Specification of l2dl](doc/plan.rst), section Hold recovery at its causes (release 1.6)): the shift constraints no longer check hold from `hclk` into the D pins of core scan flops, which `scan_en` holds off, and the macro gates' clock buffers hang one tree level up where the clock transition allows. It also holds the grade's 60 ps on every clock net, which release 1.5 broke on 9 to 13 inner clock pins (worst 81.4 ps) that sign-off holds to the data limit (R-13). The hold cells fall from 1,773, 2,481 and 1,934 to 1,060, 1,341 and 1,218. The plan's review findings U-1 to U-4 and R-13 are covered in the [Design review](doc/design_review.rst), section Review of the plan for release 1.6.
 
 These points are open or weak (detail in the release history).
 
@@ -62,7 +62,7 @@ These points are open or weak (detail in the release history).
 | 1.3 | 0d217c5 (`v1.3`) | derivative level `l2dl_dual`, two AES engines in its own outline; `l2dl` unchanged | r35 to r39 |
 | 1.4 | 8f798f2 (`v1.4`) | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
 | 1.5 | 5ce6648 (`v1.5`) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual`, hold repair without padding | r44 to r46 |
-| 1.6 | `v1.6` | hold recovery at its causes (shift exception, macro gates' buffers one level up where the clock transition allows), the grade's clock transition held on every clock net | r47 to r51 |
+| 1.6 | 6054901 (`v1.6`) | hold recovery at its causes (shift exception, macro gates' buffers one level up where the clock transition allows), the grade's clock transition held on every clock net | r47 to r51 |
 
 ## Documents
 
