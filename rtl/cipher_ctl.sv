@@ -100,10 +100,18 @@ module cipher_ctl #(
 
   assign waiting = write_ptr - issue_ptr;
 
+  // The distance from the issue pointer to each entry is formed unsigned, in
+  // the queue's two index bits, so that every waiting entry counts.
+  logic [JOB_DEPTH-1:0][1:0] distance;
+
+  for (genvar i = 0; i < JOB_DEPTH; i++) begin : g_distance
+    assign distance[i] = 2'(i) - issue_ptr[1:0];
+  end
+
   always_comb begin
     key_busy = '0;
     for (int i = 0; i < JOB_DEPTH; i++) begin
-      if (3'(2'(i - int'(issue_ptr[1:0]))) < waiting) begin
+      if ({1'b0, distance[i]} < waiting) begin
         key_busy[queue_key[i]] = 1'b1;
       end
     end
