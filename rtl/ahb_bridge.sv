@@ -78,8 +78,8 @@ module ahb_bridge (
     end
   end
 
-  // A reset pulse that spans no clock edge leaves the transfer in place.
-  // Remembering that its request was raised keeps it from being performed twice.
+  // Remembering that a transfer's request was raised keeps it from being
+  // performed twice.
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
       transfer_started <= 1'b0;
@@ -88,9 +88,9 @@ module ahb_bridge (
     end
   end
 
-  // A reset can drop xreq after the core has taken the request. Requests wait
-  // four cycles after either reset so that the core's answer to it is seen
-  // before a new request is raised.
+  // A core reset can drop xreq after the core has taken the request. Requests
+  // wait four cycles after either reset so that the core's answer to it is
+  // seen before a new request is raised.
   logic [1:0] settle_count;
   logic settled;
 
@@ -104,6 +104,20 @@ module ahb_bridge (
     end
   end
 
+  // The bridge is in reset from the fall of hresetn, which clears the reset
+  // synchronizer at once, to the edge after its output rises. The registered
+  // copy rst_q shows it from the first hclk edge after the fall, and the
+  // response state is cleared from the edge after that, so until the copy
+  // rises the reset is read from the synchronizer alone (reset_unseen). While
+  // the bridge is in reset the response state is not driven: a transfer taken
+  // before the fall is abandoned, and one whose address phase falls after it
+  // waits.
+  logic in_reset;
+  logic reset_unseen;
+
+  assign in_reset = !rst_n || rst_q;
+  assign reset_unseen = !rst_n && !rst_q;
+
   // response state
   state_t state;
   logic response_error;
@@ -112,7 +126,7 @@ module ahb_bridge (
 
   assign fresh = transfer && !transfer_started;
   assign word_size = transfer_size == 3'd2;
-  assign start = !rst_q && state == IDLE && fresh && word_size && core_ready && settled && !xreq && !ack_sync;
+  assign start = !in_reset && state == IDLE && fresh && word_size && core_ready && settled && !xreq && !ack_sync;
 
   always_ff @(posedge hclk) begin
     if (rst_q) begin
@@ -154,34 +168,42 @@ module ahb_bridge (
     end
   end
 
-  // request to the core
+  // Request to the core. A request stays up through a reset of the bridge
+  // until the core answers it, so that the core completes it once and its
+  // answer is seen, and dropped, before a new request is raised; only a core
+  // that is not ready drops it, since its reset clears the request's
+  // answer in the register file.
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
-      xreq <= 1'b0;
-    end else if (start) begin
+    if (start) begin
       xreq <= 1'b1;
     end else if (ack_sync || !core_ready) begin
       xreq <= 1'b0;
     end
   end
 
+  // The words follow the captured transfer while no request is up, so a
+  // request raised at any edge carries its own transfer's words.
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (transfer && !xreq && !ack_sync) begin
       xaddr <= transfer_address;
       xwrite <= transfer_write;
       xwdata <= ahb_hwdata;
     end
   end
 
-  // outputs
-  assign ahb_hreadyout = !hresetn || state == RESPOND || (state == IDLE && !fresh);
-  assign ahb_hresp = hresetn && response_error;
+  // Outputs. In reset the bridge shows a transfer taken after the fall as
+  // waiting and is otherwise ready; until rst_q shows the reset, the
+  // transfer flag still holds the abandoned one.
+  assign ahb_hreadyout = !hresetn || (in_reset ? (reset_unseen || !fresh) : (state == RESPOND || (state == IDLE && !fresh)));
+  assign ahb_hresp = hresetn && !in_reset && response_error;
   assign ahb_hrdata = read_data;
   assign irq = irq_sync && !rst_q && hresetn;
 
   // protocol checks
+  // A reset of the bridge abandons a response, also by a pulse between two
+  // edges, since the synchronizer's output stays low at the next two edges.
   error_two_cycles: assert property (
-    @(posedge hclk) disable iff (!hresetn)
+    @(posedge hclk) disable iff (!hresetn || !rst_n)
     ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout
   );
 
