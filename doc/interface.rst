@@ -115,9 +115,9 @@ All core-clock ports are sampled and driven on the rising edge of ``core_clk``. 
 Transport-block stream
 ----------------------
 
-A transport block is the sequence of beats up to and including the beat with ``s_axis_tlast``. Its length is 16 bytes for each beat before the last, plus the number of ones in ``s_axis_tkeep`` of the last beat. A block holds at most 512 beats (8,192 bytes). ``s_axis_tready`` is low while ``CTRL.ENABLE`` is 0, while both halves of the transport-block buffer are occupied, and while the core is in reset. Beats of one block are accepted back to back. One idle cycle of ``s_axis_tready`` may follow the last beat of a block.
+A transport block is the sequence of beats up to and including the beat with ``s_axis_tlast``. Its length is 16 bytes for each beat before the last, plus the number of ones in ``s_axis_tkeep`` of the last beat. A block holds at most 512 beats (8,192 bytes). ``s_axis_tready`` is low while ``CTRL.ENABLE`` is 0, while both halves of the transport-block buffer are occupied, and while the core is in reset. Beats of one block are accepted back to back. A write of 0 to ENABLE within a block stops ``s_axis_tready`` at once, and the rest of the block is taken when ENABLE is 1 again. One idle cycle of ``s_axis_tready`` may follow the last beat of a block.
 
-A block that reaches 512 beats without ``s_axis_tlast`` is closed at 8,192 bytes and processed. The following beats are accepted and discarded up to and including the next ``s_axis_tlast``, and ``STATUS.OVERSIZE`` is set. A last beat with ``s_axis_tkeep`` of zero gives a block length that counts no byte of that beat.
+A block that reaches 512 beats without ``s_axis_tlast`` is closed at 8,192 bytes and processed. The following beats are accepted and discarded up to and including the next ``s_axis_tlast``. ``STATUS.OVERSIZE`` is set two core cycles after the 512th beat is taken. The tail is taken also while both halves are occupied. A last beat with ``s_axis_tkeep`` of zero gives a block length that counts no byte of that beat.
 
 Processing
 ----------
@@ -232,7 +232,7 @@ A PDCP data PDU on a bearer with ALG of NEA1 or NEA2 is deciphered from the firs
 
 NEA2 is AES-128 in counter mode as 128-EEA2 in TS 33.401 Annex B. The first counter block is COUNT(32) BEARER(5) DIRECTION(1) followed by 90 zero bits, and each further block adds one to its 64 least significant bits. Keystream byte *j* of a block is byte *j* of its AES output. NEA1 is 128-EEA1 of TS 33.401 Annex B, SNOW 3G initialised with the key and IV = (COUNT, BEARER || DIRECTION || 0^26, COUNT, BEARER || DIRECTION || 0^26) as in the SNOW 3G specification, section 4. Keystream word z1 gives bytes 0 to 3, most significant byte first. Payload byte *k* of the range is XORed with keystream byte *k*.
 
-A PDU's context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) and its key are taken together, in the cycle in which its RLC header is parsed, from the registers and the key loaded in the slot at that time. The PDU keeps them for its COUNT, its records and every keystream byte, whatever software writes afterwards. A context write or key load during a block therefore applies from some later PDU, and which PDU is first is not defined, but every PDU is deciphered wholly with one key and the context it was parsed with. A PDU parsed between two register writes sees the first and not the second, so a change that spans registers (key slot and RX_DELIV, say) is made where no PDU of the bearer arrives, or by the key-slot switch below.
+A PDU's bearer match (LCID and ENABLE), its context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) and its key are taken together, in the cycle in which its RLC header is parsed, from the registers and the key loaded in the slot at that time. The PDU keeps them for its COUNT, its records and every keystream byte, whatever software writes afterwards. A context write or key load during a block therefore applies from some later PDU, and which PDU is first is not defined, but every PDU is deciphered wholly with one key and the context it was parsed with. A PDU parsed between two register writes sees the first and not the second, so a change that spans registers (key slot and RX_DELIV, say) is made where no PDU of the bearer arrives, or by the key-slot switch below.
 
 Key words are written into a staging register of the slot. A write of word 3 loads the four staged words, as last written, into the slot: PDUs parsed after the load use the new key, and PDUs parsed before it keep the key they were parsed with. Each slot holds two keys, the loaded one and the one before it, so the load takes place within two cycles of the write, unless a PDU parsed before the slot's previous load has still not started its keystream. The load then waits until every such PDU has started, which takes at most the keystream time of the jobs ahead of it, or longer while a ring is full. PDUs parsed meanwhile use the key loaded before. ``KEY_STATUS`` bit *s* is 1 from the write of word 3 until the load has taken place. A further write of word 3 while a load waits makes no second load, and words written while a load waits become part of the key that it loads. Only a write of word 3 loads a key, and words 0 to 2 alone change nothing that a PDU uses.
 
@@ -272,9 +272,9 @@ System memory holds four rings. Each is described by four registers: BASE, SIZE 
      - 16 bytes
      - BASE + slot x 16
 
-SIZE values above the range are taken as the largest. Each block takes one payload slot, written from byte 0 to its length rounded up to 16 bytes. Bytes of the last beat beyond the block length have their strobes low. Records of one ring are written to consecutive slots in the order the walker finds them.
+SIZE values above the range are taken as the largest. Each block takes one payload slot, written from byte 0 to its length rounded up to 16 bytes. Bytes of the last beat beyond the block length have their strobes low. A block of length 0 is written as one beat with every strobe low. Records of one ring are written to consecutive slots in the order the walker finds them. A ring's BASE and SIZE are written only while ``CTRL.ENABLE`` is 0 and every block received has been published.
 
-A block is published when its payload, every record and every link of it have been written and have received their write responses. Publishing sets the four WRITE_INDEX registers to the slots allocated so far, increments BLOCK_COUNT and sets ``STATUS.BLOCK_DONE``. Software may read a block's slots only after it is published.
+A block is published when its payload, every record and every link of it have been written and have received their write responses. Publishing sets each WRITE_INDEX to the number of slots, modulo 65,536, that the published blocks have taken in that ring, increments BLOCK_COUNT and sets ``STATUS.BLOCK_DONE``. Software may read a block's slots only after it is published.
 
 Record format
 ~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ Every record is 16 bytes, little-endian:
 
 MAC records of a block form one list. RLC records form one list for each bearer context, and so do PDCP records. A record is first written with Next = 0. When the next record of its list is written, the Next field of the earlier record is written as a separate 4-byte write (strobes 0x0F00 of a single beat).
 
-Offsets and lengths are in bytes from the start of the block.
+Offsets and lengths are in bytes from the start of the block. A field of 13 bits holds the low 13 bits of its offset or length.
 
 .. list-table:: MAC descriptor
    :header-rows: 1
@@ -379,12 +379,12 @@ The number of times software finds the bit set therefore depends on when it clea
 Write responses
 ~~~~~~~~~~~~~~~
 
-A write response other than OKAY or EXOKAY sets ``STATUS.AXI_ERROR``. Nothing is retried, and the block is published as usual. Payload bursts are at most 16 beats and never cross a 256-byte boundary of the slot. Record writes and links are single beats. Requests and data are issued in the same order, at most 8 requests are outstanding, and ``m_axi_wvalid`` may rise before or after ``m_axi_awvalid`` of its request.
+A write response other than OKAY or EXOKAY sets ``STATUS.AXI_ERROR`` two core cycles after the response is taken. Nothing is retried, and the block is published as usual. Payload bursts are at most 16 beats and never cross a 256-byte boundary of the slot. Record writes and links are single beats. Requests and data are issued in the same order, at most 8 requests are outstanding, and ``m_axi_wvalid`` may rise before or after ``m_axi_awvalid`` of its request.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` = 2) are accepted; other sizes end with an ERROR response and change nothing. Reads of unmapped addresses return 0, and writes to them are ignored. Reserved bits read 0.
+Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize`` = 2) are accepted; other sizes end with an ERROR response after one wait state, without crossing into the core, and change nothing. Reads of unmapped addresses return 0, and writes to them are ignored. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize``
      - RING r BASE
      - RW
      - 0
-     - byte address
+     - byte address. The bits below the alignment read back as written.
    * - 0x044 + 16 r
      - RING r SIZE
      - RW
@@ -504,7 +504,7 @@ Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize``
 Register access timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` is low from the data phase until the core has answered, typically 8 to 12 ``hclk`` cycles. Transfers with ``ahb_htrans`` of IDLE or BUSY, or with ``ahb_hsel`` low, complete with zero wait states and OKAY. An ERROR response takes two cycles, ``ahb_hreadyout`` low then high, with ``ahb_hresp`` high in both.
+Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` is low from the data phase until the core has answered, 5 ``hclk`` cycles at 400 MHz. Transfers with ``ahb_htrans`` of IDLE or BUSY, or with ``ahb_hsel`` low, complete with zero wait states and OKAY. An ERROR response takes two cycles, ``ahb_hreadyout`` low then high, with ``ahb_hresp`` high in both.
 
 Resets
 ------
@@ -527,11 +527,13 @@ In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`
    * - Access in flight when ``core_rst_n`` falls
      - Ends as the core's answer says if that answer reached the bridge first. Otherwise it ends with an ERROR response, however short the reset and whether or not ``core_clk`` runs. ``ahb_hresp`` rises by E3 at the latest, and the last cycle of the response (``ahb_hreadyout`` and ``ahb_hresp`` high) is sampled at E5 at the latest. A request that the core had not yet taken is not performed, a write performed before the reset is cleared by it, and every later transfer is performed exactly once with its own answer. Release 1.0 held the transfer with wait states until a few cycles after the core had left reset, and for the whole reset while ``core_clk`` was stopped.
    * - ``hresetn`` low
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``irq`` is low. A request already passed to the core is completed there exactly once and its response dropped. The core keeps working.
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``irq`` is low. A request already passed to the core is completed there exactly once and its response dropped. The core keeps working. ``hresetn`` may be low for any time, also for less than one ``hclk`` period.
    * - First transfers after ``hresetn`` rises
      - A transfer whose address phase falls in the cycles before the bridge has left reset is held with wait states and then performed.
    * - First beat after ``core_rst_n`` rises
      - ``s_axis_tready`` rises only when the stream logic is out of reset, so a beat offered in the first cycle after the release waits and is stored.
+
+``hclk`` may stop while the core works. Register transfers and ``irq`` go on when it runs again.
 
 Quiet cycles
 ~~~~~~~~~~~~

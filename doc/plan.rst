@@ -82,7 +82,7 @@ The RLC header stage takes a PDU's context and the loaded key of its slot in one
 Throughput
 ~~~~~~~~~~
 
-The reference block is 8 KB with five AES-ciphered PDCP PDUs of 1,500 bytes. Each AES engine delivers 16 bytes every 11 cycles. With one engine the 7,500 ciphered bytes take about 5,160 cycles, and with two about 2,580. Adding the 512 fill cycles, job start-up and the last records and responses gives the time of a lone block. Blocks sent back to back also wait for the read pass of the block before them. The limit is 12,000 / ``AES_ENGINES`` cycles. The testbench's workload run measures it as ``FIGURE block_cycles``, the largest count from first input beat to last record write over the reference blocks sent back to back, with a memory that accepts a beat every cycle.
+The reference block is 8 KB with five AES-ciphered PDCP PDUs of 1,500 bytes. Each AES engine delivers 16 bytes every 11 cycles. With one engine the 7,500 ciphered bytes take about 5,160 cycles, and with two about 2,580. Adding the 512 fill cycles, job start-up and the last records and responses gives the time of a lone block. Blocks sent back to back also wait for the read pass of the block before them. The limit is 12,000 / ``AES_ENGINES`` cycles. The testbench's workload run measures it as ``FIGURE block_cycles``, the largest count from first input beat to last record write over four reference blocks sent back to back, with a memory that accepts a beat every cycle. Each has five PDCP PDUs of 1,500 bytes on one AM bearer with 18-bit RLC and PDCP SNs under NEA2, behind 3-byte MAC subheaders, and padding to 8,192 bytes.
 
 .. list-table::
    :header-rows: 1
