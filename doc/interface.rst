@@ -511,7 +511,7 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. After it leaves reset the register file answers no request for 32 core cycles in ``l2dl`` and ``l2dl_dual`` (8 in release 1.0) and for 40 in ``l2dl_fast``. The bridge can raise a request in the ``hclk`` cycle in which it sees a core reset and withdraws it at most three ``hclk`` cycles after the fall. The quiet cycles let that request fall before the core answers again for any ``hclk`` of 100 MHz or more, as derived under Quiet cycles below.
 
-The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. An answer to a request from before a reset therefore reaches the bridge before any later request is raised, and is never taken for the answer to a later one.
+The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. A request stays up through a reset of the bridge until the core answers it, also while ``core_clk`` is stopped, and the next request is raised only after that answer has been seen and has fallen. A core reset withdraws the request instead, and the quiet cycles keep the core from answering it. An answer to a request from before either reset is therefore never taken for the answer to a later one.
 
 In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`` falls. The fall clears the bridge's reset synchronizer at once, and its output reaches the registered copy within 1.176 ns, the budget that the constraints give the port. The copy therefore shows the reset from E1 when the fall comes at least 1.176 ns before E1, and from E2 in every case, since a capture at E1 that goes metastable settles within the cycle. From there a transfer waiting on the core moves to the first ERROR cycle at the next edge (E3 at the latest) and to the second at the edge after (E4), and the master samples the end of the transfer at E5. Through ``core_active`` alone the same fall costs two ``core_clk`` edges, the crossing delay and the two-flop synchronizer before the bridge can react, which puts the end at E7 or later, and never while ``core_clk`` is stopped.
 
@@ -529,7 +529,7 @@ In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`
    * - ``hresetn`` low
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. ``irq`` is low. A request already passed to the core is completed there exactly once and its response dropped. The core keeps working. ``hresetn`` may be low for any time, also for less than one ``hclk`` period.
    * - First transfers after ``hresetn`` rises
-     - A transfer whose address phase falls in the cycles before the bridge has left reset is held with wait states and then performed.
+     - The bridge leaves reset at the third rising ``hclk`` edge after ``hresetn`` rises. Until then no part of the response to a transfer from before the fall is driven, and ``ahb_hreadyout`` is high with OKAY while no transfer of l2dl is in its data phase. A transfer whose address phase falls in the cycles before the bridge has left reset is held with wait states and then performed.
    * - First beat after ``core_rst_n`` rises
      - ``s_axis_tready`` rises only when the stream logic is out of reset, so a beat offered in the first cycle after the release waits and is stored.
 

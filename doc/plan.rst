@@ -121,7 +121,7 @@ Clocks and resets
      - 10 ns
      - 75 ps, 10 ps
 
-Every flop is clocked by one of the two clock ports, through clock gates only. Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain, which ``scan_mode`` bypasses. ASAP7 has no scan flop with a reset pin, so each unit keeps a registered copy of the synchronizer output and resets its logic synchronously from it. That copy is also ORed into the enable of the unit's clock gates, so gated flops see the reset. Every ready or valid output at a port is gated by the registered reset of the unit behind it and by the domain's synchronizer output, so assertion stays asynchronous and no port takes or offers a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is the exception: it is high with OKAY while ``hresetn`` is low, and the address phase is captured in flops without reset, so a transfer in the first cycles after ``hresetn`` is held with wait states until the bridge has left reset.
+Every flop is clocked by one of the two clock ports, through clock gates only. Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain, which ``scan_mode`` bypasses. ASAP7 has no scan flop with a reset pin, so each unit keeps a registered copy of the synchronizer output and resets its logic synchronously from it. That copy is also ORed into the enable of the unit's clock gates, so gated flops see the reset. Every ready or valid output at a port is gated by the registered reset of the unit behind it and by the domain's synchronizer output, so assertion stays asynchronous and no port takes or offers a transfer while the logic behind it is in reset. The AHB-Lite response is the exception. From the fall of ``hresetn`` until the bridge has left reset, ``ahb_hreadyout`` and ``ahb_hresp`` follow no response state. They show ready with OKAY, or wait states for a transfer whose address phase came after the fall, since the address phase is captured in flops without reset. Until the registered copy shows the reset, the bridge reads it from the synchronizer output, so a pulse between two ``hclk`` edges abandons the transfer in progress as a longer one does. The bridge's request to the core has no reset from ``hresetn``. It stays up until the core answers, so an answer to a request from before the reset is seen and dropped before the next request is raised.
 
 The crossings are:
 
