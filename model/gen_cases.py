@@ -223,6 +223,9 @@ class Case:
         self.rekey = []
         # steps taken once the blocks built so far are published
         self.steps = []
+        # word 3 of the keys that the bench loads into one slot while PDUs wait
+        self.load_slot = 1
+        self.loads = []
         self.staging = [bytearray(key) for key in self.keys]
         self.cipher_keys = list(self.keys)
         self.reports = None
@@ -361,6 +364,51 @@ class Case:
                 raise AssertionError(f"{self.name}: images differ at 0x{address:05x}, outside every PDU")
         return other.memory.data, pdus
 
+    def load_images(self, engine):
+        # Image B is made with the first load written before the stream, image
+        # C with both. The bench tells a PDU's key by its ciphered bytes, so the
+        # images must differ in every ciphered PDU of the slot and nowhere else.
+        beats = []
+        for block in self.blocks:
+            beats += block.beats()
+        images = [engine.memory.data]
+        for count in range(1, len(self.loads) + 1):
+            other = model.L2dl(memory_size=MEMORY_BYTES, consume=self.consume)
+            writes = [(model.key_word(self.load_slot, 3), value) for value in self.loads[:count]]
+            for address, value in self.setup() + writes:
+                other.write_register(address, value)
+            other.receive(beats)
+            for address, _, _ in self.checks(engine):
+                if other.read_register(address) != engine.read_register(address):
+                    raise AssertionError(f"{self.name}: register 0x{address:03x} differs between the images")
+            images.append(other.memory.data)
+
+        pdus = []
+        inside = bytearray(MEMORY_BYTES)
+        contexts = engine.contexts()
+        for result in engine.blocks:
+            slot = engine.rings[model.RING_PAYLOAD].address(result["sequence"])
+            for record in result["records"]:
+                descriptor = record.descriptor
+                number = descriptor >> 26 & 7
+                if record.ring != model.RING_PDCP or contexts[number].key_slot != self.load_slot:
+                    continue
+                if not descriptor >> 31 & 1:
+                    continue
+                offset, length = descriptor & 0x1FFF, descriptor >> 13 & 0x1FFF
+                start = slot + offset + contexts[number].pdcp_header + int(contexts[number].sdap)
+                end = slot + offset + length
+                pdus.append((start, end, record.address))
+                inside[start:end] = b"\1" * (end - start)
+                ranges = {bytes(image[start:end]) for image in images}
+                if len(ranges) != len(images):
+                    raise AssertionError(f"{self.name}: PDU at 0x{start:05x} is the same in two images")
+        for image in images[1:]:
+            for address in range(MEMORY_BYTES):
+                if not inside[address] and image[address] != images[0][address]:
+                    raise AssertionError(f"{self.name}: images differ at 0x{address:05x}, outside every PDU")
+        return images[1:], pdus
+
     def software(self, engine):
         # mode in bit 0, and with RING_FULL software the least and most reports in bits 15:8 and 23:16
         if self.consume != "ring_full":
@@ -382,6 +430,12 @@ class Case:
             write_hex(path, "rekey", (f"{address:08x}{value:08x}{mask:08x}" for address, value, mask in self.rekey))
             write_hex(path, "pdus", (f"{start:08x}{end:08x}{record:08x}" for start, end, record in pdus))
             write_hex(path, "mem_b", (image_b[i:i + 16][::-1].hex() for i in range(0, MEMORY_BYTES, 16)))
+        if self.loads:
+            images, pdus = self.load_images(engine)
+            write_hex(path, "loads", (f"{value:08x}" for value in self.loads))
+            write_hex(path, "pdus", (f"{start:08x}{end:08x}{record:08x}" for start, end, record in pdus))
+            for name, image in zip(("mem_b", "mem_c"), images):
+                write_hex(path, name, (image[i:i + 16][::-1].hex() for i in range(0, MEMORY_BYTES, 16)))
         if self.steps:
             meta += [0] * (8 - len(meta)) + [len(self.steps)]
             write_hex(path, "steps", (f"{published:02x}{kind:02x}{limit:04x}{address:08x}{value:08x}{mask:08x}"
@@ -1006,6 +1060,40 @@ def keys():
     return case
 
 
+def keyload():
+    # NEA1 on key slot 1 and NEA2 on key slot 0
+    contexts = [
+        bearer(15, False, True, False, nea.NEA1, 1, identity=3, direction=1, rx_deliv=0x0000_0200),
+        bearer(16, True, False, True, nea.NEA1, 1, identity=4, direction=1, rx_deliv=0x0002_0000),
+        bearer(17, True, True, True, nea.NEA2, 0, identity=5, direction=1, rx_deliv=0x0000_4000),
+        bearer(18, False, False, False, nea.NEA2, 0, identity=6, direction=1, rx_deliv=0x0000_0040),
+    ]
+    case = Case("keyload", 14, contexts)
+    rng = case.rng
+    sent = [0, 0, 0, 0]
+    ciphered = []
+    for _ in range(2):
+        block = case.block()
+        for _ in range(200):
+            number = rng.randrange(4)
+            size = rng.randrange(7)
+            count = block.pdu(number, size, delta=sent[number])
+            sent[number] += 1
+            if contexts[number].key_slot == case.load_slot and size:
+                ciphered.append((contexts[number], count, size))
+        block.pad(len(block) + 16)
+
+    # Keys 1 and 2 differ from the first in word 3 alone, since the bench
+    # writes only word 3. Each ciphered PDU of slot 1 must differ under all three.
+    first = case.keys[case.load_slot]
+    while True:
+        case.loads = [rng.getrandbits(32) for _ in range(2)]
+        keys = [first] + [first[:12] + value.to_bytes(4, "big") for value in case.loads]
+        if all(len({nea.keystream(context.alg, key, count, context.bearer, context.direction, size) for key in keys}) == 3
+               for context, count, size in ciphered):
+            return case
+
+
 def tiny():
     contexts = [
         bearer(5, False, False, False, nea.NEA2, 0, identity=6, direction=1, rx_deliv=0x0000_0040),
@@ -1069,6 +1157,7 @@ CASES = {
     "rekey": rekey,
     "dense": dense,
     "keys": keys,
+    "keyload": keyload,
     "tiny": tiny,
     "mix1": lambda: mix("mix1", 101),
     "mix2": lambda: mix("mix2", 202),
