@@ -909,6 +909,154 @@ module l2dl_tb;
     if (rekey_pending) fail("no RING_FULL before the last block was published, so no key was changed");
   endtask
 
+  // key loads while jobs wait. Slot 1 is loaded twice in consecutive
+  // transfers with the AXI write channels closed, so that jobs parsed with
+  // the first key are still queued at both loads. Where such a job stands in
+  // the queue when the second load is due depends on the cycle of the writes,
+  // so each trial writes them at another delay after the first beat.
+  localparam int KEYLOAD_FIRST = 400;
+  localparam int KEYLOAD_STEP = 20;
+  localparam int KEYLOAD_TRIALS = 19;
+
+  logic [127:0] expected_k1 [0:MEM_LINES-1];
+  logic [127:0] expected_k2 [0:MEM_LINES-1];
+  logic [31:0]  key_loads [0:1];
+  logic [95:0]  slot_pdus [0:MAX_PDUS-1];
+  int           slot_pdu_count;
+
+  task automatic read_key_images();
+    string folder;
+    string root;
+    root = "tests/cases";
+    void'($value$plusargs("case_root=%s", root));
+    folder = {root, "/keyload/"};
+    key_loads = '{'0, '0};
+    for (int i = 0; i < MAX_PDUS; i++) slot_pdus[i] = '0;
+    $readmemh({folder, "loads.hex"}, key_loads);
+    $readmemh({folder, "pdus.hex"}, slot_pdus);
+    $readmemh({folder, "mem_b.hex"}, expected_k1);
+    $readmemh({folder, "mem_c.hex"}, expected_k2);
+    slot_pdu_count = 0;
+    while (slot_pdu_count < MAX_PDUS && slot_pdus[slot_pdu_count] != '0) slot_pdu_count++;
+    if (slot_pdu_count == 0 || key_loads[0] == key_loads[1]) begin
+      fail("case keyload has no PDU list or no two keys (pdus.hex or loads.hex missing?)");
+      finish_run();
+    end
+  endtask
+
+  // key of slot 1 whose image bytes first to last - 1 match, -1 for none
+  function automatic int key_of(input logic [31:0] first, input logic [31:0] last);
+    bit matched [3];
+    matched = '{1'b1, 1'b1, 1'b1};
+    for (logic [31:0] a = first; a < last; a++) begin
+      logic [7:0] got;
+      got = byte_of(u_memory.mem[a[31:4]], a);
+      if (got !== byte_of(expected[a[31:4]], a)) matched[0] = 1'b0;
+      if (got !== byte_of(expected_k1[a[31:4]], a)) matched[1] = 1'b0;
+      if (got !== byte_of(expected_k2[a[31:4]], a)) matched[2] = 1'b0;
+    end
+    for (int k = 0; k < 3; k++) if (matched[k]) return k;
+    return -1;
+  endfunction
+
+  // Along the parse order the PDUs of slot 1 go from K0 to K1 to K2 and never
+  // back. The bytes of a PDU that matched are then expected as matched, so
+  // that the memory check covers its record and every other byte.
+  task automatic check_key_order(output int used [4]);
+    int key;
+    int latest;
+    int latest_pdu;
+    int back;
+    used = '{0, 0, 0, 0};
+    latest = 0;
+    latest_pdu = -1;
+    back = 0;
+    for (int p = 0; p < slot_pdu_count; p++) begin
+      key = key_of(slot_pdus[p][95:64], slot_pdus[p][63:32]);
+      if (key < 0) begin
+        used[3]++;
+        if (used[3] <= 4)
+          fail($sformatf("PDU %0d of slot 1 (bytes 0x%05x to 0x%05x) matches the image of no key",
+                         p, slot_pdus[p][95:64], slot_pdus[p][63:32] - 1));
+        continue;
+      end
+      used[key]++;
+      if (key < latest) begin
+        back++;
+        if (back <= 4)
+          fail($sformatf("PDU %0d of slot 1 (bytes 0x%05x to 0x%05x) deciphered with K%0d after PDU %0d with K%0d",
+                         p, slot_pdus[p][95:64], slot_pdus[p][63:32] - 1, key, latest_pdu, latest));
+      end else if (key > latest) begin
+        latest = key;
+        latest_pdu = p;
+      end
+      if (key == 1)
+        for (logic [31:0] a = slot_pdus[p][95:64]; a < slot_pdus[p][63:32]; a++)
+          expected[a[31:4]][8 * a[3:0] +: 8] = byte_of(expected_k1[a[31:4]], a);
+      else if (key == 2)
+        for (logic [31:0] a = slot_pdus[p][95:64]; a < slot_pdus[p][63:32]; a++)
+          expected[a[31:4]][8 * a[3:0] +: 8] = byte_of(expected_k2[a[31:4]], a);
+    end
+    if (back > 0) fail($sformatf("%0d PDUs of slot 1 deciphered with an older key than a PDU parsed before them", back));
+    if (used[3] > 0) fail($sformatf("%0d of %0d PDUs of slot 1 match the image of no key", used[3], slot_pdu_count));
+  endtask
+
+  task automatic keyload_trial(input int delay, output int used [4]);
+    logic [31:0] start;
+    logic [31:0] written;
+    logic [31:0] status;
+
+    case_name = $sformatf("keyload, keys %0d cycles into the stream", delay);
+    written = u_memory.beats_written;
+    u_memory.hold = 1'b1;
+    source_run = 1'b1;
+    configure();
+    while (source_position == 0) @(posedge core_clk);
+    start = first_beat_cycle[0];
+    while (cycle - start < delay) @(posedge core_clk);
+
+    // K1 and K2 in consecutive transfers
+    reg_write(KEY + 16 + 12, key_loads[0]);
+    reg_write(KEY + 16 + 12, key_loads[1]);
+    reg_read(KEY_STATUS, status);
+    u_memory.hold = 1'b0;
+    if (u_memory.beats_written != written)
+      fail($sformatf("%0d beats written with the AXI write channels closed", u_memory.beats_written - written));
+
+    serve(blocks);
+    check_key_order(used);
+    $display("keyload: keys from cycle %0d, %0d after the first beat, %0d of %0d beats taken, KEY_STATUS 0x%0x after K2; PDUs of slot 1 with K0, K1, K2 and none: %0d, %0d, %0d, %0d",
+             start + delay, delay, source_position, beats, status, used[0], used[1], used[2], used[3]);
+    if (used[0] == 0 || used[2] == 0)
+      fail($sformatf("no PDU of slot 1 with K%0d, so the loads missed the queued jobs", used[0] == 0 ? 0 : 2));
+    finish_case();
+  endtask
+
+  // +keyload_first, +keyload_step and +keyload_trials move the sweep
+  task automatic test_keyload();
+    int used [4];
+    int with_k1;
+    int first;
+    int step;
+    int trials;
+    first = KEYLOAD_FIRST;
+    step = KEYLOAD_STEP;
+    trials = KEYLOAD_TRIALS;
+    void'($value$plusargs("keyload_first=%d", first));
+    void'($value$plusargs("keyload_step=%d", step));
+    void'($value$plusargs("keyload_trials=%d", trials));
+    read_key_images();
+    with_k1 = 0;
+    for (int i = 0; i < trials; i++) begin
+      if (i > 0) restart("keyload", 1'b0);
+      keyload_trial(first + i * step, used);
+      if (used[1] > 0) with_k1++;
+    end
+    case_name = "keyload";
+    $display("keyload: %0d of %0d trials with PDUs of slot 1 on K1", with_k1, trials);
+    if (with_k1 == 0) fail("no trial with a PDU of slot 1 on K1, so a second load that does not wait cannot show");
+  endtask
+
   task automatic finish_case();
     int          mismatches;
     logic [31:0] data;
@@ -2164,13 +2312,15 @@ module l2dl_tb;
       "short_reset": test_short_reset();
       "ringfull": test_ring_waits();
       "rekey": test_rekey();
+      "keyload": test_keyload();
       "clock_stop", "pulse_phases", "bridge_states": run_reset_test(test_name);
       default: run_case();
     endcase
     // second case
     if ($value$plusargs("then=%s", next_case)) begin
       restart(next_case, 1'b0);
-      run_case();
+      if (next_case == "keyload") test_keyload();
+      else run_case();
     end
     if ($value$plusargs("chain=%s", chained)) run_reset_test(chained);
     finish_run();
