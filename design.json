@@ -71,7 +71,7 @@
       "+test=control +then=dense",
       "+test=bounds +then=keys",
       "+test=ringfull +then=ringclip",
-      "+test=rekey",
+      "+test=rekey +then=keyload +watchdog_ns=400000",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",
       "+test=core_reset +chain=clock_stop",

@@ -71,7 +71,7 @@
       "+test=control +then=dense +period_ns=1.0",
       "+test=bounds +then=keys +period_ns=1.0",
       "+test=ringfull +then=ringclip +period_ns=1.0",
-      "+test=rekey +period_ns=1.0",
+      "+test=rekey +then=keyload +watchdog_ns=400000 +period_ns=1.0",
       "+test=mix1 +stall +seed=1 +period_ns=1.0",
       "+test=mix2 +axi_error +seed=2 +period_ns=1.0",
       "+test=core_reset +chain=clock_stop +period_ns=1.0",
