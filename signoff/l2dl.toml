@@ -23,10 +23,12 @@ gds = "build/final/l2dl.gds"
 # by the 884 spare cells of release 1.5 to 61,884. Release 1.6 writes it from
 # its hold-cell aims before its first layout: run r45's 60,535 placed cells
 # less its 1,773 hold cells, plus the aim of 1,016, plus 1% for the spread of
-# the other cells between layouts.
+# the other cells between layouts. Release 1.7 moves it by the change of the
+# synthesized netlist that its RTL brings (50,545 to 50,653 cells), since
+# the goal counts those cells; aim and allowance are unchanged.
 [[goal]]
 figure = "placed_cells"
-max = 60383
+max = 60491
 
 # 90% of the baseline's workload power, on the same workload
 [[goal]]
