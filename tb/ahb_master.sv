@@ -221,6 +221,91 @@ module ahb_master #(
     @(posedge hclk);
   endtask
 
+  // A master that hresetn resets with the bus drops its transfer at the fall,
+  // also between two edges. With reset_drops set its outputs go idle at once
+  // and the monitor forgets the data phase.
+  bit reset_drops;
+  int falls;
+
+  initial begin
+    reset_drops = 1'b0;
+    falls = 0;
+  end
+
+  always @(negedge hresetn) begin
+    falls++;
+    if (reset_drops) begin
+      go_idle();
+      data_phase <= 1'b0;
+      data_write <= 1'b0;
+      error_first <= 1'b0;
+    end
+  end
+
+  // transfer as above that ends with ABORTED at the fall of hresetn
+  task automatic transfer_until_fall(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                     input logic [2:0] size, input bit now,
+                                     output logic [31:0] rdata, output int resp, output int cycles);
+    int count;
+    int falls_before;
+    rdata = '0;
+    cycles = 0;
+    resp = ABORTED;
+    if (!now) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    if (!hresetn) return;
+    falls_before = falls;
+    sel_q = 1'b1;
+    addr_q = addr;
+    trans_q = 2'b10;
+    write_q = write;
+    size_q = size;
+
+    count = 0;
+    forever begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn || falls != falls_before) begin
+        go_idle();
+        return;
+      end
+      if (hreadyout === 1'b1) break;
+      count++;
+      if (count >= TIMEOUT) begin
+        #(DRIVE_DELAY);
+        go_idle();
+        resp = TIMED_OUT;
+        return;
+      end
+    end
+
+    #(DRIVE_DELAY);
+    go_idle();
+    if (!hresetn || falls != falls_before) return;
+    wdata_q = data;
+    count = 0;
+    forever begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn || falls != falls_before) begin
+        cycles = count;
+        return;
+      end
+      count++;
+      if (hreadyout === 1'b1) begin
+        rdata = hrdata;
+        resp = hresp === 1'b1 ? ERROR : OKAY;
+        cycles = count;
+        return;
+      end
+      if (count >= TIMEOUT) begin
+        resp = TIMED_OUT;
+        cycles = count;
+        return;
+      end
+    end
+  endtask
+
   // protocol monitor
   always @(posedge hclk) begin
     if (!hresetn) begin
