@@ -77,6 +77,7 @@ module l2dl_tb;
   logic         ahb_hwrite;
   logic [2:0]   ahb_hsize;
   logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
@@ -187,7 +188,7 @@ module l2dl_tb;
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -250,7 +251,7 @@ module l2dl_tb;
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
     .hrdata    (ahb_hrdata),
-    .hreadyout (ahb_hreadyout),
+    .hreadyout (ahb_hready),
     .hresp     (ahb_hresp),
     .irq       (irq)
   );
@@ -2081,11 +2082,456 @@ module l2dl_tb;
     end
   endtask
 
+  // transfers abandoned by hresetn
+
+  // HREADY as the interconnect drives it, high from the default slave while
+  // no transfer of l2dl is in its data phase
+  bit   bus_decoder;
+  logic bus_phase;
+
+  initial bus_decoder = 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) bus_phase <= 1'b0;
+    else if (ahb_hready === 1'b1) bus_phase <= ahb_hsel && ahb_htrans[1];
+  end
+
+  assign ahb_hready = bus_decoder ? !bus_phase || ahb_hreadyout : ahb_hreadyout;
+
+  int  hclk_count;
+  real release_ns;
+
+  initial hclk_count = 0;
+  always @(posedge hclk) hclk_count++;
+
+  function automatic string edge_after_release();
+    return $sformatf("edge at %0.2f ns, E%0d after the release at %0.2f ns", $realtime,
+                     int'($floor(($realtime - release_ns) / hclk_period_ns)) + 1, release_ns);
+  endfunction
+
+  // Only the first five faults of a test count as errors and later ones are
+  // just printed, so that the faults of one test alone do not stop the run.
+  // A round counts once however many of its checks fail.
+  int abandon_faults;
+  int port_faults;
+  int failed_rounds;
+  bit round_failed;
+
+  function automatic void abandon_fail(string message);
+    round_failed = 1'b1;
+    abandon_faults++;
+    if (abandon_faults <= 5) fail(message);
+    else if (abandon_faults <= 100) $display("BENCH FAIL %s, case %s: %s", test_name, case_name, message);
+  endfunction
+
+  function automatic void port_fail(string message);
+    port_faults++;
+    abandon_fail(message);
+  endfunction
+
+  // response at the ports, judged at every edge while hresetn is high
+  bit   watch_ports;
+  logic port_phase;
+  logic port_error_first;
+
+  initial watch_ports = 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      port_phase <= 1'b0;
+      port_error_first <= 1'b0;
+    end else begin
+      if (watch_ports) begin
+        if (!port_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          port_fail($sformatf("%s: ahb_hreadyout %b ahb_hresp %b with no transfer of l2dl in its data phase",
+                              edge_after_release(), ahb_hreadyout, ahb_hresp));
+        else if (port_error_first && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
+          port_fail($sformatf("%s: second ERROR cycle with ahb_hreadyout %b ahb_hresp %b", edge_after_release(),
+                              ahb_hreadyout, ahb_hresp));
+        else if (!port_error_first && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+          port_fail($sformatf("%s: ERROR response without its first cycle", edge_after_release()));
+      end
+      port_error_first <= ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      if (ahb_hready === 1'b1) port_phase <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  // RX_DELIV registers, SCRATCH 4 to 11
+  function automatic int rx_deliv(int b);
+    return BEARER + 16 * b + 4;
+  endfunction
+
+  function automatic logic [31:0] rx_start(int b);
+    return 32'h1000 * (b + 1) + b;
+  endfunction
+
+  task automatic rx_restore(input int b);
+    if (scratch[4 + b] !== rx_start(b)) begin
+      reg_write(rx_deliv(b), rx_start(b));
+      scratch[4 + b] = rx_start(b);
+    end
+  endtask
+
+  // transfers of a round
+  logic [31:0] x_data;
+  logic [31:0] y_data;
+  int          x_resp;
+  int          y_resp;
+  int          x_cycles;
+  int          y_cycles;
+  int          pulse_edges;
+
+  // Forked with x, which the master drives after the first edge, so edge A
+  // is the second. hresetn is low from fall_ns after edge A for width_ns,
+  // and y is driven at once after the release. core_lead of 1 pulls
+  // core_rst_n down in the address phase of x.
+  task automatic pulse_then_next(input int core_lead, input real fall_ns, input real width_ns,
+                                 input bit y_write, input int y, input logic [31:0] y_value);
+    @(posedge hclk);
+    if (core_lead == 1) begin
+      #0.4;
+      fork
+        fall(0.0, 1'b0);
+      join_none
+    end
+    @(posedge hclk);
+    #(fall_ns);
+    pulse_edges = hclk_count;
+    hresetn = 1'b0;
+    #(width_ns);
+    hresetn = 1'b1;
+    pulse_edges = hclk_count - pulse_edges;
+    release_ns = $realtime;
+    #0.05;
+    u_ahb.transfer(y_write, 12'(rx_deliv(y)), y_value, 3'd2, 1'b1, y_data, y_resp, y_cycles);
+  endtask
+
+  // x ended before the pulse, or was dropped (open)
+  task automatic judge_x(input bit x_write, input int x, input logic [31:0] x_value, input bit refused,
+                         output bit open);
+    string what;
+    open = 1'b0;
+    what = $sformatf("%s of RX_DELIV %0d", pick(x_write, "write", "read"), x);
+    if (x_resp == u_ahb.ABORTED) begin
+      open = x_write && !refused;
+    end else if (refused) begin
+      if (x_resp != u_ahb.ERROR)
+        abandon_fail($sformatf("%s ended with %s before the pulse, expected ERROR", what, response_name(x_resp)));
+    end else if (x_resp != u_ahb.OKAY) begin
+      abandon_fail($sformatf("%s ended with %s before the pulse", what, response_name(x_resp)));
+    end else if (x_write) begin
+      scratch[4 + x] = x_value;
+    end else if (x_data !== scratch[4 + x]) begin
+      abandon_fail($sformatf("%s ended before the pulse with 0x%08x, the register holds 0x%08x", what, x_data,
+                             scratch[4 + x]));
+    end
+  endtask
+
+  task automatic judge_y(input bit y_write, input int y, input logic [31:0] y_value, input bit refused);
+    string what;
+    what = $sformatf("%s of RX_DELIV %0d in the first cycle after the release at %0.2f ns (%0d hclk edges in the pulse)",
+                     pick(y_write, "write", "read"), y, release_ns, pulse_edges);
+    if (refused) begin
+      if (y_resp != u_ahb.ERROR)
+        abandon_fail($sformatf("%s ended with %s, the core is in reset", what, response_name(y_resp)));
+    end else if (y_resp != u_ahb.OKAY) begin
+      abandon_fail($sformatf("%s ended with %s", what, response_name(y_resp)));
+    end else if (y_write) begin
+      scratch[4 + y] = y_value;
+    end else if (y_data !== scratch[4 + y]) begin
+      abandon_fail($sformatf("%s ended OKAY with 0x%08x after %0d cycles, the register holds 0x%08x", what, y_data,
+                             y_cycles, scratch[4 + y]));
+    end
+  endtask
+
+  // x read back (old or new value if its write was dropped), y read back,
+  // then a new value written to y and read, so that a write lost, performed
+  // late or twice, and an answer taken for a later transfer all show
+  task automatic read_back(input int x, input bit open, input logic [31:0] x_value, input int y,
+                           output bit performed);
+    logic [31:0] fresh;
+    logic [31:0] data;
+    performed = 1'b0;
+    fresh = scratch_value(4 + y);
+    chain_set(0, 1'b0, rx_deliv(x), 32'h0);
+    chain_set(1, 1'b0, rx_deliv(y), 32'h0);
+    chain_set(2, 1'b1, rx_deliv(y), fresh);
+    chain_set(3, 1'b0, rx_deliv(y), 32'h0);
+    u_ahb.chain(4, 1'b0);
+    for (int t = 0; t < 4; t++) begin
+      if (u_ahb.chain_resp[t] != u_ahb.OKAY) begin
+        abandon_fail($sformatf("transfer %0d after the round (%s 0x%03x) ended with %s", t + 1,
+                               pick(u_ahb.chain_write[t], "write", "read"), u_ahb.chain_addr[t],
+                               response_name(u_ahb.chain_resp[t])));
+        return;
+      end
+    end
+    data = u_ahb.chain_rdata[0];
+    if (open && data === x_value) begin
+      performed = 1'b1;
+      scratch[4 + x] = x_value;
+    end else if (data !== scratch[4 + x]) begin
+      abandon_fail($sformatf("RX_DELIV %0d read back 0x%08x, expected 0x%08x%s", x, data, scratch[4 + x],
+                             open ? $sformatf(" or the dropped write's 0x%08x", x_value) : ""));
+      scratch[4 + x] = data;
+    end
+    data = u_ahb.chain_rdata[1];
+    if (data !== scratch[4 + y]) begin
+      abandon_fail($sformatf("RX_DELIV %0d read back 0x%08x, expected 0x%08x", y, data, scratch[4 + y]));
+    end
+    scratch[4 + y] = fresh;
+    data = u_ahb.chain_rdata[3];
+    if (data !== fresh)
+      abandon_fail($sformatf("RX_DELIV %0d read 0x%08x after a write of 0x%08x", y, data, fresh));
+  endtask
+
+  task automatic abandon_begin(string name);
+    source_run = 1'b0;
+    core_clk_run = 1'b1;
+    case_name = name;
+    wait_core_ready();
+    u_ahb.reset_drops = 1'b1;
+    bus_decoder = 1'b1;
+    watch_ports = 1'b1;
+    abandon_faults = 0;
+    port_faults = 0;
+    failed_rounds = 0;
+    for (int b = 0; b < 8; b++) rx_restore(b);
+  endtask
+
+  task automatic abandon_round_end();
+    if (round_failed) failed_rounds++;
+    round_failed = 1'b0;
+  endtask
+
+  task automatic abandon_end(string name, int rounds);
+    watch_ports = 1'b0;
+    bus_decoder = 1'b0;
+    u_ahb.reset_drops = 1'b0;
+    case_name = name;
+    if (failed_rounds > 0)
+      fail($sformatf("%0d of %0d rounds failed, %0d faults at the ports and %0d in responses and values", failed_rounds,
+                     rounds, port_faults, abandon_faults - port_faults));
+  endtask
+
+  // A pulse between two hclk edges in the data phase of a transfer. y is
+  // held until the bridge has left reset and then performed.
+  task automatic test_abandon_between_edges();
+    int x_performed;
+    int x_kept;
+    int x_done;
+    abandon_begin("between edges");
+    x_performed = 0;
+    x_kept = 0;
+    x_done = 0;
+    for (int n = 0; n < 96; n++) begin
+      bit          x_write;
+      bit          y_write;
+      int          x;
+      int          y;
+      int          after;
+      real         phase;
+      real         fall_ns;
+      real         width_ns;
+      logic [31:0] x_value;
+      logic [31:0] y_value;
+      bit          open;
+      bit          performed;
+      x_write = n % 4 >= 2;
+      y_write = n % 2 == 1;
+      after = (n / 4) % 8;
+      phase = 0.1 + 0.2 * (n / 32);
+      fall_ns = (after + phase) * hclk_period_ns;
+      width_ns = (0.5 - 0.05 * (n / 32)) * hclk_period_ns;
+      x = n % 8 < 4 ? 3 : 1;
+      y = n % 8 < 4 ? 6 : 5;
+      case_name = $sformatf("between edges, round %0d, %s of RX_DELIV %0d, pulse %0.2f ns after edge A, then %s of RX_DELIV %0d",
+                            n, pick(x_write, "write", "read"), x, fall_ns, pick(y_write, "write", "read"), y);
+      rx_restore(x);
+      rx_restore(y);
+      x_value = scratch_value(4 + x);
+      y_value = scratch_value(4 + y);
+      fork
+        u_ahb.transfer_until_fall(x_write, 12'(rx_deliv(x)), x_value, 3'd2, 1'b0, x_data, x_resp, x_cycles);
+        pulse_then_next(0, fall_ns, width_ns, y_write, y, y_value);
+      join
+      if (pulse_edges != 0) fail($sformatf("%0d hclk edges in the pulse", pulse_edges));
+      judge_x(x_write, x, x_value, 1'b0, open);
+      judge_y(y_write, y, y_value, 1'b0);
+      read_back(x, open, x_value, y, performed);
+      if (x_resp != u_ahb.ABORTED) x_done++;
+      else if (open && performed) x_performed++;
+      else if (open) x_kept++;
+      abandon_round_end();
+    end
+    $display("pulses between two edges under 96 transfers: %0d ended before the pulse, of the dropped writes %0d performed and %0d not",
+             x_done, x_performed, x_kept);
+    if (x_performed == 0 || x_kept == 0)
+      fail("the pulses never fell both before and after the core took a write");
+    abandon_end("between edges", 96);
+  endtask
+
+  // A pulse with one hclk edge in it or none, and pulses of 2.4 to 8 ns from
+  // 2.2 ns after edge A, under a transfer refused because the core is in
+  // reset (kind 0), of hsize 0 or 1 (kind 1), and waiting on the core (kind 2)
+  task automatic test_abandon_refused();
+    int rounds;
+    abandon_begin("refused");
+    rounds = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int n = 0; n < 28; n++) begin
+        bit          y_write;
+        bit          refused;
+        int          lead;
+        real         fall_ns;
+        real         width_ns;
+        logic [31:0] x_value;
+        logic [31:0] y_value;
+        logic [2:0]  size;
+        bit          open;
+        bit          performed;
+        string       what;
+        y_write = n % 2 == 0;
+        lead = kind == 0 ? 1 + (n / 2) % 2 : 0;
+        size = kind == 1 ? 3'((n / 2) % 2) : 3'd2;
+        if (n < 24) begin
+          real phase;
+          phase = n % 4 == 3 ? 2.2 : 0.3 + 0.6 * (n % 4);
+          fall_ns = (n / 8) * hclk_period_ns + phase;
+          if ((n / 4) % 2 == 0) width_ns = 0.6 * (hclk_period_ns - phase);
+          else width_ns = hclk_period_ns - phase + 0.5 * hclk_period_ns;
+        end else begin
+          fall_ns = 2.2;
+          width_ns = 2.4 + (8.0 - 2.4) * (n - 24) / 3.0;
+        end
+        refused = kind < 2;
+        if (kind == 0) what = $sformatf("read of RX_DELIV 1 with core_rst_n low from %0d edges ahead", lead);
+        else if (kind == 1) what = $sformatf("read of RX_DELIV 1 of hsize %0d", size);
+        else what = "read of RX_DELIV 1 waiting on the core";
+        case_name = $sformatf("refused, round %0d, %s, pulse of %0.2f ns %0.2f ns after edge A, then %s of RX_DELIV 6",
+                              rounds, what, width_ns, fall_ns, pick(y_write, "write", "read"));
+        rx_restore(1);
+        rx_restore(6);
+        x_value = scratch_value(5);
+        y_value = scratch_value(10);
+        if (lead == 2) begin
+          @(posedge hclk);
+          #0.6;
+          fork
+            fall(0.0, 1'b0);
+          join_none
+        end
+        fork
+          u_ahb.transfer_until_fall(1'b0, 12'(rx_deliv(1)), x_value, size, 1'b0, x_data, x_resp, x_cycles);
+          pulse_then_next(lead == 1 ? 1 : 0, fall_ns, width_ns, y_write, 6, y_value);
+        join
+        if (n < 24 ? pulse_edges != (n / 4) % 2 : pulse_edges < 1)
+          fail($sformatf("%0d hclk edges in the pulse", pulse_edges));
+        judge_x(1'b0, 1, x_value, refused, open);
+        judge_y(y_write, 6, y_value, kind == 0);
+        if (kind == 0) begin
+          repeat (4) @(posedge hclk);
+          release_core();
+          wait_core_ready();
+        end
+        read_back(1, 1'b0, x_value, 6, performed);
+        abandon_round_end();
+        rounds++;
+      end
+    end
+    abandon_end("refused", rounds);
+  endtask
+
+  // core_clk stops 5.2 to 6.6 ns after edge A, after the register file has
+  // taken the request of x and before it has registered its acknowledge, and
+  // hresetn falls 0.3 ns later for 12 ns. The answer comes when the clock
+  // runs again, 15 ns after the release, and must not end y. Rounds 64 on
+  // stop the clock 2.65 to 8.95 ns after edge A, half of them under a pulse
+  // with no hclk edge in it. The falls keep clear of the hclk edges.
+  task automatic test_abandon_clock_stopped();
+    int x_performed;
+    int x_kept;
+    abandon_begin("clock stopped");
+    x_performed = 0;
+    x_kept = 0;
+    for (int n = 0; n < 128; n++) begin
+      bit          x_write;
+      bit          y_write;
+      bit          between;
+      real         stop_ns;
+      real         width_ns;
+      logic [31:0] x_value;
+      logic [31:0] y_value;
+      bit          open;
+      bit          performed;
+      x_write = n % 4 >= 2;
+      y_write = n % 2 == 1;
+      between = n >= 64 && n % 8 >= 4;
+      if (n < 64) stop_ns = 5.2 + 0.2 * ((n / 4) % 8);
+      else stop_ns = 2.65 + 0.1 * (n - 64);
+      case_name = $sformatf("clock stopped, round %0d, %s of RX_DELIV 3, core_clk stopped %0.2f ns after edge A, %s, then %s of RX_DELIV 7",
+                            n, pick(x_write, "write", "read"), stop_ns, pick(between, "pulse between edges", "12 ns pulse"),
+                            pick(y_write, "write", "read"));
+      rx_restore(3);
+      rx_restore(7);
+      x_value = scratch_value(7);
+      y_value = scratch_value(11);
+      fork
+        u_ahb.transfer_until_fall(x_write, 12'(rx_deliv(3)), x_value, 3'd2, 1'b0, x_data, x_resp, x_cycles);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          #(stop_ns);
+          core_clk_run = 1'b0;
+          #0.3;
+          if (between) width_ns = 0.6 * (hclk_rise_ns + hclk_period_ns - $realtime);
+          else width_ns = 12.0;
+          pulse_edges = hclk_count;
+          hresetn = 1'b0;
+          #(width_ns);
+          hresetn = 1'b1;
+          pulse_edges = hclk_count - pulse_edges;
+          release_ns = $realtime;
+          fork
+            begin
+              #15.0;
+              core_clk_run = 1'b1;
+            end
+            begin
+              #0.05;
+              u_ahb.transfer(y_write, 12'(rx_deliv(7)), y_value, 3'd2, 1'b1, y_data, y_resp, y_cycles);
+            end
+          join
+        end
+      join
+      if (between ? pulse_edges != 0 : pulse_edges < 2) fail($sformatf("%0d hclk edges in the pulse", pulse_edges));
+      judge_x(x_write, 3, x_value, 1'b0, open);
+      judge_y(y_write, 7, y_value, 1'b0);
+      read_back(3, open, x_value, 7, performed);
+      if (open && performed) x_performed++;
+      else if (open) x_kept++;
+      abandon_round_end();
+    end
+    $display("core_clk stopped under 128 transfers: of the dropped writes %0d performed and %0d not", x_performed,
+             x_kept);
+    abandon_end("clock stopped", 128);
+  endtask
+
+  task automatic test_abandoned();
+    test_abandon_between_edges();
+    test_abandon_refused();
+    test_abandon_clock_stopped();
+  endtask
+
   task automatic run_reset_test(string name);
     case (name)
       "clock_stop": test_clock_stop();
       "pulse_phases": pulse_sweeps();
       "bridge_states": test_bridge_states();
+      "abandoned": test_abandoned();
+      "abandon_between_edges": test_abandon_between_edges();
+      "abandon_refused": test_abandon_refused();
+      "abandon_clock_stopped": test_abandon_clock_stopped();
       default: fail($sformatf("no test %s", name));
     endcase
   endtask
@@ -2137,7 +2583,8 @@ module l2dl_tb;
       "core_reset": case_name = "mix2";
       "hclk_reset": case_name = "mix1";
       "short_reset": case_name = "sdap";
-      "clock_stop", "pulse_phases", "bridge_states": case_name = "tiny";
+      "clock_stop", "pulse_phases", "bridge_states", "abandoned", "abandon_between_edges", "abandon_refused",
+      "abandon_clock_stopped": case_name = "tiny";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2164,7 +2611,8 @@ module l2dl_tb;
       "short_reset": test_short_reset();
       "ringfull": test_ring_waits();
       "rekey": test_rekey();
-      "clock_stop", "pulse_phases", "bridge_states": run_reset_test(test_name);
+      "clock_stop", "pulse_phases", "bridge_states", "abandoned", "abandon_between_edges", "abandon_refused",
+      "abandon_clock_stopped": run_reset_test(test_name);
       default: run_case();
     endcase
     // second case
@@ -2172,7 +2620,17 @@ module l2dl_tb;
       restart(next_case, 1'b0);
       run_case();
     end
-    if ($value$plusargs("chain=%s", chained)) run_reset_test(chained);
+    // a comma between chained tests
+    if ($value$plusargs("chain=%s", chained)) begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= chained.len(); i++) begin
+        if (i == chained.len() || chained[i] == ",") begin
+          run_reset_test(chained.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 
