@@ -234,7 +234,7 @@ NEA2 is AES-128 in counter mode as 128-EEA2 in TS 33.401 Annex B. The first coun
 
 A PDU's bearer match (LCID and ENABLE), its context fields (mode, SN lengths, SDAP, ALG, key slot, BEARER, DIRECTION and RX_DELIV) and its key are taken together, in the cycle in which its RLC header is parsed, from the registers and the key loaded in the slot at that time. The PDU keeps them for its COUNT, its records and every keystream byte, whatever software writes afterwards. A context write or key load during a block therefore applies from some later PDU, and which PDU is first is not defined, but every PDU is deciphered wholly with one key and the context it was parsed with. A PDU parsed between two register writes sees the first and not the second, so a change that spans registers (key slot and RX_DELIV, say) is made where no PDU of the bearer arrives, or by the key-slot switch below.
 
-Key words are written into a staging register of the slot. A write of word 3 loads the four staged words, as last written, into the slot: PDUs parsed after the load use the new key, and PDUs parsed before it keep the key they were parsed with. Each slot holds two keys, the loaded one and the one before it, so the load takes place within two cycles of the write, unless a PDU parsed before the slot's previous load has still not started its keystream. The load then waits until every such PDU has started, which takes at most the keystream time of the jobs ahead of it, or longer while a ring is full. PDUs parsed meanwhile use the key loaded before. ``KEY_STATUS`` bit *s* is 1 from the write of word 3 until the load has taken place. A further write of word 3 while a load waits makes no second load, and words written while a load waits become part of the key that it loads. Only a write of word 3 loads a key, and words 0 to 2 alone change nothing that a PDU uses.
+Key words are written into a staging register of the slot. A write of word 3 loads the four staged words, as last written, into the slot: PDUs parsed after the load use the new key, and PDUs parsed before it keep the key they were parsed with. Each slot holds two keys, the loaded one and the one before it, so the load takes place within two cycles of the write, unless a PDU parsed before the slot's previous load has still not started its keystream. The load then waits until every such PDU has started, which takes at most the keystream time of the jobs ahead of it, or longer while a ring is full or the memory holds back writes. PDUs parsed meanwhile use the key loaded before. ``KEY_STATUS`` bit *s* is 1 from the write of word 3 until the load has taken place. A further write of word 3 while a load waits makes no second load, and words written while a load waits become part of the key that it loads. Only a write of word 3 loads a key, and words 0 to 2 alone change nothing that a PDU uses.
 
 To change the key of a bearer during operation, software writes the new key into the slot that no enabled bearer uses, reads ``KEY_STATUS`` until the slot's bit is 0, and then writes the bearer's CFG with that key slot and its new ALG, BEARER or DIRECTION. Every PDU is then parsed either wholly with the old context and key or wholly with the new ones.
 
