@@ -530,3 +530,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r51-release.rst
+   * - r52-mend
+     - all three
+     - GDS, views and sign-off on the mended RTL (key-busy distance, bridge reset), the layouts of release 1.7; the grade's first record missed the old placed-cell goal by 71 cells, goals moved by the change in synthesized cells; SIGNOFF PASS at each level with every own and view check
+     - 27.5 (l2dl), 19.1 (l2dl_dual), 13.3 (l2dl_fast)
+     - 0
+     - 7.8 (l2dl), 7.9 (l2dl_dual), 8.3 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r52-mend.rst
