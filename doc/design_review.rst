@@ -46,7 +46,7 @@ The plan was reviewed once before design work, against the requirements alone, b
      - medium
      - Gating every ready by reset held ``ahb_hreadyout`` low through ``hresetn`` and stalled every master on the AHB layer.
      - ``ahb_hreadyout`` is high with OKAY during reset.
-     - Bench run ``test=hclk_reset`` checks ``ahb_hreadyout`` and ``ahb_hresp`` through ``hresetn`` in mid-traffic. Passes in r08.
+     - Bench run ``test=hclk_reset`` checks ``ahb_hreadyout`` and ``ahb_hresp`` through ``hresetn`` in mid-traffic. Passes in r08. From release 1.7 its chained test ``abandoned`` also checks them after pulses of any width under transfers in progress, refused or waiting on a stopped ``core_clk``, with a transfer in the first cycle after each release. On the RTL of release 1.6 it failed, since the bridge took one step on the abandoned transfer at the first edge after the fall and drove its result after the release.
    * - DR-8
      - medium
      - A ``core_rst_n`` pulse of one core cycle could fall between two hclk edges, leaving the core waiting for the request to fall and the bridge waiting for an acknowledge.
@@ -103,7 +103,7 @@ A second reading of the plan against the requirements worked three more cases th
      - high
      - A job queued with the old COUNT meets a new bearer context or key when it starts. An ALG changed to NEA0 would leave the XOR waiting for keystream, and a rewritten key gives the old COUNT with the new key.
      - Half handled: the context, ALG and key slot were already taken once at header parse and carried with the job, so nothing could hang. The key itself was read when the job started. Fixed: each key slot has a staging register and two loaded keys, a PDU takes the loaded key's index with its context, and a write of word 3 loads a key into the other bank only when no waiting PDU holds it. ``KEY_STATUS`` shows a waiting load.
-     - Case and bench run ``test=rekey``: PDUs are frozen between parse and keystream by a full MAC ring while both keys and both contexts change. On the frozen RTL two PDUs came out with the old context and the new key (matching neither expected image). Passes after the fix. Case ``keys`` adds key words written alone, two loads at rest and a load that waits for jobs held in the job queue, read through ``KEY_STATUS``.
+     - Case and bench run ``test=rekey``: PDUs are frozen between parse and keystream by a full MAC ring while both keys and both contexts change. On the frozen RTL two PDUs came out with the old context and the new key (matching neither expected image). Passes after the fix. Case ``keys`` adds key words written alone, two loads at rest and a load that waits for jobs held in the job queue, read through ``KEY_STATUS``. Case ``keyload`` (run ``test=rekey +then=keyload``) loads one slot twice in consecutive transfers while jobs of both slots wait behind held write channels. On the RTL of release 1.6 a job third or fourth behind the issue pointer did not hold its bank, and a PDU parsed with the old key came out deciphered with the second new one. Passes from release 1.7.
 
 The tests written for these cases found one fault that the review had not named. A beat that could not leave the walker's window while the beat queue was full took as its release count every subheader stepped until it left, including those in the next beat. With a ciphered PDU ending in that beat and six or more one-byte ciphered PDUs after it, the beat then waited for a range that the full range FIFO of ``xor_align`` could take only once the first PDU had finished, which needed the beat, and the engine stopped. The frozen RTL had the same fault. A held beat now keeps the count from the cycle the walk moved past it. Case ``dense`` (run ``test=control +then=dense``) hung before the fix and passes after it.
 

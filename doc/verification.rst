@@ -35,9 +35,9 @@ Testbench runs
    * - ``test=ringfull +then=ringclip``
      - ringfull, ringwait, ringclip
      - software that frees slots only on RING_FULL, ring overflow, payload SIZE clipping, a core reset with ``scan_mode`` high between the cases, then record rings of SIZE 15, 14 and 13 filled to 4,096 slots and a MAC ring overflow at 4,096 records (see below). In the release 1.1 testbench, the number of RING_FULL reports of each case must lie in the case's range
-   * - ``test=rekey``
-     - rekey
-     - a key and context change while PDUs wait. With the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots and reads KEY_STATUS as 0, sets bearer A to NEA0 and gives bearer B another BEARER. It then loads a third key into slot 0, which must wait for the A PDUs held with the old key, so KEY_STATUS must read 0x1, and 0x1 again after a write of 2 to it. The bench then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, the block must be published and KEY_STATUS must read 0
+   * - ``test=rekey +then=keyload``
+     - rekey, keyload
+     - a key and context change while PDUs wait. With the MAC ring full from the start, about 3,000 cycles after the first RING_FULL the bench loads new keys into both slots and reads KEY_STATUS as 0, sets bearer A to NEA0 and gives bearer B another BEARER. It then loads a third key into slot 0, which must wait for the A PDUs held with the old key, so KEY_STATUS must read 0x1, and 0x1 again after a write of 2 to it. The bench then frees the rings. Each PDU, its ciphered bytes and its PDCP record together, must equal image A (old keys and contexts) up to one PDU and image B (new ones) from it, with at least one PDU on each side, the block must be published and KEY_STATUS must read 0. Then two loads of one slot in consecutive transfers while jobs of both slots wait (see Release 1.7 below)
    * - ``test=mix1 +stall +seed=1``
      - mix1
      - random backpressure on the stream and every AXI channel
@@ -47,9 +47,9 @@ Testbench runs
    * - ``test=core_reset``
      - mix2
      - ``core_rst_n`` alone in mid-block, registers at reset values, a beat offered in the first cycle after release (DR-1, DR-2)
-   * - ``test=hclk_reset``
+   * - ``test=hclk_reset +chain=bridge_states,abandoned``
      - mix1, tiny
-     - ``hresetn`` alone in mid-traffic with ``ahb_hreadyout`` high, a write in the first cycle after release, ``hresetn`` at a write request, pulses shorter than an ``hclk`` period during STATUS writes (DR-1, DR-3, DR-7)
+     - ``hresetn`` alone in mid-traffic with ``ahb_hreadyout`` high, a write in the first cycle after release, ``hresetn`` at a write request, pulses shorter than an ``hclk`` period during STATUS writes (DR-1, DR-3, DR-7). Then transfers abandoned by ``hresetn`` (see Release 1.7 below)
    * - ``test=short_reset``
      - sdap, tiny
      - a one-cycle ``core_rst_n`` pulse during a register read, which ends with ERROR (DR-8)
@@ -579,3 +579,38 @@ The bench is unchanged in release 1.6, and two checks are added.
      - run r47's layout of ``l2dl`` (27 pins, 103.9 ps), release 1.5's three layouts (9, 11 and 13 pins, worst 64.2, 81.4 and 62.5 ps) and run r49's ``l2dl_dual`` (8 pins, 72.3 ps) (commit df44db5)
 
 The SE taps are generated from the netlist and counted apart from it, so a netlist whose scan flops the monitor does not reach fails on the count. The shift exception of release 1.6 rests on this check: with ``scan_en`` high at every SE pin, no D pin of a scan flop is sampled while the chains shift. ``make hold-correlation`` and ``make clock-lead`` are reports, not checks. The first stops on a missing or empty report, as seen on a layout report emptied by hand.
+
+Release 1.7
+-----------
+
+Release 1.7 adds two tests to existing runs, since the sign-off command takes at most twelve. Each fails on the RTL of release 1.6 at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` and passes on the mended RTL at every level.
+
+Case ``keyload`` (``+then=keyload`` after ``test=rekey``) has two blocks of 200 PDUs with 0 to 6 payload bytes in random order, on NEA1 bearers with key slot 1 (LCIDs 15 and 16) and NEA2 bearers with key slot 0 (LCIDs 17 and 18). The model writes the memory image under slot 1's first key K0 and under the two keys K1 and K2 that the bench loads, which differ from K0 in word 3 alone, chosen so that every ciphered PDU of slot 1 differs under all three. In each of 19 trials the bench resets the core, holds ``m_axi_awready`` and ``m_axi_wready`` low, starts the stream and, 400 to 760 core cycles after the first beat in steps of 20, writes slot 1 word 3 with K1 and in the next transfer with K2, and then lets the memory run. Each PDU of slot 1 must match the image of exactly one key, and along the walk the keys must run K0, K1, K2 and never back. Every other byte and record must match the first image. On the RTL of release 1.6 the trials at 460, 600, 720 and 740 cycles fail at ``l2dl`` and ``l2dl_fast``, and those at 420, 660 and 680 at ``l2dl_dual``:
+
+.. code-block:: text
+
+   BENCH FAIL rekey, case keyload, keys 460 cycles into the stream, cycle 46324: PDU 11 of slot 1 (bytes 0x00148 to 0x00149) deciphered with K1 after PDU 10 with K2
+
+The bench cannot tell from the ports when a PDU was parsed. A fault that puts K2 on a PDU parsed with K0, with no K1 PDU between it and the next PDU of the slot, reads as K0, K2, K2 and passes, so the sweep of write moments is what makes the test fail reliably. The test also relies on the walk not having passed every PDU of slot 1 before the writes, which the interface does not promise, and each trial checks that it saw K0 and K2 PDUs.
+
+The chained test ``abandoned`` (``+chain=bridge_states,abandoned`` after ``test=hclk_reset``) resets the AHB-Lite master with ``hresetn``, which drops its transfer at the fall, also between two ``hclk`` edges. While it runs, HREADY comes from a model of the interconnect, high when no transfer of l2dl is in its data phase, where the other runs feed ``ahb_hreadyout`` back. A port monitor fails, at each edge with ``hresetn`` high, ``ahb_hreadyout`` low or ``ahb_hresp`` high with no transfer of l2dl in its data phase, and an ERROR response that is not two cycles. After each round four reads and writes find a write lost or performed twice and an answer taken for a later transfer. RX_DELIV *b* holds 0x1000 (*b* + 1) + *b*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rounds
+     - Release 1.6 RTL
+   * - Pulses with no ``hclk`` edge, falling 0.1, 0.3 or 0.5 periods after each of 8 edges from the address phase of a read or write of RX_DELIV 3, 0.4 to 0.5 periods wide, then a transfer to RX_DELIV 6 in the first cycle after the release
+     - 96
+     - 60 fail, for example ``read of RX_DELIV 6 ... ended OKAY with 0x00004003 after 1 cycles, the register holds 0x00007006``
+   * - Transfers refused with the core in reset (the reset one or two edges ahead), or of ``ahb_hsize`` 0 or 1, or a read waiting on the core, under pulses falling 0.3 to 2.2 ns into each of the first three cycles with one edge inside or none, and pulses falling 2.2 ns after the address phase for 2.4 to 8 ns
+     - 84
+     - the bridge's assertion ``error_two_cycles`` stops the run in round 0; with assertions off, 67 fail, for example ``second ERROR cycle with ahb_hreadyout 0 ahb_hresp 0``
+   * - ``core_clk`` stopped 5.2 to 6.6 ns after the address phase of a read of RX_DELIV 3, ``hresetn`` low for 12 ns from 0.3 ns later, ``core_clk`` running again 15 ns after the release, then a read or write of RX_DELIV 7; and 64 rounds with the clock stopped 2.65 to 8.95 ns after the address phase, half of them under a pulse with no edge
+     - 128
+     - 56 fail at ``l2dl`` and ``l2dl_dual``, 50 at ``l2dl_fast``, for example ``read of RX_DELIV 7 ... (5 hclk edges in the pulse) ended OKAY with 0x00004003 after 9 cycles, the register holds 0x00008007``
+
+Each part was also run alone (``+test=abandon_between_edges``, ``abandon_refused``, ``abandon_clock_stopped``), since on the RTL of release 1.6 the chained run stops at the assertion before the third part. A write in place of the read in the third part was performed and read back correctly on that RTL, so only the reads fail there. The monitor and HREADY model change nothing in the runs before them, which pass as in release 1.6.
+
+With these tests the mutation check catches 29 of 30 mutants over all modules and 18 of 20 in control logic at ``l2dl`` and ``l2dl_fast``, and 30 of 30 and 18 of 20 at ``l2dl_dual``. A third survivor is new in release 1.7 and the same at every level: in ``ahb_bridge``, the flag that marks a transfer's request as raised, never set. The mended bridge takes a new address phase into its transfer flag at the edge that ends each response and at the first edge after a fall of ``hresetn``, when HREADY is high, so under the AHB-Lite rules no started transfer is left in the flag while the response state is idle, and the flag changes no output. Only an HREADY held low through the last cycle of l2dl's own response would show it, which no interconnect drives, and the testbench offers none. Line and branch coverage are 99.89% and 99.63% at ``l2dl`` and ``l2dl_fast`` and 99.89% and 99.81% at ``l2dl_dual``. The branch of the core's error acknowledge in ``ahb_bridge`` stays uncovered at every level, as in release 1.6.
