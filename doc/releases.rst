@@ -1,9 +1,57 @@
 Release history
 ===============
 
-Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes.
+Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes. Release 1.6 recovers hold cells at their causes, and release 1.7 mends two faults of its RTL.
 
 Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's derates. Each run named here has its own record in the runs table.
+
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of the release 1.6 RTL and lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the constraints, flow, outlines, pins, spares, margins and thread count of release 1.6. The layouts of release 1.7 are those of run r52.
+
+- ``cipher_ctl`` marks the key bank of every job in its queue that has not started. The distance of an entry from the issue pointer was formed from a signed value and widened with its sign, so the third and fourth entries never held their bank, and a second load of a slot could overwrite the bank of a PDU parsed with the old key (design review RC-3). It is now formed unsigned in the queue's index bits (commit 5fcfec1).
+- The AHB-Lite bridge drives no part of the response to a transfer from before a fall of ``hresetn`` until it has left reset, and shows ready with OKAY, or wait states for a transfer taken after the fall. Until its registered reset shows the fall it reads the reset from the synchronizer's output, which a pulse between two edges also clears. Its request to the core is no longer dropped at its own reset but stays up until the core answers, so an answer from before the reset is never taken for the next transfer, also while ``core_clk`` is stopped (commit d643e19, Interface of l2dl, section Resets).
+
+The testbench adds case ``keyload`` after ``test=rekey`` and the chained test ``abandoned`` after ``test=hclk_reset``, each failing on the release 1.6 RTL at every level (Verification, section Release 1.7). The documents settle the points that a verifier had to guess, among them the register crossing's 5 wait states at 400 MHz, where they gave 8 to 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Setup slack, ps (release 1.6)
+     - +27.5 (+61.3)
+     - +19.1 (+52.3)
+     - +13.3 (+30.9)
+   * - Worst register path, ps
+     - +78.4
+     - +46.2
+     - +30.4
+   * - Hold slack at FF, ps
+     - +7.8
+     - +7.9
+     - +8.3
+   * - Clock-net transition, ps
+     - 52.6
+     - 52.0
+     - 59.1
+   * - Placed cells (goal)
+     - 60,288 (60,491)
+     - 68,511 (69,730)
+     - 59,944 (59,994)
+   * - Hold cells (aim)
+     - 1,334 (1,016)
+     - 1,137 (1,208)
+     - 1,180 (1,014)
+   * - Workload power, mW
+     - 62.51
+     - 65.43
+     - 73.03
+
+The worst setup of every level moved to ``hresetn`` to ``ahb_hreadyout`` in ``shift``, since the bridge's response now also depends on the synchronizer's output, which ``scan_mode`` bypasses to the pin. The placed-cell goals count synthesized cells and were moved by the change in synthesized cells (+108, -93 and +121) after the grade's first record missed its old goal by 71 cells; the hold-cell aims and the 1% allowance are unchanged (run r52). A third mutant survives at every level, the bridge's flag of a raised request never set, which under the AHB-Lite rules changes no output since the transfer flag takes a new address phase at the end of every response and at the first edge after a fall of ``hresetn``.
 
 Release 1.6
 -----------
