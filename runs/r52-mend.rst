@@ -155,3 +155,13 @@ aims of 1,016, 1,208 and 1,014: ``l2dl_dual`` meets its aim for the first
 time, and ``l2dl`` and ``l2dl_fast`` miss it in the macro-input class, as in
 release 1.6. The hold cells by class come from ``make buffers`` on each final
 layout.
+
+The macros lag their launching registers by a mean of 14.6, 7.9 and 22.0
+ps at FF in hold terms (``make clock-lead``; 9.0, 10.4 and 1.1 ps in run
+r50), which follows the macro-input class. The tree stage places the gates'
+buffers by its rules on the new placements; where they stand was not
+compared with run r50. The
+hand-off parasitics read hold at macro inputs up to 6.4, 7.8 and 9.1 ps
+worse than the layout's own extraction (``make hold-correlation``), so
+``l2dl_fast`` passes the 9.0 ps derived from run r45 by 0.1 ps and stays
+within the 10 ps margin; sign-off's worst hold at FF is +8.3 ps there.
