@@ -10,6 +10,8 @@ Release 1.7
 
 Release 1.7 mends two faults of the release 1.6 RTL and lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the constraints, flow, outlines, pins, spares, margins and thread count of release 1.6. The layouts of release 1.7 are those of run r52.
 
+Release 1.7 is commit 4c6c657, tagged ``v1.7``, and all three levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, laid out the three levels side by side to final DEFs and synthesized netlists byte-equal to run r52's, and ``signoff run --release`` at each level on that build, one after the other, ended ``SIGNOFF PASS`` with every recorded figure equal, each followed by the own checks and view checks with no failure (837, 875 and 1,027 s, run r53). This was the first whole sign-off with the tests of release 1.7 in the bench. Commits after 4c6c657 change documents and records only. CI passed on a fresh clone of 4c6c657 in 1,166 s beside the release runs (function 408 s, function-dual 218, function-fast 243, flow 134, synth-dual 69, synth-fast 50, the three equivalence proofs 12 to 14 each).
+
 - ``cipher_ctl`` marks the key bank of every job in its queue that has not started. The distance of an entry from the issue pointer was formed from a signed value and widened with its sign, so the third and fourth entries never held their bank, and a second load of a slot could overwrite the bank of a PDU parsed with the old key (design review RC-3). It is now formed unsigned in the queue's index bits (commit 5fcfec1).
 - The AHB-Lite bridge drives no part of the response to a transfer from before a fall of ``hresetn`` until it has left reset, and shows ready with OKAY, or wait states for a transfer taken after the fall. Until its registered reset shows the fall it reads the reset from the synchronizer's output, which a pulse between two edges also clears. Its request to the core is no longer dropped at its own reset but stays up until the core answers, so an answer from before the reset is never taken for the next transfer, also while ``core_clk`` is stopped (commit d643e19, Interface of l2dl, section Resets).
 

@@ -540,3 +540,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r52-mend.rst
+   * - r53-release
+     - all three
+     - GDS, views and sign-off of the three levels from a clean checkout of 4c6c657 (``v1.7``), the first whole sign-off with the tests of release 1.7; release runs SIGNOFF PASS at l2dl, l2dl_dual and l2dl_fast in turn, every own and view check passing; final DEFs byte-equal to run r52's
+     - 27.5 (l2dl), 19.1 (l2dl_dual), 13.3 (l2dl_fast)
+     - 0
+     - 7.8 (l2dl), 7.9 (l2dl_dual), 8.3 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r53-release.rst

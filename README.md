@@ -32,13 +32,13 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 19.10 um | 884 in 61 islands; 19.14 um | 884 in 61 islands; 18.96 um |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual` | built and checked, cell `l2dl`, LEF equal to `l2dl`'s |
 
-All figures come from run r52, the layouts of release 1.7 (layout inputs of commit d643e19), recorded with `signoff run --record` at every level. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of every level is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay; the worst register paths have +78.4, +46.2 and +30.4 ps at SS. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (31.6, 32.1 and 33.5 ps at TT) and holds the tree's inner pins to the data limit.
+All figures come from release 1.7, commit 4c6c657 (tag `v1.7`): its layouts are run r52, recorded with `signoff run --record` at every level, and the release run r53 from a fresh clone repeats them byte for byte. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of every level is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay; the worst register paths have +78.4, +46.2 and +30.4 ps at SS. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (31.6, 32.1 and 33.5 ps at TT) and holds the tree's inner pins to the data limit.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.6 are signed off. Release 1.7 mends two faults of the release 1.6 RTL and lays out every level again (run r52), each level ending `SIGNOFF PASS` in its record run with every own check and view check passing. A second load of a key slot could overwrite the bank of a job that was parsed with the old key and waited third or fourth in `cipher_ctl`'s queue, so one PDU came out deciphered with the newest key. A transfer abandoned by an `hresetn` pulse, also one between two `hclk` edges or with `core_clk` stopped, could leave part of its response at the ports after the release or have its answer taken for the next transfer ([Interface of l2dl](doc/interface.rst), section Resets). Each fault has a test that fails on the release 1.6 RTL at every level and passes now ([Verification](doc/verification.rst), section Release 1.7). The documents also settle the points that a verifier had to guess: ENABLE cleared within a block, the oversize tail, the register crossing's 5 wait states, the AXI_ERROR timing, WRITE_INDEX over published blocks, 13-bit record fields, when BASE and SIZE may change, a stopped `hclk` and `hresetn` of any width.
+Releases 1.0 to 1.7 are signed off. Release 1.7 is commit 4c6c657: a fresh clone of it laid out all three levels to final DEFs byte-equal to run r52's, and the release run of each level then ended `SIGNOFF PASS` with every recorded figure equal, every own check and view check passing (run r53). CI passed on a fresh clone of the release commit in 1,166 s, beside the release runs. Release 1.7 mends two faults of the release 1.6 RTL and lays out every level again. A second load of a key slot could overwrite the bank of a job that was parsed with the old key and waited third or fourth in `cipher_ctl`'s queue, so one PDU came out deciphered with the newest key. A transfer abandoned by an `hresetn` pulse, also one between two `hclk` edges or with `core_clk` stopped, could leave part of its response at the ports after the release or have its answer taken for the next transfer ([Interface of l2dl](doc/interface.rst), section Resets). Each fault has a test that fails on the release 1.6 RTL at every level and passes now ([Verification](doc/verification.rst), section Release 1.7). The documents also settle the points that a verifier had to guess: ENABLE cleared within a block, the oversize tail, the register crossing's 5 wait states, the AXI_ERROR timing, WRITE_INDEX over published blocks, 13-bit record fields, when BASE and SIZE may change, a stopped `hclk` and `hresetn` of any width.
 
 These points are open or weak (detail in the release history).
 
@@ -65,7 +65,7 @@ These points are open or weak (detail in the release history).
 | 1.4 | 8f798f2 (`v1.4`) | 1 GHz speed grade `l2dl_fast`, a drop-in for `l2dl`, with `l2dl` and `l2dl_dual` unchanged | r40 to r43 |
 | 1.5 | 5ce6648 (`v1.5`) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual`, hold repair without padding | r44 to r46 |
 | 1.6 | 6054901 (`v1.6`) | hold recovery at its causes (shift exception, macro gates' buffers one level up where the clock transition allows), the grade's clock transition held on every clock net | r47 to r51 |
-| 1.7 | tag `v1.7` | key load held for every queued job, transfers abandoned by `hresetn` leave nothing at the ports; every level laid out again | r52, r53 |
+| 1.7 | 4c6c657 (`v1.7`) | key load held for every queued job, transfers abandoned by `hresetn` leave nothing at the ports; every level laid out again | r52, r53 |
 
 ## Documents
 
