@@ -42,7 +42,7 @@ Releases 1.0 to 1.7 are signed off. Release 1.7 is commit 4c6c657: a fresh clone
 
 These points are open or weak (detail in the release history).
 
-- `l2dl` and `l2dl_fast` miss their total hold-cell aims (1,334 against 1,016 and 1,180 against 1,014), in the macro-input class (738 and 667 against 347 and 335), where the macros lag their launching registers by a mean of 14.6 and 22.0 ps at FF (`make clock-lead`; 9.0 and 1.1 ps in run r50). `l2dl_dual` meets its aim (1,137 against 1,208, mean lag 7.9 ps). The placed-cell goals are met through their 1% allowance, after they were moved by the change in synthesized cells that the mended RTL brings (+108, -93 and +121). That move was made after run r52 placed 59,944 cells at `l2dl_fast` against the old goal of 59,873.
+- `l2dl` and `l2dl_fast` miss their total hold-cell aims (1,334 against 1,016 and 1,180 against 1,014), in the macro-input class (738 and 667 against 347 and 335), where the macros lag their launching registers by a mean of 14.6 and 22.0 ps at FF (`make clock-lead`; 9.0 and 1.1 ps in run r50). `l2dl_dual` meets its aim (1,137 against 1,208, mean lag 7.9 ps). The placed-cell goals of `l2dl` and `l2dl_fast` are met through their 1% allowance, after they were moved by the change in synthesized cells that the mended RTL brings (+108, -93 and +121). That move was made after run r52 placed 59,944 cells at `l2dl_fast` against the old goal of 59,873.
 - The setup margin of every level is now the `hresetn` path to `ahb_hreadyout` in `shift` (+27.5, +19.1 and +13.3 ps), since the mended bridge reads its reset from the synchronizer's output until the registered copy shows it.
 - `l2dl_fast`'s worst clock-net transition is 59.1 ps against 60 ps. Sign-off's own clock slew covers register clock pins only, so the clock-tree check stands in for the inner pins.
 - The flow repairs hold on the layout tool's own extraction. The hand-off parasitics read hold up to 6.4, 7.8 and 9.1 ps worse at macro inputs (run r52), traced to the two extractors and timers. The 10 ps margin covers it, but `l2dl_fast`'s 9.1 ps passes the 9.0 ps derived from run r45.
