@@ -192,7 +192,7 @@ Clocks and resets
 
 ``core_clk`` (850 MHz, 1 GHz at ``l2dl_fast``) and ``hclk`` (400 MHz) are asynchronous. Neither may be related to the other by a generated clock or clock group at the top level, because the block's crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core period and would lose that bound under a clock group. ``core_rst_n`` and ``hresetn`` are asynchronous active-low resets, each synchronized inside the block. ``core_rst_n`` is also ARESETn of the stream slave and the AXI master, so the HARQ buffer and the interconnect on those interfaces must be reset with it or must tolerate its valids and readies falling in mid-transfer.
 
-The register crossing costs about 7 ``hclk`` cycles (5 wait states) for each AHB-Lite transfer at 400 MHz. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
+The register crossing costs about 7 ``hclk`` cycles (5 wait states) for each AHB-Lite transfer at 400 MHz, and 8 (7 wait states) for transfers issued back to back. Software that polls the block should poll ``irq`` or BLOCK_COUNT rather than STATUS in a tight loop.
 
 The clock insertion delay at the registers is given below for balancing at the top level. Each figure is the arrival of the rising edge midway between its early and late values under the grade's derates, with the clock port driven by a ``BUFx2_ASAP7_75t_L`` and the hand-off parasitics (release 1.5, ``build/views/timing`` of run r45). The memories are not counted; their gates stand one tree level above the nearest register leaf, most of them behind a clock buffer of their own.
 

@@ -504,7 +504,7 @@ Registers are 32 bits wide at word addresses. Only word transfers (``ahb_hsize``
 Register access timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` is low from the data phase until the core has answered, 5 ``hclk`` cycles at 400 MHz. Transfers with ``ahb_htrans`` of IDLE or BUSY, or with ``ahb_hsel`` low, complete with zero wait states and OKAY. An ERROR response takes two cycles, ``ahb_hreadyout`` low then high, with ``ahb_hresp`` high in both.
+Every transfer to l2dl crosses into the core clock and back. ``ahb_hreadyout`` is low from the data phase until the core has answered, 5 ``hclk`` cycles at 400 MHz, and up to 7 when the address phase comes less than two ``hclk`` cycles after the end of the previous transfer to l2dl. Transfers with ``ahb_htrans`` of IDLE or BUSY, or with ``ahb_hsel`` low, complete with zero wait states and OKAY. An ERROR response takes two cycles, ``ahb_hreadyout`` low then high, with ``ahb_hresp`` high in both.
 
 Resets
 ------
