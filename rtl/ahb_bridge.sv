@@ -54,10 +54,23 @@ module ahb_bridge (
   );
 
   // The bridge's own view of the core reset needs no core clock edge, so a
-  // transfer is ended even while core_clk is stopped.
+  // transfer is ended even while core_clk is stopped. A core reset that comes
+  // and goes while core_clk is stopped leaves core_active high, since the
+  // register file sees the reset only at its next edge, so a core reset seen
+  // while core_active is high holds the core as not ready until core_active
+  // has been seen low.
+  logic core_reset_pending;
   logic core_ready;
 
-  assign core_ready = active_sync && !core_reset_q;
+  always_ff @(posedge hclk) begin
+    if (!active_sync) begin
+      core_reset_pending <= 1'b0;
+    end else if (core_reset_q) begin
+      core_reset_pending <= 1'b1;
+    end
+  end
+
+  assign core_ready = active_sync && !core_reset_q && !core_reset_pending;
 
   // address phase, kept through reset so that a transfer accepted before
   // the bridge leaves reset is still performed

@@ -39,6 +39,13 @@ module regs
     rst_q <= ~rst_n;
   end
 
+  // The crossing takes the reset from the synchronizer's output as well, which
+  // falls with the port, so that at the first edge after a reset with
+  // core_clk stopped no answer or core_active from before it survives.
+  logic crossing_reset;
+
+  assign crossing_reset = rst_q || !rst_n;
+
   // request from the bridge
   logic request_sync;
 
@@ -63,7 +70,7 @@ module regs
   logic [SETTLE_BITS-1:0] settle_count;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (crossing_reset) begin
       settle_count <= SETTLE_START;
       core_active <= 1'b0;
     end else if (!core_active) begin
@@ -80,12 +87,12 @@ module regs
   logic write;
   logic [31:0] read_data;
 
-  assign answer = request_sync & ~xack & ~answer_pending & core_active & ~rst_q;
+  assign answer = request_sync & ~xack & ~answer_pending & core_active & ~crossing_reset;
   assign access = answer & armed;
   assign write = access & xwrite;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (crossing_reset) begin
       answer_pending <= 1'b0;
       xack <= 1'b0;
       armed <= 1'b0;
