@@ -39,9 +39,10 @@ module regs
     rst_q <= ~rst_n;
   end
 
-  // The crossing takes the reset from the synchronizer's output as well, which
-  // falls with the port, so that at the first edge after a reset with
-  // core_clk stopped no answer or core_active from before it survives.
+  // The handshake and quiet count take the reset from the synchronizer's
+  // output as well, which falls with the port, so that at the first edge
+  // after a reset with core_clk stopped no answer or core_active from before
+  // it survives. An access at that edge is cleared by the reset at the next.
   logic crossing_reset;
 
   assign crossing_reset = rst_q || !rst_n;
@@ -87,7 +88,7 @@ module regs
   logic write;
   logic [31:0] read_data;
 
-  assign answer = request_sync & ~xack & ~answer_pending & core_active & ~crossing_reset;
+  assign answer = request_sync & ~xack & ~answer_pending & core_active & ~rst_q;
   assign access = answer & armed;
   assign write = access & xwrite;
 
