@@ -47,6 +47,24 @@ foreach inst [$block getInsts] {
 
 build_clock_tree $clock_skew $clock_slew $leaf_sinks $leaf_span
 
+# The tree builder put the core_clk root buffer of l2dl 15.7 um and of the
+# grade 21.6 um up from the port in run r54, past the spare island beside it,
+# so the island stood between the port and the tree. Each root buffer stands
+# over its port instead, inside the spares' clock keep-out.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    set box [$bterm getBBox]
+    foreach pin [[$bterm getNet] getITerms] {
+      set root [$pin getInst]
+      if {![string match BUF* [[$root getMaster] getName]]} continue
+      set x [expr {([$box xMin] + [$box xMax] - [[$root getMaster] getWidth]) / 2}]
+      $root setLocation $x [expr {[$box yMax] + round($clock_root_rise * $dbu)}]
+      puts "clock: root [$root getName] over port [$bterm getName]"
+    }
+  }
+}
+
 # port budgets from the tree
 set ::clock_tree_built 1
 load_modes {func shift}

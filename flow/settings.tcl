@@ -36,6 +36,8 @@ set spare_strip_rows 2
 set spare_pitch 14.5
 set spare_column_depth 16
 set spare_clock_keepout 10
+# height of each clock's root buffer over its port, inside that keep-out
+set clock_root_rise 3
 set spare_hclk_islands 2
 set spare_reach 20
 
