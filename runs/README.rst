@@ -550,3 +550,23 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r53-release.rst
+   * - r54-stopped-reset
+     - all three
+     - GDS and views on the first mend of the core reset with ``core_clk`` stopped; ``l2dl`` recorded (SIGNOFF PASS), the spare check failed at ``l2dl`` and ``l2dl_fast`` on a root buffer placed past a spare island; the core reset reached 4,800 endpoints; other records stopped
+     - 23.3 (l2dl)
+     - 0
+     - 7.9 (l2dl)
+     - not read
+     - 0
+     - not read
+     - r54-stopped-reset.rst
+   * - r55-stopped-reset
+     - all three
+     - GDS, views and sign-off, the layouts of release 1.8; root buffers over their ports, the reset synchronizer's output on the handshake and quiet count only; SIGNOFF PASS at each level with every own and view check
+     - 26.6 (l2dl), 20.9 (l2dl_dual), 21.1 (l2dl_fast)
+     - 0
+     - 8.5 (l2dl), 6.7 (l2dl_dual), 7.5 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r55-stopped-reset.rst
