@@ -2665,6 +2665,112 @@ module l2dl_tb;
     abandon_end("clock stopped", 128);
   endtask
 
+  // core_clk stops stop_ns after edge A of a read of RX_DELIV 3, and
+  // core_rst_n is low from 0.3 ns later for 12 ns. y is offered 17 ns after
+  // the release and core_clk runs again 54 ns after it. The core cannot leave
+  // reset without core_clk, so y must end with ERROR before the clock runs
+  // again (Interface of l2dl, section Resets, row "Access while the core is
+  // in reset": not performed, with or without core_clk).
+  task automatic test_stopped_core_reset();
+    int    x_okay;
+    int    y_okay;
+    int    y_late;
+    int    trials;
+    string y_what;
+    abandon_begin("stopped core reset");
+    x_okay = 0;
+    y_okay = 0;
+    y_late = 0;
+    trials = 0;
+    for (int step = 0; step <= 70; step++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        bit          y_write;
+        real         stop_ns;
+        real         edge_ns;
+        real         stop_phase_ns;
+        real         restart_ns;
+        real         y_end_ns;
+        logic [31:0] held;
+        logic [31:0] y_value;
+        int          after;
+        int          last;
+        bit          performed;
+        y_write = kind == 1;
+        stop_ns = 3.0 + 0.1 * step;
+        case_name = $sformatf("stopped core reset, trial %0d, read of RX_DELIV 3, core_clk stopped %0.1f ns after edge A, then %s of RX_DELIV 7",
+                              trials, stop_ns, pick(y_write, "write", "read"));
+        rx_restore(3);
+        rx_restore(7);
+        held = scratch[7];
+        y_value = scratch_value(11);
+        y_resp = u_ahb.NOT_OFFERED;
+        y_end_ns = 0.0;
+        chain_set(0, 1'b0, rx_deliv(3), 32'h0);
+        fork
+          u_ahb.chain(1, 1'b0);
+          begin
+            @(posedge hclk);
+            @(posedge hclk);
+            edge_ns = $realtime;
+            #(stop_ns);
+            core_clk_run = 1'b0;
+            stop_phase_ns = $realtime - core_rise_ns;
+            #0.3;
+            // a fall on an hclk edge counts as after it
+            after = 1 + int'($floor(($realtime - edge_ns) / hclk_period_ns + 0.001));
+            release_ns = $realtime + 12.0;
+            restart_ns = release_ns + 54.0;
+            fork
+              fall(12.0, 1'b0);
+              begin
+                #(12.0 + 54.0);
+                core_clk_run = 1'b1;
+              end
+              begin
+                #(12.0 + 17.0);
+                if (u_ahb.chain_end[0] >= 0) begin
+                  u_ahb.transfer(y_write, 12'(rx_deliv(7)), y_value, 3'd2, 1'b0, y_data, y_resp, y_cycles);
+                  y_end_ns = $realtime;
+                end
+              end
+            join
+          end
+        join
+        judge_in_flight(after, held, last);
+        if (u_ahb.chain_resp[0] == u_ahb.OKAY) x_okay++;
+
+        // y
+        y_what = $sformatf("%s of RX_DELIV 7 ended %0.2f ns after the release (core_clk running from 54 ns) with %s",
+                           pick(y_write, "write", "read"), y_end_ns - release_ns, response_name(y_resp));
+        if (y_resp == u_ahb.OKAY) y_okay++;
+        if (y_resp != u_ahb.OKAY && y_resp != u_ahb.ERROR)
+          abandon_fail(y_what);
+        else if (y_resp == u_ahb.OKAY && y_write)
+          abandon_fail($sformatf("%s, the core is in reset", y_what));
+        else if (y_resp == u_ahb.OKAY)
+          abandon_fail($sformatf("%s and 0x%08x, the core is in reset%s", y_what, y_data,
+                                 y_data === rx_start(7) ? " and this is the value from before the reset" : ""));
+        else if (y_end_ns > restart_ns) begin
+          y_late++;
+          abandon_fail($sformatf("%s, held until core_clk ran again", y_what));
+        end
+        if (y_resp == u_ahb.OKAY && y_write) scratch[11] = y_value;
+        if (round_failed)
+          $display("%s: core_clk stopped %0.2f ns after its rising edge, read %s at E%0d, then %s", case_name,
+                   stop_phase_ns, response_name(u_ahb.chain_resp[0]), last, response_name(y_resp));
+
+        // back from reset
+        wait_core_ready();
+        read_back(3, 1'b0, 32'h0, 7, performed);
+        abandon_round_end();
+        trials++;
+      end
+    end
+    $display("stopped core reset, %0d trials: the read in flight ended OKAY in %0d, the next transfer OKAY in %0d and ERROR after core_clk ran again in %0d",
+             trials, x_okay, y_okay, y_late);
+    abandon_end("stopped core reset", trials);
+  endtask
+
   task automatic test_abandoned();
     test_abandon_between_edges();
     test_abandon_refused();
@@ -2680,6 +2786,7 @@ module l2dl_tb;
       "abandon_between_edges": test_abandon_between_edges();
       "abandon_refused": test_abandon_refused();
       "abandon_clock_stopped": test_abandon_clock_stopped();
+      "stopped_core_reset": test_stopped_core_reset();
       default: fail($sformatf("no test %s", name));
     endcase
   endtask
@@ -2732,7 +2839,7 @@ module l2dl_tb;
       "hclk_reset": case_name = "mix1";
       "short_reset": case_name = "sdap";
       "clock_stop", "pulse_phases", "bridge_states", "abandoned", "abandon_between_edges", "abandon_refused",
-      "abandon_clock_stopped": case_name = "tiny";
+      "abandon_clock_stopped", "stopped_core_reset": case_name = "tiny";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2761,7 +2868,7 @@ module l2dl_tb;
       "rekey": test_rekey();
       "keyload": test_keyload();
       "clock_stop", "pulse_phases", "bridge_states", "abandoned", "abandon_between_edges", "abandon_refused",
-      "abandon_clock_stopped": run_reset_test(test_name);
+      "abandon_clock_stopped", "stopped_core_reset": run_reset_test(test_name);
       default: run_case();
     endcase
     // second case
