@@ -74,7 +74,7 @@
       "+test=rekey +then=keyload +watchdog_ns=400000",
       "+test=mix1 +stall +seed=1",
       "+test=mix2 +axi_error +seed=2",
-      "+test=core_reset +chain=clock_stop",
+      "+test=core_reset +chain=clock_stop,stopped_core_reset",
       "+test=hclk_reset +chain=bridge_states,abandoned",
       "+test=short_reset +chain=pulse_phases +hclk_period_ns=4 +pulse_hclk_ns=6,10 +watchdog_ns=1000000"
     ],

@@ -74,7 +74,7 @@
       "+test=rekey +then=keyload +watchdog_ns=400000 +period_ns=1.0",
       "+test=mix1 +stall +seed=1 +period_ns=1.0",
       "+test=mix2 +axi_error +seed=2 +period_ns=1.0",
-      "+test=core_reset +chain=clock_stop +period_ns=1.0",
+      "+test=core_reset +chain=clock_stop,stopped_core_reset +period_ns=1.0",
       "+test=hclk_reset +chain=bridge_states,abandoned +period_ns=1.0",
       "+test=short_reset +chain=pulse_phases +hclk_period_ns=4.1 +pulse_hclk_ns=6.1,10.1,17.4 +watchdog_ns=2000000 +period_ns=1.0"
     ],
