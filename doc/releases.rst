@@ -1,9 +1,59 @@
 Release history
 ===============
 
-Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes. Release 1.6 recovers hold cells at their causes, and release 1.7 mends two faults of its RTL.
+Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes. Release 1.6 recovers hold cells at their causes, release 1.7 mends two faults of its RTL, and release 1.8 mends the core reset with ``core_clk`` stopped.
 
 Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's derates. Each run named here has its own record in the runs table.
+
+Release 1.8
+-----------
+
+Release 1.8 mends one fault of the release 1.7 RTL and lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the constraints, outlines, pins, spares, margins and thread count of release 1.7. The layouts of release 1.8 are those of run r55.
+
+Release 1.8 is **not yet signed off**. The three layouts of run r55 (commit 4452c79) were each recorded with ``signoff run --record``, which ended ``SIGNOFF PASS``, and every own check and view check passed on them. Those records ran the bench of release 1.7. The test of release 1.8 came after them (commit 32c7bc3), so the whole sign-off with it in the bench, the release run from a fresh clone and the tag ``v1.8`` are still to come. CI on a fresh clone of commit 050c2d9, with an empty ``HOME``, passed the model, the cases and the bench with coverage and mutants at ``l2dl`` (761 s, the new test included, 29 of 30 and 18 of 20 mutants caught, the survivors of release 1.7). The bench at ``l2dl_dual`` passed too (785 s). The steps after it (the bench at ``l2dl_fast``, the flow, the synthesis of both and the equivalence proofs) were still running when this record was written, so their result on this commit is not recorded.
+
+A core reset that came and went while ``core_clk`` was stopped left ``core_active`` high, since the register file applies its reset only at a ``core_clk`` edge, and the bridge took the core as ready once its own view of the reset had cleared. At the first ``core_clk`` edge the register file, whose registered reset rises only at that edge, gave its held answer to the bridge's next request. A read could end OKAY with its value from before the reset, and a write could end OKAY and be lost. The release 1.7 RTL and every earlier one fail the same way.
+
+- The bridge holds the core as not ready after a core reset that its view showed while ``core_active`` was high, until it has seen ``core_active`` low (commit cad9430). A transfer to a core that has not yet applied its reset ends with ERROR without ``core_clk``.
+- The register file resets its handshake and quiet count from the reset synchronizer's output as well as from its registered copy, so at the first ``core_clk`` edge after any core reset it gives no answer and lowers ``core_active`` (commits cad9430 and deeb41c). The access strobe keeps the registered reset, since with the synchronizer's output it brought every register of the file under the core reset's bound (4,800 endpoints against 2,970, run r54). An access at that first edge is cleared by the reset at the next.
+- The request synchronizer, the acknowledge and the held read data were checked for the same fault. The synchronizer's stale request is masked while the register file is in reset and quiet, the acknowledge is cleared at the first edge, and the held read data load only with an answer and are read by the bridge only behind the acknowledge.
+- The clock tree stage places each root buffer 3 um over its port, inside the spares' clock keep-out (commit 4452c79). In run r54 the tree builder put the core_clk root of ``l2dl`` and ``l2dl_fast`` past the spare island beside the port, and the spare check failed on it. Releases 1.5 to 1.7 passed only because their root buffers stood lower.
+- Interface of l2dl and the integration notes give the register transfer time of transfers issued close together, up to 7 wait states at 400 MHz (commit f93dc4c).
+- The ECO scripts and patches of release 1.1 are back in the tree in ``eco/``, outside the build and CI, as they ran at commit 50fd044.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Setup slack, ps (release 1.7)
+     - +26.6 (+27.5)
+     - +20.9 (+19.1)
+     - +21.1 (+13.3)
+   * - Hold slack at FF, ps
+     - +8.5
+     - +6.7
+     - +7.5
+   * - Clock-net transition, ps
+     - 57.5
+     - 57.6
+     - 56.8
+   * - Placed cells (goal)
+     - 59,853 (60,491)
+     - 68,652 (69,730)
+     - 59,945 (59,994)
+   * - Hold cells (aim)
+     - 1,484 (1,016)
+     - 1,219 (1,208)
+     - 1,227 (1,014)
+   * - Workload power, mW
+     - 62.43
+     - 65.34
+     - 73.06
+
+The worst setup of every level is still ``hresetn`` to ``ahb_hreadyout`` in ``shift``. Every level now misses its hold-cell aim, ``l2dl_dual`` by 11 cells, and the spread of the macro-input class between runs r52 and r55 was not traced (run r55).
 
 Release 1.7
 -----------

@@ -580,6 +580,23 @@ The bench is unchanged in release 1.6, and two checks are added.
 
 The SE taps are generated from the netlist and counted apart from it, so a netlist whose scan flops the monitor does not reach fails on the count. The shift exception of release 1.6 rests on this check: with ``scan_en`` high at every SE pin, no D pin of a scan flop is sampled while the chains shift. ``make hold-correlation`` and ``make clock-lead`` are reports, not checks. The first stops on a missing or empty report, as seen on a layout report emptied by hand.
 
+Release 1.8
+-----------
+
+Release 1.8 adds the chained test ``stopped_core_reset`` after ``clock_stop`` in run ``test=core_reset`` at every level. RX_DELIV 3 holds 0x00004003 and RX_DELIV 7 0x00008007. In each of 142 trials the bench starts a read of RX_DELIV 3, stops ``core_clk`` 3.0 to 10.0 ns after its address phase in steps of 0.1 ns, pulls ``core_rst_n`` low 0.3 ns later for 12 ns, offers a read of RX_DELIV 7 or a write of a fresh value to it 17 ns after the release, and lets ``core_clk`` run again 54 ns after the release. The sweep puts the stop in the core cycle between the register file's taking the read and its acknowledge at every level, at several phases of the two clocks.
+
+The read of RX_DELIV 3 is judged as a transfer in flight at a core reset (Interface of l2dl, section Resets). The second transfer reaches a core that cannot leave reset without ``core_clk``, so it must end with ERROR before the clock runs again. A later read of RX_DELIV 7 must return 0, and a write that ended OKAY would have to be read back.
+
+On the release 1.7 RTL at ``l2dl`` all 142 trials fail (``signoff run --only design,bench`` on that RTL with this bench). The bridge took the core as ready once its own view of the reset had cleared, so the second transfer waited for ``core_clk`` in 138 trials and ended with ERROR only after the clock ran. In the other 4 it ended OKAY, the reads with the value from before the reset:
+
+.. code-block:: text
+
+   stopped core reset, 142 trials: the read in flight ended OKAY in 58, the next transfer OKAY in 4 and ERROR after core_clk ran again in 138
+   BENCH FAIL core_reset, case stopped core reset, trial 48, read of RX_DELIV 3, core_clk stopped 5.4 ns after edge A, then read of RX_DELIV 7: read of RX_DELIV 7 ended 62.30 ns after the release (core_clk running from 54 ns) with OKAY and 0x00008007, the core is in reset and this is the value from before the reset
+   BENCH FAIL core_reset, case stopped core reset, trial 51, read of RX_DELIV 3, core_clk stopped 5.5 ns after edge A, then write of RX_DELIV 7: write of RX_DELIV 7 ended 62.20 ns after the release (core_clk running from 54 ns) with OKAY, the core is in reset
+
+The test was not run on the release 1.7 RTL at ``l2dl_dual`` and ``l2dl_fast``. On the mended RTL it passes at ``l2dl`` and ``l2dl_dual`` in CI on commit 050c2d9, with the whole bench. Its result at ``l2dl_fast`` is not yet recorded. The test runs only at ``hclk`` of 400 MHz and with the one pulse width and restart time above. It does not sweep the phase of the release against ``core_clk`` separately from the stop.
+
 Release 1.7
 -----------
 

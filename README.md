@@ -4,52 +4,54 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 
 ![Final layout of l2dl with cells coloured by unit](doc/images/l2dl_floorplan.png)
 
-*Release 1.7 layout of `l2dl`, run r52 (`make floorplan-picture`). The macro row runs along the north edge. Macros and registers are coloured by unit (ingress green, tb_buffer yellow, hdr_walker cyan, regs pink, ahb_bridge red, cipher_ctl blue, aes orange, snow3g yellow-green, xor_align purple, desc_ram magenta, desc_writer turquoise, egress brown), and the 61 spare islands are the small teal blocks along the strip and between the macros. Combinational cells, renamed by synthesis, stay uncoloured, and wires are not drawn.*
+*Release 1.8 layout of `l2dl`, run r55 (`make floorplan-picture`). The macro row runs along the north edge. Macros and registers are coloured by unit (ingress green, tb_buffer yellow, hdr_walker cyan, regs pink, ahb_bridge red, cipher_ctl blue, aes orange, snow3g yellow-green, xor_align purple, desc_ram magenta, desc_writer turquoise, egress brown), and the 61 spare islands are the small teal blocks along the strip and between the macros. Combinational cells, renamed by synthesis, stay uncoloured, and wires are not drawn.*
 
 ## Targets and results
 
 | Target | Limit | `l2dl` | `l2dl_dual` | `l2dl_fast` |
 |---|---|---|---|---|
-| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +27.5 ps (SS), +88.7 ps (FF) | +19.1 ps (SS), +85.0 ps (FF) | +13.3 ps (SS), +79.8 ps (FF) |
+| Core clock, `func` and `shift`, setup slack | 850 MHz, `l2dl_fast` 1 GHz | +26.6 ps (SS), +88.4 ps (FF) | +20.9 ps (SS), +85.7 ps (FF) | +21.1 ps (SS), +86.0 ps (FF) |
 | Fabric clock `hclk` | 400 MHz, asynchronous, crossings within one core period | met | met | met |
-| Hold, every mode and corner | 0 ps | +7.8 ps (FF) | +7.9 ps (FF) | +8.3 ps (FF) |
-| Maximum transition, clock nets and data | 60 ps, 120 ps | 52.6 ps, 107.8 ps | 52.0 ps, 105.6 ps | 59.1 ps, 108.9 ps |
-| Insertion delay and skew (SS) | 350 ps, 80 ps | 227.0 ps, 35.2 ps | 223.0 ps, 34.4 ps | 253.1 ps, 41.1 ps |
+| Hold, every mode and corner | 0 ps | +8.5 ps (FF) | +6.7 ps (FF) | +7.5 ps (FF) |
+| Maximum transition, clock nets and data | 60 ps, 120 ps | 57.5 ps, 107.2 ps | 57.6 ps, 107.7 ps | 56.8 ps, 105.9 ps |
+| Insertion delay and skew (SS) | 350 ps, 80 ps | 240.6 ps, 54.4 ps | 234.0 ps, 37.4 ps | 221.9 ps, 36.6 ps |
 | Clock tree above the leaves | M6 and M7 only | held | held | held |
 | Port budgets | 530 ps stream, 590 ps AXI, 1.0 ns AHB-Lite | held | held | held |
-| Scan | 16 chains balanced within one flop | 744 and 743 flops | 761 and 760 flops | 744 flops |
-| SLVT share | 25% of cells | 4.5% | 4.8% | 5.6% |
-| Outline, starting utilization | 4:1, 52%, `l2dl_fast` in `l2dl`'s die | 328.32 x 82.08 um, 52.20% | 336.96 x 84.24 um, 52.37% | 328.32 x 82.08 um, 52.17% |
-| Static IR drop per rail | 3% | 0.51% | 0.81% | 0.59% |
+| Scan | 16 chains balanced within one flop | 744 flops | 761 flops | 744 and 745 flops |
+| SLVT share | 25% of cells | 4.3% | 4.8% | 5.6% |
+| Outline, starting utilization | 4:1, 52%, `l2dl_fast` in `l2dl`'s die | 328.32 x 82.08 um, 52.11% | 336.96 x 84.24 um, 52.33% | 328.32 x 82.08 um, 52.13% |
+| Static IR drop per rail | 3% | 0.50% | 0.82% | 0.59% |
 | DRC markers, LVS opens and shorts | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 |
 | Block cycles, workload | 12,000, `l2dl_dual` 6,000 | 9,315 | 4,707 | 9,315 |
-| Cells, synthesized and placed (without the 884 spares) | placed 60,491, 69,730 and 59,994 (project's goals from the hold-cell aims), `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,653, 60,288 (59,404) | 59,706, 68,511 (67,627) | 50,508, 59,944 (59,060) |
-| Hold cells (aim) | none | 1,334 (1,016) | 1,137 (1,208) | 1,180 (1,014) |
-| Workload power | `l2dl` 91.63 mW | 62.51 mW | 65.43 mW (no goal) | 73.03 mW (no goal) |
+| Cells, synthesized and placed (without the 884 spares) | placed 60,491, 69,730 and 59,994 (project's goals from the hold-cell aims), `l2dl_dual` 120,000, `l2dl_fast` 100,000 | 50,188, 59,853 (58,969) | 59,575, 68,652 (67,768) | 50,287, 59,945 (59,061) |
+| Hold cells (aim) | none | 1,484 (1,016) | 1,219 (1,208) | 1,227 (1,014) |
+| Workload power | `l2dl` 91.63 mW | 62.43 mW | 65.34 mW (no goal) | 73.06 mW (no goal) |
 | Coverage, lines and branches | 90% | 99.89%, 99.63% | 99.89%, 99.81% | 99.89%, 99.63% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Equivalence | proved | proved, 3 of 37,218 compare points by random runs | proved, 3 of 38,034 compare points by random runs | proved, 3 of 37,220 compare points by random runs |
-| Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 19.10 um | 884 in 61 islands; 19.14 um | 884 in 61 islands; 18.96 um |
+| Equivalence | proved | proved, 2 of 37,219 compare points by random runs | proved, 3 of 38,036 compare points by random runs | proved, 3 of 37,223 compare points by random runs |
+| Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 18.81 um | 884 in 61 islands; 18.90 um | 884 in 61 islands; 18.85 um |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual` | built and checked, cell `l2dl`, LEF equal to `l2dl`'s |
 
-All figures come from release 1.7, commit 4c6c657 (tag `v1.7`): its layouts are run r52, recorded with `signoff run --record` at every level, and the release run r53 from a fresh clone repeats them byte for byte. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of every level is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay; the worst register paths have +78.4, +46.2 and +30.4 ps at SS. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (31.6, 32.1 and 33.5 ps at TT) and holds the tree's inner pins to the data limit.
+All figures come from the layouts of release 1.8, run r55 from commit 4452c79, recorded with `signoff run --record` at every level. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of every level is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay; the worst paths in `func` have +35.6, +43.8 and +32.0 ps at SS, each from `m_axi_wready` into the skid registers of `egress`. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (30.7, 35.7 and 39.9 ps at TT) and holds the tree's inner pins to the data limit.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.7 are signed off. Release 1.7 is commit 4c6c657: a fresh clone of it laid out all three levels to final DEFs byte-equal to run r52's, and the release run of each level then ended `SIGNOFF PASS` with every recorded figure equal, every own check and view check passing (run r53). CI passed on a fresh clone of the release commit in 1,166 s, beside the release runs. Release 1.7 mends two faults of the release 1.6 RTL and lays out every level again. A second load of a key slot could overwrite the bank of a job that was parsed with the old key and waited third or fourth in `cipher_ctl`'s queue, so one PDU came out deciphered with the newest key. A transfer abandoned by an `hresetn` pulse, also one between two `hclk` edges or with `core_clk` stopped, could leave part of its response at the ports after the release or have its answer taken for the next transfer ([Interface of l2dl](doc/interface.rst), section Resets). Each fault has a test that fails on the release 1.6 RTL at every level and passes now ([Verification](doc/verification.rst), section Release 1.7). The documents also settle the points that a verifier had to guess: ENABLE cleared within a block, the oversize tail, the register crossing's 5 wait states, the AXI_ERROR timing, WRITE_INDEX over published blocks, 13-bit record fields, when BASE and SIZE may change, a stopped `hclk` and `hresetn` of any width.
+Releases 1.0 to 1.7 are signed off; release 1.7 is commit 4c6c657 (tag `v1.7`, run r53). Release 1.8 is not yet signed off. It mends a fault of the release 1.7 RTL: a core reset that came and went while `core_clk` was stopped left the core looking ready to the bridge, so the next transfer could end OKAY with the register file's answer from before the reset, or end OKAY and be lost ([Interface of l2dl](doc/interface.rst), section Resets). The bridge now waits for `core_active` to be seen low after such a reset, and the register file's handshake takes the reset from its synchronizer's output. The chained test `stopped_core_reset` fails on the release 1.7 RTL ([Verification](doc/verification.rst), section Release 1.8). All three levels were laid out again (run r55, commit 4452c79), and the record of each ended `SIGNOFF PASS` with every own check and view check passing. Those records ran the bench of release 1.7. The test was added after them (commit 32c7bc3), so the whole sign-off with it in the bench, the release run from a fresh clone and the tag are still open. CI on a fresh clone of commit 050c2d9, with the test, passed the bench with coverage and mutants at `l2dl` (rtl_simulation_s 18.5 s, 29 of 30 and 18 of 20 mutants caught, as in release 1.7) and the bench at `l2dl_dual`; its result at `l2dl_fast` and in the later steps is not yet recorded. The documents also give the register transfer time of transfers issued back to back, up to 7 wait states.
 
 These points are open or weak (detail in the release history).
 
-- `l2dl` and `l2dl_fast` miss their total hold-cell aims (1,334 against 1,016 and 1,180 against 1,014), in the macro-input class (738 and 667 against 347 and 335), where the macros lag their launching registers by a mean of 14.6 and 22.0 ps at FF (`make clock-lead`; 9.0 and 1.1 ps in run r50). `l2dl_dual` meets its aim (1,137 against 1,208, mean lag 7.9 ps). The placed-cell goals of `l2dl` and `l2dl_fast` are met through their 1% allowance, after they were moved by the change in synthesized cells that the mended RTL brings (+108, -93 and +121). That move was made after run r52 placed 59,944 cells at `l2dl_fast` against the old goal of 59,873.
-- The setup margin of every level is now the `hresetn` path to `ahb_hreadyout` in `shift` (+27.5, +19.1 and +13.3 ps), since the mended bridge reads its reset from the synchronizer's output until the registered copy shows it.
-- `l2dl_fast`'s worst clock-net transition is 59.1 ps against 60 ps. Sign-off's own clock slew covers register clock pins only, so the clock-tree check stands in for the inner pins.
-- The flow repairs hold on the layout tool's own extraction. The hand-off parasitics read hold up to 6.4, 7.8 and 9.1 ps worse at macro inputs (run r52), traced to the two extractors and timers. The 10 ps margin covers it, but `l2dl_fast`'s 9.1 ps passes the 9.0 ps derived from run r45.
+- Every level misses its total hold-cell aim (1,484, 1,219 and 1,227 against 1,016, 1,208 and 1,014), in the macro-input class (861, 614 and 660 against 347, 390 and 335), where the macros lag their launching registers by a mean of 19.4, 12.2 and 16.7 ps at FF (`make clock-lead`, run r55). The spread from run r52 (14.6, 7.9 and 22.0 ps) was not traced. The placed-cell goals are met, the grade's by 49 cells. They were moved once, in release 1.7, after run r52 placed 59,944 cells at `l2dl_fast` against the old goal of 59,873.
+- The setup margin of every level is the `hresetn` path to `ahb_hreadyout` in `shift` (+26.6, +20.9 and +21.1 ps), since the bridge reads its reset from the synchronizer's output until the registered copy shows it. `l2dl`'s core_clk skew rose to 54.4 ps at SS (35.2 in run r52), within 80 ps, and was not traced.
+- The worst clock-net transition is 57.5, 57.6 and 56.8 ps against 60 ps. Sign-off's own clock slew covers register clock pins only, so the clock-tree check stands in for the inner pins.
+- The flow repairs hold on the layout tool's own extraction. The hand-off parasitics read hold up to 9.0, 6.7 and 6.8 ps worse at macro inputs (run r55), traced to the two extractors and timers. The 10 ps margin covers it, and `l2dl`'s 9.0 ps reaches the 9.0 ps derived from run r45.
 - The shift exception assumes that the test program captures `hclk` and `core_clk` in separate cycles. No mode times a capture cycle.
-- `l2dl_fast` has +30.4 ps of setup on its worst register path at SS. The grade's quiet-count margin at 100 MHz of `hclk` rests on the derivation alone, and `hclk`'s latest sink moves by up to 10 ps between layouts.
+- `l2dl_fast` has +32.0 ps of setup on its worst `func` path at SS. The grade's quiet-count margin at 100 MHz of `hclk` rests on the derivation alone, and `hclk`'s latest sink moves by up to 10 ps between layouts.
 - The spare check's keep-outs are looser than the flow's, and the spares are shown usable only by a future metal-only fix.
 - Three mutants survive at `l2dl` and `l2dl_fast` and two at `l2dl_dual`, listed in `tb/pending` and Verification. The one new in release 1.7, the bridge's flag of a raised request never set, changes no output under the AHB-Lite rules, and no test can show it.
+- The test `stopped_core_reset` runs at 400 MHz of `hclk` with one pulse width and restart time. A `core_rst_n` pulse that only the bridge's reset synchronizer takes leaves every transfer ending with ERROR until the next core reset (Integration notes, Known limits).
+- The clock tree stage now places each root buffer over its port, since in run r54 a root buffer past a spare island failed the spare check at `l2dl` and `l2dl_fast`; releases 1.5 to 1.7 passed it only because their root buffers stood lower.
 - The keyload test cannot see when a PDU was parsed, so it fails on a wrong key only where the order of keys along the walk shows it. It sweeps 19 write moments, of which three or four fail on the release 1.6 RTL at each level.
 - The exported constraints may read an output path worse by up to the shared clock-path credit (18.0 ps in run r40), which the readback check allows since that run.
 - Every release shares the rest: a macro gate left open seen only in power, typical-only SRAM views and black boxes in the GDS, DRC and LVS, equivalence with the scan controls low, underated model delay arcs and key rules checked black-box.
@@ -66,6 +68,7 @@ These points are open or weak (detail in the release history).
 | 1.5 | 5ce6648 (`v1.5`) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual`, hold repair without padding | r44 to r46 |
 | 1.6 | 6054901 (`v1.6`) | hold recovery at its causes (shift exception, macro gates' buffers one level up where the clock transition allows), the grade's clock transition held on every clock net | r47 to r51 |
 | 1.7 | 4c6c657 (`v1.7`) | key load held for every queued job, transfers abandoned by `hresetn` leave nothing at the ports; every level laid out again | r52, r53 |
+| 1.8 (open) | not tagged | a core reset with `core_clk` stopped no longer lets a transfer take an answer from before it; root buffers over their ports; every level laid out again | r54, r55 |
 
 ## Documents
 
