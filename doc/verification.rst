@@ -595,7 +595,7 @@ On the release 1.7 RTL at ``l2dl`` all 142 trials fail (``signoff run --only des
    BENCH FAIL core_reset, case stopped core reset, trial 48, read of RX_DELIV 3, core_clk stopped 5.4 ns after edge A, then read of RX_DELIV 7: read of RX_DELIV 7 ended 62.30 ns after the release (core_clk running from 54 ns) with OKAY and 0x00008007, the core is in reset and this is the value from before the reset
    BENCH FAIL core_reset, case stopped core reset, trial 51, read of RX_DELIV 3, core_clk stopped 5.5 ns after edge A, then write of RX_DELIV 7: write of RX_DELIV 7 ended 62.20 ns after the release (core_clk running from 54 ns) with OKAY, the core is in reset
 
-The test was not run on the release 1.7 RTL at ``l2dl_dual`` and ``l2dl_fast``. On the mended RTL it passes at ``l2dl`` and ``l2dl_dual`` in CI on commit 050c2d9, with the whole bench. Its result at ``l2dl_fast`` is not yet recorded. The test runs only at ``hclk`` of 400 MHz and with the one pulse width and restart time above. It does not sweep the phase of the release against ``core_clk`` separately from the stop.
+The test was not run on the release 1.7 RTL at ``l2dl_dual`` and ``l2dl_fast``. On the mended RTL it passes at every level in CI on commit 050c2d9, with the whole bench. The test runs only at ``hclk`` of 400 MHz and with the one pulse width and restart time above. It does not sweep the phase of the release against ``core_clk`` separately from the stop.
 
 Release 1.7
 -----------

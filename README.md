@@ -38,7 +38,7 @@ All figures come from the layouts of release 1.8, run r55 from commit 4452c79, r
 
 ## Closed and open
 
-Releases 1.0 to 1.7 are signed off; release 1.7 is commit 4c6c657 (tag `v1.7`, run r53). Release 1.8 is not yet signed off. It mends a fault of the release 1.7 RTL: a core reset that came and went while `core_clk` was stopped left the core looking ready to the bridge, so the next transfer could end OKAY with the register file's answer from before the reset, or end OKAY and be lost ([Interface of l2dl](doc/interface.rst), section Resets). The bridge now waits for `core_active` to be seen low after such a reset, and the register file's handshake takes the reset from its synchronizer's output. The chained test `stopped_core_reset` fails on the release 1.7 RTL ([Verification](doc/verification.rst), section Release 1.8). All three levels were laid out again (run r55, commit 4452c79), and the record of each ended `SIGNOFF PASS` with every own check and view check passing. Those records ran the bench of release 1.7. The test was added after them (commit 32c7bc3), so the whole sign-off with it in the bench, the release run from a fresh clone and the tag are still open. CI on a fresh clone of commit 050c2d9, with the test, passed the bench with coverage and mutants at `l2dl` (rtl_simulation_s 18.5 s, 29 of 30 and 18 of 20 mutants caught, as in release 1.7) and the bench at `l2dl_dual`; its result at `l2dl_fast` and in the later steps is not yet recorded. The documents also give the register transfer time of transfers issued back to back, up to 7 wait states.
+Releases 1.0 to 1.7 are signed off; release 1.7 is commit 4c6c657 (tag `v1.7`, run r53). Release 1.8 is not yet signed off. It mends a fault of the release 1.7 RTL: a core reset that came and went while `core_clk` was stopped left the core looking ready to the bridge, so the next transfer could end OKAY with the register file's answer from before the reset, or end OKAY and be lost ([Interface of l2dl](doc/interface.rst), section Resets). The bridge now waits for `core_active` to be seen low after such a reset, and the register file's handshake takes the reset from its synchronizer's output. The chained test `stopped_core_reset` fails on the release 1.7 RTL ([Verification](doc/verification.rst), section Release 1.8). All three levels were laid out again (run r55, commit 4452c79), and the record of each ended `SIGNOFF PASS` with every own check and view check passing. Those records ran the bench of release 1.7. The test was added after them (commit 32c7bc3), so the whole sign-off with it in the bench, the release run from a fresh clone and the tag are still open. CI on a fresh clone of commit 050c2d9, with the test, passed every step (11 passed, 2,691 s), the bench at every level among them. The documents also give the register transfer time of transfers issued back to back, up to 7 wait states.
 
 These points are open or weak (detail in the release history).
 
