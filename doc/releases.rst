@@ -10,7 +10,7 @@ Release 1.8
 
 Release 1.8 mends one fault of the release 1.7 RTL and lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the constraints, outlines, pins, spares, margins and thread count of release 1.7. The layouts of release 1.8 are those of run r55.
 
-Release 1.8 is **not yet signed off**. The three layouts of run r55 (commit 4452c79) were each recorded with ``signoff run --record``, which ended ``SIGNOFF PASS``, and every own check and view check passed on them. Those records ran the bench of release 1.7. The test of release 1.8 came after them (commit 32c7bc3), so the whole sign-off with it in the bench, the release run from a fresh clone and the tag ``v1.8`` are still to come. CI on a fresh clone of commit 050c2d9, with an empty ``HOME``, passed every step in 2,691 s with the machine shared (model 4 s, cases 8, function 761 with coverage and mutants at ``l2dl``, function-dual 785, function-fast 647, flow 222, synth-dual 126, then synth-fast and the three equivalence proofs). The new test passed at every level, and the mutation check caught 29 of 30 and 18 of 20 with the survivors of release 1.7.
+Release 1.8 is commit 1eb293d, tagged ``v1.8``, and all three levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, laid out the three levels side by side, and ``signoff run --release`` at each level on that build, one after the other, ended ``SIGNOFF PASS`` with every recorded figure of run r55 equal, each followed by the own checks and view checks with no failure (868, 796 and 821 s, run r56). This was the first whole sign-off with the test of release 1.8 in the bench; the records of run r55 ran the bench of release 1.7. Commits after 1eb293d change documents and records only. CI passed on a fresh clone of 1eb293d in 1,029 s beside the release runs (function 328 s, function-dual 236, function-fast 205, flow 112, synth-dual 56, synth-fast 48, the three equivalence proofs 12 to 15 each), as it had on commit 050c2d9. The new test passed at every level, and the mutation check caught 29 of 30 and 18 of 20 with the survivors of release 1.7. On the release 1.7 RTL the test fails all 142 trials at every level (Verification, section Release 1.8).
 
 A core reset that came and went while ``core_clk`` was stopped left ``core_active`` high, since the register file applies its reset only at a ``core_clk`` edge, and the bridge took the core as ready once its own view of the reset had cleared. At the first ``core_clk`` edge the register file, whose registered reset rises only at that edge, gave its held answer to the bridge's next request. A read could end OKAY with its value from before the reset, and a write could end OKAY and be lost. The release 1.7 RTL and every earlier one fail the same way.
 

@@ -595,7 +595,15 @@ On the release 1.7 RTL at ``l2dl`` all 142 trials fail (``signoff run --only des
    BENCH FAIL core_reset, case stopped core reset, trial 48, read of RX_DELIV 3, core_clk stopped 5.4 ns after edge A, then read of RX_DELIV 7: read of RX_DELIV 7 ended 62.30 ns after the release (core_clk running from 54 ns) with OKAY and 0x00008007, the core is in reset and this is the value from before the reset
    BENCH FAIL core_reset, case stopped core reset, trial 51, read of RX_DELIV 3, core_clk stopped 5.5 ns after edge A, then write of RX_DELIV 7: write of RX_DELIV 7 ended 62.20 ns after the release (core_clk running from 54 ns) with OKAY, the core is in reset
 
-The test was not run on the release 1.7 RTL at ``l2dl_dual`` and ``l2dl_fast``. On the mended RTL it passes at every level in CI on commit 050c2d9, with the whole bench. The test runs only at ``hclk`` of 400 MHz and with the one pulse width and restart time above. It does not sweep the phase of the release against ``core_clk`` separately from the stop.
+The same run on the release 1.7 RTL at ``l2dl_dual`` and ``l2dl_fast`` (run r56) also fails all 142 trials at each level. At ``l2dl_dual`` the second transfer waited for ``core_clk`` in 139 trials and ended OKAY in 3 (two reads with 0x00008007, one write). At ``l2dl_fast``, whose core cycle of 1.0 ns puts the stop at more phases of the two clocks, it waited in 128 and ended OKAY in 14 (seven reads with 0x00008007, seven writes):
+
+.. code-block:: text
+
+   l2dl_fast: stopped core reset, 142 trials: the read in flight ended OKAY in 58, the next transfer OKAY in 14 and ERROR after core_clk ran again in 128
+   l2dl_fast: BENCH FAIL core_reset, case stopped core reset, cycle 46028: 142 of 142 rounds failed, 0 faults at the ports and 149 in responses and values
+   l2dl_dual: stopped core reset, 142 trials: the read in flight ended OKAY in 58, the next transfer OKAY in 3 and ERROR after core_clk ran again in 139
+
+On the mended RTL it passes at every level in CI on commits 050c2d9 and 1eb293d, and in the release run of every level (run r56), with the whole bench. The test runs only at ``hclk`` of 400 MHz and with the one pulse width and restart time above. It does not sweep the phase of the release against ``core_clk`` separately from the stop.
 
 Release 1.7
 -----------

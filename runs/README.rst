@@ -570,3 +570,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r55-stopped-reset.rst
+   * - r56-release
+     - all three
+     - GDS, views and sign-off of the three levels from a clean checkout of 1eb293d (``v1.8``), the first whole sign-off with the test ``stopped_core_reset``; release runs SIGNOFF PASS at l2dl, l2dl_dual and l2dl_fast in turn, every recorded figure equal, every own and view check passing; the test failing on the release 1.7 RTL at l2dl_dual and l2dl_fast
+     - 26.6 (l2dl), 20.9 (l2dl_dual), 21.1 (l2dl_fast)
+     - 0
+     - 8.5 (l2dl), 6.7 (l2dl_dual), 7.5 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r56-release.rst

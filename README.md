@@ -32,13 +32,13 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 18.81 um | 884 in 61 islands; 18.90 um | 884 in 61 islands; 18.85 um |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual` | built and checked, cell `l2dl`, LEF equal to `l2dl`'s |
 
-All figures come from the layouts of release 1.8, run r55 from commit 4452c79, recorded with `signoff run --record` at every level. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of every level is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay; the worst paths in `func` have +35.6, +43.8 and +32.0 ps at SS, each from `m_axi_wready` into the skid registers of `egress`. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (30.7, 35.7 and 39.9 ps at TT) and holds the tree's inner pins to the data limit.
+All figures come from the layouts of release 1.8, run r55 from commit 4452c79, recorded with `signoff run --record` at every level, and came out equal in the release run r56 from a fresh clone of 1eb293d. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of every level is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay; the worst paths in `func` have +35.6, +43.8 and +32.0 ps at SS, each from `m_axi_wready` into the skid registers of `egress`. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (30.7, 35.7 and 39.9 ps at TT) and holds the tree's inner pins to the data limit.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.7 are signed off; release 1.7 is commit 4c6c657 (tag `v1.7`, run r53). Release 1.8 is not yet signed off. It mends a fault of the release 1.7 RTL: a core reset that came and went while `core_clk` was stopped left the core looking ready to the bridge, so the next transfer could end OKAY with the register file's answer from before the reset, or end OKAY and be lost ([Interface of l2dl](doc/interface.rst), section Resets). The bridge now waits for `core_active` to be seen low after such a reset, and the register file's handshake takes the reset from its synchronizer's output. The chained test `stopped_core_reset` fails on the release 1.7 RTL ([Verification](doc/verification.rst), section Release 1.8). All three levels were laid out again (run r55, commit 4452c79), and the record of each ended `SIGNOFF PASS` with every own check and view check passing. Those records ran the bench of release 1.7. The test was added after them (commit 32c7bc3), so the whole sign-off with it in the bench, the release run from a fresh clone and the tag are still open. CI on a fresh clone of commit 050c2d9, with the test, passed every step (11 passed, 2,691 s), the bench at every level among them. The documents also give the register transfer time of transfers issued back to back, up to 7 wait states.
+Releases 1.0 to 1.8 are signed off; release 1.8 is commit 1eb293d (tag `v1.8`, run r56). It mends a fault of the release 1.7 RTL: a core reset that came and went while `core_clk` was stopped left the core looking ready to the bridge, so the next transfer could end OKAY with the register file's answer from before the reset, or end OKAY and be lost ([Interface of l2dl](doc/interface.rst), section Resets). The bridge now waits for `core_active` to be seen low after such a reset, and the register file's handshake takes the reset from its synchronizer's output. The chained test `stopped_core_reset` fails all 142 trials on the release 1.7 RTL at every level ([Verification](doc/verification.rst), section Release 1.8). All three levels were laid out again (run r55, commit 4452c79). A fresh clone of 1eb293d laid them out again and `signoff run --release` ended `SIGNOFF PASS` at each level, with the test in the bench, every recorded figure equal and every own check and view check passing (run r56). CI passed on a second fresh clone of 1eb293d (11 passed, 1,029 s). Commits after 1eb293d change documents and records only. The documents also give the register transfer time of transfers issued back to back, up to 7 wait states.
 
 These points are open or weak (detail in the release history).
 
@@ -68,7 +68,7 @@ These points are open or weak (detail in the release history).
 | 1.5 | 5ce6648 (`v1.5`) | spare cells for metal-only fixes at every level, thread count fixed, port buffers at their pins, the derivative's cell `l2dl_dual`, hold repair without padding | r44 to r46 |
 | 1.6 | 6054901 (`v1.6`) | hold recovery at its causes (shift exception, macro gates' buffers one level up where the clock transition allows), the grade's clock transition held on every clock net | r47 to r51 |
 | 1.7 | 4c6c657 (`v1.7`) | key load held for every queued job, transfers abandoned by `hresetn` leave nothing at the ports; every level laid out again | r52, r53 |
-| 1.8 (open) | not tagged | a core reset with `core_clk` stopped no longer lets a transfer take an answer from before it; root buffers over their ports; every level laid out again | r54, r55 |
+| 1.8 | 1eb293d (`v1.8`) | a core reset with `core_clk` stopped no longer lets a transfer take an answer from before it; root buffers over their ports; every level laid out again | r54 to r56 |
 
 ## Documents
 
