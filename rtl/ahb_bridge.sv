@@ -54,23 +54,10 @@ module ahb_bridge (
   );
 
   // The bridge's own view of the core reset needs no core clock edge, so a
-  // transfer is ended even while core_clk is stopped. A core reset that comes
-  // and goes while core_clk is stopped leaves core_active high, since the
-  // register file sees the reset only at its next edge, so a core reset seen
-  // while core_active is high holds the core as not ready until core_active
-  // has been seen low.
-  logic core_reset_pending;
+  // transfer is ended even while core_clk is stopped.
   logic core_ready;
 
-  always_ff @(posedge hclk) begin
-    if (!active_sync) begin
-      core_reset_pending <= 1'b0;
-    end else if (core_reset_q) begin
-      core_reset_pending <= 1'b1;
-    end
-  end
-
-  assign core_ready = active_sync && !core_reset_q && !core_reset_pending;
+  assign core_ready = active_sync && !core_reset_q;
 
   // address phase, kept through reset so that a transfer accepted before
   // the bridge leaves reset is still performed
@@ -185,9 +172,14 @@ module ahb_bridge (
   // until the core answers it, so that the core completes it once and its
   // answer is seen, and dropped, before a new request is raised; only a core
   // that is not ready drops it, since its reset clears the request's
-  // answer in the register file.
+  // answer in the register file. At the first edge after hclk has been
+  // stopped, the synchronized flags and the registered copy may predate a
+  // core reset that came meanwhile, so a request is raised only while the
+  // synchronizer output is high, and the transfer waits in ACCESS until the
+  // copy ends it with ERROR. No other register reads that output, so an edge
+  // close to the fall cannot split the response state from its error flag.
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (start && core_rst_n) begin
       xreq <= 1'b1;
     end else if (ack_sync || !core_ready) begin
       xreq <= 1'b0;

@@ -69,16 +69,22 @@ module regs
   localparam logic [SETTLE_BITS-1:0] SETTLE_START = SETTLE_BITS'(2 ** SETTLE_BITS - QUIET_CYCLES);
 
   logic [SETTLE_BITS-1:0] settle_count;
+  logic core_active_q;
 
   always_ff @(posedge clk) begin
     if (crossing_reset) begin
       settle_count <= SETTLE_START;
-      core_active <= 1'b0;
-    end else if (!core_active) begin
+      core_active_q <= 1'b0;
+    end else if (!core_active_q) begin
       settle_count <= settle_count + 1'b1;
-      core_active <= &settle_count;
+      core_active_q <= &settle_count;
     end
   end
+
+  // The flag falls with the synchronizer's output, which the port clears at
+  // once, so the bridge sees a core reset through it also while core_clk is
+  // stopped, and a high flag always means a core that has left its last reset.
+  assign core_active = core_active_q & rst_n;
 
   // four-phase handshake, answered the cycle after the access
   logic armed;
@@ -88,7 +94,7 @@ module regs
   logic write;
   logic [31:0] read_data;
 
-  assign answer = request_sync & ~xack & ~answer_pending & core_active & ~rst_q;
+  assign answer = request_sync & ~xack & ~answer_pending & core_active_q & ~rst_q;
   assign access = answer & armed;
   assign write = access & xwrite;
 
