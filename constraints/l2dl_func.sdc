@@ -87,9 +87,9 @@ set_max_delay $core_period -ignore_clock_latency -from $bridge_words -to [get_cl
 set_false_path -hold -from $bridge_words -to [get_clocks core_clk]
 
 # register crossing, core to hclk
-set core_flags [get_cells {u_regs.xack* u_regs.core_active* u_regs.irq_level*}]
+set core_flags [get_cells {u_regs.xack* u_regs.core_active* u_regs.irq_level* u_core_reset_sync.stage2_n*}]
 set core_words [get_cells {u_regs.xerr* u_regs.xrdata*}]
-# Acknowledge, core status and interrupt level enter sync_2ff in the bridge, bounded by one core period.
+# Acknowledge, core status and interrupt level enter sync_2ff in the bridge, bounded by one core period. The core status is gated by the core reset synchronizer's output, whose last stage is bounded with them.
 set_max_delay $core_period -ignore_clock_latency -from $core_flags -to [get_clocks hclk]
 # These flags are asynchronous to hclk, so hold has no meaning on them.
 set_false_path -hold -from $core_flags -to [get_clocks hclk]

@@ -55,7 +55,7 @@ set groups [list \
   "hresetn to ahb and irq" [list -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp irq}]] \
   "core_rst_n"             [list -from [get_ports core_rst_n]] \
   "crossings into core"    [list -from [get_cells {u_ahb_bridge.x*}] -to [get_clocks core_clk]] \
-  "crossings into hclk"    [list -from [get_cells {u_regs.xack* u_regs.core_active* u_regs.irq_level* u_regs.xerr* u_regs.xrdata*}] -to [get_clocks hclk]] \
+  "crossings into hclk"    [list -from [get_cells {u_regs.xack* u_regs.core_active* u_regs.irq_level* u_regs.xerr* u_regs.xrdata* u_core_reset_sync.stage2_n*}] -to [get_clocks hclk]] \
 ]
 
 set lines [list [format "%-24s %8s %6s %5s  %s" group slack levels slvt "start -> end"]]

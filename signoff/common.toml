@@ -64,6 +64,14 @@ scheme = "synchroniser"
 from = ["u_regs.xack*", "u_regs.core_active*", "u_regs.irq_level*"]
 reason = "acknowledge, core status and interrupt level into sync_2ff in the bridge"
 
+# core_active leaves the register file gated by the core reset synchronizer's
+# output, so that it falls with the port while core_clk is stopped.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2_n"]
+to = ["u_ahb_bridge.u_core_sync.*"]
+reason = "the core reset synchronizer's last stage gates core_active into sync_2ff in the bridge; both are core_clk flops, and the gate's output falls when either falls"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.xrdata*", "u_regs.xerr*"]
