@@ -68,11 +68,11 @@
       "+test=workload",
       "+test=snow +then=mix1",
       "+test=sdap +then=errors",
-      "+test=control +then=dense",
+      "+test=control +then=dense +hclk_start_ns=500",
       "+test=bounds +then=keys",
       "+test=ringfull +then=ringclip",
       "+test=rekey +then=keyload +watchdog_ns=400000",
-      "+test=mix1 +stall +seed=1",
+      "+test=mix1 +stall +seed=1 +chain=stopped_hclk_reset,stopped_hclk_write",
       "+test=mix2 +axi_error +seed=2",
       "+test=core_reset +chain=clock_stop,stopped_core_reset",
       "+test=hclk_reset +chain=bridge_states,abandoned",

@@ -68,11 +68,11 @@
       "+test=workload +period_ns=1.0",
       "+test=snow +then=mix1 +period_ns=1.0",
       "+test=sdap +then=errors +period_ns=1.0",
-      "+test=control +then=dense +period_ns=1.0",
+      "+test=control +then=dense +hclk_start_ns=500 +period_ns=1.0",
       "+test=bounds +then=keys +period_ns=1.0",
       "+test=ringfull +then=ringclip +period_ns=1.0",
       "+test=rekey +then=keyload +watchdog_ns=400000 +period_ns=1.0",
-      "+test=mix1 +stall +seed=1 +period_ns=1.0",
+      "+test=mix1 +stall +seed=1 +chain=stopped_hclk_reset,stopped_hclk_write +period_ns=1.0",
       "+test=mix2 +axi_error +seed=2 +period_ns=1.0",
       "+test=core_reset +chain=clock_stop,stopped_core_reset +period_ns=1.0",
       "+test=hclk_reset +chain=bridge_states,abandoned +period_ns=1.0",

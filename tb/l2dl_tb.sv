@@ -46,6 +46,8 @@ module l2dl_tb;
   real  hclk_period_ns;
   real  hclk_offset_ns;
   bit   core_clk_run;
+  bit   hclk_run;
+  real  hclk_start_ns;
   real  core_rise_ns;
   real  hclk_rise_ns;
 
@@ -305,10 +307,35 @@ module l2dl_tb;
     hclk_offset_ns = ((hclk_seed * 733 + 311) % 2500) / 1000.0;
     hclk_period_ns = 2.5;
     void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
+    // with +hclk_start_ns hclk is stopped from time 0
+    hclk_start_ns = -1.0;
+    void'($value$plusargs("hclk_start_ns=%f", hclk_start_ns));
+    hclk_run = hclk_start_ns < 0.0;
     hclk = 1'b0;
     #(hclk_offset_ns);
-    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    // A stopped clock stays low and restarts with a rising edge at once, so
+    // that a restart can be placed at any time and not only on the old grid.
+    forever begin
+      if (!hclk_run) begin
+        wait (hclk_run);
+        hclk = 1'b1;
+      end
+      #(hclk_period_ns / 2.0);
+      if (hclk_run || hclk) hclk = ~hclk;
+    end
   end
+
+  // called while hclk is high, it stops low after the next fall
+  task automatic hclk_stop();
+    hclk_run = 1'b0;
+    @(negedge hclk);
+  endtask
+
+  // returns at the first rising edge, which comes at once
+  task automatic hclk_restart();
+    hclk_run = 1'b1;
+    wait (hclk === 1'b1);
+  endtask
 
   always @(posedge core_clk) core_rise_ns = $realtime;
   always @(posedge hclk) hclk_rise_ns = $realtime;
@@ -2771,6 +2798,225 @@ module l2dl_tb;
     abandon_end("stopped core reset", trials);
   endtask
 
+  // hclk stopped through a core reset
+
+  localparam int HCLK_TRIES = 60;
+
+  // restart times after the release, in 2 ns steps to 100 ns and one long one
+  function automatic real restart_after(int step);
+    return step <= 50 ? 2.0 * step : 341.0;
+  endfunction
+
+  // offered again after each ERROR, HCLK_TRIES times at most
+  task automatic offer_until_okay(input bit write, input int addr, input logic [31:0] value, input bit now,
+                                  output logic [31:0] data, output int resp, output int refused);
+    int cycles;
+    refused = 0;
+    for (int k = 0; k < HCLK_TRIES; k++) begin
+      u_ahb.transfer(write, 12'(addr), value, 3'd2, now && k == 0, data, resp, cycles);
+      if (resp != u_ahb.ERROR) return;
+      refused++;
+    end
+  endtask
+
+  // A core reset with hclk running lets a trial that found no OKAY leave a
+  // ready core to the next, so that every trial is judged on its own.
+  task automatic reset_with_hclk(output bit ready);
+    logic [31:0] data;
+    int          resp;
+    int          refused;
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    enable_issued = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(period_ns * 0.6);
+    core_rst_n = 1'b1;
+    offer_until_okay(1'b0, ID, 32'h0, 1'b0, data, resp, refused);
+    ready = resp == u_ahb.OKAY;
+    if (!ready)
+      abandon_fail($sformatf("read of ID after a core reset with hclk running ended with %s after %0d ERROR",
+                             response_name(resp), refused));
+  endtask
+
+  // Called just after a rising edge of hclk. hclk stops low after the next
+  // fall, core_rst_n is low from 6.6 ns later for 56 ns with core_clk
+  // running, and hclk runs again at the restart time after the release. The
+  // task returns at the first edge of the restart.
+  task automatic stopped_hclk_pulse(input real restart);
+    int stopped_edges;
+    hclk_stop();
+    stopped_edges = hclk_count;
+    #6.6;
+    fork
+      fall(56.0, 1'b0);
+    join_none
+    @(posedge core_rst_n);
+    release_ns = $realtime;
+    #(restart);
+    if (hclk_count != stopped_edges)
+      fail($sformatf("%0d hclk edges while hclk was stopped", hclk_count - stopped_edges));
+    hclk_restart();
+  endtask
+
+  // The core leaves reset and is ready while hclk is stopped. A read of ID,
+  // a write of RX_DELIV 5 or a read of it is offered at the second hclk edge
+  // after the restart and again after each ERROR, and must end OKAY within
+  // HCLK_TRIES offers (Interface of l2dl, section Resets: transfers go on
+  // when hclk runs again).
+  task automatic test_stopped_hclk_reset();
+    logic [31:0] id;
+    int          trials;
+    int          at_once;
+    int          most_refused;
+    abandon_begin("stopped hclk reset");
+    reg_read(ID, id);
+    trials = 0;
+    at_once = 0;
+    most_refused = 0;
+    for (int step = 0; step <= 51; step++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        real         restart;
+        bit          write;
+        int          addr;
+        logic [31:0] value;
+        logic [31:0] data;
+        int          resp;
+        int          refused;
+        int          cycles;
+        string       what;
+        bit          ready;
+        restart = restart_after(step);
+        write = kind == 1;
+        addr = kind == 0 ? ID : rx_deliv(5);
+        what = kind == 0 ? "read of ID" : $sformatf("%s of RX_DELIV 5", pick(write, "write", "read"));
+        case_name = $sformatf("stopped hclk reset, trial %0d, hclk restarted %0.1f ns after the release, %s",
+                              trials, restart, what);
+        rx_restore(5);
+        value = scratch_value(9);
+        repeat (4) @(posedge hclk);
+
+        @(posedge hclk);
+        stopped_hclk_pulse(restart);
+        #0.2;
+        offer_until_okay(write, addr, value, 1'b1, data, resp, refused);
+
+        // judged
+        if (resp == u_ahb.OKAY && refused == 0) at_once++;
+        if (resp == u_ahb.OKAY && refused > most_refused) most_refused = refused;
+        if (resp != u_ahb.OKAY)
+          abandon_fail($sformatf("%s ended with %s after %0d ERROR, the core has been ready since before hclk ran",
+                                 what, response_name(resp), refused));
+        else if (kind == 0 && data !== id)
+          abandon_fail($sformatf("%s ended OKAY after %0d ERROR with 0x%08x, ID is 0x%08x", what, refused, data, id));
+        else if (kind == 2 && data !== scratch[9])
+          abandon_fail($sformatf("%s ended OKAY after %0d ERROR with 0x%08x, the reset value is 0x%08x", what, refused,
+                                 data, scratch[9]));
+        else if (write) begin
+          scratch[9] = value;
+          u_ahb.transfer(1'b0, 12'(rx_deliv(5)), 32'h0, 3'd2, 1'b0, data, resp, cycles);
+          if (resp != u_ahb.OKAY || data !== value)
+            abandon_fail($sformatf("%s ended OKAY after %0d ERROR, then its read-back ended with %s and 0x%08x",
+                                   what, refused, response_name(resp), data));
+        end
+        if (round_failed) begin
+          reset_with_hclk(ready);
+          if (!ready) begin
+            abandon_round_end();
+            abandon_end("stopped hclk reset", trials + 1);
+            return;
+          end
+        end
+        abandon_round_end();
+        trials++;
+      end
+    end
+    case_name = "stopped hclk reset";
+    $display("stopped hclk reset, %0d trials: OKAY at the first offer in %0d, at most %0d ERROR before OKAY",
+             trials, at_once, most_refused);
+    abandon_end("stopped hclk reset", trials);
+  endtask
+
+  // The address phase of a write of RX_DELIV 6 is taken at the last hclk
+  // edge before hclk stops, and the core reset comes in its data phase. The
+  // write cannot reach the core before the reset, so OKAY must mean that it
+  // was performed after the reset and ERROR that it was not (Integration
+  // notes, section Known limits).
+  task automatic test_stopped_hclk_write();
+    int performed;
+    int not_performed;
+    int most_refused;
+    int trials;
+    abandon_begin("stopped hclk write");
+    performed = 0;
+    not_performed = 0;
+    most_refused = 0;
+    trials = 0;
+    for (int step = 0; step <= 51; step++) begin
+      real         restart;
+      logic [31:0] value;
+      logic [31:0] data;
+      int          resp;
+      int          cycles;
+      int          id_resp;
+      int          refused;
+      bit          taken;
+      bit          ready;
+      string       what;
+      restart = restart_after(step);
+      case_name = $sformatf("stopped hclk write, trial %0d, hclk restarted %0.1f ns after the release", trials, restart);
+      rx_restore(6);
+      value = scratch_value(10);
+      repeat (4) @(posedge hclk);
+
+      fork
+        u_ahb.transfer(1'b1, 12'(rx_deliv(6)), value, 3'd2, 1'b0, data, resp, cycles);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          taken = ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_hready === 1'b1;
+          stopped_hclk_pulse(restart);
+        end
+      join
+      what = $sformatf("write of 0x%08x to RX_DELIV 6 ended with %s", value, response_name(resp));
+      if (!taken) abandon_fail("the address phase of the write was not taken at the last edge before hclk stopped");
+      if (resp != u_ahb.OKAY && resp != u_ahb.ERROR) abandon_fail(what);
+
+      // ready again
+      offer_until_okay(1'b0, ID, 32'h0, 1'b0, data, id_resp, refused);
+      if (refused > most_refused) most_refused = refused;
+      if (id_resp != u_ahb.OKAY) begin
+        abandon_fail($sformatf("%s, then the read of ID ended with %s after %0d ERROR", what,
+                               response_name(id_resp), refused));
+        reset_with_hclk(ready);
+        if (!ready) begin
+          abandon_round_end();
+          abandon_end("stopped hclk write", trials + 1);
+          return;
+        end
+      end else begin
+        if (resp == u_ahb.OKAY) begin
+          performed++;
+          scratch[10] = value;
+        end else if (resp == u_ahb.ERROR) begin
+          not_performed++;
+        end
+        u_ahb.transfer(1'b0, 12'(rx_deliv(6)), 32'h0, 3'd2, 1'b0, data, resp, cycles);
+        if (resp != u_ahb.OKAY)
+          abandon_fail($sformatf("%s, then its read-back ended with %s", what, response_name(resp)));
+        else if (data !== scratch[10])
+          abandon_fail($sformatf("%s, then RX_DELIV 6 read back 0x%08x, expected 0x%08x", what, data, scratch[10]));
+        scratch[10] = data;
+      end
+      abandon_round_end();
+      trials++;
+    end
+    case_name = "stopped hclk write";
+    $display("stopped hclk write, %0d trials: the write OKAY and performed in %0d, ERROR and not performed in %0d, at most %0d ERROR before the core was ready",
+             trials, performed, not_performed, most_refused);
+    abandon_end("stopped hclk write", trials);
+  endtask
+
   task automatic test_abandoned();
     test_abandon_between_edges();
     test_abandon_refused();
@@ -2787,6 +3033,8 @@ module l2dl_tb;
       "abandon_refused": test_abandon_refused();
       "abandon_clock_stopped": test_abandon_clock_stopped();
       "stopped_core_reset": test_stopped_core_reset();
+      "stopped_hclk_reset": test_stopped_hclk_reset();
+      "stopped_hclk_write": test_stopped_hclk_write();
       default: fail($sformatf("no test %s", name));
     endcase
   endtask
@@ -2805,6 +3053,7 @@ module l2dl_tb;
   initial begin
     string next_case;
     string chained;
+    string loaded_case;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     scan_mode = 1'b0;
@@ -2839,7 +3088,8 @@ module l2dl_tb;
       "hclk_reset": case_name = "mix1";
       "short_reset": case_name = "sdap";
       "clock_stop", "pulse_phases", "bridge_states", "abandoned", "abandon_between_edges", "abandon_refused",
-      "abandon_clock_stopped", "stopped_core_reset": case_name = "tiny";
+      "abandon_clock_stopped", "stopped_core_reset", "stopped_hclk_reset", "stopped_hclk_write":
+        case_name = "tiny";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2853,12 +3103,26 @@ module l2dl_tb;
     repeat (10) @(posedge core_clk);
     #(period_ns * 0.4);
     core_rst_n = 1'b1;
-    repeat (4) @(posedge hclk);
+    if (hclk_start_ns >= 0.0) begin
+      // power-up with the core out of reset before hclk runs
+      #(hclk_start_ns);
+      hclk_restart();
+      repeat (8) @(posedge hclk);
+    end else begin
+      repeat (4) @(posedge hclk);
+    end
     #0.3;
     hresetn = 1'b1;
     repeat (4) @(posedge hclk);
     // transfers end with ERROR until the bridge sees the core ready
-    wait_core_ready();
+    if (hclk_start_ns >= 0.0) begin
+      loaded_case = case_name;
+      case_name = $sformatf("power-up, hclk started %0.1f ns after the release of core_rst_n", hclk_start_ns);
+      wait_core_ready();
+      case_name = loaded_case;
+    end else begin
+      wait_core_ready();
+    end
 
     case (test_name)
       "core_reset": test_core_reset();
@@ -2868,7 +3132,8 @@ module l2dl_tb;
       "rekey": test_rekey();
       "keyload": test_keyload();
       "clock_stop", "pulse_phases", "bridge_states", "abandoned", "abandon_between_edges", "abandon_refused",
-      "abandon_clock_stopped", "stopped_core_reset": run_reset_test(test_name);
+      "abandon_clock_stopped", "stopped_core_reset", "stopped_hclk_reset", "stopped_hclk_write":
+        run_reset_test(test_name);
       default: run_case();
     endcase
     // second case
