@@ -376,8 +376,8 @@ Known limits
 The limits of this release that the chip team must allow for are listed below.
 
 - Every AHB-Lite transfer that reaches the block while the core is in reset or not yet ready ends with ERROR and is not performed, so software must retry after a core reset until a transfer ends with OKAY. A transfer in flight when ``core_rst_n`` falls ends within five ``hclk`` edges, with or without ``core_clk`` (release 1.0 held it with wait states for the whole core reset). The guarantee that no transfer is performed twice or answered for another needs ``hclk`` of 100 MHz or more.
-- ``core_clk`` must run for the core to leave reset, since its reset is released synchronously. A transfer to a core that is out of reset with ``core_clk`` stopped waits until the clock runs again, as in release 1.0. After a core reset that comes while ``core_clk`` is stopped, every transfer ends with ERROR until the core has run through its reset and quiet cycles.
-- A ``core_rst_n`` pulse must be wide enough to clear the flops of both its reset synchronizers. A pulse that only the bridge's synchronizer takes leaves the bridge waiting for the core to show the reset, so every transfer ends with ERROR until the next core reset.
+- ``core_clk`` must run for the core to leave reset, since its reset is released synchronously. A transfer to a core that is out of reset with ``core_clk`` stopped waits until the clock runs again, as in release 1.0. After a core reset that comes while ``core_clk`` is stopped, every transfer ends with ERROR until the core has run through its reset and quiet cycles. ``hclk`` may also be stopped during a core reset, or started only after the core has left reset at power-up. A transfer offered in the first two ``hclk`` cycles after it runs again then ends with ERROR and is not performed, and a retry is performed once the core is ready (release 1.8 answered every later transfer with ERROR in that case).
+- A ``core_rst_n`` pulse must be wide enough to clear the flops of both its reset synchronizers. A pulse that only one of them takes resets one side alone. If only the bridge's synchronizer takes it, the core keeps its state, transfers end with ERROR for a few ``hclk`` cycles, and a write that ended with ERROR then may still have been performed. If only the core's takes it, the core is reset and transfers end with ERROR until it has left reset again. This follows from the design and is not simulated, since the testbench cannot make a pulse that one synchronizer misses.
 - The memories have typical Liberty views only. The block's timing derates them by a further 10%, and their power and drop are estimates.
 - The timing models cover the func mode. The shift mode is timed by the exported ``l2dl_shift.sdc`` on the netlist and parasitics.
 - The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). Port paths at other corners and such output paths must be judged with the committed constraints, as described above.

@@ -511,9 +511,9 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously, two cycles of its own clock after the port rises, plus one cycle for each unit's registered copy. After it leaves reset the register file answers no request for 32 core cycles in ``l2dl`` and ``l2dl_dual`` (8 in release 1.0) and for 40 in ``l2dl_fast``. The bridge can raise a request in the ``hclk`` cycle in which it sees a core reset and withdraws it at most three ``hclk`` cycles after the fall. The quiet cycles let that request fall before the core answers again for any ``hclk`` of 100 MHz or more, as derived under Quiet cycles below.
 
-The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy, which needs no ``core_clk`` edge. The bridge takes the core as ready only when the flag is high and its own view shows no core reset. After a core reset that its view showed while the flag was high, it also waits until it has seen the flag low, since a core reset that comes and goes while ``core_clk`` is stopped leaves the flag high. The register file's side of the crossing takes the reset from the synchronizer's output as well as from its registered copy, so at the first ``core_clk`` edge after any core reset it gives no answer and lowers the flag. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. A request stays up through a reset of the bridge until the core answers it, also while ``core_clk`` is stopped, and the next request is raised only after that answer has been seen and has fallen. A core reset withdraws the request instead, and the quiet cycles keep the core from answering it. An answer to a request from before either reset is therefore never taken for the answer to a later one.
+The bridge sees the core's reset in two ways. The register file's ``core_active`` flag reaches it through a two-flop synchronizer, and ``core_rst_n`` itself reaches it through a reset synchronizer clocked by ``hclk`` and a registered copy. Neither needs a ``core_clk`` edge to fall. The flag is gated by the output of the core's own reset synchronizer, which the port clears at once, so it is high only while the core is out of its last reset, whichever clock was stopped during that reset. The bridge takes the core as ready only when the flag is high and its own view shows no core reset, and raises a request only while its reset synchronizer's output is high. The register file's side of the crossing takes the reset from the synchronizer's output as well as from its registered copy, so at the first ``core_clk`` edge after any core reset it gives no answer. It raises no request until 4 ``hclk`` cycles after it has left its own reset and seen the core ready, and the count starts again whenever the core is not ready. A request stays up through a reset of the bridge until the core answers it, also while ``core_clk`` is stopped, and the next request is raised only after that answer has been seen and has fallen. A core reset withdraws the request instead, and the quiet cycles keep the core from answering it. An answer to a request from before either reset is therefore never taken for the answer to a later one.
 
-In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`` falls. The fall clears the bridge's reset synchronizer at once, and its output reaches the registered copy within 1.176 ns, the budget that the constraints give the port. The copy therefore shows the reset from E1 when the fall comes at least 1.176 ns before E1, and from E2 in every case, since a capture at E1 that goes metastable settles within the cycle. From there a transfer waiting on the core moves to the first ERROR cycle at the next edge (E3 at the latest) and to the second at the edge after (E4), and the master samples the end of the transfer at E5. Through ``core_active`` alone the same fall costs two ``core_clk`` edges, the crossing delay and the two-flop synchronizer before the bridge can react, which puts the end at E7 or later, and never while ``core_clk`` is stopped.
+In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`` falls. The fall clears the bridge's reset synchronizer at once, and its output reaches the registered copy within 1.176 ns, the budget that the constraints give the port. The copy therefore shows the reset from E1 when the fall comes at least 1.176 ns before E1, and from E2 in every case, since a capture at E1 that goes metastable settles within the cycle. From there a transfer waiting on the core moves to the first ERROR cycle at the next edge (E3 at the latest) and to the second at the edge after (E4), and the master samples the end of the transfer at E5. ``core_active`` falls with the port too, but it reaches the bridge only through its two-flop synchronizer, one to two edges after the registered copy.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +523,7 @@ In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`
    * - ``core_rst_n`` low
      - ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` fall at once and stay low until the core has left reset. Both buffer halves are freed, partly received or processed blocks are lost, and every register, key and index returns to its reset value. An AXI transaction in progress is abandoned, as AXI4 allows at ARESETn.
    * - Access while the core is in reset
-     - Ends with an ERROR response and is not performed, with or without ``core_clk``. This holds for every transfer whose data phase begins after E1 (E2 at a fall close to E1), until the bridge sees the core ready again: 3 ``hclk`` cycles after ``core_rst_n`` rises at the earliest, and not before ``core_active`` has been seen low after the fall and has then risen and passed the synchronizer, which needs ``core_clk``. A transfer offered in the 4 cycles after that is held with wait states and then performed once.
+     - Ends with an ERROR response and is not performed, with or without ``core_clk``. This holds for every transfer whose data phase begins after E1 (E2 at a fall close to E1), until the bridge sees the core ready again: 3 ``hclk`` cycles after ``core_rst_n`` rises at the earliest, and not before ``core_active``, which falls with the port, has risen again after the core's reset and quiet cycles and passed the synchronizer. That needs ``core_clk``. A transfer offered in the 4 cycles after that is held with wait states and then performed once.
    * - Access in flight when ``core_rst_n`` falls
      - Ends as the core's answer says if that answer reached the bridge first. Otherwise it ends with an ERROR response, however short the reset and whether or not ``core_clk`` runs. ``ahb_hresp`` rises by E3 at the latest, and the last cycle of the response (``ahb_hreadyout`` and ``ahb_hresp`` high) is sampled at E5 at the latest. A request that the core had not yet taken is not performed, a write performed before the reset is cleared by it, and every later transfer is performed exactly once with its own answer. Release 1.0 held the transfer with wait states until a few cycles after the core had left reset, and for the whole reset while ``core_clk`` was stopped.
    * - ``hresetn`` low
@@ -533,7 +533,7 @@ In the table, E1, E2 and so on are the rising ``hclk`` edges after ``core_rst_n`
    * - First beat after ``core_rst_n`` rises
      - ``s_axis_tready`` rises only when the stream logic is out of reset, so a beat offered in the first cycle after the release waits and is stored.
 
-``hclk`` may stop while the core works. Register transfers and ``irq`` go on when it runs again.
+``hclk`` may stop while the core works. Register transfers and ``irq`` go on when it runs again. A core reset may come and go while ``hclk`` is stopped. The bridge's view of it was cleared by the port, so it shows the reset from the first ``hclk`` edge after the restart until the third. A transfer offered then ends with ERROR and is not performed, and so does one whose address phase came before the stop, since no request is raised while the synchronizer's output is low. From then on the bridge takes the core as ready if it has left reset, and transfers are performed after the usual 4 cycles. A transfer is thus never performed on the strength of flags from before the stop.
 
 Quiet cycles
 ~~~~~~~~~~~~

@@ -145,7 +145,7 @@ The crossings are:
      - qualified by the synchronized acknowledge
    * - Core reset state ``core_active``
      - core to hclk
-     - two-flop synchronizer
+     - two-flop synchronizer, the flag gated by the core reset synchronizer's output (release 1.9)
    * - Interrupt level ``irq_level``
      - core to hclk
      - two-flop synchronizer
@@ -155,7 +155,9 @@ The crossings are:
 
 They are timed by ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns) with ``set_false_path -hold``. The held words have no reset and load only while their side's request and synchronized acknowledge are both low, so a reset of one side never changes a word that the other side is sampling. The core side answers a request that is already high when it leaves reset with an error acknowledge and does not perform it, so a stale request is never served and a core reset too short for the bridge to see cannot hang the bus. What each reset alone does at the ports is given in Interface of l2dl, section Resets.
 
-From release 1.1 the bridge also sees ``core_rst_n`` through a ``reset_sync`` of its own in the ``hclk`` domain and registers its output once, as it does its own reset. That view needs no ``core_clk`` edge, so a transfer waiting on the core ends with ERROR within five ``hclk`` edges of the fall even when ``core_clk`` is stopped. The bridge takes the core as ready only when this view and the synchronized ``core_active`` agree, and its settle count restarts whenever the core is not ready. With ``core_clk`` stopped the register file sees a core reset only at its next edge, so after a core reset that this view shows while ``core_active`` is high the bridge also waits until ``core_active`` has been seen low. The register file resets its handshake and quiet count from the synchronizer output as well as from its registered copy, so at that edge it answers nothing from before the reset. The change was made as an ECO on the routed 1.0 layout, as described in the integration notes.
+From release 1.1 the bridge also sees ``core_rst_n`` through a ``reset_sync`` of its own in the ``hclk`` domain and registers its output once, as it does its own reset. That view needs no ``core_clk`` edge, so a transfer waiting on the core ends with ERROR within five ``hclk`` edges of the fall even when ``core_clk`` is stopped. The bridge takes the core as ready only when this view and the synchronized ``core_active`` agree, and its settle count restarts whenever the core is not ready. The change was made as an ECO on the routed 1.0 layout, as described in the integration notes. From release 1.8 the register file resets its handshake and quiet count from the synchronizer output as well as from its registered copy, so at the first ``core_clk`` edge after a reset with the clock stopped it answers nothing from before the reset.
+
+From release 1.9 ``core_active`` leaves the register file gated by the output of the core's reset synchronizer. It falls with the port even while ``core_clk`` is stopped and is high only for a core that has left its last reset, whichever clock was stopped during it. The synchronizer's last stage takes the flags' bound toward ``hclk``. The bridge raises a request only while its reset synchronizer's output is high, so at the first ``hclk`` edge after a stop the flags from before it cannot pass a transfer to the core, which waits in ACCESS until the registered copy ends it with ERROR. Only the request reads that output, because the response state and its error flag must see a fall at the same edge. Release 1.8 held the core as not ready after a core reset seen while ``core_active`` was high until the flag had been seen low. After a core reset that came and went while ``hclk`` was stopped the flag never fell again, and every later transfer ended with ERROR.
 
 Test
 ----

@@ -580,6 +580,47 @@ The bench is unchanged in release 1.6, and two checks are added.
 
 The SE taps are generated from the netlist and counted apart from it, so a netlist whose scan flops the monitor does not reach fails on the count. The shift exception of release 1.6 rests on this check: with ``scan_en`` high at every SE pin, no D pin of a scan flop is sampled while the chains shift. ``make hold-correlation`` and ``make clock-lead`` are reports, not checks. The first stops on a missing or empty report, as seen on a layout report emptied by hand.
 
+Release 1.9
+-----------
+
+Release 1.9 adds two chained tests and a power-up variant. The sign-off command takes at most twelve runs, so the run ``test=mix1 +stall`` chains ``stopped_hclk_reset`` and ``stopped_hclk_write`` after its case, and the run ``test=control +then=dense`` starts ``hclk`` only 500 ns after ``core_rst_n`` is released (``+hclk_start_ns=500``), at every level. The bench can stop ``hclk`` low after a falling edge and run it again at any time with a rising edge. Every other run keeps its ``hclk`` edges, and on the release 1.8 RTL the logs of the eleven runs without ``+hclk_start_ns`` at ``l2dl`` are those of its release run r56 but for the source line of the final message and the simulator's wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Trials
+     - Pass rule
+   * - ``stopped_hclk_reset``: bus idle, ``hclk`` stopped, ``core_rst_n`` low 6.6 ns later for 56 ns with ``core_clk`` running, ``hclk`` running again 0 to 100 ns after the release in steps of 2 ns and at 341 ns, then a read of ID, a write of RX_DELIV 5 or a read of it at the second ``hclk`` edge, offered again after each ERROR
+     - 156
+     - OKAY within 60 offers, with ID's value, the written value on read-back, or the reset value 0
+   * - ``stopped_hclk_write``: as above, with the address phase of a write of RX_DELIV 6 taken at the last edge before the stop
+     - 52
+     - OKAY or ERROR; after the core answers again, read-back must show the value after OKAY and 0 after ERROR
+   * - Power-up: both resets low, ``core_rst_n`` released, ``hclk`` started 500 ns later and ``hresetn`` released 8 ``hclk`` cycles after that
+     - 1
+     - a read of ID ends OKAY within 40 offers, then the case runs
+
+On the release 1.8 RTL all three fail at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` (``signoff run --only design,bench`` with this bench). At ``l2dl`` and ``l2dl_dual`` 93 of 156 trials of ``stopped_hclk_reset`` fail, every restart from 42 ns on (44 ns at ``l2dl_fast``, 90 trials), and 33 of 52 of ``stopped_hclk_write`` (32 at ``l2dl_fast``). The writes restarted at 38 and 40 ns (40 and 42 ns at ``l2dl_fast``) ended with ERROR and were performed:
+
+.. code-block:: text
+
+   BENCH FAIL mix1, case stopped hclk reset, trial 63, hclk restarted 42.0 ns after the release, read of ID, cycle 27800: read of ID ended with ERROR after 60 ERROR, the core has been ready since before hclk ran
+   BENCH FAIL mix1, case stopped hclk write, trial 19, hclk restarted 38.0 ns after the release, cycle 109352: write of 0xa5a000b0 to RX_DELIV 6 ended with ERROR, then RX_DELIV 6 read back 0xa5a000b0, expected 0x00000000
+   BENCH FAIL control, case power-up, hclk started 500.0 ns after the release of core_rst_n, cycle 890: 40 reads of ID after the reset in a row ended with ERROR
+
+The mended RTL with the bridge's request raised even while its reset synchronizer's output is low (the gate of ``core_active`` alone) passes ``stopped_hclk_reset`` and the power-up, and fails 33 of 52 trials of ``stopped_hclk_write``, every restart from 38 ns on, each a write that ended with ERROR and was performed. The summary line of that test counts the responses and reads "ERROR and not performed in 52" there, so its failure lines and count of failed rounds are what judge it.
+
+On the mended RTL every run passes at every level, with these summaries at each:
+
+.. code-block:: text
+
+   stopped hclk reset, 156 trials: OKAY at the first offer in 0, at most 4 ERROR before OKAY
+   stopped hclk write, 52 trials: the write OKAY and performed in 0, ERROR and not performed in 52, at most 3 ERROR before the core was ready
+   stopped core reset, 142 trials: the read in flight ended OKAY in 58, the next transfer OKAY in 0 and ERROR after core_clk ran again in 0
+
+The tests run at 400 MHz of ``hclk`` with one pulse width, one stop time before the fall and the power-up at 500 ns only. ``irq`` after ``hclk`` runs again is not checked. A reset pulse that only one reset synchronizer takes cannot be made in the bench.
+
 Release 1.8
 -----------
 
