@@ -758,7 +758,7 @@ Every SRAM's clock passes a clock gate in its wrapper (18 gates for the 13 macro
 
 Before the first layout the gates' own buffer was to hang one tree level higher, from the net above the gates' net, so that the macro path loses one tree buffer against the register path. That level is 33 to 34 ps of late delay at FF in run r45 (``clkbuf_2_*`` into ``clock_macro_tap_*``), less the longer wire to the buffer and less the reconvergence credit of the shorter common path, so about 20 to 25 ps of lead was expected in hold terms. At SS the level is about 50 ps, which the skew aim of the clock-tree check (80 ps at SS over every register and macro clock pin, 34.8 ps in run r45) takes. The write paths into the macros pay about that at SS, against +127.6 to +138.3 ps of slack in run r45, and keep at least +30 ps. Delay cells cover the rest.
 
-The grade's 60 ps on clock nets bounds that lead. The macros sit in one row along the north edge, so a buffer hung from the upper net drives, or is driven through, a wire across much of the block, and its input reached 104 ps at SS in run r47, where it stood beside the gates. Sign-off holds the tree's inner pins to the data limit, so the clock-tree check reads the transition on every clock-net pin against 60 ps. As built, each buffer is tried at six places, in fifths of the way from the upper net's sink nearest to its gates up to the gates,, and stands nearest the gates where its input and the gates' clock pins meet 50 ps at SS on the placement estimate (``clock_inner_slew``, 10 ps under the limit for routing). Where no place on the upper net meets that, the buffer hangs on the gates' own net, as in release 1.5. Gates more than 40 um apart get a buffer for each group (``macro_tap_span``). Any clock net whose pins still miss the aim has its driver taken one size up, up to four rounds. Run r48 placed the buffer beside the upper net's sink instead, which lost the lead, and runs r47 to r50 give what each step did.
+The grade's 60 ps on clock nets bounds that lead. The macros sit in one row along the north edge, so a buffer hung from the upper net drives, or is driven through, a wire across much of the block, and its input reached 104 ps at SS in run r47, where it stood beside the gates. Sign-off holds the tree's inner pins to the data limit, so the clock-tree check reads the transition on every clock-net pin against 60 ps. As built, each buffer is tried at six places, in fifths of the way from the upper net's sink nearest to its gates up to the gates,, and stands nearest the gates where its input and the gates' clock pins meet 50 ps at SS on the placement estimate (``clock_inner_slew``, 10 ps under the limit for routing). Where no place on the upper net meets that, the buffer hangs on the gates' own net, as in release 1.5. Gates more than 40 um apart get a buffer for each group (``macro_tap_span``). Any clock net whose pins still miss the aim has its driver taken one size up, up to four rounds. From release 1.9 a net that misses it after that gets a second driver of the same size on the same input net, beside the loads that lie nearer the net's farthest load than its driver, and those loads move to it (``clkbuf_clone_N``). Run r48 placed the buffer beside the upper net's sink instead, which lost the lead, and runs r47 to r50 give what each step did.
 
 Correlation and margin
 ~~~~~~~~~~~~~~~~~~~~~~
