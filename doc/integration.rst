@@ -380,7 +380,7 @@ The limits of this release that the chip team must allow for are listed below.
 - A ``core_rst_n`` pulse must be wide enough to clear the flops of both its reset synchronizers. A pulse that only one of them takes resets one side alone. If only the bridge's synchronizer takes it, the core keeps its state, transfers end with ERROR for a few ``hclk`` cycles, and a write that ended with ERROR then may still have been performed. If only the core's takes it, the core is reset and transfers end with ERROR until it has left reset again. This follows from the design and is not simulated, since the testbench cannot make a pulse that one synchronizer misses.
 - The memories have typical Liberty views only. The block's timing derates them by a further 10%, and their power and drop are estimates.
 - The timing models cover the func mode. The shift mode is timed by the exported ``l2dl_shift.sdc`` on the netlist and parasitics.
-- The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). Port paths at other corners and such output paths must be judged with the committed constraints, as described above.
+- The exported constraints are exact for setup at SS and hold at FF, except that an output path may read worse by up to the clock path that its register shares with the reference register (18.0 ps in run r40). In release 1.9 the path from ``hresetn`` to ``ahb_hreadyout`` in ``shift`` reads 3.3 ps worse at SS than sign-off at ``l2dl_dual`` and 3.4 ps at ``l2dl_fast`` (run r57), since the layout's timing and sign-off took different reference registers for ``hclk``. Port paths at other corners and such output paths must be judged with the committed constraints, as described above.
 - The LEF abstract carries no antenna figures, since the kit has no antenna rules.
 - ``l2dl`` builds one AES-CTR engine (``AES_ENGINES`` = 1), and a workload block takes 9,315 core cycles against the specification's 12,000 for one engine. ``l2dl_dual`` builds two and takes 4,707 against 6,000. ``l2dl_fast`` builds one and takes 9,315 against 12,000, 9.3 us at 1 GHz.
 - A model gives each input's port net as a lumped pin capacitance. Where a port buffer stands far from its pin, the model's setup arc can read optimistic against the block's own: 0.53 ps on ``s_axis_tdata[118]`` of the grade in run r41, whose buffer stood 24 um inside. The grade's port buffers stand within 5 um of their pins from run r42 (at most 0.11 ps). In release 1.4 ``l2dl`` and ``l2dl_dual`` keep their released placement, where their arcs pass within 0.21 and 0.15 ps. From release 1.5 placement pulls the port buffers of every level to within 5 um of their pins, and the models of all three levels pass within 0.11 ps (run r45).

@@ -1,9 +1,63 @@
 Release history
 ===============
 
-Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes. Release 1.6 recovers hold cells at their causes, release 1.7 mends two faults of its RTL, and release 1.8 mends the core reset with ``core_clk`` stopped.
+Every release of l2dl is a tagged commit whose layout was rebuilt from a fresh clone with an empty build folder and ended ``SIGNOFF PASS`` in the sign-off command with the release bars. Release 1.0 was the first full layout. Release 1.1 changed the bus behaviour at a core reset as an ECO on that layout. Release 1.2 folded that change into the RTL and laid the block out again with less buffering and power. Release 1.3 adds a derivative level with two AES engines. Release 1.4 adds a speed grade at 1 GHz, a drop-in for ``l2dl``. Release 1.5 lays every level out again with spare cells for metal-only fixes. Release 1.6 recovers hold cells at their causes, release 1.7 mends two faults of its RTL, release 1.8 mends the core reset with ``core_clk`` stopped, and release 1.9 the core reset with ``hclk`` stopped.
 
 Unless a table says otherwise, figures are at SS, 0.63 V, 100 C with the grade's derates. Each run named here has its own record in the runs table.
+
+Release 1.9
+-----------
+
+Release 1.9 mends one fault of the release 1.8 RTL and lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the outlines, pins, spares, margins and thread count of release 1.8, one more step in the clock tree stage and the constraints of the new crossing. The layouts of release 1.9 are those of run r57.
+
+Release 1.9 is the commit tagged ``v1.9``, and its release run from a fresh clone is run r58. Until that run has passed, release 1.9 is not signed off.
+
+A core reset while ``hclk`` was stopped, with ``core_clk`` running, left the bridge answering every later transfer with ERROR until the next core reset with both clocks running, at every level, and so did a power-up whose ``hclk`` started after the core had left reset. Software that retried as the integration notes say could never configure the block again. The release 1.8 flag that held the core as not ready after a core reset seen while ``core_active`` was high was set when ``hclk`` ran again, since the bridge's own view of the reset had been cleared by the port and showed it for two cycles, and it was never cleared, since the core had already gone through its reset and quiet cycles and did not lower ``core_active`` again. The release 1.7 RTL passed these cases.
+
+- ``core_active`` leaves the register file gated by the output of the core's reset synchronizer, so it falls with the port also while ``core_clk`` is stopped and is high only for a core that has left its last reset (commit 9d6db11). The bridge's flag is removed, and the release 1.8 case still ends with ERROR without ``core_clk``.
+- The bridge raises a request only while its own core reset synchronizer's output is high (commit 9d6db11). At the first ``hclk`` edge after a stop the synchronized flags and the registered copy may predate a core reset, and a transfer whose address phase came before the stop was then passed to the core and performed although it ended with ERROR. Only the request reads that output, so the response state and its error flag still see a fall at the same edge (Design review, section Review of the change for release 1.1).
+- The synchronizer's last stage takes the flags' one-core-period bound into ``hclk`` and is listed as a crossing into the bridge's synchronizer (commit e97a599). The endpoints under the core reset's bound rose by four, to 2,992 to 2,994.
+- The clock tree stage gives a clock net that still misses its 50 ps aim after sizing a clone of its driver for its far loads, kept only where it lowers the worst transition of the nets it touches (commit 14201a3). The first layout of ``l2dl_dual`` read 63.0 ps on three clock pins once routed against the grade's 60 ps. ``l2dl`` keeps no clone, and ``l2dl_dual`` and ``l2dl_fast`` one each.
+- The bench can stop ``hclk`` and run it again at any time, and chains the tests ``stopped_hclk_reset`` and ``stopped_hclk_write`` after the case of run ``test=mix1 +stall``, and run ``test=control`` starts ``hclk`` 500 ns after the release of ``core_rst_n`` (commit 903c830). On the release 1.8 RTL they fail at every level (Verification, section Release 1.9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - ``l2dl``
+     - ``l2dl_dual``
+     - ``l2dl_fast``
+   * - Setup slack, ps (release 1.8)
+     - +30.0 (+26.6)
+     - +30.5 (+20.9)
+     - +27.7 (+21.1)
+   * - Hold slack at FF, ps
+     - +8.4
+     - +8.6
+     - +7.3
+   * - Clock-net transition, ps
+     - 53.9
+     - 57.6
+     - 58.4
+   * - Placed cells (goal)
+     - 59,639 (60,491)
+     - 69,140 (69,730)
+     - 59,848 (59,994)
+   * - Hold cells (aim)
+     - 1,397 (1,016)
+     - 1,373 (1,208)
+     - 1,374 (1,014)
+   * - Workload power, mW
+     - 62.34
+     - 65.38
+     - 73.04
+
+The worst setup of ``l2dl`` and ``l2dl_dual`` is still ``hresetn`` to ``ahb_hreadyout`` in ``shift``, and that of ``l2dl_fast`` is now ``m_axi_wready`` into the skid registers of ``egress`` in ``func``. These points are open (run r57):
+
+- The readback of the exported constraints fails at ``l2dl_dual`` and ``l2dl_fast``, which read ``hresetn`` to ``ahb_hreadyout`` in ``shift`` at SS 3.3 and 3.4 ps worse than sign-off against a tolerance of 3 ps. The flow's timing and sign-off picked different ``hclk`` reference registers near the mean arrival. No slack reads better.
+- The clock-layer check fails at ``l2dl_fast`` on the 1.1 um net from a register bank's clock gate to the buffer beside it, routed on M2 and M3 where the check allows 1.0 um of pin access.
+- Every level misses its hold-cell aim, and ``l2dl``'s core_clk skew rose to 63.3 ps, within 80 ps. Neither was traced.
+- The tests of release 1.9 run at 400 MHz of ``hclk`` with one pulse width and one stop time, and the power-up only at 500 ns. A core reset pulse that only one of the two reset synchronizers takes cannot be made in the bench, and its outcome in the integration notes is derived.
 
 Release 1.8
 -----------

@@ -580,3 +580,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r56-release.rst
+   * - r57-hclk-reset
+     - all three
+     - GDS, views and sign-off, the layouts of release 1.9; ``core_active`` gated by the core reset synchronizer, the request held back while the bridge's synchronizer shows the reset, a clone of a clock driver whose far loads miss the aim; SIGNOFF PASS at each level; readback failing at ``l2dl_dual`` and ``l2dl_fast`` and clock layers at ``l2dl_fast``
+     - 30.0 (l2dl), 30.5 (l2dl_dual), 27.7 (l2dl_fast)
+     - 0
+     - 8.4 (l2dl), 8.6 (l2dl_dual), 7.3 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r57-hclk-reset.rst
