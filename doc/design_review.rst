@@ -155,7 +155,7 @@ Release 1.0 held an AHB-Lite transfer that was in flight when ``core_rst_n`` fel
      - high
      - A power manager stops ``core_clk`` and then pulls ``core_rst_n`` low while a read is in ACCESS. The register file's registered reset and ``core_active`` are core-clock flops, so with no core edges ``core_active`` stays high, no acknowledge comes, and the bridge waits for the whole reset.
      - The bridge sees ``core_rst_n`` through a ``reset_sync`` of its own clocked by ``hclk`` (asserted at once, released after two ``hclk`` edges, bypassed in scan mode) and a registered copy. While that view or the synchronized ``core_active`` shows the core in reset, a transfer in ACCESS ends with ERROR and the request falls.
-     - Test ``clock_stop`` (run ``test=core_reset``): ``core_clk`` stopped, then ``core_rst_n`` low for 10,000 ``hclk`` cycles under a read and under a write in ACCESS, with the bound of E-3 on each. It hangs on the 1.0 RTL (no response within 64 ``hclk`` cycles). From release 1.8 the chained test ``stopped_core_reset`` after it stops ``core_clk`` under a read, pulses ``core_rst_n`` with the clock stopped and offers a second transfer before the clock runs again, which must end with ERROR without ``core_clk``. On the release 1.7 RTL all 142 of its trials fail at every level, since the core was taken as ready after such a reset. At ``l2dl`` the second transfer waited for the clock in 138 of them, and ended OKAY in 4, the reads with their value from before the reset; at ``l2dl_dual`` and ``l2dl_fast`` it ended OKAY in 3 and 14 (run r56). The test passes in the release run of every level (run r56). From release 1.9 the chained tests ``stopped_hclk_reset`` and ``stopped_hclk_write`` (run ``test=mix1 +stall``) stop ``hclk`` instead, pulse ``core_rst_n`` with ``core_clk`` running and run ``hclk`` again 0 to 341 ns after the release, and run ``test=control`` starts ``hclk`` 500 ns after the release at power-up. On the release 1.8 RTL 93 of 156 and 33 of 52 of their trials fail at ``l2dl`` and ``l2dl_dual`` and 90 and 32 at ``l2dl_fast``, and the power-up fails at every level, since the bridge waited for ``core_active`` to fall after a reset that it had not seen (Verification, section Release 1.9).
+     - Test ``clock_stop`` (run ``test=core_reset``): ``core_clk`` stopped, then ``core_rst_n`` low for 10,000 ``hclk`` cycles under a read and under a write in ACCESS, with the bound of E-3 on each. It hangs on the 1.0 RTL (no response within 64 ``hclk`` cycles). From release 1.8 the chained test ``stopped_core_reset`` after it stops ``core_clk`` under a read, pulses ``core_rst_n`` with the clock stopped and offers a second transfer before the clock runs again, which must end with ERROR without ``core_clk``. On the release 1.7 RTL all 142 of its trials fail at every level, since the core was taken as ready after such a reset. At ``l2dl`` the second transfer waited for the clock in 138 of them, and ended OKAY in 4, the reads with their value from before the reset; at ``l2dl_dual`` and ``l2dl_fast`` it ended OKAY in 3 and 14 (run r56). The test passes in the release run of every level (run r56). From release 1.9 the chained tests ``stopped_hclk_reset`` and ``stopped_hclk_write`` (run ``test=mix1 +stall``) stop ``hclk`` instead, pulse ``core_rst_n`` with ``core_clk`` running and run ``hclk`` again 0 to 341 ns after the release, and run ``test=control`` starts ``hclk`` 500 ns after the release at power-up. On the release 1.8 RTL 93 of 156 and 33 of 52 of their trials fail at ``l2dl`` and ``l2dl_dual`` and 90 and 32 at ``l2dl_fast``, and the power-up fails at every level, since the bridge waited for ``core_active`` to fall after a reset that it had not seen (Verification, section Release 1.9). They pass in the release run of every level (run r58).
    * - E-2
      - high
      - A ``core_rst_n`` pulse shorter than one core cycle keeps ``core_active`` low for only a few core cycles. With slow ``hclk`` or long crossing delays the core still sees the old request when it becomes active, answers it with an error, and the bridge, back in IDLE, takes that stale answer for its next transfer.

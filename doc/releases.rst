@@ -10,7 +10,7 @@ Release 1.9
 
 Release 1.9 mends one fault of the release 1.8 RTL and lays out ``l2dl``, ``l2dl_dual`` and ``l2dl_fast`` again with the outlines, pins, spares, margins and thread count of release 1.8, one more step in the clock tree stage and the constraints of the new crossing. The layouts of release 1.9 are those of run r57.
 
-Release 1.9 is the commit tagged ``v1.9``, and its release run from a fresh clone is run r58. Until that run has passed, release 1.9 is not signed off.
+Release 1.9 is commit e0f0c17, tagged ``v1.9``, and all three levels are **signed off**. A fresh clone of it beside the locked limits, with an empty build folder, laid out the three levels side by side, byte-equal to the last layouts of run r57, and ``signoff run --release`` at each level, one after the other, ended ``SIGNOFF PASS`` with every recorded figure equal (807, 787 and 811 s, run r58). The own checks and view checks that followed passed at ``l2dl`` and failed at ``l2dl_dual`` and ``l2dl_fast`` as in run r57. CI passed on a fresh clone of e0f0c17 in 1,026 s beside the release runs. Commits after e0f0c17 change documents and records only.
 
 A core reset while ``hclk`` was stopped, with ``core_clk`` running, left the bridge answering every later transfer with ERROR until the next core reset with both clocks running, at every level, and so did a power-up whose ``hclk`` started after the core had left reset. Software that retried as the integration notes say could never configure the block again. The release 1.8 flag that held the core as not ready after a core reset seen while ``core_active`` was high was set when ``hclk`` ran again, since the bridge's own view of the reset had been cleared by the port and showed it for two cycles, and it was never cleared, since the core had already gone through its reset and quiet cycles and did not lower ``core_active`` again. The release 1.7 RTL passed these cases.
 

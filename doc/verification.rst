@@ -611,7 +611,7 @@ On the release 1.8 RTL all three fail at ``l2dl``, ``l2dl_dual`` and ``l2dl_fast
 
 The mended RTL with the bridge's request raised even while its reset synchronizer's output is low (the gate of ``core_active`` alone) passes ``stopped_hclk_reset`` and the power-up, and fails 33 of 52 trials of ``stopped_hclk_write``, every restart from 38 ns on, each a write that ended with ERROR and was performed. The summary line of that test counts the responses and reads "ERROR and not performed in 52" there, so its failure lines and count of failed rounds are what judge it.
 
-On the mended RTL every run passes at every level, with these summaries at each:
+On the mended RTL every run passes at every level, in the release run of each (run r58) and in CI on commit e0f0c17, with these summaries at each:
 
 .. code-block:: text
 

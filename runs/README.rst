@@ -590,3 +590,13 @@ markers. Area is the standard-cell area that the layout step reports.
      - 0
      - not read
      - r57-hclk-reset.rst
+   * - r58-release
+     - all three
+     - GDS, views and sign-off of the three levels from a clean checkout of e0f0c17 (``v1.9``); release runs SIGNOFF PASS at l2dl, l2dl_dual and l2dl_fast in turn, every recorded figure equal, final DEFs equal to r57's; the own checks failing as in r57
+     - 30.0 (l2dl), 30.5 (l2dl_dual), 27.7 (l2dl_fast)
+     - 0
+     - 8.4 (l2dl), 8.6 (l2dl_dual), 7.3 (l2dl_fast)
+     - not read
+     - 0
+     - not read
+     - r58-release.rst

@@ -32,13 +32,13 @@ l2dl is the downlink layer-2 data-plane engine of an automotive telematics modem
 | Spare cells for metal-only fixes | every register within about 20 um of an island | 884 in 61 islands, 44 flops; reach 18.86 um | 884 in 61 islands; 19.28 um | 884 in 61 islands; 18.63 um |
 | Hand-off views | GDS, LEF, SS Liberty with aging, netlist | built and checked, cell `l2dl` | built and checked, cell `l2dl_dual`; exported constraints read one port path 3.3 ps worse than sign-off | built and checked, cell `l2dl`, LEF equal to `l2dl`'s; exported constraints read one port path 3.4 ps worse |
 
-All figures come from the layouts of release 1.9, run r57, recorded with `signoff run --record` at every level. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of `l2dl` and `l2dl_dual` is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay. That of `l2dl_fast` is `m_axi_wready` into the skid registers of `egress` in `func`, and the worst register paths in `func` of the other two have +72.1 and +58.1 ps at SS. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (32.0, 31.8 and 32.4 ps at TT) and holds the tree's inner pins to the data limit.
+All figures come from the layouts of release 1.9, run r57, recorded with `signoff run --record` at every level, and came out equal in the release run r58 from a fresh clone of e0f0c17. All are at SS, 0.63 V and 100 C with the grade's derates unless FF is named. The worst setup of `l2dl` and `l2dl_dual` is `hresetn` to `ahb_hreadyout` in `shift`, of the 176 ps that the reset bound leaves after the 1.0 ns output delay. That of `l2dl_fast` is `m_axi_wready` into the skid registers of `egress` in `func`, and the worst register paths in `func` of the other two have +72.1 and +58.1 ps at SS. The clock-net transition is the clock-tree check's, over every pin of the clock nets. Sign-off reads the register clock pins alone there (32.0, 31.8 and 32.4 ps at TT) and holds the tree's inner pins to the data limit.
 
 `AES_ENGINES` is 1 in `l2dl` and `l2dl_fast`, nearest the planned 50,000 instances (48,894 cells at the first freeze, 58,371 with two), and 2 in `l2dl_dual`. The release history gives the source of each figure.
 
 ## Closed and open
 
-Releases 1.0 to 1.8 are signed off; release 1.8 is commit 1eb293d (tag `v1.8`, run r56). Release 1.9 is laid out and recorded (run r57) and not yet signed off: its release run from a fresh clone of the commit tagged `v1.9` is run r58. It mends a fault of the release 1.8 RTL: a core reset while `hclk` was stopped, with `core_clk` running, left every later transfer ending with ERROR until the next core reset, and so did a power-up whose `hclk` started after the core had left reset ([Interface of l2dl](doc/interface.rst), section Resets). `core_active` now falls with the core reset synchronizer's output, the bridge's flag that waited for it to fall is gone, and the bridge raises no request while its own synchronizer shows a core reset. The chained tests `stopped_hclk_reset` and `stopped_hclk_write` and a power-up with `hclk` started 500 ns after the release fail on the release 1.8 RTL at every level and pass on the mended RTL ([Verification](doc/verification.rst), section Release 1.9). The clock tree stage clones a clock driver whose far loads miss the aim, since the first layout of `l2dl_dual` read 63.0 ps on three clock pins. Each level ended `SIGNOFF PASS` in its record, and every own check and view check passed at `l2dl`. Two fail at the other levels, as listed below.
+Releases 1.0 to 1.9 are signed off; release 1.9 is commit e0f0c17 (tag `v1.9`, run r58). It mends a fault of the release 1.8 RTL: a core reset while `hclk` was stopped, with `core_clk` running, left every later transfer ending with ERROR until the next core reset, and so did a power-up whose `hclk` started after the core had left reset ([Interface of l2dl](doc/interface.rst), section Resets). `core_active` now falls with the core reset synchronizer's output, the bridge's flag that waited for it to fall is gone, and the bridge raises no request while its own synchronizer shows a core reset. The chained tests `stopped_hclk_reset` and `stopped_hclk_write` and a power-up with `hclk` started 500 ns after the release fail on the release 1.8 RTL at every level and pass on the mended RTL ([Verification](doc/verification.rst), section Release 1.9). The clock tree stage clones a clock driver whose far loads miss the aim, since the first layout of `l2dl_dual` read 63.0 ps on three clock pins. A fresh clone of e0f0c17 laid the levels out again, byte-equal to run r57, and `signoff run --release` ended `SIGNOFF PASS` at each level with the new tests in the bench and every recorded figure equal (run r58). Every own check and view check passed at `l2dl`, and two fail at the other levels, as listed below. CI passed on a second fresh clone of e0f0c17 (11 passed, 1,026 s). Commits after e0f0c17 change documents and records only.
 
 These points are open or weak (detail in the release history).
 
@@ -70,7 +70,7 @@ These points are open or weak (detail in the release history).
 | 1.6 | 6054901 (`v1.6`) | hold recovery at its causes (shift exception, macro gates' buffers one level up where the clock transition allows), the grade's clock transition held on every clock net | r47 to r51 |
 | 1.7 | 4c6c657 (`v1.7`) | key load held for every queued job, transfers abandoned by `hresetn` leave nothing at the ports; every level laid out again | r52, r53 |
 | 1.8 | 1eb293d (`v1.8`) | a core reset with `core_clk` stopped no longer lets a transfer take an answer from before it; root buffers over their ports; every level laid out again | r54 to r56 |
-| 1.9 | tag `v1.9`, release run pending | a core reset with `hclk` stopped no longer leaves every later transfer ending with ERROR; a clone for a clock driver whose far loads miss the aim; every level laid out again | r57, r58 |
+| 1.9 | e0f0c17 (`v1.9`) | a core reset with `hclk` stopped no longer leaves every later transfer ending with ERROR; a clone for a clock driver whose far loads miss the aim; every level laid out again | r57, r58 |
 
 ## Documents
 
